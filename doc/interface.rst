@@ -1,0 +1,157 @@
+Aracari-LZC interface
+=====================
+
+The block takes tiles of pixels on an AXI4-Stream slave port and sends each
+coded tile on an AXI4-Stream master port, both on the core clock ``clk``.
+Software controls it through an AHB-Lite slave on the fabric clock ``hclk``.
+The coding algorithm and the stream format are in the specification.
+
+Ports
+-----
+
+=====================  ====  =====  ======  ====================================================
+port                   dir   width  clock   function
+=====================  ====  =====  ======  ====================================================
+``clk``                in    1      --      core clock, 115 MHz
+``hclk``               in    1      --      fabric clock, 50 MHz, asynchronous to ``clk``
+``rst_n``              in    1      --      core reset, active low
+``hresetn``            in    1      hclk    fabric reset, active low, released on an ``hclk`` edge
+``pix_tdata``          in    48     clk     four 12-bit pixels, pixel 0 in bits 11:0
+``pix_tvalid``         in    1      clk     beat valid
+``pix_tready``         out   1      clk     beat taken when high with ``pix_tvalid``
+``pix_tlast``          in    1      clk     last beat of a tile (checked, not used for framing)
+``bs_tdata``           out   32     clk     four stream bytes, byte 0 in bits 7:0
+``bs_tkeep``           out   4      clk     bytes present in the beat
+``bs_tvalid``          out   1      clk     beat valid
+``bs_tready``          in    1      clk     beat taken when high with ``bs_tvalid``
+``bs_tlast``           out   1      clk     last beat of a tile
+``ahb_hsel``           in    1      hclk    slave select
+``ahb_haddr``          in    32     hclk    address, bits 4:2 decoded
+``ahb_htrans``         in    2      hclk    transfer type
+``ahb_hwrite``         in    1      hclk    write
+``ahb_hsize``          in    3      hclk    transfer size
+``ahb_hburst``         in    3      hclk    burst type, ignored
+``ahb_hprot``          in    4      hclk    protection, ignored
+``ahb_hwdata``         in    32     hclk    write data
+``ahb_hready``         in    1      hclk    previous transfer complete
+``ahb_hreadyout``      out   1      hclk    this slave's transfer complete
+``ahb_hrdata``         out   32     hclk    read data
+``ahb_hresp``          out   1      hclk    1 for an ERROR response
+``irq``                out   1      hclk    interrupt, active high, level
+``scan_en``            in    1      --      scan shift enable, 0 in function
+``scan_mode``          in    1      --      scan test mode, 0 in function
+``scan_in``            in    8      --      scan chain inputs
+``scan_out``           out   8      --      scan chain outputs
+=====================  ====  =====  ======  ====================================================
+
+Every stream input goes into a register and every stream output comes from
+one. ``pix_tready`` is registered, and ``bs_tready`` only loads a register.
+
+Pixel stream
+------------
+
+A tile is 1,024 beats in raster order, as the specification gives. The block
+takes beats only while ``RUN`` is set and a bank is free, and once it has
+taken the first beat of a tile it takes the other 1,023 whatever ``RUN``
+does. It counts beats to find the tile's end. ``pix_tlast`` is compared with
+that count: if it is high on any beat but the 1,024th, or low on the
+1,024th, the block sets ``IRQ_STATUS.FRAMING``. The tile is still taken as
+1,024 beats and coded.
+
+``pix_tready`` may fall after any beat, for example while both banks are
+busy. Beats are never lost or repeated.
+
+Bitstream
+---------
+
+Each tile gives one packet of ``bs_tdata`` beats ending with ``bs_tlast``.
+``bs_tkeep`` is ``4'b1111`` on every beat except the last, where it is
+``4'b0001``, ``4'b0011``, ``4'b0111`` or ``4'b1111``. Bytes that ``bs_tkeep``
+leaves out are zero. The packet is truncated at the byte budget that was in
+``BUDGET`` when the tile's coding started. A change of ``BUDGET`` during a
+tile takes effect from the next tile.
+
+While ``bs_tvalid`` is high and ``bs_tready`` low, the beat is held
+unchanged. Tiles leave in the order in which they came in.
+
+Registers
+---------
+
+The slave decodes ``ahb_haddr[11:2]``. Every register is 32 bits and takes
+only word transfers (``ahb_hsize`` = 2, ``ahb_haddr[1:0]`` = 0).
+
+==========  ==============  ======  ==========  ==========================================================
+offset      name            access  reset       fields
+==========  ==============  ======  ==========  ==========================================================
+0x00        ``CTRL``        RW      0           bit 0 ``RUN``: 1 lets the block take new tiles
+0x04        ``BUDGET``      RW      0           bits 15:0 byte budget a tile, 0 for no limit
+0x08        ``STATUS``      RO      --          bit 0 ``CORE_RESET``, bit 1 ``BUSY``, bits 31:16 ``TILES``
+0x0C        ``IRQ_STATUS``  W1C     0           bit 0 ``TILE_DONE``, bit 1 ``FRAMING``, bit 2 ``CORE_RESET``
+0x10        ``IRQ_ENABLE``  RW      0           bits 2:0, one for each ``IRQ_STATUS`` bit
+0x14        ``ID``          RO      see below   bits 31:8 0x4C5A43, bits 7:0 ``LANES``
+==========  ==============  ======  ==========  ==========================================================
+
+Bits not listed read 0 and ignore writes.
+
+``STATUS.CORE_RESET``
+  1 while the core is in reset, as seen through the crossing.
+``STATUS.BUSY``
+  1 while the core holds any part of a tile, in a bank or on the bitstream.
+``STATUS.TILES``
+  Number of tiles whose last beat has been taken since the fabric reset,
+  modulo 65,536.
+``IRQ_STATUS``
+  ``TILE_DONE`` is set when a tile's last beat has been taken, ``FRAMING``
+  by a framing error on the pixel stream, ``CORE_RESET`` when the core enters
+  reset. A write of 1 clears a bit. If an event and a clearing write meet in
+  one cycle, the bit stays set.
+``ID``
+  Identifies the block and gives its lane count: 0x4C5A4304 at 4 lanes.
+``irq``
+  High while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. It comes from a
+  register.
+
+Transfers
+~~~~~~~~~
+
+The slave answers in the data phase of every transfer. Reads and writes of
+mapped registers complete with no wait state and an OKAY response, except a
+``BUDGET`` write that meets a budget still crossing into the core (below).
+A read in the cycle after a write to the same register returns the value
+just written.
+
+The slave gives the two-cycle ERROR response (``ahb_hreadyout`` low with
+``ahb_hresp`` high, then both high) and changes nothing for:
+
+* an address from 0x18 to 0xFFC,
+* a transfer that is not a word, or not aligned,
+* a write to ``STATUS`` or ``ID``,
+* a write to ``CTRL`` or ``BUDGET`` while ``STATUS.CORE_RESET`` is 1.
+
+IDLE and BUSY transfers get a zero-wait OKAY response.
+
+A ``BUDGET`` write sends the value into the core with a request toggle, and
+the core acknowledges it. A second ``BUDGET`` write that arrives before that
+acknowledgement is held with wait states (``ahb_hreadyout`` low, ``ahb_hresp``
+low) until the acknowledgement arrives, at most 8 ``hclk`` cycles, and then
+completes. Writes to other registers are never held.
+
+Resets
+------
+
+While ``rst_n`` is low, ``pix_tready``, ``bs_tvalid`` and ``bs_tlast`` are
+low. They fall at the first ``clk`` edge after ``rst_n`` falls, never between
+edges. After ``rst_n`` rises the core leaves reset on the second ``clk``
+edge. It then takes no tile until ``RUN`` is set again, because the core reset
+clears ``CTRL.RUN`` (the fabric sees ``STATUS.CORE_RESET`` rise and sets
+``IRQ_STATUS.CORE_RESET``). A tile cut by the reset is not finished: the hub
+discards it.
+
+While ``hresetn`` is low, the slave answers nothing and holds
+``ahb_hreadyout`` high and ``ahb_hresp`` low, and ``irq`` is low. The first
+transfer may start in the cycle after ``hresetn`` rises, and is served. A
+fabric reset alone leaves tiles in the core running to their end. Their
+``TILE_DONE`` events are lost while the fabric is in reset, and ``STATUS.TILES``
+restarts from 0. The core takes no new tile until ``RUN`` is set again.
+
+When both resets are released, ``BUDGET`` is 0 (no limit) in the core too.

@@ -1,0 +1,406 @@
+Aracari-LZC specification
+=========================
+
+Aracari-LZC codes 64 x 64 tiles of 12-bit pixels with three levels of
+reversible 5/3 lifting and a listless zerotree bit-plane coder. Each tile
+leaves as a byte stream on a 32-bit AXI4-Stream port, truncated at a
+programmed byte budget. The block is one hard macro, ``aracari_lzc``, in IHP
+SG13G2, closed at 115 MHz on the core clock, with about 31,000 standard cells
+and six single-port SRAMs. What is seen at the ports and registers is given
+in the interface specification (``doc/interface.rst``); this document gives
+the coding algorithm, the units, the memories, the schedules and the physical
+plan, with the derivation of the main sizes and margins.
+
+The reference model (``model/``) implements this document bit for bit. Where
+the two disagree, the disagreement is a fault of one of them.
+
+Coding algorithm
+----------------
+
+Tile and pixel order
+~~~~~~~~~~~~~~~~~~~~
+
+A tile is 64 rows of 64 pixels, sent in raster order, four pixels a beat.
+Beat *j* (0 to 1023) holds row ``j / 16`` and columns ``4 (j mod 16)`` to
+``4 (j mod 16) + 3``. Pixel *k* of a beat is in ``pix_tdata[12k+11:12k]``.
+Each pixel *p* is level-shifted to the signed value ``x = p - 2048``.
+
+Lifting
+~~~~~~~
+
+Three levels of the reversible 5/3 transform of the JPEG 2000 lossless path
+are applied. Level 1 works on the whole tile, level 2 on the 32 x 32 low band
+of level 1 and level 3 on the 16 x 16 low band of level 2. At each level every
+row of the current band is transformed first, then every column.
+
+The one-dimensional step on a line ``x[0..N-1]`` (N = 64, 32 or 16) is::
+
+    d[i] = x[2i+1] - floor((x[2i] + x[2i+2]) / 2)      i = 0 .. N/2-1, x[N] = x[N-2]
+    s[i] = x[2i]   + floor((d[i-1] + d[i] + 2) / 4)    i = 0 .. N/2-1, d[-1] = d[0]
+
+The low half ``s`` takes line positions 0 to N/2-1 and the high half ``d``
+positions N/2 to N-1. After three levels the tile is in the usual pyramid
+layout: LL3 in rows and columns 0 to 7, the level-3 bands HL3, LH3 and HH3 in
+the 16 x 16 corner around it, then level 2 up to 32 and level 1 up to 64.
+Floor is rounding toward minus infinity for negative values too.
+
+Magnitude bound
+~~~~~~~~~~~~~~~
+
+Every coefficient magnitude is below 2^14, so 14 bit-planes (13 down to 0)
+code a tile completely. Before rounding, each coefficient is a weighted sum
+of pixels whose weights are the product of a row filter and a column filter
+of its level. The gain of a filter, the sum of the absolute values of its
+weights, is 2.0 for the level-1 high band, 2.5 for level 2 and 2.75 for
+level 3, and 1.5, 1.625 and 1.6875 for the low bands. The largest product is
+that of HH3, 2.75 x 2.75 = 7.5625, which on the level-shifted range of 2,048
+gives 15,488. The floor steps add at most 11.25 to that, so no coefficient
+exceeds 15,500, below 16,384. Level-1 coefficients stay below 8,192, so they
+never reach plane 13.
+
+The model's tests hold the coefficients of every test tile to the bound. The
+worst pattern found puts 4095 where an HH3 coefficient's weight is positive
+and 0 elsewhere, and gives 15,484.
+
+Tree order
+~~~~~~~~~~
+
+A coefficient at pyramid row ``r`` and column ``c`` (0 to 63) is stored at
+the Morton index of ``(r, c)``::
+
+    A = sum over b = 0..5 of  c[b] << 2b  |  r[b] << (2b + 1)
+
+The LL3 band takes addresses 0 to 63, the level-3 bands 64 to 255, level 2
+256 to 1023 and level 1 1024 to 4095. The children of address *a* are ``4a``
+to ``4a + 3``. For *a* = 0 they are 1, 2 and 3. Address *a* therefore has
+parent ``a / 4`` (integer division) for every ``a >= 1``.
+
+A *group* is a sibling set, the four addresses ``4g`` to ``4g + 3``. It is
+one bank word. Group *g* holds the children of address *g*, and the coder and
+the maxima pass meet each parent before its children when groups are taken in
+increasing order.
+
+Each original pixel position has one final address. The loader writes each
+pixel at that address, and the lifting engine reads and writes through the
+same map, so the transform is done in place.
+
+Coefficient format
+~~~~~~~~~~~~~~~~~~
+
+A coefficient is 16-bit sign-magnitude: bit 15 is the sign (1 is negative)
+and bits 14:0 the magnitude. Zero is stored with sign 0. Coefficient ``4g+k``
+of group *g* is in bits ``16k+15:16k`` of bank word *g*.
+
+Descendant maxima
+~~~~~~~~~~~~~~~~~
+
+For a magnitude *m*, ``bitlen(m)`` is the number of bits needed to write it
+(0 for 0, 14 for 8192 to 16383). A magnitude is *significant at plane n* when
+``bitlen(m) > n``.
+
+For each parent *p* from 16 to 1023 the maxima pass records
+
+* ``D(p)``: the largest ``bitlen`` over all descendants of *p*, and
+* ``G(p)``: the largest ``bitlen`` over the grand-descendants of *p*
+  (descendants that are not children). It is 0 for ``p >= 256``.
+
+Both are 4-bit values (0 to 14). They are computed bottom-up::
+
+    D(p) = max over children c of  max(bitlen(|c|), D(c) if c < 1024 else 0)
+    G(p) = max over children c of  D(c) if c < 1024 else 0
+
+Markers
+~~~~~~~
+
+Each coefficient has a 4-bit marker, cleared before plane 13 of each tile.
+
+=====  =====  ===============================================================
+bit    name   set when
+=====  =====  ===============================================================
+0      SIG    the coefficient has been coded significant
+1      DS     the descendant set of this address has been coded significant
+2      GS     the grand-descendant set of this address has been coded significant
+3      --     reserved, always written 0
+=====  =====  ===============================================================
+
+Plane pass
+~~~~~~~~~~
+
+The coder codes planes *n* = 13 down to 0. In each plane it takes the groups
+*g* = 0 to 1023 in order. Group *g* is *active* when ``g < 16`` (the LL3
+band) or ``DS(g)`` is set. An inactive group emits nothing and changes
+nothing. In an active group the coder takes the four addresses
+``a = 4g + k``, k = 0 to 3, in order, and for each one:
+
+1. Coefficient bit. If ``SIG(a)`` is set, it emits the refinement bit, bit
+   *n* of the magnitude. Otherwise it emits the significance bit, bit *n* of
+   the magnitude, and if that bit is 1 it also emits the sign and sets
+   ``SIG(a)``.
+2. Descendant test. The address is *tested* when ``16 <= a < 64``, or when
+   ``64 <= a < 1024`` and ``GS(g)`` is set. If it is tested and ``DS(a)`` is
+   clear, the coder emits ``D(a) > n`` and sets ``DS(a)`` if that bit is 1.
+3. Grand-descendant test. If the address is tested, ``a < 256``, ``DS(a)``
+   is now set and ``GS(a)`` is clear, the coder emits ``G(a) > n`` and sets
+   ``GS(a)`` if that bit is 1.
+
+Every flag used is the value at that moment, including the changes made
+earlier in the same plane. ``DS(g)`` and ``GS(g)`` belong to address *g*, in
+group ``g / 4``, which is always coded earlier in the same plane. Once a set
+is significant it stays so, and its members are coded individually from then
+on, which is how a whole insignificant tree is skipped with one bit.
+
+A tile's bits are packed most significant bit first into bytes, and the
+bytes into beats with byte *i* of the tile in lane ``i mod 4``
+(``bs_tdata[8(i mod 4)+7 : 8(i mod 4)]``) of beat ``i / 4``. The last byte is
+padded with zeros. A tile's stream is ``ceil(bits / 8)`` bytes long, or the
+byte budget if that is smaller and not zero. A cut tile ends on exactly the
+budget's last byte, which is the same byte as in the uncut stream. The last
+beat of a tile carries ``bs_tlast``, and ``bs_tkeep`` marks its bytes, from
+lane 0 up. Every other beat has all four bytes.
+
+A decoder follows the same steps, reading each bit where the coder wrote it.
+The model's decoder restores every tile exactly from a full stream, and an
+approximation from a cut one.
+
+Units
+-----
+
+=================  ===========================================================
+module             function
+=================  ===========================================================
+``lzc_loader``     input skid buffer, level shift, sign-magnitude, masked
+                   writes of four pixels a beat to the loading bank at their
+                   tree addresses, tile framing check
+``lzc_lifting``    three levels of 5/3 lifting in place, rows then columns,
+                   ``LANES`` samples a cycle
+``lzc_dmax``       one pass over a lifted bank from group 1023 down to 16,
+                   writing ``D`` and ``G`` of every parent to the maxima
+                   memory, with the marker clear alongside
+``lzc_coder``      the plane pass, ``LANES`` coefficients a cycle, with the
+                   marker read-modify-write and the one-cycle group decision
+``lzc_packer``     bit packing into 32-bit beats, byte budget, output skid
+                   buffer, coder stop
+``lzc_sequencer``  bank states (free, loading, lifting, ready, coding) and
+                   the start and done handshakes of the units
+``lzc_bank``       one per bank: address, data and mask registers, tie-offs
+                   and read-data registers of its two SRAMs
+``lzc_control``    AHB-Lite slave on ``hclk`` with the registers
+``lzc_crossing``   run, budget and core reset state between the clocks, and
+                   the tile and framing events back
+wrappers           ``lzc_sram_512x64``, ``lzc_sram_256x64``,
+                   ``lzc_sram_256x32``, ``lzc_clock_gate``, ``lzc_sync`` and
+                   ``lzc_reset_sync``, the only modules that name kit cells
+                   or macros
+=================  ===========================================================
+
+The lane count ``LANES`` is a parameter of ``aracari_lzc`` and takes 2 or 4.
+Lifting, the maxima pass and coding handle ``LANES`` coefficients a cycle.
+
+Memories
+--------
+
+======================  ========================================  ==========================================
+memory                  macros                                    contents
+======================  ========================================  ==========================================
+bank 0, bank 1          two ``RM_IHPSG13_1P_512x64_c2_bm_bist``   1,024 words, word *g* is group *g*
+                        each
+markers                 ``RM_IHPSG13_1P_256x64_c2_bm_bist``       word *k* holds the markers of addresses
+                                                                  ``16k`` to ``16k+15``, address ``16k+j``
+                                                                  in bits ``4j+3:4j``
+descendant maxima       ``RM_IHPSG13_1P_256x32_c2_bm_bist``       word *k* holds parents ``4k`` to ``4k+3``,
+                                                                  parent ``4k+j`` with ``D`` in bits
+                                                                  ``8j+3:8j`` and ``G`` in ``8j+7:8j+4``
+======================  ========================================  ==========================================
+
+Maxima words 0 to 3 are never written or read. A bank's two macros each hold
+512 of its words. Every SRAM has ``A_DLY`` tied to 1 and its BIST pins tied
+off.
+
+Tile pipeline and throughput
+----------------------------
+
+The sequencer alternates the two banks. A free bank is loaded and then
+lifted. A lifted bank waits as ready until the coding side is free, which
+then runs the maxima pass and the marker clear, followed by 14 plane passes,
+while the packer sends the bits. The bank is free again once the tile's last
+beat has been taken and the coder has stopped. Tiles leave in the order in
+which they arrived.
+
+The coder visits every group of every plane at a fixed cadence of one group
+in ``4 / LANES`` cycles, whatever the data. Skipped groups cost their cycle
+but emit nothing, so the interval between tiles does not depend on the image.
+
+=======================================  ==========  ==========
+step, cycles a tile                      4 lanes     2 lanes
+=======================================  ==========  ==========
+maxima pass, marker clear alongside      1,100       2,100
+14 planes of 1,024 groups                14,336      28,672
+plane changes and tile handover          288         288
+coding side, total                       15,724      31,060
+limit, 65,536 / ``LANES``                16,384      32,768
+loading and lifting, the other bank      12,000      24,000
+=======================================  ==========  ==========
+
+At 4 lanes the coder emits at most 16 bits a cycle, and the packer sends up
+to 32, so the coder waits only while ``bs_tready`` is low.
+
+Marker port schedule
+~~~~~~~~~~~~~~~~~~~~
+
+The marker memory has one port and serves two streams: the word of the
+groups being coded (read once before its first group, updated group by group,
+written once after its last group) and the words of their parents, read
+ahead. A marker word spans four groups, so at 4 lanes it is current for four
+cycles, and a parent word serves 16 groups. In 16 cycles the port therefore
+serves four reads, four writes and one parent read, nine accesses, in fixed
+slots that never meet. Each group's update starts from the value left by the
+one before, forwarded while its write is in flight, and is complete within
+five cycles. The parent word of group *g* is word ``g / 16``. For ``g >= 16``
+its last group, ``4 (g / 16) + 3``, comes at least nine groups before *g*,
+and groups below 16 need no parent flags. The read-ahead is placed in the
+schedule after that write, or takes the word from the write in flight.
+
+Maxima pass schedule
+~~~~~~~~~~~~~~~~~~~~
+
+The pass walks groups 1023 down to 16. Group *g* gives ``D(g)`` and
+``G(g)`` from the four magnitudes of bank word *g* and, for ``g < 256``, the
+maxima word *g* of its children, read back. The results of four groups fill
+maxima word ``g / 4``, written once. Below group 256 that is five accesses in
+four groups, so the pass loses one cycle in four there (64 cycles). The
+marker clear writes the 256 marker words in the same time.
+
+Timing structures
+-----------------
+
+* Each SRAM's ``A_DOUT`` goes straight into a register in its channel. The
+  512 x 64 macros give read data 6.42 ns after the clock at the slow corner,
+  6.8 ns with the 5% derate, which leaves about 1.3 ns of the 8.695 ns
+  period, less the 0.261 ns uncertainty, for the wire.
+* SRAM inputs need up to 1.1 ns of hold at the slow corner (``A_DIN``,
+  ``A_BM``) and 0.85 ns (``A_ADDR``), about 0.45 ns at the fast one. The SRAM
+  clock pins are clocked about 0.7 ns ahead of the channel registers, from an
+  earlier point of the tree. That covers most of the hold and widens the read
+  path by the same amount. The rest is repaired with delay cells at both
+  corners, and the channels have room for up to 1,500 of them.
+* The coder's group decision is a one-cycle loop whose inputs are registers
+  only: the current group, the plane, the prefetched parent flags and the
+  prefetched maxima. No SRAM output, operand isolation or clock-gate enable
+  sits inside it.
+* Clock-gate enables come from registers computed a cycle ahead, because a
+  gate's clock pin arrives earlier than its registers' clock.
+* Paths that cross the macro column or run over about 600 um get a register
+  at each end.
+
+Clocks, resets and crossings
+----------------------------
+
+=============  ============  =====================================================
+port           period        use
+=============  ============  =====================================================
+``clk``        8.695 ns      core: every datapath and SRAM
+``hclk``       20 ns         fabric: AHB-Lite slave, asynchronous to ``clk``
+``rst_n``      --            core reset, asserted asynchronously and released
+                             through a two-flop synchronizer
+``hresetn``    --            fabric reset, released synchronously to ``hclk`` as
+                             AHB-Lite defines it, so it is timed against ``hclk``
+=============  ============  =====================================================
+
+A core reset alone clears every core register, empties both banks and stops
+the coder. Stream port registers are cleared at the next ``clk`` edge by a
+registered copy of the reset, so that ``pix_tready`` and ``bs_tvalid`` never
+change between edges. A tile cut by the reset is not finished: ``bs_tvalid``
+falls without ``bs_tlast``, and the hub discards the partial tile. The next
+tile after the reset starts from its first byte, and the first tile accepted
+after it is the first beat that the loader takes.
+
+A fabric reset alone clears the registers of the control unit. The core goes
+on with the tiles that it holds, but takes no new tile until software sets
+``RUN`` again, because the crossing's copy of ``RUN`` is cleared.
+
+The crossing's flops on both sides are reset by either domain's reset,
+asserted asynchronously and released through the local synchronizer, so a
+reset of one domain alone can never create or repeat an event. Events that
+happen while the other domain is in reset are lost, which the interface
+specification states.
+
+Crossing signals:
+
+=====================  ==========  ==========================================
+signal                 direction   scheme
+=====================  ==========  ==========================================
+run                    to core     level, two-flop synchronizer
+budget                 to core     held 16-bit value, qualified by a request
+                                   toggle through a synchronizer and
+                                   acknowledged by a toggle back
+core reset state       to fabric   level, two-flop synchronizer
+tile done              to fabric   toggle, synchronizer, edge detect
+framing error          to fabric   toggle, synchronizer, edge detect
+=====================  ==========  ==========================================
+
+Power and clock gating
+----------------------
+
+At least 90% of flops sit behind ``lzc_clock_gate`` (``sg13g2_slgcp_1``, its
+test enable from ``scan_en``). Gates are per unit and per pipeline stage, and
+a unit with no tile stops all of its clocks. The ungated flops are the gate
+enables themselves, the synchronizers and a few state bits of the sequencer
+and the control unit. Operand isolation holds the inputs of the lifting
+adders and the maxima comparators steady while they are idle, outside the
+coder's one-cycle loop.
+
+Scan
+----
+
+Every flop is a scan flop. There are eight chains from ``scan_in[i]`` to
+``scan_out[i]``, and no chain mixes ``clk`` and ``hclk``, so no lockup latch
+is needed. ``scan_mode`` bypasses the reset synchronizer, so that resets come
+from the ports during test. Flops are swapped after the floorplan, and the
+chains are stitched by placement after global placement. No chain ends on a
+synchronizer's first stage. The RTL declares the scan ports and ties
+``scan_out`` low.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with the long edge west. All six macros stand in
+one column against the east edge, in R0 or MX. Their signal pins, all on one
+long edge on Metal2, face a channel, and backs that face each other are 20 um
+apart. From south to north:
+
+==========  ==========================================================
+region      contents
+==========  ==========================================================
+south       loader, south-edge pins and the clock entry
+bank 0      ``B0_0`` (MX), channel 0 with bank port 0, ``B0_1`` (R0)
+coder       markers (MX), coder channel, maxima (R0, at the east edge)
+bank 1      ``B1_0`` (MX), channel 1 with bank port 1, ``B1_1`` (R0)
+north       control and crossing
+==========  ==========================================================
+
+Column height: four 512 x 64 macros (191.34 um), two 256-word macros (118.78
+um), two bank channels of 140 um, a coder channel of 120 um and two 20 um back
+gaps, 1,443 um in all. A bank channel holds about 200 registers, the BIST
+tie-offs and the hold cells of two macros, and the buses that leave through
+its west mouth on Metal3 and Metal5. A logic strip about 440 um wide runs the
+full height west of the macros. Metal1 to Metal4 are blocked over the macros,
+so the column is crossed east-west only on Metal5.
+
+Die estimate at 54% utilization: the macros cover 743,000 um2. With about
+31,000 cells of 18 um2 on average (560,000 um2), cells and macros need
+1.30 mm2, and a core of 1.30 / 0.54 = 2.41 mm2, which is 1,268 x 1,902 um as
+a 2:3 rectangle. The plan takes a 1,280 x 1,920 um die. The outline is fixed
+at RTL freeze from the synthesized cell area.
+
+Pins on the west edge are on Metal3, in the hub's port order from south to
+north: the pixel stream, the bitstream, the AHB-Lite slave and the
+interrupt, each bus from bit 0 up. That is 204 pins. Clocks, resets and scan
+(22 pins) are on the south edge. Placement density near the west edge is
+held down to leave room for the pin connections.
+
+The grid has Metal1 follow-pins, horizontal Metal5 stripes that also cross
+the SRAMs' Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to
+VSS), and vertical TopMetal1 stripes, which are the block's supply pins.
+``VDDARRAY!`` is a band about 73 um high on the 256-word macros, so the Metal5
+pitch over them is below that. TopMetal2 is left to the chip. Signals use
+Metal1 to Metal5. Static IR drop is at most 3% a rail.
