@@ -1,0 +1,35 @@
+# Tool commands for the flow
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+TOOL_THREADS := 4
+
+SYNTHESIS := gatesyn
+SYNTHESIS_SCRIPT := tools/synth.tcl
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+ROUTER := laypnr -threads $(TOOL_THREADS) -exit -no_splash
+ROUTER_VERSION := $(shell laypnr --version 2>/dev/null)
+
+EQUIVALENCE := eqcheck
+EQUIVALENCE_JOB := tools/eqcheck.yaml
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
+REMOVE_SCAN_PORTS := $(PYTHON) tools/remove_scan_ports.py
+
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TOOL_THREADS)
+
+# synthesis OUTPUT_DIR SOURCES
+synthesis = $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) > $(1)/synthesis.log 2>&1 || { tail -n 30 $(1)/synthesis.log; exit 1; }; \
+	grep -E 'FLOW-040|PROOF-001' $(1)/synthesis.log || true
+
+# router SCRIPT LOG: the full log goes to the file, the script's own lines to the console
+router = $(ROUTER) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }; grep -E '^[a-z ]+: ' $(2) || true
+
+# reference OUTPUT SOURCES: the RTL without the scan outputs, for the equivalence check
+reference = $(SYNTHESIS) ref --top aracari_lzc --threads $(TOOL_THREADS) \
+	--lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach master,$(SRAM_MASTERS),--lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib) \
+	--remove-port scan_out --findings $(1).findings -o $(1) $(2)
+
+# equivalence JOB_DIR: run in the job's own folder, inputs one folder below
+equivalence = (cd $(1) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1) || { tail -n 30 $(1)/equivalence.log; exit 1; }
