@@ -1,0 +1,44 @@
+# Placement
+
+source [file join [file dirname [info script]] open.tcl]
+set output_dir $::env(STAGE_OUTPUT_DIR)
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Place roughly, to stitch the chains by location
+global_placement -density $place_density -random_seed $place_seed -skip_routability
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Buffer the ports and place again with the chains and timing
+buffer_ports -inputs -outputs
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+
+# Repair slew, load and fan-out, scan_en's tree among them
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# Repair setup on the placed wires, so that the tree starts from met paths
+repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Connect the supplies of new cells and check the grid
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+# Save
+write_db $output_dir/aracari_lzc.odb
+write_def $output_dir/aracari_lzc.def
+write_verilog $output_dir/aracari_lzc.v

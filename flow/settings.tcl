@@ -1,0 +1,83 @@
+# Layout settings by stage
+
+# Design and kit
+set design aracari_lzc
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+set rc_file $platform_dir/setRC.tcl
+set threads 4
+set signal_layers Metal1-Metal5
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Floorplan: outline
+set die_width 1200.0
+set die_height [expr {1.5 * $die_width}]
+set core_margin 20.16
+set target_utilization 0.54
+set utilization_tolerance 0.06
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# Floorplan: macro column, south to north, as {name pattern, master, orientation, space above}
+set macro_column {
+    {bank0_sram0  *bank0*sram0*  RM_IHPSG13_1P_512x64_c2_bm_bist MX 140}
+    {bank0_sram1  *bank0*sram1*  RM_IHPSG13_1P_512x64_c2_bm_bist R0 20}
+    {markers      *markers*      RM_IHPSG13_1P_256x64_c2_bm_bist MX 120}
+    {maxima       *maxima*       RM_IHPSG13_1P_256x32_c2_bm_bist R0 20}
+    {bank1_sram0  *bank1*sram0*  RM_IHPSG13_1P_512x64_c2_bm_bist MX 140}
+    {bank1_sram1  *bank1*sram1*  RM_IHPSG13_1P_512x64_c2_bm_bist R0 0}
+}
+set macro_halo 6.0
+set logic_strip_width 440.0
+set pin_edge_blockage_width 30.0
+set pin_edge_density 40
+
+# Floorplan: pins
+set pin_file [file join [file dirname [info script]] pin_order.txt]
+set west_pin_layer Metal3
+set south_pin_layer Metal2
+set pin_span_margin 60.0
+set pin_size {0.4 2.0}
+
+# Floorplan: power grid
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_spacing 2.0
+set m5_strap_pitch 37.8
+set tm1_strap_width 5.0
+set tm1_strap_spacing 5.0
+set tm1_strap_pitch 75.6
+
+# Scan
+set scan_chain_count 8
+set scan_hclk_chains {7}
+set scan_flops {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1}
+
+# Placement
+set place_density 0.62
+set place_seed 1
+
+# Global routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree, fan-out held to the library's limit of 8
+set cts_cluster_size 8
+set cts_buffer_distance 100
+set hold_margin 0.1
+
+# Fill, without decap cells
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
