@@ -81,6 +81,7 @@ module lzc_coder #(
   logic [3:0]               lane_code  [LANES];
   logic [2:0]               lane_size  [LANES];
   logic [3:0]               lane_flags [LANES];
+  logic [3:0]               lane_field [LANES];
   logic [63:0]              write_buffer;
 
   logic                     merge_present;
@@ -475,6 +476,13 @@ module lzc_coder #(
                                   : {1'b0, lane_marks[4*k + 2 -: 3]};
   end
 
+  // Find the marker field of each lane
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_field[k] = 4'(4 * stage_group[4][1:0] + LANES * stage_half[4] + k);
+    end
+  end
+
   // Rebuild the marker word, one field a group.
   // The groups of a word own separate fields, so no group waits for the one before it.
   always_ff @(posedge clk_buffer or negedge rst_n) begin
@@ -483,8 +491,12 @@ module lzc_coder #(
     end else if (finishing) begin
       write_buffer <= 64'd0;
     end else begin
-      for (int k = 0; k < LANES; k++) begin
-        write_buffer[16*stage_group[4][1:0] + 4*(LANES*stage_half[4] + k) +: 4] <= lane_flags[k];
+      for (int field = 0; field < 16; field++) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (lane_field[k] == 4'(field)) begin
+            write_buffer[4*field +: 4] <= lane_flags[k];
+          end
+        end
       end
     end
   end

@@ -266,7 +266,11 @@ module lzc_dmax #(
     end else if (finishing) begin
       write_buffer <= 32'd0;
     end else begin
-      write_buffer[8*stage_group[4][1:0] +: 8] <= {grand_max, descendant_max};
+      for (int slot = 0; slot < 4; slot++) begin
+        if (stage_group[4][1:0] == 2'(slot)) begin
+          write_buffer[8*slot +: 8] <= {grand_max, descendant_max};
+        end
+      end
     end
   end
 
