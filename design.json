@@ -21,16 +21,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "aracari_lzc_tb",
-    "files": ["tb/aracari_lzc_tb.sv"],
+    "files": [
+      "tb/aracari_lzc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -43,7 +65,8 @@
       "+test=fabric_reset",
       "+test=ahb",
       "+test=framing",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=extremes +part=1"
     ]
   },
   "spec": "doc/specification.rst",
@@ -54,7 +77,20 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/aracari_lzc.func.sdc"]},
-  "goal": {"figure": "bench_tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Alagoda, VLSI implementation of a massively parallel wavelet based zerotree coder for the intelligent pixel array, Edith Cowan University, 2001"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/aracari_lzc.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Alagoda, VLSI implementation of a massively parallel wavelet based zerotree coder for the intelligent pixel array, Edith Cowan University, 2001"
+    ]
+  }
 }
