@@ -1,0 +1,48 @@
+# Testbench runs
+
+BUILD ?= build
+PYTHON ?= python3
+
+TB_BUILD := $(BUILD)/tb
+TB_TOP := aracari_lzc_tb
+TB_JOBS := 4
+TB_SOURCES := tb/bench.f $(wildcard tb/*.sv tb/models/*.v rtl/*.sv)
+
+# One word a run, its plusargs joined by ':', and the clock period that sign-off appends
+TB_RUNS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(a.replace(" ", ":") for a in d["bench"]["plusargs"]))')
+TB_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+POPPY_SIM := poppy sim -f tb/bench.f --top $(TB_TOP) --threads 1 --build-threads 1 --cache $(TB_BUILD)/poppy-cache
+VERILATOR_BENCH := $(TB_BUILD)/verilator/V$(TB_TOP)
+
+# tb_runs COMMAND LOG_PREFIX: every run, TB_JOBS at a time, judged by its last line
+# Verilator prints its own report lines, each starting with '- ', after the bench's last line.
+define tb_runs
+	@mkdir -p $(TB_BUILD)
+	@rm -f $(TB_BUILD)/$(2)-summary.txt
+	@echo $(TB_RUNS) | tr ' ' '\n' | xargs -P $(TB_JOBS) -I {} sh -c ' \
+	  args=$$(echo "{}" | tr ":" " "); \
+	  name=$$(echo "{}" | tr -d "+" | tr ":" ","); \
+	  log=$(TB_BUILD)/$(2)-$$name.log; \
+	  start=$$(date +%s%N); \
+	  $(1) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  seconds=$$(awk -v s=$$start -v e=$$(date +%s%N) "BEGIN {printf \"%.1f\", (e - s) / 1e9}"); \
+	  if grep -v "^- " $$log | tail -n 1 | grep -qx "BENCH PASS"; then result=PASS; else result=FAIL; fi; \
+	  printf "%-4s %-28s %6s s  %s\n" $$result $$name $$seconds $$log | tee -a $(TB_BUILD)/$(2)-summary.txt'
+	@awk '{count[$$1]++} END {printf "%d passed, %d failed\n", count["PASS"], count["FAIL"]; exit count["FAIL"] > 0}' $(TB_BUILD)/$(2)-summary.txt
+endef
+
+.PHONY: bench bench-verilator
+
+# Four-state runs in the simulator, which compiles on each run
+bench: $(TB_SOURCES)
+	$(call tb_runs,$(POPPY_SIM),poppy)
+
+# The same runs as sign-off builds them
+$(VERILATOR_BENCH): $(TB_SOURCES)
+	@mkdir -p $(TB_BUILD)
+	verilator --binary --timing -Wno-fatal -j $(TB_JOBS) -f tb/bench.f --top-module $(TB_TOP) \
+	  -Mdir $(TB_BUILD)/verilator > $(TB_BUILD)/verilator-build.log 2>&1 || { tail -n 30 $(TB_BUILD)/verilator-build.log; exit 1; }
+
+bench-verilator: $(VERILATOR_BENCH)
+	$(call tb_runs,$(VERILATOR_BENCH),verilator)
