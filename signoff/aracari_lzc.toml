@@ -68,3 +68,15 @@ reason = "an AHB-Lite slave without burst or protection support ignores HBURST a
 [[mutants.keep]]
 module = "lzc_clock_gate"
 reason = "a wrapper of one kit clock-gate cell with no logic of its own; a mutant gate on its clock pin delays the gated clock by one evaluation step of the simulator, so registers behind it capture the SRAM model's new output, a race that the cell cannot have"
+
+[[mutants.keep]]
+module = "lzc_sram_512x64"
+reason = "a wrapper of one kit SRAM with tie-offs and no logic of its own; a mutant gate on its clock pin delays the macro clock by one evaluation step of the simulator, so the macro model samples its inputs after they change, a race that the macro cannot have"
+
+[[mutants.keep]]
+module = "lzc_sram_256x64"
+reason = "a wrapper of one kit SRAM with tie-offs and no logic of its own; a mutant gate on its clock pin delays the macro clock by one evaluation step of the simulator, so the macro model samples its inputs after they change, a race that the macro cannot have"
+
+[[mutants.keep]]
+module = "lzc_sram_256x32"
+reason = "a wrapper of one kit SRAM with tie-offs and no logic of its own; a mutant gate on its clock pin delays the macro clock by one evaluation step of the simulator, so the macro model samples its inputs after they change, a race that the macro cannot have"
