@@ -46,3 +46,20 @@ $(VERILATOR_BENCH): $(TB_SOURCES)
 
 bench-verilator: $(VERILATOR_BENCH)
 	$(call tb_runs,$(VERILATOR_BENCH),verilator)
+
+# Four-state reset check on the RTL and on the placed netlist: no output unknown in or after reset
+RESET_NETLIST ?= $(BUILD)/flow/place/aracari_lzc.v
+RESET_SIM := poppy sim --top reset_check_tb --threads 1 --build-threads 2 --cache $(TB_BUILD)/poppy-cache
+CELL_MODELS := $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+.PHONY: reset-check
+reset-check: $(RESET_NETLIST)
+	@mkdir -p $(TB_BUILD)
+	@grep -v -e '^rtl/' -e '_tb.sv$$' -e 'slgcp' tb/reset_check.f > $(TB_BUILD)/reset_netlist.f
+	@printf '%s\n' -nospecify $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(RESET_NETLIST) tb/reset_check_tb.sv >> $(TB_BUILD)/reset_netlist.f
+	@for view in rtl netlist; do \
+	  if [ $$view = rtl ]; then list=tb/reset_check.f; else list=$(TB_BUILD)/reset_netlist.f; fi; \
+	  $(RESET_SIM) -f $$list > $(TB_BUILD)/reset-$$view.log 2>&1; \
+	  if tail -n 1 $(TB_BUILD)/reset-$$view.log | grep -qx "BENCH PASS"; then echo "reset-check: $$view PASS"; \
+	  else echo "reset-check: $$view FAIL, see $(TB_BUILD)/reset-$$view.log"; exit 1; fi; \
+	done
