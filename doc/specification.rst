@@ -236,10 +236,14 @@ step, cycles a tile                      4 lanes     2 lanes
 maxima pass, marker clear alongside      1,100       2,100
 14 planes of 1,024 groups                14,336      28,672
 plane changes and tile handover          288         288
-coding side, total                       15,724      31,060
+coding side, budget                      15,724      31,060
 limit, 65,536 / ``LANES``                16,384      32,768
 loading and lifting, the other bank      12,000      24,000
 =======================================  ==========  ==========
+
+The RTL runs the planes back to back with no cycle lost at a plane change.
+The bench's ``workload`` run measures 15,428 cycles between tiles at 4
+lanes, so loading and lifting stay hidden behind coding.
 
 At 4 lanes the coder emits at most 16 bits a cycle, and the packer sends up
 to 32, so the coder waits only while ``bs_tready`` is low.
@@ -267,7 +271,8 @@ The pass walks groups 1023 down to 16. Group *g* gives ``D(g)`` and
 ``G(g)`` from the four magnitudes of bank word *g* and, for ``g < 256``, the
 maxima word *g* of its children, read back. The results of four groups fill
 maxima word ``g / 4``, written once. Below group 256 that is five accesses in
-four groups, so the pass loses one cycle in four there (64 cycles). The
+four groups, so the pass loses one cycle in four there (60 cycles, from
+group 255 down to 16). The
 marker clear writes the 256 marker words in the same time.
 
 Timing structures
