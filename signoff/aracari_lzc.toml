@@ -30,9 +30,15 @@ workload = "test=workload"
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of the clock that it resets"
+reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer on clk; hresetn is released on an hclk edge and timed as an hclk input"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2", "u_crossing.fabric_alive"]
+modes = ["func"]
+reason = "each domain's reset enters the other domain's side of the crossing through a two-flop reset synchronizer of that domain, so a reset of one domain alone clears both ends of every toggle"
 
 # Fabric to core
 [[crossing]]
@@ -64,6 +70,21 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "an AHB-Lite slave without burst or protection support ignores HBURST and HPROT"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes its 4 KB window from ahb_haddr[11:0]; the fabric's address decoder selects it with ahb_hsel"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field lies above bit 15; writes there are ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ are served alike, as are IDLE and BUSY, so only ahb_htrans[1] is decoded"
 
 [[mutants.keep]]
 module = "lzc_clock_gate"
