@@ -724,6 +724,11 @@ module aracari_lzc_tb;
     return 65536 / (lanes == 0 ? 2 : lanes);
   endfunction
 
+  // cycles a tile on the coding side, whose group cadence does not depend on the data
+  function automatic int coding_side_cycles();
+    return lanes == 4 ? 15724 : 31060;
+  endfunction
+
   task automatic wait_out(int count, int cycles);
     int waited = 0;
     while (tiles_out < count) begin
@@ -845,6 +850,8 @@ module aracari_lzc_tb;
     $display("FIGURE lanes %0d", lanes);
     if (worst > tile_cycles_limit())
       fail($sformatf("tile interval %0d cycles above %0d", worst, tile_cycles_limit()));
+    if (worst > coding_side_cycles())
+      fail($sformatf("tile interval %0d cycles above the coding side's %0d", worst, coding_side_cycles()));
     end_checks(TILE_DONE);
   endtask
 
@@ -991,7 +998,7 @@ module aracari_lzc_tb;
   endtask
 
   // rst_n between clk edges, with both streams active
-  task automatic core_reset_pulse(string where, bit in_bitstream);
+  task automatic core_reset_pulse(string where, bit in_bitstream, int budget);
     bit ready_before, valid_before;
     for (int i = 0; i < 1000; i++) begin
       @(posedge clk);
@@ -1017,7 +1024,7 @@ module aracari_lzc_tb;
     reg_expect(CTRL, 32'h0);
     write_refused(CTRL, 32'h1);
     write_refused(BUDGET, 32'h55);
-    reg_expect(BUDGET, 32'h0);
+    reg_expect(BUDGET, budget);
     reg_expect(IRQ_STATUS, CORE_RESET);
     if (irq !== 1'b0) fail("irq high for a core reset that is not enabled");
     wait_clk(10);
@@ -1037,7 +1044,7 @@ module aracari_lzc_tb;
   endtask
 
   task automatic run_core_reset();
-    int first, count, budget;
+    int first, count, budget, reset_budget;
     load_case("mixed", first, count, budget);
     if (count < 4) begin
       fail("core_reset needs four mixed tiles");
@@ -1051,7 +1058,7 @@ module aracari_lzc_tb;
 
     // in the middle of a bitstream
     wait_beats(0, 40, 3 * tile_cycles_limit());
-    core_reset_pulse("in a bitstream", 1'b1);
+    core_reset_pulse("in a bitstream", 1'b1, budget);
     reg_expect(STATUS, 32'h0, 32'hFFFF_0003);
     no_new_tile = 1'b0;
     reg_write(CTRL, 1);
@@ -1064,7 +1071,13 @@ module aracari_lzc_tb;
         break;
       end
     end
-    core_reset_pulse("in loading", 1'b0);
+
+    // a BUDGET write still crossing into the core when the reset comes, sent again after it
+    reset_budget = budget == 0 ? 150 : budget / 2;
+    for (int t = src_pos; t < src_tiles.size(); t++) src_tiles[t].budget = reset_budget;
+    reg_write(BUDGET, reset_budget);
+    note($sformatf("BUDGET %0d written just before the core reset", reset_budget));
+    core_reset_pulse("in loading", 1'b0, reset_budget);
     reg_expect(STATUS, 32'h0, 32'hFFFF_0003);
     if (irq !== 1'b0) fail("irq high with no tile done");
     no_new_tile = 1'b0;
