@@ -59,3 +59,23 @@ is in the file that the last column names.
      - not run
      - 1,081,029 (53.1%)
      - ``trial_netlist.rst``
+   * - mutants-1
+     - 84de37f
+     - sign-off mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``mutants.rst``
+   * - mutants-2
+     - 84de37f + bench
+     - sign-off mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``mutants.rst``
