@@ -63,3 +63,19 @@ reset-check: $(RESET_NETLIST)
 	  if tail -n 1 $(TB_BUILD)/reset-$$view.log | grep -qx "BENCH PASS"; then echo "reset-check: $$view PASS"; \
 	  else echo "reset-check: $$view FAIL, see $(TB_BUILD)/reset-$$view.log"; exit 1; fi; \
 	done
+
+# Scan shift through every chain of the stitched netlist, lengths from the stitch report
+SCAN_NETLIST ?= $(BUILD)/flow/place/aracari_lzc.v
+SCAN_CHAINS ?= $(BUILD)/flow/place/scan_chains.txt
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST)
+	@mkdir -p $(TB_BUILD)
+	@grep -v -e '^rtl/' -e '_tb.sv$$' -e 'slgcp' tb/reset_check.f > $(TB_BUILD)/scan_shift.f
+	@printf '%s\n' -nospecify $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SCAN_NETLIST) tb/scan_shift_tb.sv >> $(TB_BUILD)/scan_shift.f
+	@lengths=$$(awk '!/^#/ {count[$$1]++} END {for (c in count) printf "+length%s=%d ", c, count[c]}' $(SCAN_CHAINS)); \
+	  poppy sim -f $(TB_BUILD)/scan_shift.f --top scan_shift_tb --threads 1 --build-threads 2 --cache $(TB_BUILD)/poppy-cache \
+	    $$lengths > $(TB_BUILD)/scan-shift.log 2>&1; \
+	  grep 'scan shift:' $(TB_BUILD)/scan-shift.log; \
+	  if tail -n 1 $(TB_BUILD)/scan-shift.log | grep -qx "BENCH PASS"; then echo "scan-shift: PASS"; \
+	  else echo "scan-shift: FAIL, see $(TB_BUILD)/scan-shift.log"; exit 1; fi
