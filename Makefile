@@ -31,7 +31,7 @@ gating: place
 	$(PYTHON) scripts/gating_share.py $(BUILD)/flow/place/aracari_lzc.v
 
 # Everything CI runs, in order
-test: model-test signoff-ci place equivalence early check-floorplan gating reset-check
+test: model-test signoff-ci place equivalence early check-floorplan gating reset-check scan-shift
 	@echo "test: all steps passed"
 
 clean:
