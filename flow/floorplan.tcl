@@ -112,6 +112,11 @@ dict for {name entry} $column {
     }
 }
 
+# Keep the density down along the west edge of the column, where the channels' buses turn north and south
+set column_edge [expr {$core_urx - [lindex [dict get $column bank0_sram0] 1] - $macro_halo}]
+create_blockage -region [list [expr {$column_edge - $column_edge_width}] $column_lly $column_edge \
+    [expr {$column_lly + $column_height}]] -max_density $column_edge_density
+
 # Keep the density down along the pin edge
 create_blockage -region [list $core_llx $core_lly [expr {$core_llx + $pin_edge_blockage_width}] $core_ury] \
     -max_density $pin_edge_density
@@ -163,16 +168,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
-# Metal5 straps in the core grid leave the rails' via stacks to TopMetal1 unrepaired (PDN-0179), so Metal5 is laid by the macro grid alone.
+# Metal1 and Metal5 both run east-west and never cross, so the rails and the Metal5 stripes are each tied to TopMetal1.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $m5_strap_width -spacing $m5_strap_spacing \
+    -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -spacing $tm1_strap_spacing \
     -pitch $tm1_strap_pitch -offset [expr {$tm1_strap_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Build the macro grid
 # The array supply of the 256-word macros is a band about 73 um high, so the Metal5 pitch stays well below it.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo [list $macro_halo $macro_halo] -grid_over_boundary
+# The grid's halo is narrow north and south, so that the rail of a row that ends just short of a macro keeps its vias.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -halo [list $macro_halo $sram_grid_halo_y] -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $m5_strap_width -spacing $m5_strap_spacing \
     -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -1,19 +1,36 @@
-# Layout flow through placement
+# Layout flow
 
 FLOW_BUILD := $(BUILD)/flow
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/open.tcl flow/settings.tcl $(SDC_FILES)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: synth floorplan scan place report picture equivalence early check-floorplan FORCE
+# GDS merge in KLayout
+STREAM := $(or $(PYTHON_EXE),python3)
+STREAM_VERSION := $(shell $(STREAM) -c 'import klayout.db as db; print("klayout", db.__version__)' 2>/dev/null)
+STREAM_ARGS := --top aracari_lzc --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(SRAM_MASTERS),--lef $(KIT_DIR)/sg13g2_sram/lef/$(master).lef) \
+	--cells $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach master,$(SRAM_MASTERS),--cells $(KIT_DIR)/sg13g2_sram/gds/$(master).gds) \
+	--allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$'
+
+.PHONY: synth floorplan scan place cts route finish views report picture route-picture equivalence early check-floorplan FORCE
 
 synth: $(FLOW_BUILD)/synth/aracari_lzc.v
 floorplan: $(FLOW_BUILD)/floorplan/aracari_lzc.odb
 scan: $(FLOW_BUILD)/scan/aracari_lzc.odb
 place: $(FLOW_BUILD)/place/aracari_lzc.odb
+cts: $(FLOW_BUILD)/cts/aracari_lzc.odb
+route: $(FLOW_BUILD)/route/aracari_lzc.odb
+finish: $(FLOW_BUILD)/finish/aracari_lzc.gds
+views: $(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_fast.lib
 report: $(FLOW_BUILD)/report/report.log
 picture: $(FLOW_BUILD)/picture/aracari_lzc.png
+route-picture: $(FLOW_BUILD)/route_picture/aracari_lzc.png
 equivalence: $(FLOW_BUILD)/equivalence/pass
 early: $(FLOW_BUILD)/early/pass
 
@@ -33,6 +50,16 @@ STAGE_INPUTS_scan = flow/scan_swap.tcl $(FLOW_COMMON)
 STAGE_TOOL_scan = $(ROUTER_VERSION)
 STAGE_INPUTS_place = flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 STAGE_TOOL_place = $(ROUTER_VERSION)
+STAGE_INPUTS_cts = flow/cts.tcl $(FLOW_COMMON)
+STAGE_TOOL_cts = $(ROUTER_VERSION)
+STAGE_INPUTS_route = flow/route.tcl $(FLOW_COMMON)
+STAGE_TOOL_route = $(ROUTER_VERSION)
+STAGE_INPUTS_finish = flow/finish.tcl flow/stream.py $(FLOW_COMMON)
+STAGE_TOOL_finish = $(ROUTER_VERSION) $(STREAM_VERSION)
+STAGE_INPUTS_views = flow/views.tcl $(FLOW_COMMON)
+STAGE_TOOL_views = $(ROUTER_VERSION)
+STAGE_INPUTS_route_picture = flow/picture.tcl flow/settings.tcl
+STAGE_TOOL_route_picture =
 STAGE_INPUTS_report = flow/report.tcl $(FLOW_COMMON)
 STAGE_TOOL_report = $(ROUTER_VERSION)
 STAGE_INPUTS_picture = flow/picture.tcl flow/settings.tcl
@@ -63,6 +90,28 @@ $(FLOW_BUILD)/place/aracari_lzc.odb: $(FLOW_BUILD)/place/inputs.sha256 $(FLOW_BU
 	STAGE_INPUT_DB=$(FLOW_BUILD)/scan/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
 		$(call router,flow/place.tcl,$(@D)/place.log)
 
+# Clock trees, the SRAM clocks hung early, setup and hold repair
+$(FLOW_BUILD)/cts/aracari_lzc.odb: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/place/aracari_lzc.odb
+	STAGE_INPUT_DB=$(FLOW_BUILD)/place/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
+		$(call router,flow/cts.tcl,$(@D)/cts.log)
+
+# Global and detailed routing, antenna repair
+$(FLOW_BUILD)/route/aracari_lzc.odb: $(FLOW_BUILD)/route/inputs.sha256 $(FLOW_BUILD)/cts/aracari_lzc.odb
+	STAGE_INPUT_DB=$(FLOW_BUILD)/cts/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
+		$(call router,flow/route.tcl,$(@D)/route.log)
+
+# Fill, final netlist and DEF, and the GDS merged with the cells' and SRAMs' layouts
+$(FLOW_BUILD)/finish/aracari_lzc.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW_BUILD)/route/aracari_lzc.odb
+	STAGE_INPUT_DB=$(FLOW_BUILD)/route/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
+		$(call router,flow/finish.tcl,$(@D)/finish.log)
+	$(STREAM) flow/stream.py $(@D)/aracari_lzc.def $@ $(STREAM_ARGS) > $(@D)/stream.log 2>&1 || { tail -n 20 $(@D)/stream.log; exit 1; }
+	grep -E '^[a-z ]+: ' $(@D)/stream.log || true
+
+# Abstract LEF and one Liberty model for each corner, each corner in a session of its own
+$(FLOW_BUILD)/views/aracari_lzc_%.lib: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds
+	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) VIEW_CORNER=$* \
+		$(call router,flow/views.tcl,$(@D)/views_$*.log)
+
 # Timing, congestion and utilization
 $(FLOW_BUILD)/report/report.log: $(FLOW_BUILD)/report/inputs.sha256 $(FLOW_BUILD)/place/aracari_lzc.odb
 	STAGE_INPUT_DB=$(FLOW_BUILD)/place/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
@@ -73,6 +122,12 @@ $(FLOW_BUILD)/report/report.log: $(FLOW_BUILD)/report/inputs.sha256 $(FLOW_BUILD
 # Picture of the placed layout
 $(FLOW_BUILD)/picture/aracari_lzc.png: $(FLOW_BUILD)/picture/inputs.sha256 $(FLOW_BUILD)/place/aracari_lzc.odb
 	PICTURE_DEF=$(FLOW_BUILD)/place/aracari_lzc.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1 \
+		|| { tail -n 20 $(@D)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Picture of the routed layout
+$(FLOW_BUILD)/route_picture/aracari_lzc.png: $(FLOW_BUILD)/route_picture/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds
+	PICTURE_DEF=$(FLOW_BUILD)/finish/aracari_lzc.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1 \
 		|| { tail -n 20 $(@D)/picture.log; exit 1; }
 	@echo "picture: $@"
 

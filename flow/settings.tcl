@@ -45,6 +45,8 @@ set macro_halo 6.0
 set logic_strip_width 440.0
 set pin_edge_blockage_width 30.0
 set pin_edge_density 40
+set column_edge_width 40.0
+set column_edge_density 30
 
 # Floorplan: pins
 set pin_file [file join [file dirname [info script]] pin_order.txt]
@@ -61,6 +63,7 @@ set m5_strap_pitch 37.8
 set tm1_strap_width 5.0
 set tm1_strap_spacing 5.0
 set tm1_strap_pitch 75.6
+set sram_grid_halo_y 1.0
 
 # Scan
 set scan_chain_count 8
@@ -71,13 +74,28 @@ set scan_flops {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1}
 set place_density 0.62
 set place_seed 1
 
-# Global routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-
 # Clock tree, fan-out held to the library's limit of 8
-set cts_cluster_size 8
-set cts_buffer_distance 100
+set clock_fanout_limit 8
+set cts_cluster_size $clock_fanout_limit
+set cts_buffer_distance 151.2
+set cts_max_skew 0.15
+set cts_buffer_pattern sg13g2_buf_*
+set cts_inverter_pattern sg13g2_inv_*
+set clock_gate_cells {sg13g2_slgcp_1}
+set sram_clock_lead 0.7
+set sram_tap_reach 250.0
+set cts_setup_margin 0.1
 set hold_margin 0.1
+set sram_hold_extra 0.08
+
+# Global routing
+set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.15}
+
+# Antennas, detailed routing and extraction
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set route_end_iteration 64
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Fill, without decap cells
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
