@@ -10,9 +10,9 @@ include tools/tools.mk
 -include tools/sim.mk
 include flow/flow.mk
 
-.PHONY: all test model-test cases signoff-ci gating signoff clean
+.PHONY: all test model-test cases signoff-ci gating signoff final-checks clean
 
-all: place
+all: handoff route-picture
 
 # Model and script tests
 model-test:
@@ -26,13 +26,25 @@ cases:
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
-# Share of flops behind clock gates in the placed netlist
-gating: place
-	$(PYTHON) scripts/gating_share.py $(BUILD)/flow/place/aracari_lzc.v
+# Share of flops behind clock gates
+GATING_NETLIST ?= $(BUILD)/flow/place/aracari_lzc.v
+gating: $(GATING_NETLIST)
+	$(PYTHON) scripts/gating_share.py $(GATING_NETLIST)
 
 # Everything CI runs, in order
 test: model-test signoff-ci place equivalence early check-floorplan gating reset-check scan-shift
 	@echo "test: all steps passed"
+
+# Sign-off of the finished layout, then the project's own checks of what it leaves out
+signoff: all
+	signoff run $(CONFIG) --out $(BUILD)/signoff/aracari_lzc; status=$$?; $(MAKE) final-checks && exit $$status
+
+FINAL_NETLIST := $(BUILD)/flow/finish/aracari_lzc.v
+final-checks: all
+	$(MAKE) check-floorplan
+	$(MAKE) gating GATING_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) reset-check RESET_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 
 clean:
 	rm -rf $(BUILD)/*

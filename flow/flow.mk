@@ -18,7 +18,7 @@ STREAM_ARGS := --top aracari_lzc --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATF
 	$(foreach master,$(SRAM_MASTERS),--cells $(KIT_DIR)/sg13g2_sram/gds/$(master).gds) \
 	--allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$'
 
-.PHONY: synth floorplan scan place cts route finish views report picture route-picture equivalence early check-floorplan FORCE
+.PHONY: handoff synth floorplan scan place cts route finish views report picture route-picture equivalence early check-floorplan FORCE
 
 synth: $(FLOW_BUILD)/synth/aracari_lzc.v
 floorplan: $(FLOW_BUILD)/floorplan/aracari_lzc.odb
@@ -31,6 +31,7 @@ views: $(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_
 report: $(FLOW_BUILD)/report/report.log
 picture: $(FLOW_BUILD)/picture/aracari_lzc.png
 route-picture: $(FLOW_BUILD)/route_picture/aracari_lzc.png
+handoff: $(FLOW_BUILD)/handoff/aracari_lzc.spef
 equivalence: $(FLOW_BUILD)/equivalence/pass
 early: $(FLOW_BUILD)/early/pass
 
@@ -60,6 +61,8 @@ STAGE_INPUTS_views = flow/views.tcl $(FLOW_COMMON)
 STAGE_TOOL_views = $(ROUTER_VERSION)
 STAGE_INPUTS_route_picture = flow/picture.tcl flow/settings.tcl
 STAGE_TOOL_route_picture =
+STAGE_INPUTS_handoff = flow/handoff.tcl $(FLOW_COMMON)
+STAGE_TOOL_handoff = $(ROUTER_VERSION)
 STAGE_INPUTS_report = flow/report.tcl $(FLOW_COMMON)
 STAGE_TOOL_report = $(ROUTER_VERSION)
 STAGE_INPUTS_picture = flow/picture.tcl flow/settings.tcl
@@ -111,6 +114,16 @@ $(FLOW_BUILD)/finish/aracari_lzc.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW_
 $(FLOW_BUILD)/views/aracari_lzc_%.lib: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds
 	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) VIEW_CORNER=$* \
 		$(call router,flow/views.tcl,$(@D)/views_$*.log)
+
+# Parasitics of the final layout, and the hand-off views gathered in one folder
+$(FLOW_BUILD)/handoff/aracari_lzc.spef: $(FLOW_BUILD)/handoff/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds \
+		$(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_fast.lib
+	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
+		$(call router,flow/handoff.tcl,$(@D)/handoff.log)
+	cp $(FLOW_BUILD)/finish/aracari_lzc.gds $(FLOW_BUILD)/finish/aracari_lzc.lef $(FLOW_BUILD)/finish/aracari_lzc.v $(@D)/
+	cp $(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_fast.lib $(@D)/
+	cp constraints/aracari_lzc.sdc constraints/aracari_lzc.func.sdc constraints/aracari_lzc.shift.sdc $(@D)/
+	@ls $(@D)
 
 # Timing, congestion and utilization
 $(FLOW_BUILD)/report/report.log: $(FLOW_BUILD)/report/inputs.sha256 $(FLOW_BUILD)/place/aracari_lzc.odb

@@ -5,7 +5,12 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/aracari_lzc.v"
-def = "build/flow/place/aracari_lzc.def"
+def = "build/flow/finish/aracari_lzc.def"
+gds = "build/flow/finish/aracari_lzc.gds"
+
+# The extra rules run on one core and are left out at a release of over 10,000 cells too
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
