@@ -58,6 +58,9 @@ that count: if it is high on any beat but the 1,024th, or low on the
 1,024th, the block sets ``IRQ_STATUS.FRAMING``. The tile is still taken as
 1,024 beats and coded.
 
+Between tiles, ``pix_tready`` waits for ``pix_tvalid``: it rises in the
+cycle after ``pix_tvalid`` is first seen high with ``RUN`` set and a bank
+free, so that the loader's clocks stay stopped while no tile is offered.
 ``pix_tready`` may fall after any beat, for example while both banks are
 busy. Beats are never lost or repeated.
 

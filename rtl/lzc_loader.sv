@@ -105,10 +105,11 @@ module lzc_loader #(
   assign closing = accept & (accepted == 10'd1023);
 
   // Take a new tile only while a bank is granted, and wait after a tile
-  // until the grant has seen its load_done
+  // until the grant has seen its load_done. Between tiles pix_tready waits
+  // for pix_tvalid, so that the loader's clocks stay stopped while idle.
   always_ff @(posedge clk) begin
     if (port_clear) ready_q <= 1'b0;
-    else ready_q <= (count_next != 2'd2) & ~hold & ~closing & ((accepted != 10'd0) | accept | load_enable);
+    else ready_q <= (count_next != 2'd2) & ~hold & ~closing & ((accepted != 10'd0) | accept | (load_enable & pix_tvalid));
   end
 
   assign pix_tready = ready_q;
