@@ -45,8 +45,8 @@ set macro_halo 6.0
 set logic_strip_width 440.0
 set pin_edge_blockage_width 30.0
 set pin_edge_density 40
-set column_edge_width 40.0
-set column_edge_density 30
+set column_edge_width 80.0
+set column_edge_density 45
 
 # Floorplan: pins
 set pin_file [file join [file dirname [info script]] pin_order.txt]
