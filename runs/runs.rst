@@ -2,8 +2,10 @@ Runs
 ====
 
 One line a run that decided something. Slack is setup at slow_1p08V_125C
-with 5% OCV and the specification's uncertainty, with ideal clocks before
-the clock tree. Area is cells and macros as placed. The record of each run
+and hold at fast_1p32V_m40C, with 5% OCV and the specification's
+uncertainty: with ideal clocks up to placement, from the flow's extraction
+for the route runs and from sign-off's own extraction for the sign-off
+runs. Area is cells and macros as placed, or as the column says. The record of each run
 is in the file that the last column names.
 
 .. list-table::
@@ -79,3 +81,53 @@ is in the file that the last column names.
      - --
      - --
      - ``mutants.rst``
+   * - route-1
+     - before 9693cd1
+     - detailed route
+     - +0.907
+     - 0
+     - +0.028
+     - 34 edges over adjusted capacity
+     - 0
+     - --
+     - ``first_pass.rst``
+   * - route-4
+     - 9693cd1
+     - GDS
+     - +1.026
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 364,514 cells
+     - ``first_pass.rst``
+   * - signoff-1
+     - 36bb83e
+     - whole sign-off
+     - +1.552 (shift -14.887)
+     - 0 (func)
+     - +0.081
+     - 0
+     - 0
+     - 2,160,000 die, 54.45%
+     - ``first_pass.rst``
+   * - route-5
+     - 6efc6dc
+     - GDS
+     - see signoff-2
+     - 0
+     - see signoff-2
+     - 0
+     - 0
+     - 358,712 cells
+     - ``first_pass.rst``
+   * - signoff-2
+     - 6efc6dc
+     - timing and layout groups
+     - +1.422
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 54.17%
+     - ``first_pass.rst``
