@@ -304,7 +304,6 @@ module aracari_lzc_tb;
   int    src_allow = 1 << 30;
   int    src_gap = 0;
   int    tiles_in = 0;
-  int    first_offer_cycle = -1;
   bit    no_new_tile = 1'b0;
 
   int    bs_ready_percent = 100;
@@ -428,7 +427,6 @@ module aracari_lzc_tb;
           clk_cycle + 1 >= src_tiles[src_pos].not_before && !chance(src_gap)) begin
         tile_t tile;
         tile = src_tiles[src_pos];
-        if (first_offer_cycle < 0) first_offer_cycle = clk_cycle + 1;
         pix_tvalid <= #DRIVE 1'b1;
         pix_tdata <= #DRIVE pix_pool[tile.id * TILE_BEATS + src_beat];
         pix_tlast <= #DRIVE tlast_for(tile.framing, src_beat);
@@ -772,13 +770,13 @@ module aracari_lzc_tb;
   endtask
 
   // tile queue
-  task automatic queue_tiles(int first, int count, int budget, int framing = FRAME_OK, int interval = 0);
+  task automatic queue_tiles(int first, int count, int budget, int framing = FRAME_OK, int not_before = 0);
     for (int t = 0; t < count; t++) begin
       tile_t tile;
       tile.id = first + t;
       tile.budget = budget;
       tile.framing = framing;
-      tile.not_before = interval == 0 ? 0 : clk_cycle + 16 + t * interval;
+      tile.not_before = not_before;
       src_tiles.push_back(tile);
     end
   endtask
@@ -855,21 +853,41 @@ module aracari_lzc_tb;
     end_checks(TILE_DONE);
   endtask
 
+  // Three tiles back to back give the full-load interval, and two more follow at twice that interval.
+  // The window is the second of those periods, so that the first one takes up the end of full load.
   task automatic run_half_load();
-    int first, count, budget, period;
-    realtime start_ns;
+    int first, count, budget, interval, period, offer;
     load_case("workload", first, count, budget);
-    if (count > 4) count = 4;
-    period = 2 * tile_cycles_limit();
+    if (count < 4) begin
+      fail("half_load needs four workload tiles");
+      return;
+    end
     if (budget != 0) reg_write(BUDGET, budget);
+
+    // measure the full-load interval while the loader fills the third tile
+    queue_tiles(first, 3, budget);
     reg_write(CTRL, 1);
-    queue_tiles(first, count, budget, FRAME_OK, period);
-    while (first_offer_cycle < 0 || clk_cycle < first_offer_cycle) @(posedge clk);
-    start_ns = $realtime;
-    $display("FIGURE half_load_start_ns %0d", longint'(start_ns));
-    wait_out(count, count * period);
-    if (clk_cycle > first_offer_cycle + count * period) fail("half load: tiles not done within the window");
-    while (clk_cycle < first_offer_cycle + count * period) @(posedge clk);
+    wait_out(1, 3 * tile_cycles_limit());
+    if (tiles_in != 2) fail("half load: the third tile was loaded before the first was out");
+    wait_out(2, tile_cycles_limit());
+    if (tiles_in != 3) fail("half load: the third tile was not loaded while the second was coded");
+    interval = tlast_cycle[1] - tlast_cycle[0];
+    period = 2 * interval;
+    note($sformatf("full-load interval %0d cycles, half-load period %0d cycles", interval, period));
+    $display("FIGURE half_load_period %0d", period);
+
+    // offer the fourth tile and then the first again, a period apart, once the third is out
+    wait_out(3, tile_cycles_limit());
+    offer = clk_cycle + 16;
+    queue_tiles(first + 3, 1, budget, FRAME_OK, offer);
+    queue_tiles(first, 1, budget, FRAME_OK, offer + period);
+
+    // window over the second period
+    while (clk_cycle < offer + period) @(posedge clk);
+    if (tiles_out != 4) fail("half load: the first half-load tile was not coded within its period");
+    $display("FIGURE half_load_start_ns %0d", longint'($realtime));
+    while (clk_cycle < offer + 2 * period) @(posedge clk);
+    if (tiles_out != 5) fail("half load: the second half-load tile was not coded within its period");
     $display("FIGURE half_load_end_ns %0d", longint'($realtime));
     end_checks(TILE_DONE);
   endtask

@@ -1,0 +1,519 @@
+#!/usr/bin/env python3
+"""Standard-cell power ratios of the load windows."""
+
+import argparse
+import concurrent.futures
+import hashlib
+import math
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+WINDOWS = {"workload": "full load", "half_load": "half load", "idle": "idle"}
+LIMITS = {"idle": 0.15, "half_load": 0.60}
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+EVENT = re.compile(r"^\[([\d.]+) ns\] tile (\S+) (in|out)\b")
+FIGURE = re.compile(r"^FIGURE (\w+) (-?\d+)\s*$")
+WINDOW_EDGE = re.compile(r"^POWER window_(from|to)_ns ([\d.]+) cycle (\d+)\s*$")
+BENCH_ERRORS = re.compile(r"^POWER ERRORS (\d+)\s*$")
+POWER_ROW = re.compile(r"^(\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+[\d.]+%\s*$")
+INSTANCE_ROW = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
+ANNOTATION_ROW = re.compile(r"^(vcd|unannotated)\s+(\d+)\s*$")
+
+
+class Failure(Exception):
+    pass
+
+
+def say(text):
+    print(f"power: {text}", flush=True)
+
+
+def read_text(path, what):
+    try:
+        return Path(path).read_text()
+    except OSError as error:
+        raise Failure(f"cannot read {what} {path}: {error.strerror}")
+
+
+def number(text, what):
+    try:
+        value = float(text)
+    except ValueError:
+        raise Failure(f"{what}: '{text}' is not a number")
+    if not math.isfinite(value):
+        raise Failure(f"{what}: '{text}' is not a finite number")
+    return value
+
+
+# Bench logs
+
+def read_bench_log(path):
+    events = {"in": [], "out": []}
+    figures = {}
+    text = read_text(path, "bench log")
+    for line in text.splitlines():
+        match = EVENT.match(line)
+        if match:
+            events[match.group(3)].append(float(match.group(1)))
+            continue
+        match = FIGURE.match(line)
+        if match:
+            figures[match.group(1)] = int(match.group(2))
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+    if not lines or lines[-1].strip() != "BENCH PASS":
+        raise Failure(f"{path} does not end in BENCH PASS")
+    return events, figures
+
+
+def figure(figures, name, path):
+    if name not in figures:
+        raise Failure(f"{path} has no FIGURE {name}")
+    return figures[name]
+
+
+def full_load_window(path, intervals):
+    events, figures = read_bench_log(path)
+    outs, ins = events["out"], events["in"]
+    tile_cycles = figure(figures, "tile_cycles", path)
+    if len(outs) < intervals + 1 or len(ins) < intervals + 2:
+        raise Failure(f"{path}: {len(outs)} tiles out, too few for {intervals} steady intervals")
+
+    # check the steady state: the loader fills tile k + 2 while tile k + 1 codes
+    lengths = [outs[k + 1] - outs[k] for k in range(intervals)]
+    period = sum(lengths) / (intervals * tile_cycles)
+    for k in range(intervals):
+        if not outs[k] < ins[k + 2] < outs[k + 1]:
+            raise Failure(f"{path}: tile {k + 2} is not loaded between tiles {k} and {k + 1} out, no steady state")
+        if abs(lengths[k] - tile_cycles * period) > period:
+            raise Failure(f"{path}: tile interval {k} is {lengths[k]:.1f} ns, not {tile_cycles} cycles")
+    return outs[0], outs[intervals], tile_cycles, period
+
+
+def half_load_window(path, tile_cycles, period):
+    events, figures = read_bench_log(path)
+    ins, outs = events["in"], events["out"]
+    start = figure(figures, "half_load_start_ns", path)
+    end = figure(figures, "half_load_end_ns", path)
+    cycles = figure(figures, "half_load_period", path)
+
+    # Tiles must be offered at half the full-load rate. One cycle either way on each of the two
+    # intervals is allowed, since the workload run gives its longest interval.
+    if abs(cycles - 2 * tile_cycles) > 2:
+        raise Failure(f"{path}: tiles offered every {cycles} clk cycles, "
+                      f"not twice the full-load interval of {tile_cycles}")
+    length = cycles * period
+    count = round((end - start) / length)
+    if count < 1 or abs(end - start - count * length) > period / 2:
+        raise Failure(f"{path}: half-load window {start} to {end} ns is not a whole number of {cycles}-cycle periods")
+
+    # check the period before the window and each one in it: one tile taken in and coded
+    for k in range(-1, count):
+        low, high = start + k * length, start + (k + 1) * length
+        taken = [index for index, time in enumerate(ins) if low <= time < high]
+        coded = [index for index, time in enumerate(outs) if low <= time < high]
+        if len(taken) != 1 or coded != taken:
+            where = "before the window" if k < 0 else f"{k} of the window"
+            raise Failure(f"{path}: half-load period {where} takes in tiles {taken} and codes tiles {coded}, "
+                          "not one tile of its own")
+    return start, end, count * cycles
+
+
+def idle_window(path, period):
+    _, figures = read_bench_log(path)
+    start = figure(figures, "idle_start_ns", path)
+    end = figure(figures, "idle_end_ns", path)
+    if end <= start:
+        raise Failure(f"{path}: idle window {start} to {end} ns is empty")
+    return start, end, round((end - start) / period)
+
+
+def windows(args):
+    full_from, full_to, tile_cycles, period = full_load_window(args.workload, args.intervals)
+    full_cycles = args.intervals * tile_cycles
+    half_from, half_to, half_cycles = half_load_window(args.half_load, tile_cycles, period)
+    idle_from, idle_to, idle_cycles = idle_window(args.idle, period)
+
+    # The power wrapper opens and closes the window a quarter period after the next rising edge.
+    # Ends that fall on a rising edge are moved half a period early so that they keep their own edge.
+    # The idle window opens on an hclk edge and keeps its time.
+    early = period / 2
+    rows = [
+        ("workload", full_from - early, full_to - early, full_cycles),
+        ("half_load", half_from - early, half_to - early, half_cycles),
+        ("idle", idle_from, idle_to - early, idle_cycles),
+    ]
+    text = "# run from_ns to_ns cycles\n"
+    text += "".join(f"{run} {start:.3f} {stop:.3f} {cycles}\n" for run, start, stop, cycles in rows)
+    Path(args.out).write_text(text)
+    for run, start, stop, cycles in rows:
+        say(f"{WINDOWS[run]} window {start:.3f} to {stop:.3f} ns, {cycles} clk cycles")
+    say(f"full-load interval {tile_cycles} clk cycles, half-load window {half_cycles} clk cycles")
+    say(f"simulated clk period {period:.4f} ns")
+
+
+def read_windows(path):
+    rows = {}
+    for line in read_text(path, "window list").splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4 or fields[0] not in WINDOWS:
+            raise Failure(f"{path}: unreadable line '{line}'")
+        rows[fields[0]] = (number(fields[1], path), number(fields[2], path), int(fields[3]))
+    missing = set(WINDOWS) - set(rows)
+    if missing:
+        raise Failure(f"{path} has no window for {', '.join(sorted(missing))}")
+    return rows
+
+
+# Gate-level runs
+
+def read_sim_log(path):
+    edges, errors = {}, None
+    for line in read_text(path, "simulation log").splitlines():
+        match = WINDOW_EDGE.match(line)
+        if match:
+            edges[match.group(1)] = (float(match.group(2)), int(match.group(3)))
+        match = BENCH_ERRORS.match(line)
+        if match:
+            errors = int(match.group(1))
+    if set(edges) != {"from", "to"}:
+        raise Failure(f"{path}: the activity window was not closed")
+    if errors is None:
+        raise Failure(f"{path}: no bench error count at the end of the window")
+    if errors:
+        raise Failure(f"{path}: the bench reported {errors} errors before the end of the window")
+    return edges["from"], edges["to"]
+
+
+def vcd_span(path):
+    """First and last time of a VCD file, in ns."""
+    scale = None
+    first = None
+    with open(path, "rb") as stream:
+        for line in stream:
+            match = re.match(rb"\$timescale\s+(\d+)\s*(fs|ps|ns)\s+\$end", line)
+            if match:
+                scale = int(match.group(1)) * {b"fs": 1e-6, b"ps": 1e-3, b"ns": 1.0}[match.group(2)]
+            if line.startswith(b"$enddefinitions"):
+                break
+        if scale is None:
+            raise Failure(f"{path}: no one-line timescale in the header")
+        for line in stream:
+            if line.startswith(b"#"):
+                first = int(line[1:])
+                break
+        stream.seek(0, os.SEEK_END)
+        stream.seek(max(0, stream.tell() - 65536))
+        tail = stream.read().splitlines()
+    stamps = [line for line in tail if line.startswith(b"#")]
+    if first is None or not stamps:
+        raise Failure(f"{path} holds no value changes")
+    return first * scale, int(stamps[-1][1:]) * scale
+
+
+def check_run(run, window, log, vcd):
+    want_from, want_to, want_cycles = window
+    (got_from, from_cycle), (got_to, to_cycle) = read_sim_log(log)
+    cycles = to_cycle - from_cycle
+    if abs(cycles - want_cycles) > 1:
+        raise Failure(f"{WINDOWS[run]}: the window holds {cycles} clk cycles, the bench's figures give {want_cycles}")
+    if not want_from <= got_from <= want_from + 2 * (got_to - got_from) / cycles:
+        raise Failure(f"{WINDOWS[run]}: the window opened at {got_from:.3f} ns, asked for {want_from:.3f} ns")
+    span_from, span_to = vcd_span(vcd)
+    if abs(span_from - got_from) > 0.002 or abs(span_to - got_to) > 0.002:
+        raise Failure(f"{WINDOWS[run]}: {vcd} spans {span_from:.3f} to {span_to:.3f} ns, "
+                      f"the run's window {got_from:.3f} to {got_to:.3f} ns")
+    return got_from, got_to, cycles
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+# Power analysis
+
+def tcl_list(paths):
+    return " ".join("{" + str(Path(path).resolve()) + "}" for path in paths)
+
+
+def power_script(args, vcd, out):
+    lines = [
+        "proc stop {message} { puts \"POWER-FAIL $message\"; exit 1 }",
+        f"foreach lef [list {tcl_list(args.lef)}] {{ read_lef $lef }}",
+        f"foreach lib [list {tcl_list(args.liberty)}] {{ read_liberty $lib }}",
+        f"read_verilog {{{Path(args.netlist).resolve()}}}",
+        f"link_design {args.top}",
+    ]
+    if args.spef:
+        lines.append(f"read_spef {{{Path(args.spef).resolve()}}}")
+    else:
+        lines += [
+            f"read_def -incremental {{{Path(args.def_file).resolve()}}}",
+            f"source {{{Path(args.rc).resolve()}}}",
+            "estimate_parasitics -placement",
+        ]
+    lines += [
+        f"read_sdc {{{Path(args.sdc).resolve()}}}",
+        f"read_vcd -scope {args.scope} {{{Path(vcd).resolve()}}}",
+        f"report_power -digits 6 > {{{out}/design.txt}}",
+        f"set macros [get_cells -quiet -filter \"ref_name =~ {args.macro_pattern}\" *]",
+        f"set macro_file [open {{{out}/macros.txt}} w]",
+        "puts $macro_file \"count [llength $macros]\"",
+        "close $macro_file",
+        f"if {{[llength $macros]}} {{ report_power -instances $macros -digits 6 >> {{{out}/macros.txt}} }}",
+        f"report_power -instances [get_cells *] -digits 6 > {{{out}/instances.txt}}",
+        f"report_activity_annotation > {{{out}/annotation.txt}}",
+        "puts POWER-DONE",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def run_power(args, run, vcd):
+    out = (Path(args.work) / run).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    for name in ("design.txt", "macros.txt", "instances.txt", "annotation.txt"):
+        (out / name).unlink(missing_ok=True)
+    script = out / "power.tcl"
+    script.write_text(power_script(args, vcd, out))
+    log = out / "power.log"
+    command = [args.sta, "-no_splash", "-threads", "1", "-exit", str(script)]
+    try:
+        with open(log, "w") as stream:
+            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT)
+    except OSError as error:
+        raise Failure(f"{WINDOWS[run]}: cannot start {args.sta}: {error.strerror}")
+    text = log.read_text()
+    if result.returncode != 0 or "POWER-DONE" not in text:
+        tail = "\n".join(text.splitlines()[-8:])
+        raise Failure(f"{WINDOWS[run]}: power analysis stopped, see {log}\n{tail}")
+    if args.spef and re.search(r"spef line \d+, .* not found", text):
+        raise Failure(f"{WINDOWS[run]}: the SPEF names nets or pins that the netlist lacks, see {log}")
+    if "differs from SDC clock period" in text:
+        raise Failure(f"{WINDOWS[run]}: the activity's clock period differs from the constraints, see {log}")
+    return out
+
+
+def parse_design(path):
+    groups = {}
+    for line in read_text(path, "power report").splitlines():
+        match = POWER_ROW.match(line)
+        if match and match.group(1) in GROUPS:
+            groups[match.group(1)] = [number(match.group(k), path) for k in range(2, 6)]
+    missing = [name for name in GROUPS if name not in groups]
+    if missing:
+        raise Failure(f"{path}: no {', '.join(missing)} line")
+    return groups
+
+
+def parse_instances(path):
+    rows = {}
+    for line in read_text(path, "instance report").splitlines():
+        match = INSTANCE_ROW.match(line)
+        if match and match.group(1)[0].isdigit():
+            rows[match.group(5)] = [number(match.group(k), path) for k in range(1, 5)]
+    return rows
+
+
+def analyse(args, run, out):
+    groups = parse_design(out / "design.txt")
+    macro_text = read_text(out / "macros.txt", "macro report")
+    count = re.match(r"count (\d+)", macro_text)
+    if not count:
+        raise Failure(f"{out}/macros.txt: no macro count")
+    macros = parse_instances(out / "macros.txt")
+    if len(macros) != int(count.group(1)) or len(macros) != args.macros:
+        raise Failure(f"{WINDOWS[run]}: {len(macros)} macro instances found, {args.macros} expected")
+
+    # standard cells: the design total less every macro instance, checked against the group sums
+    cells = [groups["Total"][k] - sum(row[k] for row in macros.values()) for k in range(4)]
+    grouped = sum(groups[name][3] for name in ("Sequential", "Combinational", "Clock", "Pad"))
+    if abs(cells[3] - grouped) > 1e-3 * groups["Total"][3] + 1e-12:
+        raise Failure(f"{WINDOWS[run]}: cells less macros give {cells[3]:.6e} W, the cell groups {grouped:.6e} W")
+    if cells[3] <= 0.0 or cells[0] + cells[1] <= 0.0:
+        raise Failure(f"{WINDOWS[run]}: no dynamic standard-cell power")
+
+    # every pin of the netlist must take its activity from the simulation
+    annotation = {}
+    for line in read_text(out / "annotation.txt", "annotation report").splitlines():
+        match = ANNOTATION_ROW.match(line.strip())
+        if match:
+            annotation[match.group(1)] = int(match.group(2))
+    if "vcd" not in annotation:
+        raise Failure(f"{out}/annotation.txt: no annotated pin count")
+    unannotated = annotation.get("unannotated", 0)
+    if annotation["vcd"] == 0 or unannotated > args.unannotated * (annotation["vcd"] + unannotated):
+        raise Failure(f"{WINDOWS[run]}: {unannotated} pins have no activity and {annotation['vcd']} have, "
+                      "the activity does not match the netlist")
+    return {"cells": cells, "macro": groups["Total"][3] - cells[3], "groups": groups, "macros": set(macros),
+            "annotated": annotation["vcd"], "unannotated": unannotated,
+            "instances": parse_instances(out / "instances.txt")}
+
+
+def unit_of(name):
+    name = name.replace("\\", "")
+    if name.startswith("clkbuf") or name.startswith("clkload"):
+        return "(clock tree)"
+    if "." not in name and "$" not in name:
+        return "(unnamed logic)"
+    return name.split(".")[0].split("$")[0]
+
+
+def breakdown(result, limit):
+    units = {}
+    for name, row in result["instances"].items():
+        if name not in result["macros"]:
+            unit = unit_of(name)
+            units[unit] = units.get(unit, 0.0) + row[3]
+    return sorted(units.items(), key=lambda item: -item[1])[:limit]
+
+
+def milliwatts(value):
+    return f"{value * 1e3:.4f}"
+
+
+def write_report(args, results, spans, ratios, verdicts):
+    parasitics = f"SPEF {args.spef}" if args.spef else f"placement estimate from {args.def_file}"
+    lines = [
+        "Aracari-LZC standard-cell power, typical corner",
+        "",
+        f"Netlist      {args.netlist} (sha256 {digest(args.netlist)[:12]})",
+        f"Parasitics   {parasitics}",
+        f"Liberty      {', '.join(Path(path).name for path in args.liberty)}",
+        f"Macros       {args.macros} instances of {args.macro_pattern}, subtracted from the design total",
+        "",
+        f"{'Window':<10} {'From (ns)':>12} {'To (ns)':>12} {'Cycles':>7} {'Internal':>9} {'Switching':>9} "
+        f"{'Leakage':>9} {'Cells':>9} {'Macros':>9}  (mW)",
+    ]
+    for run, label in WINDOWS.items():
+        start, stop, cycles = spans[run]
+        cells = results[run]["cells"]
+        lines.append(f"{label:<10} {start:>12.3f} {stop:>12.3f} {cycles:>7} {milliwatts(cells[0]):>9} "
+                     f"{milliwatts(cells[1]):>9} {milliwatts(cells[2]):>9} {milliwatts(cells[3]):>9} "
+                     f"{milliwatts(results[run]['macro']):>9}")
+    lines += ["", f"{'Ratio':<22} {'Measured':>9} {'Limit':>7}  Result"]
+    for run in LIMITS:
+        lines.append(f"{WINDOWS[run] + ' / full load':<22} {ratios[run] * 100:>8.1f}% {LIMITS[run] * 100:>6.1f}%  "
+                     f"{verdicts[run]}")
+    lines += ["", "Idle power by unit (mW)"]
+    for unit, value in breakdown(results["idle"], 8):
+        lines.append(f"  {unit:<30} {milliwatts(value):>9}")
+    overall = "PASS" if all(verdict == "PASS" for verdict in verdicts.values()) else "FAIL"
+    lines += ["", f"Result: {overall}"]
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    return overall
+
+
+def pairs(items, what):
+    table = {}
+    for item in items:
+        run, _, path = item.partition("=")
+        if run not in WINDOWS or not path:
+            raise Failure(f"{what} '{item}' is not RUN=FILE with RUN one of {', '.join(WINDOWS)}")
+        table[run] = path
+    missing = set(WINDOWS) - set(table)
+    if missing:
+        raise Failure(f"no {what} for {', '.join(sorted(missing))}")
+    return table
+
+
+def report(args):
+    activity = pairs(args.activity, "activity")
+    logs = pairs(args.sim_log, "simulation log")
+    if not args.spef and not (args.def_file and args.rc):
+        raise Failure("the parasitics need --spef, or --def and --rc for a placement estimate")
+    inputs = [args.netlist, args.sdc, args.windows, *args.liberty, *args.lef, *activity.values(), *logs.values()]
+    inputs += [args.spef] if args.spef else [args.def_file, args.rc]
+    for path in inputs:
+        if not Path(path).is_file() or Path(path).stat().st_size == 0:
+            raise Failure(f"missing or empty input {path}")
+
+    # check each window against the bench's figures, and keep the three apart
+    window_rows = read_windows(args.windows)
+    spans = {run: check_run(run, window_rows[run], logs[run], activity[run]) for run in WINDOWS}
+    sums = {}
+    for run, path in activity.items():
+        say(f"{WINDOWS[run]}: {spans[run][2]} clk cycles, activity {path}")
+        sums.setdefault(digest(path), []).append(run)
+    for runs in sums.values():
+        if len(runs) > 1:
+            raise Failure(f"{' and '.join(WINDOWS[run] for run in runs)} have the same activity file content")
+    periods = [(stop - start) / cycles for start, stop, cycles in spans.values()]
+    if max(periods) - min(periods) > 1e-4 * max(periods):
+        raise Failure(f"the windows give clk periods from {min(periods):.4f} to {max(periods):.4f} ns")
+
+    say(f"parasitics: {'SPEF ' + args.spef if args.spef else 'placement estimate'}")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        jobs = {run: pool.submit(run_power, args, run, activity[run]) for run in WINDOWS}
+        outs = {run: job.result() for run, job in jobs.items()}
+    results = {}
+    for run in WINDOWS:
+        results[run] = analyse(args, run, outs[run])
+        cells = results[run]["cells"]
+        say(f"{WINDOWS[run]}: cells {milliwatts(cells[3])} mW (internal {milliwatts(cells[0])}, "
+            f"switching {milliwatts(cells[1])}, leakage {milliwatts(cells[2])}), "
+            f"macros {milliwatts(results[run]['macro'])} mW, {results[run]['annotated']} pins annotated")
+
+    full = results["workload"]["cells"][3]
+    ratios = {run: results[run]["cells"][3] / full for run in LIMITS}
+    verdicts = {run: "PASS" if ratios[run] <= LIMITS[run] else "FAIL" for run in LIMITS}
+    overall = write_report(args, results, spans, ratios, verdicts)
+    for run in LIMITS:
+        say(f"{WINDOWS[run]} / full load {ratios[run] * 100:.1f}% against {LIMITS[run] * 100:.0f}%: {verdicts[run]}")
+    say(f"report {args.out}: {overall}")
+    return 0 if overall == "PASS" else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    window_parser = commands.add_parser("windows", help="activity windows from the bench logs of the RTL runs")
+    window_parser.add_argument("--workload", required=True, help="log of the workload run")
+    window_parser.add_argument("--half-load", required=True, help="log of the half_load run")
+    window_parser.add_argument("--idle", required=True, help="log of the idle run")
+    window_parser.add_argument("--intervals", type=int, default=2, help="tile intervals in the full-load window")
+    window_parser.add_argument("--out", required=True, help="window list to write")
+
+    report_parser = commands.add_parser("report", help="power of each window and the ratios")
+    report_parser.add_argument("--netlist", required=True)
+    report_parser.add_argument("--top", default="aracari_lzc")
+    report_parser.add_argument("--spef", help="parasitics of the routed netlist")
+    report_parser.add_argument("--def", dest="def_file", help="placed DEF for wire estimates without SPEF")
+    report_parser.add_argument("--rc", help="layer and wire RC commands for the wire estimates")
+    report_parser.add_argument("--lef", action="append", default=[], required=True)
+    report_parser.add_argument("--liberty", action="append", default=[], required=True)
+    report_parser.add_argument("--sdc", required=True)
+    report_parser.add_argument("--windows", required=True, help="window list of the windows step")
+    report_parser.add_argument("--activity", action="append", default=[], help="RUN=VCD")
+    report_parser.add_argument("--sim-log", action="append", default=[], help="RUN=LOG of the gate-level run")
+    report_parser.add_argument("--scope", default="power_tb/bench/dut")
+    report_parser.add_argument("--macro-pattern", default="RM_IHPSG13_*")
+    report_parser.add_argument("--macros", type=int, default=6, help="macro instances expected")
+    report_parser.add_argument("--unannotated", type=float, default=0.001, help="largest share of pins without activity")
+    report_parser.add_argument("--sta", default="openroad")
+    report_parser.add_argument("--jobs", type=int, default=3)
+    report_parser.add_argument("--work", default="build/power/analysis")
+    report_parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    try:
+        if args.command == "windows":
+            windows(args)
+            return 0
+        return report(args)
+    except Failure as error:
+        say(f"FAIL {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
