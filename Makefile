@@ -8,6 +8,7 @@ CONFIG := signoff/aracari_lzc.toml
 
 include tools/tools.mk
 -include tools/sim.mk
+-include tools/power.mk
 include flow/flow.mk
 
 .PHONY: all test model-test cases signoff-ci gating signoff final-checks clean
@@ -45,6 +46,7 @@ final-checks: all
 	$(MAKE) gating GATING_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-check RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) power
 
 clean:
 	rm -rf $(BUILD)/*
