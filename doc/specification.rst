@@ -394,8 +394,30 @@ so the column is crossed east-west only on Metal5.
 Die estimate at 54% utilization: the macros cover 743,000 um2. With about
 31,000 cells of 18 um2 on average (560,000 um2), cells and macros need
 1.30 mm2, and a core of 1.30 / 0.54 = 2.41 mm2, which is 1,268 x 1,902 um as
-a 2:3 rectangle. The plan takes a 1,280 x 1,920 um die. The outline is fixed
-at RTL freeze from the synthesized cell area.
+a 2:3 rectangle. The plan took a 1,280 x 1,920 um die, to be fixed at RTL
+freeze from the real cell area.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 52f9f76 (the loader change that keeps its
+clocks stopped between tiles), with ``LANES`` = 4. Synthesis gives 13,261
+cells, far fewer than the 31,000 of the plan, and placement with scan flops,
+repair and the clock tree takes the cell area to about 360,000 um2. The
+outline that this fixes:
+
+==========================  ============================
+item                        value
+==========================  ============================
+die                         1,200 x 1,800 um, 2,160,000 um2
+core                        1,159.68 x 1,753.92 um, 2,033,986 um2
+cells and macros            1,101,791 um2 (sign-off run signoff-2)
+utilization                 54.2%
+==========================  ============================
+
+The die is still a 3:2 rectangle with the long edge west, and the macro
+column of 1,443 um leaves regions of 155 um south and north of it. A later
+RTL change needs a reason from a report, a review or a failing test.
 
 Pins on the west edge are on Metal3, in the hub's port order from south to
 north: the pixel stream, the bitstream, the AHB-Lite slave and the
