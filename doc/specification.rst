@@ -429,7 +429,7 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 52f9f76 (the loader change that keeps its
-clocks stopped between tiles), with ``LANES`` = 4. Synthesis gives 13,261
+clocks stopped between tiles), with ``LANES`` = 4. Synthesis gives 13,251
 cells, far fewer than the 31,000 of the plan, and placement with scan flops,
 repair and the clock tree takes the cell area to about 360,000 um2. The
 outline that this fixes:

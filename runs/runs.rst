@@ -131,3 +131,33 @@ is in the file that the last column names.
      - 0
      - 54.17%
      - ``first_pass.rst``
+   * - power-1
+     - 36bb83e
+     - power ratios, placed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - idle 15.1%, half load 57.9% (47% rate)
+     - ``signoff_3.rst``
+   * - signoff-3
+     - 2fb01d6
+     - whole sign-off, GDS
+     - +1.422
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 54.2%, 358,712 cells
+     - ``signoff_3.rst``
+   * - power-2
+     - 2fb01d6
+     - power ratios, routed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - idle 14.8%, half load 57.9%
+     - ``signoff_3.rst``

@@ -5,89 +5,105 @@ camera SoC, built as one flat hard macro, `aracari_lzc`, in IHP SG13G2. It
 takes 64 x 64 tiles of 12-bit pixels on a 48-bit AXI4-Stream port, applies
 three levels of reversible 5/3 lifting in place, codes the coefficients bit
 plane by bit plane without lists, and sends each tile on a 32-bit AXI4-Stream
-port, truncated at a programmed byte budget. An AHB-Lite slave on the fabric
-clock holds the budget, start, status and interrupt. The core clock runs at
-115 MHz. The block has six SRAM macros and, at four lanes, about 13,300
-standard cells.
+port, truncated at a programmed byte budget. An AHB-Lite slave on the 50 MHz
+fabric clock holds the budget, start, status and interrupt. The core clock
+runs at 115 MHz. The block has six SRAM macros and, at four lanes, 13,251
+synthesized standard cells.
 
-![Placed layout, run place-3](runs/place-trial.png)
+![Routed layout](runs/route.png)
 
-The placed layout of run place-3: the six SRAMs in one column on the east
-edge, the logic strip to their west, the signal pins on the west edge.
+The routed layout: the six SRAMs in one column on the east edge, the logic
+strip to their west, the signal pins on the west edge, clocks, resets and
+scan on the south edge.
 
 ## Targets and results
 
-Figures are from commit 2d1ad55 (RTL, constraints and flow) and the runs in
-`runs/runs.rst`. The layout has been taken through placement only, so timing
-is with ideal clocks and estimated wires.
+Figures are from commit 2fb01d6 (RTL frozen at 52f9f76) and sign-off run
+signoff-3 in `runs/runs.rst`, unless the last column names another run.
+Sign-off extracts its own parasitics, with maximum RC at the slow corner and
+minimum RC at the fast one, and 5% OCV.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock setup, slow_1p08V_125C, 5% OCV | slack >= 0 at sign-off | +1.12 ns placed, ideal clocks | place-3 |
-| Fabric clock setup | slack >= 0 at sign-off | +4.38 ns placed | place-3 |
-| Hold, fast_1p32V_m40C and slow | slack >= 0 | not run (no clock tree yet) | -- |
+| Core clock 115 MHz, setup, slow_1p08V_125C | slack >= 0 | +1.422 ns | signoff-3 |
+| Setup, fast_1p32V_m40C | slack >= 0 | +3.398 ns | signoff-3 |
+| Hold, fast_1p32V_m40C (50 ps uncertainty) | slack >= 0 | +0.089 ns | signoff-3 |
+| Hold, slow_1p08V_125C | slack >= 0 | +0.332 ns | signoff-3 |
+| Scan shift mode, 25 MHz, worst setup | slack >= 0 | +7.773 ns | signoff-3 |
+| Fabric clock 50 MHz, crossings bounded | at most 8.695 ns | all bounded, none missed | signoff-3 |
+| I/O budgets (3.5, 3.9 and 10 ns), port register skew | met | met, skew 0.068 ns | signoff-3 |
 | Throughput, 4 lanes | at most 16,384 cycles a tile | 15,428 cycles | bench `workload` |
 | Lanes | 2 to 4 | 4 | bench `workload` |
-| Cells | about 31,000 planned | 13,267 (LANES = 4), 10,724 at 2 lanes | synth-1, place-3 |
-| Utilization | 54% | 53.1% (trial 1,200 x 1,800 um die) | place-3 |
-| Flops behind clock gates | at least 90% | 97.5% (placed netlist) | place-3 |
-| Equivalence, placed netlist to RTL | proved | proved | place-3 |
-| Bench runs | all pass | 12 of 12 | sign-off `bench` |
-| Coverage | 90% of lines and branches | passes | sign-off `coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 80%, 70% | sign-off `mutants` |
-| Static IR drop | 3% a rail | not run | -- |
-| Idle power | at most 15% of full load | not run | -- |
-| Half-load power | at most 60% of full load | not run | -- |
-| DRC, LVS, antennas | clean | not run | -- |
+| Cells | about 31,000 planned | 13,251 synthesized (10,724 at 2 lanes) | signoff-3, synth-1 |
+| Outline | 3:2, long edge west, 54% | 1,200 x 1,800 um, 54.2% | signoff-3 |
+| Flops behind clock gates | at least 90% | 97.5% | own gating check |
+| Idle power, standard cells | at most 15% of full load | 14.8% (1.99 of 13.46 mW) | own power check |
+| Half-load power, standard cells | at most 60% of full load | 57.9% (7.79 of 13.46 mW) | own power check |
+| Static IR drop | 3% a rail | 0.037% (pins as ideal supplies) | signoff-3 |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as limited | signoff-3 |
+| DRC, LVS, antennas, router rules | clean | 0, clean, 0, 0 | signoff-3 |
+| Equivalence, netlist to RTL | proved | proved | signoff-3 |
+| Coverage | 90% of lines and branches | 99.6% and 98.6% | signoff-3 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83%, 75% | signoff-3 |
+| Scan chains | 8, no clock mixed | 8 (7 on clk, 1 on hclk), all shift | own scan shift check |
 
 ## Status
 
-Closed: the specification and interface (`doc/`), the bit-exact Python model
-with its decoder (`model/`), the RTL of every unit at full size (`rtl/`), the
-self-checking top-level testbench (`tb/`), constraints for the `func` and
-`shift` modes (`constraints/`), and the flow through placement with scan
-insertion (`flow/`). Sign-off's `lock`, `design`, `bench` and `coverage`
-pass, as do its early checks (`sdc`, `constrained`, `exceptions`) on the
-placed layout.
+The design is not signed off: the sign-off command ends with SIGNOFF OPEN,
+because one item stays on the pending list.
 
-Open, each listed in `signoff/pending` where sign-off measures it:
+- Mutants: the bench catches 25 of the 30 mutants drawn over all modules
+  (83%, against 85%) and 15 of the 20 drawn in control logic (75%, against
+  70%). The five survivors change nothing at the ports; `runs/mutants.rst`
+  gives each one's reason. The design and the draw were not changed to
+  remove them. This row stands in `signoff/pending`.
 
-- Mutants: 80% caught against 85%. The bench is being extended for the six
-  survivors.
-- Clock tree, hold repair at both corners, routing, fill, GDS and the full
-  sign-off run have not been run. The design is not signed off.
-- The power grid has Metal5 stripes only over the macros, not over the whole
-  core as the specification's floorplan plans.
-- The die outline (1,200 x 1,800 um) is a trial one until RTL freeze.
-- Power ratios, IR drop and the four-state reset check have no run yet.
+Everything else that the command checks passes: function, logic,
+equivalence, crossings, timing in both modes at all three corners, layout,
+power grid, IR drop, DRC and LVS. The project's own checks pass too: the
+floorplan and scan targets, the gating share, the four-state reset check,
+the scan shift through all eight chains, and the power ratios.
+
+Left open or unchecked, as plain statements:
+
+- Static IR drop is computed with the block's TopMetal1 pins as ideal
+  supplies, because the chip's TopMetal2 strap pitch is not known here, so
+  the figure is far below what the chip will see.
+- The Liberty models are written by the router's timing-model writer, which
+  leaves out the through- and to-exceptions of the constraints, so they may
+  be tighter than the block.
+- The power ratios rest on one workload of four noise tiles and on activity
+  without cell delays, so glitch power is left out. The idle ratio has 0.2
+  points of margin.
 
 ## Building
 
 You need the tools of `tools/README.rst`, the IHP SG13G2 kit in `$PDK_ROOT`,
-the flow scripts' platform in `$FLOW_HOME`, Verilator, Python 3 with pytest,
-and the machine's `signoff` command, which is the project's sign-off.
+the flow scripts' platform in `$FLOW_HOME`, Verilator, KLayout, Python 3 with
+pytest, and the machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | Everything CI runs: model tests, sign-off's source checks (lock, design, bench, coverage, mutants), synthesis and placement, equivalence, sign-off's early checks, the floorplan and gating checks |
-| `make place` | Synthesis, floorplan, scan and placement into `build/flow/` |
+| `make test` | Everything CI runs: model and script tests, sign-off's source checks (lock, design, bench, coverage, mutants), synthesis and placement, equivalence, sign-off's early checks, the floorplan, gating, reset and scan checks |
+| `make` | The layout to GDS, and the hand-off views in `build/flow/handoff/`: GDS, abstract LEF, Liberty for the slow and fast corners, netlist, SPEF and SDC |
+| `make signoff` | The above, the sign-off command on the finished layout, then the project's own checks and the power ratios |
 | `make bench` | The bench runs in the simulator |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the model |
 
 `.ci/run` installs what CI needs and calls `make test`.
 
-## Layout of the repository
+## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification (with floorplan, clocking and RTL freeze), interface, design review table |
 | `model/` | reference model and decoder |
 | `rtl/` | SystemVerilog, one module a file |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, reset, scan shift and power benches |
 | `tests/` | model and script tests, bench vectors (`tests/cases/`) |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, scan and placement scripts, settings, pin order |
+| `flow/` | floorplan, scan, placement, clock tree, routing, finish and hand-off scripts, settings, pin order |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the floorplan and gating checks |
+| `scripts/` | floorplan, gating and power checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `runs/` | run table and records |
+| `runs/` | run table, records and sign-off figures |
