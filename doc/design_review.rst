@@ -43,8 +43,9 @@ test or run that covers it. "Bench" names a run of the top-level testbench
      - One read of each word before its first group, an update per group
        with forwarding within 5 cycles, one write after the last group, and
        reads and writes in fixed, different slots (9 accesses in 16 cycles).
-     - Bench ``workload``: ``FIGURE tile_cycles`` against 16,384, with every
-       beat compared with the model.
+     - Bench ``workload``: ``FIGURE tile_cycles`` (15,428) held to the
+       coding side's budget of 15,724, with every beat compared with the
+       model.
    * - 3
      - AHB-Lite slave cannot answer under the all-registered port rule
      - high
@@ -64,8 +65,9 @@ test or run that covers it. "Bench" names a run of the top-level testbench
        some 770 pins miss by about 0.8 ns.
      - SRAM clock pins clocked about 0.7 ns early. The rest is repaired at
        both corners, with room for 1,500 delay cells in the channels.
-     - Sign-off timing, hold at both corners after the clock tree and
-       routing. Not yet run: the layout stops at placement.
+     - Sign-off run signoff-3: hold +0.089 ns at the fast corner and
+       +0.332 ns at the slow one, after the tree (SRAM clock pins 0.50 to
+       0.72 ns early) and routing.
    * - 5
      - Resynchronizing ``hresetn`` loses the first AHB access
      - high
@@ -106,7 +108,8 @@ test or run that covers it. "Bench" names a run of the top-level testbench
        tracks.
      - 140 um bank channels. The request select moved to the logic strip,
        so one write bus and one read bus cross each mouth.
-     - Congestion at placement (``runs/``). Global route not yet run.
+     - Global route of runs route-2 to route-5: no gcell edge over
+       capacity at the channel mouths or anywhere else.
    * - 9
      - Locked planned size is twice the estimate
      - medium
