@@ -36,16 +36,16 @@ minimum RC at the fast one, and 5% OCV.
 | Lanes | 2 to 4 | 4 | bench `workload` |
 | Cells | about 31,000 planned | 13,251 synthesized (10,724 at 2 lanes) | signoff-3, synth-1 |
 | Outline | 3:2, long edge west, 54% | 1,200 x 1,800 um, 54.2% | signoff-3 |
-| Flops behind clock gates | at least 90% | 97.5% | own gating check |
-| Idle power, standard cells | at most 15% of full load | 14.8% (1.99 of 13.46 mW) | own power check |
-| Half-load power, standard cells | at most 60% of full load | 57.9% (7.79 of 13.46 mW) | own power check |
+| Flops behind clock gates | at least 90% | 97.5% | signoff-3, own check |
+| Idle power, standard cells | at most 15% of full load | 14.8% (1.99 of 13.46 mW) | power-2 |
+| Half-load power, standard cells | at most 60% of full load | 57.9% (7.79 of 13.46 mW) | power-2 |
 | Static IR drop | 3% a rail | 0.037% (pins as ideal supplies) | signoff-3 |
 | Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as limited | signoff-3 |
 | DRC, LVS, antennas, router rules | clean | 0, clean, 0, 0 | signoff-3 |
 | Equivalence, netlist to RTL | proved | proved | signoff-3 |
 | Coverage | 90% of lines and branches | 99.6% and 98.6% | signoff-3 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 83%, 75% | signoff-3 |
-| Scan chains | 8, no clock mixed | 8 (7 on clk, 1 on hclk), all shift | own scan shift check |
+| Scan chains | 8, no clock mixed | 8 (7 on clk, 1 on hclk), all shift | signoff-3, own check |
 
 ## Status
 
