@@ -96,7 +96,7 @@ pytest, and the machine's `signoff` command, which is the project's sign-off.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (with floorplan, clocking and RTL freeze), interface, design review table |
+| `doc/` | specification (with floorplan, clocking and RTL freeze), interface, integration notes, design review table |
 | `model/` | reference model and decoder |
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level testbench, reset, scan shift and power benches |
