@@ -367,6 +367,9 @@ budget                 to core     held 16-bit value, qualified by a request
                                    toggle through a synchronizer and
                                    acknowledged by a toggle back
 core reset state       to fabric   level, two-flop synchronizer
+fabric reset state     to core     level from an hclk register, two-flop
+                                   reset synchronizer
+busy                   to fabric   level, two-flop synchronizer
 tile done              to fabric   toggle, synchronizer, edge detect
 framing error          to fabric   toggle, synchronizer, edge detect
 =====================  ==========  ==========================================

@@ -161,3 +161,13 @@ is in the file that the last column names.
      - --
      - idle 14.8%, half load 57.9%
      - ``signoff_3.rst``
+   * - signoff-4
+     - bc4c5b4
+     - make signoff, clean checkout
+     - +1.422
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 54.2%, record within 2%
+     - ``signoff_3.rst``

@@ -91,3 +91,23 @@ At idle the clock tree draws 1.63 of the 1.99 mW, most of it in the clk
 trunk that always runs to the 56 clock gates. The idle margin is 0.2
 points. Glitch power is left out, because the activity comes from a run
 without cell delays.
+
+make signoff from a clean checkout
+----------------------------------
+
+Run signoff-4 cloned the repository at commit bc4c5b4 into an empty folder
+and ran ``make signoff`` there, with the machine's environment and an empty
+home folder. It rebuilt synthesis, the layout, the GDS and the hand-off
+views, ran the sign-off command and then the own checks, in 24 min 52 s, and
+exited 0::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF OPEN aracari_lzc (not signed off): 29 passed; open: mutants
+    gating_share: share 97.5% (at least 90%)
+    reset-check: netlist PASS
+    scan-shift: PASS
+    power: idle / full load 14.8% against 15%: PASS
+    power: half load / full load 57.9% against 60%: PASS
+
+Every recorded figure lay within 2% of ``runs/signoff.csv``, so the layout
+rebuilds as recorded.

@@ -58,7 +58,9 @@ because one item stays on the pending list.
   gives each one's reason. The design and the draw were not changed to
   remove them. This row stands in `signoff/pending`.
 
-Everything else that the command checks passes: function, logic,
+`make signoff` from a clean checkout (run signoff-4) rebuilds the layout
+and the hand-off views, gives the same figures as the recorded run, and
+exits 0 with SIGNOFF OPEN. Everything else that the command checks passes: function, logic,
 equivalence, crossings, timing in both modes at all three corners, layout,
 power grid, IR drop, DRC and LVS. The project's own checks pass too: the
 floorplan and scan targets, the gating share, the four-state reset check,
