@@ -158,3 +158,6 @@ fabric reset alone leaves tiles in the core running to their end. Their
 restarts from 0. The core takes no new tile until ``RUN`` is set again.
 
 When both resets are released, ``BUDGET`` is 0 (no limit) in the core too.
+After a core reset alone, ``BUDGET`` keeps its value, and the slave sends it
+into the core again as the core leaves reset, so the first tile after the
+reset is cut at the budget that the register holds.
