@@ -104,8 +104,11 @@ def lift(values):
     for level in range(LEVELS):
         size = TILE >> level
         band = pyramid[:size, :size]
-        band = lift_lines(band)
+
+        # Filter every column before every row, as JPEG 2000 does, because the floor makes the
+        # order change the coefficients.
         band = lift_lines(band.T).T
+        band = lift_lines(band)
         pyramid[:size, :size] = band
     return pyramid
 
@@ -115,8 +118,10 @@ def unlift(pyramid):
     for level in reversed(range(LEVELS)):
         size = TILE >> level
         band = values[:size, :size]
-        band = unlift_lines(band.T).T
+
+        # undo every row, then every column
         band = unlift_lines(band)
+        band = unlift_lines(band.T).T
         values[:size, :size] = band
     return values
 

@@ -349,7 +349,7 @@ module lzc_lifting #(
   always_ff @(posedge clk_control or negedge rst_n) begin
     if (!rst_n) begin
       it_level <= '0;
-      it_column <= 1'b0;
+      it_column <= 1'b1;
       it_line <= '0;
       it_s <= '0;
       it_d <= '0;
@@ -361,7 +361,7 @@ module lzc_lifting #(
       ahead_barrier <= 1'b0;
     end else if (finish) begin
       it_level <= '0;
-      it_column <= 1'b0;
+      it_column <= 1'b1;
       it_line <= '0;
       it_s <= '0;
       it_d <= '0;
@@ -378,7 +378,7 @@ module lzc_lifting #(
       end
       if (pull) begin
         ahead <= derived;
-        ahead_barrier <= (it_s == 5'd0) & (it_d == 5'd0) & (it_line == 6'd0) & ((it_level != 2'd0) | it_column);
+        ahead_barrier <= (it_s == 5'd0) & (it_d == 5'd0) & (it_line == 6'd0) & ((it_level != 2'd0) | ~it_column);
       end
       if (pull && !it_end) begin
         if (take_s) begin
@@ -394,7 +394,7 @@ module lzc_lifting #(
           end else begin
             it_line <= '0;
             it_column <= ~it_column;
-            if (it_column) begin
+            if (!it_column) begin
               it_level <= it_level + 2'd1;
               if (it_level == 2'd2) it_end <= 1'b1;
             end

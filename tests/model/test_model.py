@@ -3,6 +3,7 @@
 import importlib.util
 import pathlib
 import sys
+from fractions import Fraction
 
 import numpy as np
 import pytest
@@ -76,12 +77,156 @@ def test_lifting_matches_weights():
     assert worst < 12
 
 
+def test_two_pixel_tile_by_hand():
+    # Set +1 at (0, 0) and (0, 2) after the level shift, where the pass order changes HL1 and HH1.
+    values = np.zeros((lzc.TILE, lzc.TILE), dtype=np.int64)
+    values[0, 0] = 1
+    values[0, 2] = 1
+    pyramid = lzc.lift(values)
+    expected = {
+        # level 1 columns leave row 0 as [1, 0, 1], so d[0] = 0 - floor((1 + 1)/2)
+        (0, 32): -1,
+        # LL1 row 0 is [1 + floor(0/4), 1 + floor(1/4)] = [1, 1], so level 2 d[0] = 1 - floor(1/2)
+        (0, 16): 1,
+        # level 2 s[0] = 1 + floor((1 + 1 + 2)/4) = 2, then both level 3 passes add floor(0/4)
+        (0, 0): 2,
+        # level 3 row 0 [2, 0] gives d[0] = 0 - floor((2 + 0)/2)
+        (0, 8): -1,
+        # level 3 column 0 leaves -1 at row 8, so row 8 gives d[0] = 0 - floor(-1/2)
+        (8, 8): 1,
+    }
+    found = {(int(row), int(col)): int(pyramid[row, col]) for row, col in zip(*np.nonzero(pyramid))}
+    print(f"lifting: two-pixel tile gives HL1(0,0) {pyramid[0, 32]}, HH1(0,0) {pyramid[32, 32]}, "
+          f"LH1(0,0) {pyramid[32, 0]}, HL2(0,0) {pyramid[0, 16]}, LL3(0,0) {pyramid[0, 0]}, "
+          f"HL3(0,0) {pyramid[0, 8]}, LH3(0,0) {pyramid[8, 0]}, HH3(0,0) {pyramid[8, 8]}")
+
+    # Rows first would give HH1(0,0) = 0 - floor(-1/2) = 1 and HL1(0,0) = -1 + floor(4/4) = 0.
+    assert pyramid[32, 32] == 0
+    assert pyramid[0, 32] == -1
+    assert found == expected
+    print(f"lifting: two-pixel tile matches the {len(expected)} hand-computed coefficients, "
+          "all others 0")
+
+
+# JPEG 2000 reversible 5/3 reference
+
+def extended(line, index):
+    # periodic symmetric extension
+    period = 2 * (len(line) - 1)
+    offset = index % period
+    return line[min(offset, period - offset)]
+
+
+def reference_line(line, exact=False):
+    # Return the interleaved output, high-pass samples at odd positions.
+    size = len(line)
+    output = {}
+    for odd in range(-1, size + 1, 2):
+        neighbours = extended(line, odd - 1) + extended(line, odd + 1)
+        if exact:
+            output[odd] = extended(line, odd) - Fraction(neighbours, 2)
+        else:
+            output[odd] = extended(line, odd) - neighbours // 2
+    for even in range(0, size, 2):
+        neighbours = output[even - 1] + output[even + 1]
+        if exact:
+            output[even] = line[even] + Fraction(neighbours, 4)
+        else:
+            output[even] = line[even] + (neighbours + 2) // 4
+    return [output[index] for index in range(size)]
+
+
+def reference_transform(values, levels=3):
+    pyramid = [[int(value) for value in row] for row in values]
+    size = len(pyramid)
+    for _ in range(levels):
+        band = [row[:size] for row in pyramid[:size]]
+
+        # filter every column
+        for col in range(size):
+            column = reference_line([band[row][col] for row in range(size)])
+            for row in range(size):
+                band[row][col] = column[row]
+
+        # filter every row
+        for row in range(size):
+            band[row] = reference_line(band[row])
+
+        # deinterleave into LL, HL, LH and HH
+        half = size // 2
+        for row in range(size):
+            for col in range(size):
+                pyramid[row // 2 + half * (row % 2)][col // 2 + half * (col % 2)] = band[row][col]
+        size = half
+    return pyramid
+
+
+def reference_weights(position, levels=3):
+    # Unrounded weight of each sample of a line in the coefficient at position.
+    weights = []
+    for sample in range(lzc.TILE):
+        line = [0] * lzc.TILE
+        line[sample] = 1
+        size = lzc.TILE
+        for _ in range(levels):
+            interleaved = reference_line(line[:size], exact=True)
+            line[:size] = interleaved[0::2] + interleaved[1::2]
+            size //= 2
+        weights.append(line[position])
+    return weights
+
+
+def reference_worst_tile(row, col, negative=False):
+    # Only for a position in the level-3 corner, where the weights are one product.
+    rows = reference_weights(row)
+    cols = reference_weights(col)
+    sign = -1 if negative else 1
+    return np.array([[4095 if sign * a * b > 0 else 0 for b in cols] for a in rows],
+                    dtype=np.int64)
+
+
+def reference_tiles():
+    pair = np.full((lzc.TILE, lzc.TILE), 2048, dtype=np.int64)
+    pair[0, 0] = pair[0, 2] = 2049
+    return [
+        ("noise", tiles.noise_tile(3)),
+        ("noise around mid-scale", tiles.noise_tile(5, 2030, 2066)),
+        ("checkerboard 1", tiles.checkerboard(1)),
+        ("checkerboard 2", tiles.checkerboard(2)),
+        ("checkerboard 4 shifted", tiles.checkerboard(4, 1, 5)),
+        ("noisy checkerboard", tiles.noisy_checkerboard(1)),
+        ("worst HH3 (12, 12)", reference_worst_tile(12, 12)),
+        ("worst HH3 (9, 9) negative", reference_worst_tile(9, 9, negative=True)),
+        ("edges", tiles.edges_tile()),
+        ("smooth", tiles.smooth_tile()),
+        ("two pixels", pair),
+        ("workload 0", tiles.workload_tiles()[0][1]),
+    ]
+
+
+def test_worst_pattern_matches_reference():
+    for row, col, negative in ((12, 12, False), (9, 9, True), (8, 15, False)):
+        assert np.array_equal(reference_worst_tile(row, col, negative),
+                              lzc.worst_tile(row, col, negative)), (row, col, negative)
+    print("lifting: worst HH3 patterns from the reference weights match the model's")
+
+
+def test_lifting_matches_reference():
+    for name, tile in reference_tiles():
+        expected = np.array(reference_transform(np.asarray(tile) - 2048), dtype=np.int64)
+        pyramid = lzc.lift(lzc.level_shift(tile))
+        differing = int(np.count_nonzero(pyramid != expected))
+        print(f"lifting: {name}, {differing} of 4096 coefficients differ from the JPEG 2000 "
+              f"reference, largest {int(np.abs(expected).max())}")
+        assert differing == 0, name
+
+
 def lift_in_place(values):
     values = np.array(values, dtype=np.int64)
     for level in range(lzc.LEVELS):
         step = 1 << level
         band = values[::step, ::step]
-        for lines in (band, band.T):
+        for lines in (band.T, band):
             even = lines[:, 0::2]
             odd = lines[:, 1::2]
             odd -= (even + np.concatenate([even[:, 1:], even[:, -1:]], axis=1)) >> 1
@@ -283,7 +428,7 @@ def linear_steps():
     steps = []
     for level in range(lzc.LEVELS):
         size = lzc.TILE >> level
-        for axis in (0, 1):
+        for axis in (1, 0):
             steps += [("predict", size, axis), ("update", size, axis), ("split", size, axis)]
     return steps
 
