@@ -46,7 +46,7 @@ module aracari_lzc #(
 
   // Resets
   logic core_rst_n;
-  logic port_clear_n;
+  logic core_alive;
   logic port_clear;
 
   // Sequencer
@@ -67,7 +67,7 @@ module aracari_lzc #(
 
   // Control and crossing
   logic        ctrl_run;
-  logic [15:0] budget_value;
+  logic [15:0] budget_next;
   logic        budget_send;
   logic        budget_pending;
   logic        core_in_reset;
@@ -144,25 +144,15 @@ module aracari_lzc #(
 
   assign unused_inputs = ^{ahb_haddr[31:12], ahb_hwdata[31:16], ahb_hburst, ahb_hprot, scan_in};
 
-  // Synchronize the core reset
+  // Sequence the core reset
   lzc_reset_sync u_core_reset_sync (
     .clk        (clk),
     .reset_in_n (rst_n),
     .scan_mode  (scan_mode),
-    .reset_out_n(core_rst_n)
+    .port_clear (port_clear),
+    .reset_out_n(core_rst_n),
+    .alive      (core_alive)
   );
-
-  // Clear the stream ports. The clear asserts with the reset but is used
-  // synchronously, so that the port registers fall on a clock edge.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      port_clear_n <= 1'b0;
-    end else begin
-      port_clear_n <= 1'b1;
-    end
-  end
-
-  assign port_clear = !port_clear_n;
 
   // Fill side
   lzc_loader #(
@@ -388,7 +378,7 @@ module aracari_lzc #(
     .ahb_hresp     (ahb_hresp),
     .irq           (irq),
     .ctrl_run      (ctrl_run),
-    .budget_value  (budget_value),
+    .budget_next   (budget_next),
     .budget_send   (budget_send),
     .budget_pending(budget_pending),
     .core_in_reset (core_in_reset),
@@ -401,11 +391,12 @@ module aracari_lzc #(
     .clk           (clk),
     .hclk          (hclk),
     .rst_n         (core_rst_n),
+    .core_alive    (core_alive),
     .hresetn       (hresetn),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .ctrl_run      (ctrl_run),
-    .budget_value  (budget_value),
+    .budget_value  (budget_next),
     .budget_send   (budget_send),
     .budget_pending(budget_pending),
     .core_in_reset (core_in_reset),

@@ -23,7 +23,7 @@ module lzc_control
 
   // Crossing
   output logic        ctrl_run,
-  output logic [15:0] budget_value,
+  output logic [15:0] budget_next,
   output logic        budget_send,
   input  logic        budget_pending,
   input  logic        core_in_reset,
@@ -65,7 +65,7 @@ module lzc_control
 
   // Registers and their next values
   logic        run_next;
-  logic [15:0] budget_next;
+  logic [15:0] budget_value;
   logic [2:0]  irq_status;
   logic [2:0]  irq_status_next;
   logic [2:0]  irq_enable;

@@ -3,6 +3,7 @@ module lzc_crossing (
   input  logic        clk,
   input  logic        hclk,
   input  logic        rst_n,
+  input  logic        core_alive,
   input  logic        hresetn,
   input  logic        scan_en,
   input  logic        scan_mode,
@@ -25,14 +26,21 @@ module lzc_crossing (
   input  logic        framing_error
 );
 
+  // Reset state of each side
+  logic       fabric_starting;
   logic       fabric_alive;
-  logic       fabric_reset_source_n;
-  logic       fabric_reset_clk_n;
-  logic       core_reset_hclk_n;
-  logic       core_side_rst_n;
-  logic       fabric_side_rst_n;
+  logic       fabric_up;
+  logic       fabric_clear;
+  logic       toggle_hold_n;
+  logic       toggle_rst_n;
+  logic       core_up;
+  logic       core_up_q;
+  logic [3:0] arm_delay;
+  logic       events_armed;
 
+  // Budget handshake
   logic       run_hold;
+  logic [15:0] budget_hold;
   logic       budget_request;
   logic       request_sync;
   logic       request_seen;
@@ -40,7 +48,9 @@ module lzc_crossing (
   logic       budget_ack;
   logic       ack_sync;
   logic       budget_clk;
+  logic       hold_clk;
 
+  // Events
   logic       tile_toggle;
   logic       framing_toggle;
   logic       framing_pending;
@@ -49,58 +59,69 @@ module lzc_crossing (
   logic [1:0] event_sync;
   logic [1:0] event_seen;
 
-  // Register the fabric reset before it enters the core. The path into the
-  // core then starts at a fabric flop, and the crossing bound applies to it
-  // rather than to the port's 10 ns input budget.
+  // Hold the fabric's reset state low for two hclk cycles, so that the core
+  // samples even the shortest hresetn pulse
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      fabric_starting <= 1'b0;
       fabric_alive <= 1'b0;
     end else begin
-      fabric_alive <= 1'b1;
+      fabric_starting <= 1'b1;
+      fabric_alive <= fabric_starting;
     end
   end
 
-  assign fabric_reset_source_n = scan_mode ? hresetn : fabric_alive;
-
-  // Synchronize each reset into the other domain
-  lzc_reset_sync u_fabric_reset_sync (
-    .clk        (clk),
-    .reset_in_n (fabric_reset_source_n),
-    .scan_mode  (scan_mode),
-    .reset_out_n(fabric_reset_clk_n)
+  // Bring each side's reset state into the other domain as data. Neither
+  // synchronizer is reset by the domain that it feeds, so a reset of that
+  // domain alone leaves the other side's view unchanged.
+  lzc_sync u_fabric_state_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (fabric_alive),
+    .q    (fabric_up)
   );
 
-  lzc_reset_sync u_core_state_sync (
-    .clk        (hclk),
-    .reset_in_n (rst_n),
-    .scan_mode  (scan_mode),
-    .reset_out_n(core_reset_hclk_n)
+  lzc_sync u_core_state_sync (
+    .clk  (hclk),
+    .rst_n(1'b1),
+    .d    (core_alive),
+    .q    (core_up)
   );
 
-  // Clear the crossing on either reset, so that a reset of one side alone
-  // leaves both ends of every toggle equal and creates no event.
-  assign core_side_rst_n = rst_n & fabric_reset_clk_n;
-  assign fabric_side_rst_n = hresetn & core_reset_hclk_n;
+  assign fabric_clear = !fabric_up && !scan_mode;
+  assign core_in_reset = !core_up;
 
-  // Report the core reset state. The fabric reset leaves it alone, so the
-  // first access after a fabric reset sees the core as it is.
-  assign core_in_reset = !core_reset_hclk_n;
+  // Clear the event toggles only while both sides are in reset. A reset of
+  // one side alone then never changes a toggle, so it creates no event and
+  // loses none that was already sent.
+  always_ff @(posedge clk) begin
+    toggle_hold_n <= rst_n || fabric_up;
+  end
 
-  // Hold RUN, toggle the budget request and detect the events
-  always_ff @(posedge hclk or negedge fabric_side_rst_n) begin
-    if (!fabric_side_rst_n) begin
+  assign toggle_rst_n = scan_mode ? rst_n : toggle_hold_n;
+
+  // Hold RUN and the budget request on the fabric side
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       run_hold <= 1'b0;
       budget_request <= 1'b0;
-      event_seen <= 2'b00;
-      tile_event <= 1'b0;
-      framing_event <= 1'b0;
     end else begin
       run_hold <= ctrl_run;
       budget_request <= budget_request ^ budget_send;
-      event_seen <= event_sync;
-      tile_event <= event_sync[0] ^ event_seen[0];
-      framing_event <= event_sync[1] ^ event_seen[1];
     end
+  end
+
+  // Keep the sent budget in a register that no reset touches, so that a
+  // fabric reset never changes it while the core takes it
+  lzc_clock_gate u_hold_gate (
+    .clk        (hclk),
+    .enable     (budget_send),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    budget_hold <= budget_value;
   end
 
   assign budget_pending = budget_request ^ ack_sync;
@@ -108,21 +129,25 @@ module lzc_crossing (
   // Synchronize RUN into the core
   lzc_sync u_run_sync (
     .clk  (clk),
-    .rst_n(core_side_rst_n),
+    .rst_n(rst_n),
     .d    (run_hold),
     .q    (run)
   );
 
-  // Synchronize the budget request and pulse on each toggle
+  // Synchronize the budget request and pulse on each toggle. A fabric reset
+  // clears the core's side on an edge, ahead of any take.
   lzc_sync u_request_sync (
     .clk  (clk),
-    .rst_n(core_side_rst_n),
+    .rst_n(rst_n),
     .d    (budget_request),
     .q    (request_sync)
   );
 
-  always_ff @(posedge clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen <= 1'b0;
+      budget_take <= 1'b0;
+    end else if (fabric_clear) begin
       request_seen <= 1'b0;
       budget_take <= 1'b0;
     end else begin
@@ -134,17 +159,20 @@ module lzc_crossing (
   // Take the held budget and acknowledge it
   lzc_clock_gate u_budget_gate (
     .clk        (clk),
-    .enable     (budget_take),
+    .enable     (budget_take | fabric_clear),
     .test_enable(scan_en),
     .gated_clk  (budget_clk)
   );
 
-  always_ff @(posedge budget_clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  always_ff @(posedge budget_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      budget <= 16'd0;
+      budget_ack <= 1'b0;
+    end else if (fabric_clear) begin
       budget <= 16'd0;
       budget_ack <= 1'b0;
     end else begin
-      budget <= budget_value;
+      budget <= budget_hold;
       budget_ack <= !budget_ack;
     end
   end
@@ -152,7 +180,7 @@ module lzc_crossing (
   // Return the acknowledge to the fabric
   lzc_sync u_ack_sync (
     .clk  (hclk),
-    .rst_n(fabric_side_rst_n),
+    .rst_n(hresetn),
     .d    (budget_ack),
     .q    (ack_sync)
   );
@@ -161,15 +189,11 @@ module lzc_crossing (
   // so that every toggle level lasts longer than three fabric cycles.
   assign framing_fire = framing_pending && (framing_holdoff == 3'd0);
 
-  always_ff @(posedge clk or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
-      tile_toggle <= 1'b0;
-      framing_toggle <= 1'b0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       framing_pending <= 1'b0;
       framing_holdoff <= 3'd0;
     end else begin
-      tile_toggle <= tile_toggle ^ tile_sent;
-      framing_toggle <= framing_toggle ^ framing_fire;
       framing_pending <= (framing_pending && !framing_fire) || framing_error;
       if (framing_fire) begin
         framing_holdoff <= 3'd7;
@@ -179,21 +203,53 @@ module lzc_crossing (
     end
   end
 
+  always_ff @(posedge clk or negedge toggle_rst_n) begin
+    if (!toggle_rst_n) begin
+      tile_toggle <= 1'b0;
+      framing_toggle <= 1'b0;
+    end else begin
+      tile_toggle <= tile_toggle ^ tile_sent;
+      framing_toggle <= framing_toggle ^ framing_fire;
+    end
+  end
+
   // Synchronize the events and busy into the fabric
   lzc_sync #(
     .WIDTH(2)
   ) u_event_sync (
     .clk  (hclk),
-    .rst_n(fabric_side_rst_n),
+    .rst_n(hresetn),
     .d    ({framing_toggle, tile_toggle}),
     .q    (event_sync)
   );
 
   lzc_sync u_busy_sync (
     .clk  (hclk),
-    .rst_n(fabric_side_rst_n),
+    .rst_n(hresetn),
     .d    (busy),
     .q    (core_busy)
   );
+
+  // Raise no event in the first seven hclk cycles after the fabric reset.
+  // A toggle that the core clears while both sides are in reset reaches the
+  // seen copy by the sixth edge, because clk is the faster clock, and until
+  // then the seen copy follows the toggles without raising an event.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      core_up_q <= 1'b0;
+      arm_delay <= 4'b0000;
+      events_armed <= 1'b0;
+      event_seen <= 2'b00;
+      tile_event <= 1'b0;
+      framing_event <= 1'b0;
+    end else begin
+      core_up_q <= core_up;
+      arm_delay <= {arm_delay[2:0], core_up && core_up_q && fabric_alive};
+      events_armed <= events_armed || arm_delay[3];
+      event_seen <= event_sync;
+      tile_event <= events_armed && (event_sync[0] ^ event_seen[0]);
+      framing_event <= events_armed && (event_sync[1] ^ event_seen[1]);
+    end
+  end
 
 endmodule

@@ -223,7 +223,7 @@ module lzc_packer #(
     if (!rst_n) begin
       tile_sent <= 1'b0;
     end else begin
-      tile_sent <= bs_tvalid && bs_tready && bs_tlast && !port_clear;
+      tile_sent <= bs_tvalid && bs_tready && bs_tlast;
     end
   end
 

@@ -1,26 +1,36 @@
-// Reset synchronizer
+// Core reset sequencer
 module lzc_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic scan_mode,
-  output logic reset_out_n
+  output logic port_clear,
+  output logic reset_out_n,
+  output logic alive
 );
 
-  logic stage1;
-  logic stage2;
+  logic       sampled;
+  logic [4:0] held;
+  logic       port_open;
 
-  // Assert at once, release on the second edge
-  always_ff @(posedge clk or negedge reset_in_n) begin
-    if (!reset_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Sample the reset port as data, so that its assertion also lands on an
+  // edge. sampled and held[0] form the synchronizer. The held stages are 1
+  // while the reset is asserted: a two-state simulator starts them at 0, so
+  // the reset outputs then fall when the first reset arrives and every
+  // asynchronous reset sees its edge.
+  always_ff @(posedge clk) begin
+    sampled <= reset_in_n;
+    held <= {held[3:0], !sampled};
+  end
+
+  // Close the stream ports one edge before the logic behind them is reset,
+  // and open them one edge after it is released
+  always_ff @(posedge clk) begin
+    port_open <= !(|held[3:0]);
   end
 
   // Take the reset straight from the port in scan test
-  assign reset_out_n = scan_mode ? reset_in_n : stage2;
+  assign port_clear = scan_mode ? !reset_in_n : !port_open;
+  assign reset_out_n = scan_mode ? reset_in_n : !held[3];
+  assign alive = scan_mode ? reset_in_n : !held[4];
 
 endmodule

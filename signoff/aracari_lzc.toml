@@ -34,16 +34,16 @@ workload = "test=workload"
 
 # Resets
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-flop synchronizer on clk; hresetn is released on an hclk edge and timed as an hclk input"
+reason = "the core reset port is sampled as data by a two-flop synchronizer on clk, so that both its assertion and its release land on clk edges; hresetn is released on an hclk edge and timed as an hclk input"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset_sync.stage2", "u_crossing.fabric_alive"]
+scheme = "synchroniser"
+from = ["u_crossing.fabric_alive", "u_core_reset_sync.held[4]"]
 modes = ["func"]
-reason = "each domain's reset enters the other domain's side of the crossing through a two-flop reset synchronizer of that domain, so a reset of one domain alone clears both ends of every toggle"
+reason = "each domain's reset state enters the other domain as data through a two-flop synchronizer that the receiving domain's reset does not clear"
 
 # Fabric to core
 [[crossing]]
@@ -54,9 +54,9 @@ reason = "RUN level and the budget request toggle, each through a two-flop synch
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.budget_value"]
+from = ["u_crossing.budget_hold"]
 modes = ["func"]
-reason = "the budget is held while its request toggle crosses, and taken under a gate enabled by the synchronized toggle"
+reason = "the budget is held in a register that no reset clears while its request toggle crosses, and taken under a gate enabled by the synchronized toggle"
 
 # Core to fabric
 [[crossing]]
