@@ -112,10 +112,11 @@ dict for {name entry} $column {
     }
 }
 
-# Keep the density down along the west edge of the column, where the channels' buses turn north and south
+# Keep the density down along the west edge of the column, where the channels' buses turn north and south,
+# and in the first part of each channel, where the lifting engine's capture registers meet the bank buses
 set column_edge [expr {$core_urx - [lindex [dict get $column bank0_sram0] 1] - $macro_halo}]
-create_blockage -region [list [expr {$column_edge - $column_edge_width}] $column_lly $column_edge \
-    [expr {$column_lly + $column_height}]] -max_density $column_edge_density
+create_blockage -region [list [expr {$column_edge - $column_edge_width}] $column_lly \
+    [expr {$column_edge + $channel_mouth_depth}] [expr {$column_lly + $column_height}]] -max_density $column_edge_density
 
 # Keep the density down along the pin edge
 create_blockage -region [list $core_llx $core_lly [expr {$core_llx + $pin_edge_blockage_width}] $core_ury] \

@@ -47,6 +47,7 @@ set pin_edge_blockage_width 30.0
 set pin_edge_density 40
 set column_edge_width 80.0
 set column_edge_density 45
+set channel_mouth_depth 60.0
 
 # Floorplan: pins
 set pin_file [file join [file dirname [info script]] pin_order.txt]
@@ -71,7 +72,7 @@ set scan_hclk_chains {7}
 set scan_flops {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1}
 
 # Placement
-set place_density 0.62
+set place_density 0.58
 set place_seed 1
 
 # Clock tree, fan-out held to the library's limit of 8
