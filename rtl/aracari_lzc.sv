@@ -62,7 +62,8 @@ module aracari_lzc #(
   logic code_done;
   logic tile_sent;
   logic framing_error;
-  logic fill_bank;
+  logic load_bank;
+  logic lift_bank;
   logic code_bank;
 
   // Control and crossing
@@ -121,15 +122,9 @@ module aracari_lzc #(
   logic                  code_stop;
 
   // Side requests and bank ports
-  logic        fill_rd_en;
-  logic [9:0]  fill_rd_addr;
-  logic        fill_wr_en;
-  logic [9:0]  fill_wr_addr;
-  logic [63:0] fill_wr_data;
-  logic [3:0]  fill_wr_mask;
   logic        code_rd_en;
   logic [9:0]  code_rd_addr;
-  logic [63:0] fill_rd_data;
+  logic [63:0] lift_rd_data;
   logic [63:0] code_rd_data;
   logic        bank_rd_en [0:1];
   logic [9:0]  bank_rd_addr [0:1];
@@ -189,27 +184,30 @@ module aracari_lzc #(
     .bank_wr_addr(lift_wr_addr),
     .bank_wr_data(lift_wr_data),
     .bank_wr_mask(lift_wr_mask),
-    .bank_rd_data(fill_rd_data)
+    .bank_rd_data(lift_rd_data)
   );
 
-  // Merge each side's requests, which idle units hold at zero
-  assign fill_rd_en = lift_rd_en;
-  assign fill_rd_addr = lift_rd_addr;
-  assign fill_wr_en = loader_wr_en | lift_wr_en;
-  assign fill_wr_addr = loader_wr_addr | lift_wr_addr;
-  assign fill_wr_data = loader_wr_data | lift_wr_data;
-  assign fill_wr_mask = loader_wr_mask | lift_wr_mask;
+  // Merge the coding side's reads, which idle units hold at zero
   assign code_rd_en = dmax_rd_en | coder_rd_en;
   assign code_rd_addr = dmax_rd_addr | coder_rd_addr;
 
-  // Route each bank to the side that owns it
+  // Route each unit to its bank. The loader and the lifting engine never
+  // work on the same bank, nor do the lifting engine and the coding side,
+  // and idle units hold their requests at zero, so the requests can be ORed.
   for (genvar b = 0; b < 2; b++) begin : g_bank_select
-    assign bank_rd_en[b] = (fill_bank == 1'(b)) ? fill_rd_en : code_rd_en;
-    assign bank_rd_addr[b] = (fill_bank == 1'(b)) ? fill_rd_addr : code_rd_addr;
-    assign bank_wr_en[b] = (fill_bank == 1'(b)) ? fill_wr_en : 1'b0;
-    assign bank_wr_addr[b] = (fill_bank == 1'(b)) ? fill_wr_addr : 10'd0;
-    assign bank_wr_data[b] = (fill_bank == 1'(b)) ? fill_wr_data : 64'd0;
-    assign bank_wr_mask[b] = (fill_bank == 1'(b)) ? fill_wr_mask : 4'd0;
+    logic loads;
+    logic lifts;
+    logic codes;
+
+    assign loads = (load_bank == 1'(b));
+    assign lifts = (lift_bank == 1'(b));
+    assign codes = (code_bank == 1'(b));
+    assign bank_rd_en[b] = (lifts & lift_rd_en) | (codes & code_rd_en);
+    assign bank_rd_addr[b] = (lifts ? lift_rd_addr : 10'd0) | (codes ? code_rd_addr : 10'd0);
+    assign bank_wr_en[b] = (loads & loader_wr_en) | (lifts & lift_wr_en);
+    assign bank_wr_addr[b] = (loads ? loader_wr_addr : 10'd0) | (lifts ? lift_wr_addr : 10'd0);
+    assign bank_wr_data[b] = (loads ? loader_wr_data : 64'd0) | (lifts ? lift_wr_data : 64'd0);
+    assign bank_wr_mask[b] = (loads ? loader_wr_mask : 4'd0) | (lifts ? lift_wr_mask : 4'd0);
   end
 
   lzc_bank u_bank0 (
@@ -238,8 +236,8 @@ module aracari_lzc #(
     .bank_rd_data(bank_rd_data[1])
   );
 
-  // Select the read data of each side's bank
-  assign fill_rd_data = fill_bank ? bank_rd_data[1] : bank_rd_data[0];
+  // Select the read data of each unit's bank
+  assign lift_rd_data = lift_bank ? bank_rd_data[1] : bank_rd_data[0];
   assign code_rd_data = code_bank ? bank_rd_data[1] : bank_rd_data[0];
 
   // Coding side
@@ -349,7 +347,8 @@ module aracari_lzc #(
     .load_done  (load_done),
     .lift_start (lift_start),
     .lift_done  (lift_done),
-    .fill_bank  (fill_bank),
+    .load_bank  (load_bank),
+    .lift_bank  (lift_bank),
     .dmax_start (dmax_start),
     .dmax_done  (dmax_done),
     .code_start (code_start),

@@ -35,6 +35,11 @@ module lzc_crossing (
   logic       toggle_rst_n;
   logic       core_up;
   logic       core_up_q;
+  logic       core_seen_up;
+  logic       reset_seen;
+  logic       core_announce;
+  logic       run_sync;
+  logic       run_armed;
   logic [3:0] arm_delay;
   logic       events_armed;
 
@@ -84,9 +89,28 @@ module lzc_crossing (
   lzc_sync u_core_state_sync (
     .clk  (hclk),
     .rst_n(1'b1),
-    .d    (core_alive),
+    .d    (core_announce),
     .q    (core_up)
   );
+
+  // Hold the core's reset state low until the fabric has seen it, so that
+  // even a short core reset clears RUN and raises IRQ_STATUS.CORE_RESET
+  lzc_sync u_echo_sync (
+    .clk  (clk),
+    .rst_n(1'b1),
+    .d    (core_up_q),
+    .q    (core_seen_up)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b0;
+      core_announce <= 1'b0;
+    end else begin
+      reset_seen <= reset_seen || !core_seen_up;
+      core_announce <= core_alive && reset_seen;
+    end
+  end
 
   assign fabric_clear = !fabric_up && !scan_mode;
   assign core_in_reset = !core_up;
@@ -126,13 +150,25 @@ module lzc_crossing (
 
   assign budget_pending = budget_request ^ ack_sync;
 
-  // Synchronize RUN into the core
+  // Synchronize RUN into the core. After a core reset, RUN counts only once
+  // it has been seen low, so the core takes no tile until software sets it
+  // again.
   lzc_sync u_run_sync (
     .clk  (clk),
     .rst_n(rst_n),
     .d    (run_hold),
-    .q    (run)
+    .q    (run_sync)
   );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_armed <= 1'b0;
+    end else begin
+      run_armed <= run_armed || !run_sync;
+    end
+  end
+
+  assign run = run_sync && run_armed;
 
   // Synchronize the budget request and pulse on each toggle. A fabric reset
   // clears the core's side on an edge, ahead of any take.

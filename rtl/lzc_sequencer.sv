@@ -9,7 +9,8 @@ module lzc_sequencer (
   input  logic load_done,
   output logic lift_start,
   input  logic lift_done,
-  output logic fill_bank,
+  output logic load_bank,
+  output logic lift_bank,
   output logic dmax_start,
   input  logic dmax_done,
   output logic code_start,
@@ -19,99 +20,78 @@ module lzc_sequencer (
   output logic busy
 );
 
-  // The fill side always works on the bank that the coding side does not own.
-  // A lifted tile waits as ready in the fill bank until the coding side frees
-  // its own bank, and then the two banks swap roles.
-  typedef enum logic [1:0] {
-    FILL_FREE,
-    FILL_LOADING,
-    FILL_LIFTING,
-    FILL_READY
-  } fill_state_t;
+  // Each bank steps through the states below on its own. The loader, the
+  // lifting engine and the coding side each take the banks in turn, so a
+  // bank can load while the other is lifted or coded, and tiles leave in the
+  // order in which they came.
+  typedef enum logic [2:0] {
+    BANK_FREE,
+    BANK_LOADING,
+    BANK_LOADED,
+    BANK_LIFTING,
+    BANK_READY,
+    BANK_MAXIMA,
+    BANK_CODING
+  } bank_state_t;
 
-  typedef enum logic [1:0] {
-    CODE_FREE,
-    CODE_MAXIMA,
-    CODE_CODING
-  } code_state_t;
-
-  fill_state_t fill_state;
-  fill_state_t fill_state_next;
-  code_state_t code_state;
-  code_state_t code_state_next;
+  bank_state_t state [2];
+  bank_state_t state_next [2];
+  logic        lift_go;
+  logic        code_go;
   logic        coder_finished;
   logic        tile_finished;
   logic        coder_finished_next;
   logic        tile_finished_next;
-  logic        swap;
   logic        release_bank;
   logic        wake;
   logic        changed;
   logic        gated_clk;
 
-  // Swap banks and free the coded one
-  assign swap = (fill_state == FILL_READY) && (code_state == CODE_FREE);
-  assign release_bank = (code_state == CODE_CODING)
+  // Start each unit on its next bank once that bank is ready for it
+  assign lift_go = (state[lift_bank] == BANK_LOADED);
+  assign code_go = (state[code_bank] == BANK_READY);
+  assign release_bank = (state[code_bank] == BANK_CODING)
                         && (coder_finished || code_done)
                         && (tile_finished || tile_sent);
 
-  // Step the fill side
+  // Step each bank
   always_comb begin
-    fill_state_next = fill_state;
-    case (fill_state)
-      FILL_FREE: begin
-        if (load_write) begin
-          fill_state_next = FILL_LOADING;
+    for (int b = 0; b < 2; b++) begin
+      state_next[b] = state[b];
+      case (state[b])
+        BANK_FREE: begin
+          if (load_write && (load_bank == 1'(b))) state_next[b] = BANK_LOADING;
         end
-      end
-      FILL_LOADING: begin
-        if (load_done) begin
-          fill_state_next = FILL_LIFTING;
+        BANK_LOADING: begin
+          if (load_done) state_next[b] = BANK_LOADED;
         end
-      end
-      FILL_LIFTING: begin
-        if (lift_done) begin
-          fill_state_next = FILL_READY;
+        BANK_LOADED: begin
+          if (lift_go && (lift_bank == 1'(b))) state_next[b] = BANK_LIFTING;
         end
-      end
-      default: begin
-        if (swap) begin
-          fill_state_next = FILL_FREE;
+        BANK_LIFTING: begin
+          if (lift_done) state_next[b] = BANK_READY;
         end
-      end
-    endcase
-  end
-
-  // Step the coding side
-  always_comb begin
-    code_state_next = code_state;
-    case (code_state)
-      CODE_FREE: begin
-        if (swap) begin
-          code_state_next = CODE_MAXIMA;
+        BANK_READY: begin
+          if (code_go && (code_bank == 1'(b))) state_next[b] = BANK_MAXIMA;
         end
-      end
-      CODE_MAXIMA: begin
-        if (dmax_done) begin
-          code_state_next = CODE_CODING;
+        BANK_MAXIMA: begin
+          if (dmax_done) state_next[b] = BANK_CODING;
         end
-      end
-      default: begin
-        if (release_bank) begin
-          code_state_next = CODE_FREE;
+        default: begin
+          if (release_bank && (code_bank == 1'(b))) state_next[b] = BANK_FREE;
         end
-      end
-    endcase
+      endcase
+    end
   end
 
   // Collect the coder and packer done pulses, in either order
-  assign coder_finished_next = (code_state == CODE_CODING) && !release_bank
+  assign coder_finished_next = (state[code_bank] == BANK_CODING) && !release_bank
                                && (coder_finished || code_done);
-  assign tile_finished_next = (code_state == CODE_CODING) && !release_bank
+  assign tile_finished_next = (state[code_bank] == BANK_CODING) && !release_bank
                               && (tile_finished || tile_sent);
 
   // Keep the clock for one cycle after every change
-  assign changed = (fill_state_next != fill_state) || (code_state_next != code_state);
+  assign changed = (state_next[0] != state[0]) || (state_next[1] != state[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,14 +101,15 @@ module lzc_sequencer (
     end
   end
 
-  // Grant the free fill bank while RUN is set. The grant is withdrawn at the
-  // tile's first write, because a loader that still saw it after its last
-  // beat could start the next tile in the same bank.
+  // Grant the loader its next bank while that bank is free and RUN is set.
+  // The grant is withdrawn at the tile's first write, because a loader that
+  // still saw it after its last beat could start the next tile in the same
+  // bank.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_enable <= 1'b0;
     end else begin
-      load_enable <= run && (fill_state == FILL_FREE) && !load_write;
+      load_enable <= run && (state[load_bank] == BANK_FREE) && !load_write;
     end
   end
 
@@ -139,31 +120,33 @@ module lzc_sequencer (
     .gated_clk  (gated_clk)
   );
 
-  // Advance the state, bank roles and start pulses
+  // Advance the states, the bank turns and the start pulses
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_state <= FILL_FREE;
-      code_state <= CODE_FREE;
+      state[0] <= BANK_FREE;
+      state[1] <= BANK_FREE;
       coder_finished <= 1'b0;
       tile_finished <= 1'b0;
+      load_bank <= 1'b0;
+      lift_bank <= 1'b0;
       code_bank <= 1'b0;
       lift_start <= 1'b0;
       dmax_start <= 1'b0;
       code_start <= 1'b0;
       busy <= 1'b0;
     end else begin
-      fill_state <= fill_state_next;
-      code_state <= code_state_next;
+      state[0] <= state_next[0];
+      state[1] <= state_next[1];
       coder_finished <= coder_finished_next;
       tile_finished <= tile_finished_next;
-      code_bank <= code_bank ^ swap;
-      lift_start <= (fill_state == FILL_LOADING) && load_done;
-      dmax_start <= swap;
-      code_start <= (code_state == CODE_MAXIMA) && dmax_done;
-      busy <= (fill_state_next != FILL_FREE) || (code_state_next != CODE_FREE);
+      load_bank <= load_bank ^ load_done;
+      lift_bank <= lift_bank ^ lift_done;
+      code_bank <= code_bank ^ release_bank;
+      lift_start <= lift_go;
+      dmax_start <= code_go;
+      code_start <= (state[code_bank] == BANK_MAXIMA) && dmax_done;
+      busy <= (state_next[0] != BANK_FREE) || (state_next[1] != BANK_FREE);
     end
   end
-
-  assign fill_bank = !code_bank;
 
 endmodule

@@ -41,16 +41,16 @@ reason = "the core reset port is sampled as data by a two-flop synchronizer on c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.fabric_alive", "u_core_reset_sync.held[4]"]
+from = ["u_crossing.fabric_alive", "u_crossing.core_announce"]
 modes = ["func"]
 reason = "each domain's reset state enters the other domain as data through a two-flop synchronizer that the receiving domain's reset does not clear"
 
 # Fabric to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.run_hold", "u_crossing.budget_request"]
+from = ["u_crossing.run_hold", "u_crossing.budget_request", "u_crossing.core_up_q"]
 modes = ["func"]
-reason = "RUN level and the budget request toggle, each through a two-flop synchronizer into clk"
+reason = "RUN level, the budget request toggle and the fabric's view of the core reset state, echoed back, each through a two-flop synchronizer into clk"
 
 [[crossing]]
 scheme = "qualified"
