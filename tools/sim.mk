@@ -79,3 +79,18 @@ scan-shift: $(SCAN_NETLIST)
 	  grep 'scan shift:' $(TB_BUILD)/scan-shift.log; \
 	  if tail -n 1 $(TB_BUILD)/scan-shift.log | grep -qx "BENCH PASS"; then echo "scan-shift: PASS"; \
 	  else echo "scan-shift: FAIL, see $(TB_BUILD)/scan-shift.log"; exit 1; fi
+
+# Reset order on the RTL: each reset alone and both together at varied phases, with white-box
+# checks. RESET_ORDER_RTL points the bench at another copy of the RTL.
+RESET_ORDER_RTL ?= rtl
+
+.PHONY: reset-order
+reset-order:
+	@mkdir -p $(TB_BUILD)
+	@grep -v -e '_tb.sv$$' tb/bench.f | sed 's#^rtl/#$(RESET_ORDER_RTL)/#' > $(TB_BUILD)/reset_order.f
+	@echo tb/reset_order_tb.sv >> $(TB_BUILD)/reset_order.f
+	@poppy sim -f $(TB_BUILD)/reset_order.f --top reset_order_tb --threads 1 --build-threads 2 \
+	  --cache $(TB_BUILD)/poppy-cache 2>&1 | tee $(TB_BUILD)/reset-order.log | grep --line-buffered -E '^(\[|BENCH)'; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ] && tail -n 1 $(TB_BUILD)/reset-order.log | grep -qx "BENCH PASS"; then echo "reset-order: PASS"; \
+	else echo "reset-order: FAIL, see $(TB_BUILD)/reset-order.log"; exit 1; fi
