@@ -57,6 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=half_load",
+      "+test=sustained",
       "+test=idle",
       "+test=mixed",
       "+test=cut",
@@ -64,6 +65,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb",
+      "+test=ahb_pipelined",
       "+test=framing",
       "+test=extremes",
       "+test=extremes +part=1"

@@ -152,10 +152,11 @@ module lzc_crossing (
 
   // Synchronize RUN into the core. After a core reset, RUN counts only once
   // it has been seen low, so the core takes no tile until software sets it
-  // again.
+  // again. The core reset leaves the synchronizer alone, because its reset
+  // value would look like RUN seen low.
   lzc_sync u_run_sync (
     .clk  (clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (run_hold),
     .q    (run_sync)
   );

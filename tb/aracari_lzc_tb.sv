@@ -1,7 +1,9 @@
 // Aracari-LZC top-level testbench
 `timescale 1ns/1ps
 
-module aracari_lzc_tb;
+module aracari_lzc_tb #(
+  parameter int LANES = 4
+);
 
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_OFFSET = 3.141;
@@ -62,7 +64,9 @@ module aracari_lzc_tb;
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
-  aracari_lzc dut (
+  aracari_lzc #(
+    .LANES(LANES)
+  ) dut (
     .clk           (clk),
     .hclk          (hclk),
     .rst_n         (rst_n),
@@ -106,10 +110,44 @@ module aracari_lzc_tb;
     void'($value$plusargs("period_ns=%f", clk_period));
     forever begin
       #(clk_period / 2.0);
-      if (!clk) clk_edge = $realtime;
+      if (!clk) begin
+        clk_edge = $realtime;
+        count_reset_edges();
+      end
       clk = ~clk;
     end
   end
+
+  // Number the clk edges of a core reset as the synchronizer sees rst_n: reset_edge is 1 at the
+  // first edge with rst_n low, release_edge is 1 at the first edge with rst_n high again and 0
+  // while rst_n stays low. Both stop at a large value.
+  localparam int FAR = 1 << 20;
+
+  int reset_edge = FAR;
+  int release_edge = FAR;
+  bit rst_n_at_edge = 1'b1;
+
+  function automatic void count_reset_edges();
+    if (!rst_n) begin
+      reset_edge = rst_n_at_edge ? 1 : (reset_edge < FAR ? reset_edge + 1 : FAR);
+      release_edge = 0;
+    end else begin
+      if (reset_edge < FAR) reset_edge++;
+      if (release_edge < FAR) release_edge++;
+    end
+    rst_n_at_edge = rst_n;
+  endfunction
+
+  // stream ports closed from edge 4 of a core reset to edge 6 after its release
+  function automatic bit ports_closed();
+    return reset_edge >= 4 && reset_edge < FAR && release_edge < 7;
+  endfunction
+
+  // STATUS.CORE_RESET starts to rise at edge 5 of a core reset, and the core is out of
+  // reset from edge 6 after the release
+  function automatic bit core_reset_crossing();
+    return reset_edge >= 5 && reset_edge < FAR && release_edge < 6;
+  endfunction
 
   initial begin
     #(HCLK_OFFSET);
@@ -305,20 +343,36 @@ module aracari_lzc_tb;
   int    src_gap = 0;
   int    tiles_in = 0;
   bit    no_new_tile = 1'b0;
+  bit    src_pause = 1'b0;
 
   int    bs_ready_percent = 100;
   bit    bs_ready_bursts = 1'b0;
+  bit    hold_last = 1'b0;
   int    sink_beat = 0;
   int    tiles_out = 0;
   int    tiles_counted = 0;
   int    tlast_cycle [$];
-  bit    rst_n_prev = 1'b0;
   bit    bs_stalled = 1'b0;
   logic [36:0] bs_held = '0;
+  bit    closed_before = 1'b0;
+  bit    closing_before = 1'b0;
+  int    pix_take_edge = FAR;
+  int    bs_take_edge = FAR;
+
+  // paced source: beat n of the run arrives at cycle floor(n * PACE_CYCLES / PACE_BEATS)
+  localparam int PACE_CYCLES = 230;
+  localparam int PACE_BEATS = 7;
+
+  bit    pace = 1'b0;
+  int    pace_start = 0;
+  int    pace_total = 0;
+  int    pace_arrived = 0;
+  int    pace_taken = 0;
+  int    pace_backlog = 0;
 
   // Sample at the falling edge and act at the next rising edge, so that the order of
   // processes at the edge cannot change what the bench sees.
-  logic        s_pix_tvalid, s_pix_tready, s_bs_tvalid, s_bs_tready, s_bs_tlast, s_rst_n, s_hresetn;
+  logic        s_pix_tvalid, s_pix_tready, s_bs_tvalid, s_bs_tready, s_bs_tlast, s_hresetn;
   logic [3:0]  s_bs_tkeep;
   logic [31:0] s_bs_tdata;
 
@@ -330,7 +384,6 @@ module aracari_lzc_tb;
     s_bs_tlast = bs_tlast;
     s_bs_tkeep = bs_tkeep;
     s_bs_tdata = bs_tdata;
-    s_rst_n = rst_n;
     s_hresetn = hresetn;
   end
 
@@ -375,8 +428,8 @@ module aracari_lzc_tb;
     pix_take = s_pix_tvalid && s_pix_tready === 1'b1;
     bs_take = s_bs_tvalid === 1'b1 && s_bs_tready;
 
-    // bitstream rules
-    if (armed && rst_n_prev && bs_stalled &&
+    // bitstream rules, the only exception being the core reset's closing edge
+    if (armed && bs_stalled && !closing_before &&
         (s_bs_tvalid !== 1'b1 || {s_bs_tlast, s_bs_tkeep, s_bs_tdata} !== bs_held))
       fail("bitstream beat changed or withdrawn while bs_tready was low");
     if (armed && s_bs_tvalid === 1'b1) begin
@@ -387,16 +440,22 @@ module aracari_lzc_tb;
       if ((s_bs_tdata & ~keep_mask(s_bs_tkeep)) != 0)
         fail($sformatf("bytes outside bs_tkeep are not zero: %h keep %b", s_bs_tdata, s_bs_tkeep));
     end
-    if (armed && !s_rst_n && !rst_n_prev && (s_pix_tready !== 1'b0 || s_bs_tvalid !== 1'b0 || s_bs_tlast !== 1'b0))
-      fail("pix_tready, bs_tvalid or bs_tlast high in core reset");
+    if (armed && closed_before && (s_pix_tready !== 1'b0 || s_bs_tvalid !== 1'b0 || s_bs_tlast !== 1'b0))
+      fail("pix_tready, bs_tvalid or bs_tlast high between edge 4 of a core reset and edge 7 after its release");
     bs_stalled = s_bs_tvalid === 1'b1 && s_bs_tready === 1'b0;
     bs_held = {s_bs_tlast, s_bs_tkeep, s_bs_tdata};
-    rst_n_prev = s_rst_n;
+    closed_before = ports_closed();
+    closing_before = reset_edge == 4;
 
-    if (bs_take && armed) take_bitstream_beat();
+    if (bs_take && armed) begin
+      bs_take_edge = reset_edge;
+      take_bitstream_beat();
+    end
 
     // pixel beat taken
     if (pix_take && armed) begin
+      pix_take_edge = reset_edge;
+      pace_taken++;
       if (src_beat == 0) begin
         if (no_new_tile) fail($sformatf("tile %s started while RUN is 0", pool_name[src_tiles[src_pos].id]));
         expected.push_back(src_tiles[src_pos]);
@@ -410,21 +469,32 @@ module aracari_lzc_tb;
       end
     end
 
-    // core reset drops every tile in flight
-    if (!s_rst_n && armed) begin
-      if (expected.size() != 0 || sink_beat != 0 || src_beat != 0)
-        note($sformatf("core reset: %0d tiles dropped, bitstream at beat %0d, pixels at beat %0d",
-                       expected.size(), sink_beat, src_beat));
+    // a core reset drops every tile in flight once its ports have closed, at its fourth edge
+    if (reset_edge == 4 && armed) begin
+      note($sformatf("core reset: %0d tiles dropped, bitstream at beat %0d, pixels at beat %0d",
+                     expected.size(), sink_beat, src_beat));
       expected.delete();
       sink_beat = 0;
       src_beat = 0;
       no_new_tile = 1'b1;
     end
 
-    // next pixel beat, unless one waits for pix_tready
-    if (!(s_pix_tvalid && !pix_take && s_rst_n)) begin
+    // beats that have arrived at the paced source and wait there
+    if (pace) begin
+      while (pace_arrived < pace_total && pace_arrived * PACE_CYCLES / PACE_BEATS <= clk_cycle - pace_start)
+        pace_arrived++;
+      if (pace_arrived - pace_taken > pace_backlog) begin
+        pace_backlog = pace_arrived - pace_taken;
+        if (pace_backlog == 3)
+          fail($sformatf("3 beats wait at the source from beat %0d of the run on, pix_tready %b", pace_taken, s_pix_tready));
+      end
+    end
+
+    // next pixel beat, unless one waits for pix_tready; a cut tile is offered again from its start
+    if (!(s_pix_tvalid && !pix_take) || reset_edge == 4) begin
       if (src_pos < src_tiles.size() && src_pos < src_allow &&
-          clk_cycle + 1 >= src_tiles[src_pos].not_before && !chance(src_gap)) begin
+          clk_cycle + 1 >= src_tiles[src_pos].not_before && !chance(src_gap) && !src_pause &&
+          (!pace || pace_taken < pace_arrived)) begin
         tile_t tile;
         tile = src_tiles[src_pos];
         pix_tvalid <= #DRIVE 1'b1;
@@ -446,7 +516,10 @@ module aracari_lzc_tb;
         4: bs_ready_percent = 0;
         default: bs_ready_percent = 95;
       endcase
-    bs_tready <= #DRIVE chance(bs_ready_percent);
+    if (hold_last && expected.size() != 0 && sink_beat == expected_len(expected[0].id, expected[0].budget) - 1)
+      bs_tready <= #DRIVE 1'b0;
+    else
+      bs_tready <= #DRIVE chance(bs_ready_percent);
   end
 
   always @(negedge hresetn) tiles_counted = 0;
@@ -495,6 +568,8 @@ module aracari_lzc_tb;
   logic [2:0]  mon_size;
   int          mon_waits;
   bit          mon_error_first;
+  int          mon_low_hclks;
+  int          mon_high_hclks;
   int          rst_low_hclks = 0;
   int          rst_high_hclks = 0;
   int          enable_zero_hclks = 0;
@@ -520,8 +595,8 @@ module aracari_lzc_tb;
       return;
     end
     if (mon_write && (reg_addr == CTRL || reg_addr == BUDGET)) begin
-      if (refused && rst_high_hclks > 8) fail($sformatf("ERROR for a write to %h out of core reset", mon_addr));
-      if (!refused && rst_low_hclks > 6) fail($sformatf("no ERROR for a write to %h in core reset", mon_addr));
+      if (refused && mon_high_hclks > 4) fail($sformatf("ERROR for a write to %h out of core reset", mon_addr));
+      if (!refused && mon_low_hclks > 4) fail($sformatf("no ERROR for a write to %h in core reset", mon_addr));
     end else if (refused)
       fail($sformatf("ERROR for a %s of %h", mon_write ? "write" : "read", mon_addr));
     if (refused) return;
@@ -535,7 +610,7 @@ module aracari_lzc_tb;
       return;
     end
     case (reg_addr)
-      CTRL: bad = rst_high_hclks > 8 && rst_low_hclks == 0 && ahb_hrdata !== shadow_ctrl;
+      CTRL: bad = mon_high_hclks > 4 && ahb_hrdata !== shadow_ctrl;
       BUDGET: bad = ahb_hrdata !== shadow_budget;
       STATUS: bad = ahb_hrdata[15:2] !== 14'd0;
       IRQ_STATUS: bad = ahb_hrdata[31:3] !== 29'd0;
@@ -546,14 +621,15 @@ module aracari_lzc_tb;
     if (bad) fail($sformatf("read of %h returned %h", mon_addr, ahb_hrdata));
   endfunction
 
+  // hclk cycles since the core reset state last changed at the crossing's input
   always @(negedge hclk) begin
-    if (rst_n) begin
+    if (!core_reset_crossing()) begin
       rst_high_hclks++;
       rst_low_hclks = 0;
     end else begin
       rst_low_hclks++;
       rst_high_hclks = 0;
-      if (rst_low_hclks > 6) shadow_ctrl = '0;
+      shadow_ctrl = '0;
     end
     if (!hresetn) begin
       if (armed && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0))
@@ -586,6 +662,8 @@ module aracari_lzc_tb;
         mon_size = ahb_hsize;
         mon_waits = 0;
         mon_error_first = 1'b0;
+        mon_low_hclks = rst_low_hclks;
+        mon_high_hclks = rst_high_hclks;
       end
       if (shadow_enable[2:0] == 3'b000) enable_zero_hclks++;
       else enable_zero_hclks = 0;
@@ -634,8 +712,10 @@ module aracari_lzc_tb;
     end
   endtask
 
-  // issue the queued transfers back to back
-  task automatic ahb_issue();
+  // Issue the queued transfers back to back, each address phase in the data phase of the one
+  // before. With at_edge set the caller stands just after an hclk edge, and the first address
+  // phase is driven in this cycle.
+  task automatic ahb_issue(bit at_edge = 1'b0);
     int address, data, count, guard;
     count = xfers.size();
     xfer_rdata.delete();
@@ -646,7 +726,7 @@ module aracari_lzc_tb;
       xfer_error.push_back(1'b0);
       xfer_waits.push_back(0);
     end
-    @(posedge hclk);
+    if (!at_edge) @(posedge hclk);
     ahb_drive(0);
     address = 0;
     data = -1;
@@ -701,6 +781,39 @@ module aracari_lzc_tb;
     ahb_add(addr, 1'b1, data);
     ahb_issue();
     if (!xfer_error[0]) fail($sformatf("write of %h to %h not refused", data, addr));
+  endtask
+
+  // transfers with their expected answers, issued back to back
+  bit          want_error [$];
+  bit          want_read [$];
+  logic [31:0] want_data [$];
+
+  function automatic void ahb_expect_write(logic [31:0] addr, logic [31:0] data, bit refused = 1'b0,
+                                           logic [2:0] size = 3'd2);
+    ahb_add(addr, 1'b1, data, size);
+    want_error.push_back(refused);
+    want_read.push_back(1'b0);
+    want_data.push_back('0);
+  endfunction
+
+  function automatic void ahb_expect_read(logic [31:0] addr, logic [31:0] data);
+    ahb_add(addr, 1'b0);
+    want_error.push_back(1'b0);
+    want_read.push_back(1'b1);
+    want_data.push_back(data);
+  endfunction
+
+  task automatic ahb_check(string what);
+    ahb_issue();
+    foreach (want_error[i]) begin
+      if (xfer_error[i] != want_error[i])
+        fail($sformatf("%s: transfer %0d %s", what, i, want_error[i] ? "not refused" : "refused"));
+      else if (want_read[i] && xfer_rdata[i] !== want_data[i])
+        fail($sformatf("%s: read %0d returned %h, expected %h", what, i, xfer_rdata[i], want_data[i]));
+    end
+    want_error.delete();
+    want_read.delete();
+    want_data.delete();
   endtask
 
   task automatic check_irq(bit want, string when);
@@ -796,9 +909,9 @@ module aracari_lzc_tb;
     armed = 1'b1;
     reg_read(ID, id);
     lanes = int'(id[7:0]);
-    if (id[31:8] !== 24'h4C5A43 || !(lanes inside {2, 4})) begin
-      fail($sformatf("ID reads %h", id));
-      lanes = 4;
+    if (id[31:8] !== 24'h4C5A43 || lanes != LANES) begin
+      fail($sformatf("ID reads %h, expected %0d lanes", id, LANES));
+      lanes = LANES;
     end
     note($sformatf("%s: %0d lanes", test_name, lanes));
   endtask
@@ -1015,14 +1128,9 @@ module aracari_lzc_tb;
     end_checks(TILE_DONE);
   endtask
 
-  // rst_n between clk edges, with both streams active
-  task automatic core_reset_pulse(string where, bit in_bitstream, int budget);
+  // rst_n between clk edges; the ports hold through edge 3 and close on edge 4
+  task automatic core_reset_fall(string where);
     bit ready_before, valid_before;
-    for (int i = 0; i < 1000; i++) begin
-      @(posedge clk);
-      #(clk_period * 0.37);
-      if (in_bitstream ? bs_tvalid === 1'b1 : pix_tready === 1'b1) break;
-    end
     ready_before = pix_tready;
     valid_before = bs_tvalid;
     rst_n = 1'b0;
@@ -1031,20 +1139,26 @@ module aracari_lzc_tb;
     #(clk_period * 0.2);
     if (pix_tready !== ready_before || bs_tvalid !== valid_before)
       fail("pix_tready or bs_tvalid moved before the clk edge");
-    @(posedge clk);
+  endtask
+
+  task automatic wait_ports_closed();
+    while (reset_edge != 4) @(posedge clk);
     #(clk_period * 0.2);
     if (pix_tready !== 1'b0 || bs_tvalid !== 1'b0 || bs_tlast !== 1'b0)
-      fail("pix_tready or bs_tvalid still high after the first clk edge in core reset");
+      fail("pix_tready, bs_tvalid or bs_tlast still high after the fourth clk edge of a core reset");
+  endtask
 
-    // registers seen from the fabric
+  // registers seen from the fabric during the reset, then the release
+  task automatic core_reset_release(int budget, logic [31:0] irq_status);
     wait_hclk(6);
-    reg_expect(STATUS, 32'h1, 32'h1);
+    reg_expect(STATUS, {16'(tiles_counted), 16'h1}, 32'hFFFF_0001);
     reg_expect(CTRL, 32'h0);
     write_refused(CTRL, 32'h1);
     write_refused(BUDGET, 32'h55);
     reg_expect(BUDGET, budget);
-    reg_expect(IRQ_STATUS, CORE_RESET);
-    if (irq !== 1'b0) fail("irq high for a core reset that is not enabled");
+    reg_expect(IRQ_STATUS, irq_status);
+    if (irq !== |(irq_status & (TILE_DONE | FRAMING)))
+      fail($sformatf("irq is %b with IRQ_STATUS %h and IRQ_ENABLE %h", irq, irq_status, TILE_DONE | FRAMING));
     wait_clk(10);
     #(clk_period * 0.61);
     rst_n = 1'b1;
@@ -1054,11 +1168,84 @@ module aracari_lzc_tb;
     check_irq(1'b1, "with IRQ_STATUS.CORE_RESET enabled");
     wait_core_out_of_reset();
     reg_expect(CTRL, 32'h0);
-    reg_write(IRQ_STATUS, CORE_RESET);
-    check_irq(1'b0, "after IRQ_STATUS.CORE_RESET was cleared");
+    reg_write(IRQ_STATUS, irq_status);
+    check_irq(1'b0, "after IRQ_STATUS was cleared");
     reg_write(IRQ_ENABLE, TILE_DONE | FRAMING);
     wait_clk(150);
     if (src_beat != 0 || expected.size() != 0) fail("a pixel beat was taken after the core reset");
+  endtask
+
+  // rst_n with both streams active
+  task automatic core_reset_pulse(string where, bit in_bitstream, int budget);
+    for (int i = 0; i < 1000; i++) begin
+      @(posedge clk);
+      #(clk_period * 0.37);
+      if (in_bitstream ? bs_tvalid === 1'b1 : pix_tready === 1'b1) break;
+    end
+    core_reset_fall(where);
+    wait_ports_closed();
+    core_reset_release(budget, CORE_RESET);
+  endtask
+
+  // Hold a beat back, start a core reset and offer the beat first at edge take_edge: the last
+  // bitstream beat of a tile, or a pixel beat in the middle of loading. Up to edge 4 it is
+  // taken, and the tile of a last bitstream beat is counted.
+  task automatic core_reset_boundary(bit in_bitstream, int take_edge, int budget);
+    string where;
+    int out_before, counted_before, waited;
+    logic [31:0] irq_status;
+    where = $sformatf("with a %s beat held for edge %0d", in_bitstream ? "last bitstream" : "pixel", take_edge);
+    waited = 0;
+    if (in_bitstream) begin
+      hold_last = 1'b1;
+      while (!(bs_tvalid === 1'b1 && bs_tlast === 1'b1 && bs_tready === 1'b0)) begin
+        @(negedge clk);
+        if (++waited > 3 * tile_cycles_limit()) begin
+          fail("boundary reset: no last bitstream beat");
+          finish_bench();
+        end
+      end
+    end else begin
+      while (src_beat < 300) begin
+        @(negedge clk);
+        if (++waited > 3 * tile_cycles_limit()) begin
+          fail("boundary reset: no tile loading");
+          finish_bench();
+        end
+      end
+      src_pause = 1'b1;
+      wait_clk(20);
+      if (pix_tvalid !== 1'b0 || pix_tready !== 1'b1) fail("boundary reset: loader not waiting for a beat");
+    end
+    reg_write(IRQ_STATUS, 32'h7);
+    out_before = tiles_out;
+    counted_before = tiles_counted;
+    pix_take_edge = FAR;
+    bs_take_edge = FAR;
+
+    @(posedge clk);
+    #(clk_period * 0.37);
+    core_reset_fall(where);
+    while (reset_edge != take_edge - 2) @(posedge clk);
+    #(clk_period * 0.5);
+    hold_last = 1'b0;
+    src_pause = 1'b0;
+    wait_ports_closed();
+    wait_clk(4);
+
+    if (in_bitstream && take_edge <= 4) begin
+      if (bs_take_edge != take_edge || tiles_out != out_before + 1)
+        fail($sformatf("last bitstream beat offered for edge %0d of the core reset not taken", take_edge));
+    end else if (in_bitstream) begin
+      if (bs_take_edge != FAR || tiles_out != out_before)
+        fail($sformatf("last bitstream beat taken at edge %0d of the core reset", bs_take_edge));
+    end else if (take_edge <= 4) begin
+      if (pix_take_edge != take_edge)
+        fail($sformatf("pixel beat offered for edge %0d of the core reset not taken", take_edge));
+    end else if (pix_take_edge != FAR)
+      fail($sformatf("pixel beat taken at edge %0d of the core reset", pix_take_edge));
+    irq_status = CORE_RESET | (tiles_counted != counted_before ? TILE_DONE : 32'h0);
+    core_reset_release(budget, irq_status);
   endtask
 
   task automatic run_core_reset();
@@ -1077,7 +1264,7 @@ module aracari_lzc_tb;
     // in the middle of a bitstream
     wait_beats(0, 40, 3 * tile_cycles_limit());
     core_reset_pulse("in a bitstream", 1'b1, budget);
-    reg_expect(STATUS, 32'h0, 32'hFFFF_0003);
+    reg_expect(STATUS, {16'(tiles_counted), 16'h0}, 32'hFFFF_0003);
     no_new_tile = 1'b0;
     reg_write(CTRL, 1);
 
@@ -1096,11 +1283,30 @@ module aracari_lzc_tb;
     reg_write(BUDGET, reset_budget);
     note($sformatf("BUDGET %0d written just before the core reset", reset_budget));
     core_reset_pulse("in loading", 1'b0, reset_budget);
-    reg_expect(STATUS, 32'h0, 32'hFFFF_0003);
+    reg_expect(STATUS, {16'(tiles_counted), 16'h0}, 32'hFFFF_0003);
     if (irq !== 1'b0) fail("irq high with no tile done");
     no_new_tile = 1'b0;
     reg_write(CTRL, 1);
     wait_out(2, 4 * tile_cycles_limit());
+
+    // beats offered at the closing edge of a core reset and at the edge after it
+    queue_tiles(first + 2, 1, reset_budget);
+    queue_tiles(first, 1, reset_budget);
+    queue_tiles(first + 1, 1, reset_budget);
+    queue_tiles(first + 2, 1, reset_budget);
+    queue_tiles(first + 3, 1, reset_budget);
+    queue_tiles(first, 2, reset_budget);
+    for (int b = 0; b < 4; b++) begin
+      core_reset_boundary(b < 2, 4 + b % 2, reset_budget);
+      reg_expect(STATUS, {16'(tiles_counted), 16'h0}, 32'hFFFF_0003);
+      no_new_tile = 1'b0;
+      reg_write(CTRL, 1);
+    end
+
+    // the tile being loaded is the last
+    src_allow = src_pos + 1;
+    count = tiles_out + 1;
+    wait_out(count, 4 * tile_cycles_limit());
     end_checks(TILE_DONE);
   endtask
 
@@ -1120,13 +1326,15 @@ module aracari_lzc_tb;
   task automatic run_fabric_reset();
     int first, count, budget, cut, length;
     load_case("workload", first, count, budget);
-    if (count < 3) begin
-      fail("fabric_reset needs three workload tiles");
+    if (count < 4) begin
+      fail("fabric_reset needs four workload tiles");
       return;
     end
     cut = coded_bytes(first + 1) / 2;
     queue_tiles(first, 1, 0);
-    queue_tiles(first + 1, 2, cut);
+    queue_tiles(first + 1, 1, cut);
+    queue_tiles(first + 2, 1, 0);
+    queue_tiles(first + 3, 1, cut);
     reg_write(IRQ_ENABLE, TILE_DONE);
     reg_write(CTRL, 1);
 
@@ -1135,12 +1343,12 @@ module aracari_lzc_tb;
     wait_in(2, tile_cycles_limit());
     fabric_reset_start();
     wait_hclk(10);
-    hresetn <= #DRIVE 1'b1;
 
-    // first transfers after the release, back to back
+    // first transfers back to back, the first in the cycle that hresetn rises in
+    hresetn <= #DRIVE 1'b1;
     ahb_add(BUDGET, 1'b1, cut);
     ahb_add(BUDGET, 1'b0);
-    ahb_issue();
+    ahb_issue(1'b1);
     if (xfer_error[0] || xfer_error[1] || xfer_rdata[1] !== cut)
       fail($sformatf("BUDGET write after the fabric reset: read %h, expected %h", xfer_rdata[1], cut));
     note($sformatf("BUDGET %0d written after the fabric reset", cut));
@@ -1162,17 +1370,25 @@ module aracari_lzc_tb;
     wait_out(2, tile_cycles_limit());
     wait_hclk(10);
     hresetn <= #DRIVE 1'b1;
-    wait_hclk(2);
-    reg_expect(IRQ_STATUS, 32'h0);
-    reg_expect(STATUS, 32'h0, 32'hFFFF_0001);
+    ahb_add(IRQ_STATUS, 1'b0);
+    ahb_add(STATUS, 1'b0);
+    ahb_issue(1'b1);
+    if (xfer_error[0] || xfer_rdata[0] !== 32'h0)
+      fail($sformatf("IRQ_STATUS reads %h after a fabric reset across a tile's end", xfer_rdata[0]));
+    if (xfer_error[1] || (xfer_rdata[1] & 32'hFFFF_0001) !== 32'h0)
+      fail($sformatf("STATUS reads %h after a fabric reset across a tile's end", xfer_rdata[1]));
 
-    // the next tile waits for RUN
+    // the next tile waits for RUN and is not cut, because the core's copy of BUDGET was cleared
     wait_clk(1000);
     if (tiles_in != 2 || src_beat != 0) fail("a tile started after the fabric reset");
-    reg_write(BUDGET, cut);
+    reg_expect(BUDGET, 32'h0);
     no_new_tile = 1'b0;
     reg_write(CTRL, 1);
-    wait_out(3, 3 * tile_cycles_limit());
+
+    // the tile after it is cut again
+    wait_beats(2, 1, 3 * tile_cycles_limit());
+    reg_write(BUDGET, cut);
+    wait_out(4, 4 * tile_cycles_limit());
     end_checks(TILE_DONE);
   endtask
 
@@ -1305,6 +1521,137 @@ module aracari_lzc_tb;
     end_checks(32'h0);
   endtask
 
+  // Transfers back to back, each address phase in the data phase of the transfer before, as an
+  // AHB-Lite master issues them
+  task automatic run_ahb_pipelined();
+    int first, count, budget;
+    logic [31:0] id_value, status;
+    id_value = {24'h4C5A43, 8'(lanes)};
+    wait_hclk(12);
+
+    // a write and a read of the same register in the next cycle
+    ahb_expect_write(CTRL, 32'h1);
+    ahb_expect_read(CTRL, 32'h1);
+    ahb_expect_write(IRQ_ENABLE, 32'h5);
+    ahb_expect_read(IRQ_ENABLE, 32'h5);
+    ahb_expect_write(BUDGET, 32'h1234);
+    ahb_expect_read(BUDGET, 32'h1234);
+    ahb_expect_write(BUDGET, 32'hFFFF_0321);
+    ahb_expect_read(BUDGET, 32'h0321);
+    ahb_check("write, then read of the same register");
+    note($sformatf("BUDGET writes held %0d and %0d hclk cycles", xfer_waits[4], xfer_waits[6]));
+    if (xfer_waits[4] != 0) fail("BUDGET write held with no budget crossing");
+    if (xfer_waits[6] < 1) fail("BUDGET write not held while the budget before it was crossing");
+
+    // a write and a read of another register
+    ahb_expect_write(IRQ_ENABLE, 32'h2);
+    ahb_expect_read(CTRL, 32'h1);
+    ahb_expect_write(CTRL, 32'h0);
+    ahb_expect_read(IRQ_ENABLE, 32'h2);
+    ahb_expect_write(BUDGET, 32'h0077);
+    ahb_expect_read(IRQ_ENABLE, 32'h2);
+    ahb_expect_read(BUDGET, 32'h0077);
+    ahb_expect_write(IRQ_STATUS, 32'h7);
+    ahb_expect_read(CTRL, 32'h0);
+    ahb_check("write, then read of another register");
+
+    // a refused write and a read
+    ahb_expect_write(STATUS, 32'hFFFF_FFFF, 1'b1);
+    ahb_expect_read(STATUS, 32'h0);
+    ahb_expect_write(ID, 32'h0, 1'b1);
+    ahb_expect_read(ID, id_value);
+    ahb_expect_write(32'h18, 32'h1, 1'b1);
+    ahb_expect_read(CTRL, 32'h0);
+    ahb_expect_write(CTRL, 32'h1, 1'b1, 3'd0);
+    ahb_expect_read(CTRL, 32'h0);
+    ahb_expect_write(BUDGET + 2, 32'h55, 1'b1);
+    ahb_expect_read(BUDGET, 32'h0077);
+    ahb_check("refused write, then read");
+
+    // a read and a write
+    ahb_expect_read(CTRL, 32'h0);
+    ahb_expect_write(CTRL, 32'h1);
+    ahb_expect_read(BUDGET, 32'h0077);
+    ahb_expect_write(BUDGET, 32'h0);
+    ahb_expect_read(IRQ_ENABLE, 32'h2);
+    ahb_expect_write(IRQ_ENABLE, 32'h7);
+    ahb_expect_read(IRQ_STATUS, 32'h0);
+    ahb_expect_write(IRQ_STATUS, 32'h7);
+    ahb_expect_read(CTRL, 32'h1);
+    ahb_expect_read(BUDGET, 32'h0);
+    ahb_expect_read(IRQ_ENABLE, 32'h7);
+    ahb_check("read, then write");
+
+    // every IRQ_STATUS bit set: a tile with a framing error, then a core reset
+    load_case("mixed", first, count, budget);
+    queue_tiles(first + count - 1, 1, 0, FRAME_EARLY);
+    wait_out(1, 3 * tile_cycles_limit());
+    @(posedge clk);
+    #(clk_period * 0.37);
+    rst_n = 1'b0;
+    for (int i = 0; i < 20; i++) begin
+      reg_read(STATUS, status);
+      if (status[0]) break;
+    end
+    if (!status[0]) fail("STATUS.CORE_RESET not set in core reset");
+
+    // refused writes in core reset, and the clearing of IRQ_STATUS
+    ahb_expect_write(CTRL, 32'h1, 1'b1);
+    ahb_expect_read(CTRL, 32'h0);
+    ahb_expect_write(BUDGET, 32'h99, 1'b1);
+    ahb_expect_read(BUDGET, 32'h0);
+    ahb_expect_write(IRQ_ENABLE, 32'h1);
+    ahb_expect_read(IRQ_ENABLE, 32'h1);
+    ahb_expect_read(IRQ_STATUS, 32'h7);
+    ahb_expect_write(IRQ_STATUS, 32'h5);
+    ahb_expect_read(IRQ_STATUS, 32'h2);
+    ahb_expect_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    ahb_expect_read(IRQ_STATUS, 32'h0);
+    ahb_expect_write(IRQ_ENABLE, 32'h0);
+    ahb_expect_read(STATUS, 32'h0001_0001);
+    ahb_check("transfers in core reset");
+
+    #(clk_period * 0.3);
+    rst_n = 1'b1;
+    wait_core_out_of_reset();
+    end_checks(32'h0);
+  endtask
+
+  // Pixels arrive evenly at the imager's rate and wait in the source's queue until taken
+  task automatic run_sustained();
+    int first, count, budget, tiles, worst;
+    load_case("workload", first, count, budget);
+    if (count < 4) begin
+      fail("sustained needs four workload tiles");
+      return;
+    end
+    if (budget != 0) reg_write(BUDGET, budget);
+    reg_write(CTRL, 1);
+    wait_clk(20);
+
+    // start the arrivals, then queue the tiles back to back
+    tiles = count + 2;
+    @(negedge clk);
+    pace_total = tiles * TILE_BEATS;
+    pace_start = clk_cycle;
+    pace_arrived = 0;
+    pace_taken = 0;
+    pace_backlog = 0;
+    pace = 1'b1;
+    queue_tiles(first, count, budget);
+    queue_tiles(first, tiles - count, budget);
+    wait_out(tiles, pace_total * PACE_CYCLES / PACE_BEATS + 4 * tile_cycles_limit());
+    pace = 1'b0;
+
+    worst = 0;
+    for (int i = 1; i < tlast_cycle.size(); i++)
+      if (tlast_cycle[i] - tlast_cycle[i - 1] > worst) worst = tlast_cycle[i] - tlast_cycle[i - 1];
+    $display("FIGURE sustained_backlog %0d", pace_backlog);
+    $display("FIGURE sustained_tile_cycles %0d", worst);
+    if (pace_backlog > 2) fail($sformatf("up to %0d beats waited at the source, at most 2 may", pace_backlog));
+    end_checks(TILE_DONE);
+  endtask
+
   task automatic run_framing();
     int first, count, budget;
     int framing [4] = '{FRAME_OK, FRAME_EARLY, FRAME_MISSING, FRAME_LATE};
@@ -1378,6 +1725,8 @@ module aracari_lzc_tb;
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
       "ahb": run_ahb();
+      "ahb_pipelined": run_ahb_pipelined();
+      "sustained": run_sustained();
       "framing": run_framing();
       "extremes": run_extremes();
       default: fail($sformatf("unknown test %s", test_name));
