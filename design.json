@@ -65,10 +65,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=ahb_pipelined",
       "+test=framing",
-      "+test=extremes",
-      "+test=extremes +part=1"
+      "+test=extremes"
     ]
   },
   "spec": "doc/specification.rst",

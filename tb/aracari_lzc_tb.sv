@@ -1,9 +1,9 @@
 // Aracari-LZC top-level testbench
 `timescale 1ns/1ps
 
-module aracari_lzc_tb #(
-  parameter int LANES = 4
-);
+module aracari_lzc_tb;
+
+  localparam int LANES = 4;
 
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_OFFSET = 3.141;
@@ -64,9 +64,7 @@ module aracari_lzc_tb #(
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
-  aracari_lzc #(
-    .LANES(LANES)
-  ) dut (
+  aracari_lzc dut (
     .clk           (clk),
     .hclk          (hclk),
     .rst_n         (rst_n),
@@ -1539,6 +1537,7 @@ module aracari_lzc_tb #(
     ahb_expect_write(BUDGET, 32'hFFFF_0321);
     ahb_expect_read(BUDGET, 32'h0321);
     ahb_check("write, then read of the same register");
+    no_new_tile = 1'b0;
     note($sformatf("BUDGET writes held %0d and %0d hclk cycles", xfer_waits[4], xfer_waits[6]));
     if (xfer_waits[4] != 0) fail("BUDGET write held with no budget crossing");
     if (xfer_waits[6] < 1) fail("BUDGET write not held while the budget before it was crossing");
@@ -1683,21 +1682,19 @@ module aracari_lzc_tb #(
     end_checks(TILE_DONE);
   endtask
 
-  // part 0: rails, the two finest checkerboards and the worst HH3 pattern; part 1: coarser checkerboards
+  // rails, checkerboards at each scale and the worst HH3 pattern
   task automatic run_extremes();
-    int first, count, budget, part;
-    int pick [2][4] = '{'{0, 2, 3, 8}, '{4, 5, 6, 7}};
-    part = 0;
-    void'($value$plusargs("part=%d", part));
+    int first, count, budget;
+    int pick [8] = '{0, 2, 3, 8, 4, 5, 6, 7};
     load_case("extremes", first, count, budget);
-    if (part > 1 || count < 9) begin
-      fail($sformatf("extremes part %0d needs nine tiles, the case has %0d", part, count));
+    if (count < 9) begin
+      fail($sformatf("extremes needs nine tiles, the case has %0d", count));
       return;
     end
-    foreach (pick[part][t]) queue_tiles(first + pick[part][t], 1, budget);
+    foreach (pick[t]) queue_tiles(first + pick[t], 1, budget);
     if (budget != 0) reg_write(BUDGET, budget);
     reg_write(CTRL, 1);
-    wait_out(4, 6 * tile_cycles_limit());
+    wait_out(8, 10 * tile_cycles_limit());
     end_checks(TILE_DONE);
   endtask
 
@@ -1724,8 +1721,10 @@ module aracari_lzc_tb #(
       "backpressure": run_backpressure();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
-      "ahb": run_ahb();
-      "ahb_pipelined": run_ahb_pipelined();
+      "ahb": begin
+        run_ahb();
+        run_ahb_pipelined();
+      end
       "sustained": run_sustained();
       "framing": run_framing();
       "extremes": run_extremes();
