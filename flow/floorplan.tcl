@@ -118,6 +118,95 @@ set column_edge [expr {$core_urx - [lindex [dict get $column bank0_sram0] 1] - $
 create_blockage -region [list [expr {$column_edge - $column_edge_width}] $column_lly \
     [expr {$column_edge + $channel_mouth_depth}] [expr {$column_lly + $column_height}]] -max_density $column_edge_density
 
+# Keep each bank's request select beside the low-density strip at its channel's mouth. The loader and the lifting
+# engine write to different banks at once, so their buses are merged there and one write bus enters each channel.
+
+# Find the first gates behind the units' bank request registers, and the bank whose registers they feed
+proc unit_request_flop {inst} {
+    regexp {^u_(loader|lifting|dmax|coder)\.bank_(wr|rd)_} [$inst getName]
+}
+
+proc bank_of_fanout {inst depth} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set load_inst [$load getInst]
+            if {[regexp {^u_bank([01])\.} [$load_inst getName] -> bank]} {
+                return $bank
+            }
+            if {$depth > 1} {
+                set bank [bank_of_fanout $load_inst [expr {$depth - 1}]]
+                if {$bank ne ""} {
+                    return $bank
+                }
+            }
+        }
+    }
+    return ""
+}
+
+set select_insts [dict create 0 {} 1 {}]
+foreach inst [$block getInsts] {
+    if {![unit_request_flop $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set gate [$load getInst]
+            if {[$load isOutputSignal] || [[$gate getMaster] isSequential]} {
+                continue
+            }
+            set bank [bank_of_fanout $gate 3]
+            if {$bank ne "" && [lsearch -exact [dict get $select_insts $bank] $gate] < 0} {
+                dict lappend select_insts $bank $gate
+            }
+        }
+    }
+}
+
+# Fix each bank's select gates just west of the low-density strip beside its channel, on a coarse
+# grid of rows and columns, so that placement neither moves them nor packs other cells against them
+foreach bank {0 1} {
+    set gates [dict get $select_insts $bank]
+    if {[llength $gates] == 0} {
+        error "floorplan: no request select gates found for bank $bank"
+    }
+    set below [[lindex [dict get $column bank${bank}_sram0] 0] getBBox]
+    set above [[lindex [dict get $column bank${bank}_sram1] 0] getBBox]
+    set x1 [expr {$column_edge - $column_edge_width}]
+    set x0 [snap [expr {$x1 - $column_edge_width + $select_pitch_x / 2}] $site_width]
+    set y0 [expr {$core_lly + ceil((double([$below yMax]) / $dbu - $core_lly) / $row_height) * $row_height}]
+    set y1 [expr {double([$above yMin]) / $dbu}]
+    set columns [expr {int(($x1 - $select_pitch_x / 2 - $x0) / $select_pitch_x) + 1}]
+    set rows [expr {int(($y1 - $y0) / ($select_row_step * $row_height))}]
+    if {$columns * $rows < [llength $gates]} {
+        error "floorplan: [llength $gates] select gates of bank $bank need more than $columns x $rows places"
+    }
+    set index 0
+    foreach inst $gates {
+        set x [snap [expr {$x0 + ($index % $columns) * $select_pitch_x}] $site_width]
+        set y [expr {$y0 + ($index / $columns) * $select_row_step * $row_height}]
+        $inst setOrient [expr {(round(($y - $core_lly) / $row_height) % 2) ? "MX" : "R0"}]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+    puts [format "floorplan: %d select gates of bank %d fixed from (%.2f %.2f), %d a row" \
+        [llength $gates] $bank $x0 $y0 $columns]
+}
+
 # Keep the density down along the pin edge
 create_blockage -region [list $core_llx $core_lly [expr {$core_llx + $pin_edge_blockage_width}] $core_ury] \
     -max_density $pin_edge_density
@@ -176,7 +265,9 @@ add_pdn_stripe -grid core -layer Metal5 -width $m5_strap_width -spacing $m5_stra
     -pitch $m5_strap_pitch -offset [expr {$m5_strap_pitch / 4}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -spacing $tm1_strap_spacing \
     -pitch $tm1_strap_pitch -offset [expr {$tm1_strap_pitch / 4}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stack from each rail up to TopMetal1 is held to a few cuts across, because a stack as wide as the
+# stripe takes most of the Metal2 to Metal4 tracks under it, and signals pinched there overflowed
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Build the macro grid

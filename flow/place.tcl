@@ -17,7 +17,7 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 
 # Repair slew, load and fan-out, scan_en's tree among them
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin
 
 # Repair setup on the placed wires, so that the tree starts from met paths
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"

@@ -59,6 +59,14 @@ file delete -force $output_dir/congestion_repair.rpt
 global_route -end_incremental -congestion_report_file $output_dir/congestion_repair.rpt
 set overflow [count_matches $output_dir/congestion_repair.rpt {violation type}]
 puts "route: $overflow gcell edges over capacity after repair"
+
+# Route every net again where the incremental route, which moves only the repaired nets, left an overflow
+if {$overflow > 0} {
+    file delete -force $output_dir/congestion_repair.rpt
+    global_route -congestion_report_file $output_dir/congestion_repair.rpt -verbose
+    set overflow [count_matches $output_dir/congestion_repair.rpt {violation type}]
+    puts "route: $overflow gcell edges over capacity after routing every net again"
+}
 if {$overflow > 0} {
     error "route: global routing overflows after repair, see $output_dir/congestion_repair.rpt"
 }

@@ -48,6 +48,8 @@ set pin_edge_density 40
 set column_edge_width 80.0
 set column_edge_density 45
 set channel_mouth_depth 60.0
+set select_pitch_x 9.6
+set select_row_step 3
 
 # Floorplan: pins
 set pin_file [file join [file dirname [info script]] pin_order.txt]
@@ -64,6 +66,7 @@ set m5_strap_pitch 37.8
 set tm1_strap_width 5.0
 set tm1_strap_spacing 5.0
 set tm1_strap_pitch 75.6
+set rail_stack_columns 2
 set sram_grid_halo_y 1.0
 
 # Scan
@@ -74,6 +77,9 @@ set scan_flops {sg13g2_sdfrbp_1 sg13g2_sdfrbpq_1 sg13g2_sdfbbp_1}
 # Placement
 set place_density 0.58
 set place_seed 1
+
+# Repair slew and load with room for sign-off's maximum RC, 1.12 times the nominal capacitance, and the detours of routing
+set place_slew_margin 20
 
 # Clock tree, fan-out held to the library's limit of 8
 set clock_fanout_limit 8
@@ -90,7 +96,7 @@ set hold_margin 0.1
 set sram_hold_extra 0.08
 
 # Global routing
-set layer_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.15}
+set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.15}
 
 # Antennas, detailed routing and extraction
 set antenna_diode sg13g2_antennanp
