@@ -33,7 +33,7 @@ gating: $(GATING_NETLIST)
 	$(PYTHON) scripts/gating_share.py $(GATING_NETLIST)
 
 # Everything CI runs, in order
-test: model-test signoff-ci place equivalence early check-floorplan gating reset-check scan-shift
+test: model-test signoff-ci place equivalence early check-floorplan gating reset-check scan-shift reset-order
 	@echo "test: all steps passed"
 
 # Sign-off of the finished layout, then the project's own checks of what it leaves out
@@ -46,6 +46,7 @@ final-checks: all
 	$(MAKE) gating GATING_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-check RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) reset-order
 	$(MAKE) power
 
 clean:

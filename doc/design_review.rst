@@ -119,3 +119,101 @@ test or run that covers it. "Bench" names a run of the top-level testbench
        ``LANES`` to the count nearest 31,000 and by the outline fixed at RTL
        freeze.
      - First synthesis: cell count and ``LANES`` in ``runs/``.
+
+Second review
+-------------
+
+A second review of the plan and the requirements, made while the first
+layout was being signed off, reported five cases found by reading alone.
+Each was turned into a test or a check and run on the design as it stood.
+Where it failed, the design was changed at the cause and the check run
+again. The RTL changes came after the RTL freeze and keep the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 6 26 26 24
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 10
+     - Lifting rows before columns differs from the JPEG 2000 lossless path
+     - high
+     - A tile that is zero after the level shift but for 1 at row 0,
+       columns 0 and 2, gives HH1(0, 0) = 1 with rows first and 0 with
+       columns first, as ITU-T T.800 filters. The model, its decoder and the
+       RTL agreed with each other, so every lossless test passed, but a
+       JPEG 2000 decoder on the ground restores other pixels.
+     - Columns first, then rows, at each level, and the inverse in the
+       opposite order, in the specification, the model and the lifting
+       engine's pass order.
+     - Model tests ``test_two_pixel_tile_by_hand`` (hand-computed
+       coefficients) and ``test_lifting_matches_reference`` (a separate
+       transform written from T.800's equations, 12 tiles), both seen to
+       fail with rows first. Bench runs compare every beat with the
+       regenerated vectors.
+   * - 11
+     - A reset of one domain clears crossing flops that the other, running
+       domain samples
+     - high
+     - ``hresetn`` falls just before a ``clk`` edge while a tile is coded.
+       The core-side crossing flops that carry the budget and ``RUN`` clear
+       at once, because either reset cleared them asynchronously, and the
+       packer and sequencer sample them as they change. ``rst_n`` alone did
+       the same to the status flops that the running fabric reads.
+     - Each domain's reset reaches the other only as data through a
+       synchronizer that the receiving domain's reset does not clear. A
+       fabric reset clears the core's budget on an edge, and the budget is
+       taken from a fabric register that no reset clears. The event toggles
+       are cleared only while both domains are in reset, and the fabric
+       raises no event for seven cycles after its reset. The core's reset
+       state is held until the fabric has echoed it back, so a short core
+       reset always clears ``RUN``.
+     - ``make reset-order``: resets at varied phases, with assertions that
+       the crossing's outputs change only on their own clock's edges, seen
+       to fail on the earlier RTL.
+   * - 12
+     - The pixel port takes beats after the core reset is asserted
+     - high
+     - ``rst_n`` falls between two edges while ``pix_tready`` and
+       ``pix_tvalid`` are high. The loader's flops clear at once, but
+       ``pix_tready`` falls only one or two edges later, so the hub hands
+       over beats that no running logic takes. A reset close to an edge
+       also let the stream output registers sample a changing clear.
+     - ``rst_n`` is sampled as data by a two-flop synchronizer. The stream
+       ports close one edge before the logic behind them is reset, and open
+       one edge after it is released.
+     - ``make reset-order``: no beat at an edge at which the loader or the
+       packer is in reset, and no handshake change between edges, seen to
+       fail on the earlier RTL. Bench ``core_reset`` checks the edges that
+       the interface specification gives.
+   * - 13
+     - An AHB-Lite read right after a write returns the old value
+     - medium
+     - ``BUDGET`` holds 1000. A write of 2000 is followed, with no idle
+       cycle, by a read of ``BUDGET``, whose address phase ends at the edge
+       that stores the write data. A read decoded into ``ahb_hrdata`` from
+       the registers at that edge returns 1000.
+     - None needed. The read data is chosen from each register's next
+       value, which includes the write in its data phase.
+     - Bench ``ahb_pipelined``: each register written and read back in the
+       next transfer with no idle cycle, including a ``BUDGET`` write held
+       by wait states and a W1C clear of ``IRQ_STATUS``.
+   * - 14
+     - Two lanes cannot keep up with the imager's 14 Mpixel/s
+     - medium
+     - At 14 Mpixel/s a tile arrives over 33,646 cycles, and the other
+       bank must be lifted and coded in that time. At 2 lanes coding alone
+       takes 31,060 cycles and lifting at least 5,376 more.
+     - ``LANES`` stays 4, and the specification states that 2 lanes cannot
+       sustain the imager's rate. The sustained run then showed a second
+       fault at 4 lanes: the loader and the lifting engine shared one bank
+       select, so the hub waited through each tile's lifting and queued up
+       to 172 beats. Each bank now has its own state, and the loader, the
+       lifting engine and the coding side take the banks in turn.
+     - Bench ``sustained``: beats offered evenly at 14 Mpixel/s over six
+       tiles, at most 2 beats queued at the hub (1 measured, 33,646
+       cycles between tiles).

@@ -62,12 +62,13 @@ Clocks and resets
 ========  ===========  ===================================================
 port      period       notes
 ========  ===========  ===================================================
-clk       8.695 ns     core; insertion delay about 2.0 ns at the slow
-                       corner and 0.85 ns at the fast one
+clk       8.695 ns     core; insertion delay about 2.8 ns at the slow
+                       corner and 1.1 ns at the fast one
 hclk      20 ns        fabric, asynchronous to clk; insertion delay about
-                       0.9 ns slow and 0.4 ns fast
-rst_n     --           asserted at any time, released through the block's
-                       own synchronizer
+                       1.0 ns slow and 0.44 ns fast
+rst_n     --           asserted at any time and sampled by the block's own
+                       synchronizer, so it takes effect on clk edges; hold
+                       it low for at least two clk cycles with clk running
 hresetn   --           must be released on an hclk edge, as AHB-Lite
                        defines it; it is timed with a 10 ns input budget
 ========  ===========  ===================================================

@@ -102,7 +102,8 @@ Bits not listed read 0 and ignore writes.
   1 while the core holds any part of a tile, in a bank or on the bitstream.
 ``STATUS.TILES``
   Number of tiles whose last beat has been taken since the fabric reset,
-  modulo 65,536.
+  modulo 65,536 (see the resets below for tiles that end close to a
+  fabric reset).
 ``IRQ_STATUS``
   ``TILE_DONE`` is set when a tile's last beat has been taken, ``FRAMING``
   by a framing error on the pixel stream, ``CORE_RESET`` when the core enters
@@ -142,22 +143,57 @@ completes. Writes to other registers are never held.
 Resets
 ------
 
-While ``rst_n`` is low, ``pix_tready``, ``bs_tvalid`` and ``bs_tlast`` are
-low. They fall at the first ``clk`` edge after ``rst_n`` falls, never between
-edges. After ``rst_n`` rises the core leaves reset on the second ``clk``
-edge. It then takes no tile until ``RUN`` is set again, because the core reset
-clears ``CTRL.RUN`` (the fabric sees ``STATUS.CORE_RESET`` rise and sets
-``IRQ_STATUS.CORE_RESET``). A tile cut by the reset is not finished: the hub
-discards it.
+Both clocks must run while their reset is low. ``rst_n`` must stay low for
+at least two ``clk`` cycles and ``hresetn`` for at least one ``hclk`` cycle.
+
+``rst_n`` is sampled on ``clk`` by a two-flop synchronizer, so its assertion
+and its release both take effect on ``clk`` edges. Counting the first ``clk``
+edge after ``rst_n`` falls as edge 1, the core resets in this order:
+
+=====  ===================================================================
+edge   effect
+=====  ===================================================================
+3      the stream ports are told to close
+4      ``pix_tready``, ``bs_tvalid`` and ``bs_tlast`` fall, on the edge;
+       a beat offered with ``pix_tready`` high at this edge is still taken,
+       as is a bitstream beat taken by the hub at it
+5      every other core register is reset, and ``STATUS.CORE_RESET``
+       starts to rise through the crossing
+=====  ===================================================================
+
+A synchronizer that resolves late moves every step one edge later. No
+transfer is accepted at an edge at which the logic behind the port is in
+reset, and the port handshake signals never change between edges. On
+release, counting the first ``clk`` edge after ``rst_n`` rises as edge 1, the
+core leaves reset at edge 5 and ``pix_tready`` may rise from edge 7.
+``STATUS.CORE_RESET`` stays 1 until the fabric has seen it and the core has
+left reset, so even the shortest core reset clears ``CTRL.RUN`` and sets
+``IRQ_STATUS.CORE_RESET``. It falls within four ``hclk`` cycles after edge 7
+of the release.
+
+The core then takes no tile until ``RUN`` is set again, because the core
+reset clears ``CTRL.RUN`` (the fabric sees ``STATUS.CORE_RESET`` rise and sets
+``IRQ_STATUS.CORE_RESET``), and the core counts ``RUN`` only after it has
+seen it low. A tile cut by the reset is not finished:
+``bs_tvalid`` falls without ``bs_tlast``, and the hub discards it. A tile
+whose last beat the hub takes, up to and including edge 4, is counted in
+``STATUS.TILES`` and sets ``IRQ_STATUS.TILE_DONE``, since the tile-done
+event survives a core reset alone.
 
 While ``hresetn`` is low, the slave answers nothing and holds
 ``ahb_hreadyout`` high and ``ahb_hresp`` low, and ``irq`` is low. The first
 transfer may start in the cycle after ``hresetn`` rises, and is served. A
 fabric reset alone leaves tiles in the core running to their end. Their
-``TILE_DONE`` events are lost while the fabric is in reset, and ``STATUS.TILES``
-restarts from 0. The core takes no new tile until ``RUN`` is set again.
+``TILE_DONE`` events are lost while the fabric is in reset and in the first
+seven ``hclk`` cycles after ``hresetn`` rises, and ``STATUS.TILES`` restarts
+from 0. The core takes no new tile until ``RUN`` is set again, although a
+tile may still start in the first five ``clk`` cycles after ``hresetn``
+falls.
 
-When both resets are released, ``BUDGET`` is 0 (no limit) in the core too.
-After a core reset alone, ``BUDGET`` keeps its value, and the slave sends it
-into the core again as the core leaves reset, so the first tile after the
-reset is cut at the budget that the register holds.
+When both resets are released, ``BUDGET`` is 0 (no limit) in the core too. A
+fabric reset alone clears the core's copy of the budget on the third or
+fourth ``clk`` edge after ``hresetn`` falls, while the tile being coded keeps
+the budget it started with. After a core reset alone, ``BUDGET`` keeps its
+value, and the slave sends it into the core again as the core leaves reset,
+so the first tile after the reset is cut at the budget that the register
+holds.

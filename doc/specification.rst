@@ -31,7 +31,11 @@ Lifting
 Three levels of the reversible 5/3 transform of the JPEG 2000 lossless path
 are applied. Level 1 works on the whole tile, level 2 on the 32 x 32 low band
 of level 1 and level 3 on the 16 x 16 low band of level 2. At each level every
-row of the current band is transformed first, then every column.
+column of the current band is transformed first, then every row, in the order
+of the JPEG 2000 forward transform (ITU-T T.800, Annex F). The inverse
+transforms the rows first. With floor rounding the order matters: a tile
+that is zero after the level shift but for 1 at row 0, columns 0 and 2, gives
+HH1(0, 0) = 0 in this order and 1 in the other.
 
 The one-dimensional step on a line ``x[0..N-1]`` (N = 64, 32 or 16) is::
 
@@ -171,7 +175,7 @@ module             function
 ``lzc_loader``     input skid buffer, level shift, sign-magnitude, masked
                    writes of four pixels a beat to the loading bank at their
                    tree addresses, tile framing check
-``lzc_lifting``    three levels of 5/3 lifting in place, rows then columns,
+``lzc_lifting``    three levels of 5/3 lifting in place, columns then rows,
                    ``LANES`` samples a cycle
 ``lzc_dmax``       one pass over a lifted bank from group 1023 down to 16,
                    writing ``D`` and ``G`` of every parent to the maxima
@@ -180,8 +184,9 @@ module             function
                    marker read-modify-write and the one-cycle group decision
 ``lzc_packer``     bit packing into 32-bit beats, byte budget, output skid
                    buffer, coder stop
-``lzc_sequencer``  bank states (free, loading, lifting, ready, coding) and
-                   the start and done handshakes of the units
+``lzc_sequencer``  the state of each bank (free, loading, loaded, lifting,
+                   ready, maxima, coding), each unit's turn of the banks,
+                   and the start and done handshakes of the units
 ``lzc_bank``       one per bank: address, data and mask registers, tie-offs
                    and read-data registers of its two SRAMs
 ``lzc_control``    AHB-Lite slave on ``hclk`` with the registers
@@ -194,6 +199,8 @@ wrappers           ``lzc_sram_512x64``, ``lzc_sram_256x64``,
 =================  ===========================================================
 
 The lane count ``LANES`` is a parameter of ``aracari_lzc`` and takes 2 or 4.
+Only 4 sustains the imager's rate (see the throughput section), and it is the
+value built.
 Lifting, the maxima pass and coding handle ``LANES`` coefficients a cycle.
 
 Memories
@@ -219,12 +226,15 @@ off.
 Tile pipeline and throughput
 ----------------------------
 
-The sequencer alternates the two banks. A free bank is loaded and then
-lifted. A lifted bank waits as ready until the coding side is free, which
-then runs the maxima pass and the marker clear, followed by 14 plane passes,
-while the packer sends the bits. The bank is free again once the tile's last
-beat has been taken and the coder has stopped. Tiles leave in the order in
-which they arrived.
+Each bank steps through its own states: free, loading, loaded, lifting,
+ready, maxima and coding. The loader, the lifting engine and the coding side
+each take the two banks in turn, so one bank can load while the other is
+lifted or coded. A loaded bank waits until the lifting engine is free, and a
+lifted bank waits as ready until the coding side is free, which then runs the
+maxima pass and the marker clear, followed by 14 plane passes, while the
+packer sends the bits. The bank is free again once the tile's last beat has
+been taken and the coder has stopped. Tiles leave in the order in which they
+arrived.
 
 The coder visits every group of every plane at a fixed cadence of one group
 in ``4 / LANES`` cycles, whatever the data. Skipped groups cost their cycle
@@ -244,6 +254,18 @@ loading and lifting, the other bank      12,000      24,000
 The RTL runs the planes back to back with no cycle lost at a plane change.
 The bench's ``workload`` run measures 15,428 cycles between tiles at 4
 lanes, so loading and lifting stay hidden behind coding.
+
+The imager sends 14 Mpixel/s, a beat every 32.86 ``clk`` cycles, so a tile
+arrives over 33,646 cycles. A bank is then lifted and coded while the other
+bank loads the next tile, which must also fit in 33,646 cycles. At 4 lanes
+lifting takes 5,659 cycles and coding 15,428, about 21,100 together, and
+because the loader can fill one bank while the other is lifted, the hub
+never waits for a bank. At 2 lanes they take 7,677 and about 30,700, or
+38,400, so every second tile the hub waits about 4,700 cycles for a free
+bank. The tile interval still keeps up, but only with a queue of about 150
+beats in the hub. ``LANES`` is therefore 4. The bench's ``sustained`` run
+offers beats evenly at 14 Mpixel/s and measures the hub's queue: 1 beat at
+4 lanes, and 144 beats in a run built with 2 lanes.
 
 At 4 lanes the coder emits at most 16 bits a cycle, and the packer sends up
 to 32, so the coder waits only while ``bs_tready`` is low.
@@ -333,29 +355,46 @@ port           period        use
 =============  ============  =====================================================
 ``clk``        8.695 ns      core: every datapath and SRAM
 ``hclk``       20 ns         fabric: AHB-Lite slave, asynchronous to ``clk``
-``rst_n``      --            core reset, asserted asynchronously and released
-                             through a two-flop synchronizer
-``hresetn``    --            fabric reset, released synchronously to ``hclk`` as
-                             AHB-Lite defines it, so it is timed against ``hclk``
+``rst_n``      --            core reset, sampled on ``clk`` by a two-flop
+                             synchronizer, so that it asserts and releases on
+                             ``clk`` edges
+``hresetn``    --            fabric reset, asserted asynchronously and released
+                             synchronously to ``hclk`` as AHB-Lite defines it,
+                             so it is timed against ``hclk``
 =============  ============  =====================================================
 
 A core reset alone clears every core register, empties both banks and stops
-the coder. Stream port registers are cleared at the next ``clk`` edge by a
-registered copy of the reset, so that ``pix_tready`` and ``bs_tvalid`` never
-change between edges. A tile cut by the reset is not finished: ``bs_tvalid``
-falls without ``bs_tlast``, and the hub discards the partial tile. The next
-tile after the reset starts from its first byte, and the first tile accepted
-after it is the first beat that the loader takes.
+the coder. ``lzc_reset_sync`` orders it in ``clk`` cycles: the stream ports
+close first, the logic behind them is reset one edge later, and the reset
+state reaches the crossing one edge after that. On release the order is
+reversed. Because every step is a register on ``clk``, a port handshake never
+changes between edges, and a beat is never taken at an edge at which the
+logic behind the port is in reset. The interface specification gives the
+edges. A tile cut by the reset is not finished: ``bs_tvalid`` falls without
+``bs_tlast``, and the hub discards the partial tile.
+
+The sequence needs ``clk`` running while ``rst_n`` is low. The reset port is
+sampled as data, so a pulse shorter than two ``clk`` cycles may be missed.
 
 A fabric reset alone clears the registers of the control unit. The core goes
 on with the tiles that it holds, but takes no new tile until software sets
 ``RUN`` again, because the crossing's copy of ``RUN`` is cleared.
 
-The crossing's flops on both sides are reset by either domain's reset,
-asserted asynchronously and released through the local synchronizer, so a
-reset of one domain alone can never create or repeat an event. Events that
-happen while the other domain is in reset are lost, which the interface
-specification states.
+Each domain's reset reaches the other domain only as data, through a
+two-flop synchronizer that the receiving domain's own reset does not clear,
+so a reset never clears a register of the other, running domain between its
+edges. A fabric reset clears the core's copy of the budget on a ``clk`` edge,
+and the budget is taken from a fabric register that no reset clears, so the
+core never samples a budget while it changes. The tile-done and framing
+toggles in the core are cleared only while both domains are in reset. A reset
+of one domain alone therefore leaves them as they are, so it neither creates
+an event nor loses one already sent. After a fabric reset, the fabric raises
+no event until it has seen both sides out of reset for several ``hclk``
+cycles, and until then its copy of each toggle follows the toggle. Events
+that happen while the fabric is in reset are lost, which the interface
+specification states. The arming delay of seven ``hclk`` cycles covers a
+toggle cleared in the overlap of both resets, because ``clk`` is the faster
+clock.
 
 Crossing signals:
 
@@ -363,12 +402,15 @@ Crossing signals:
 signal                 direction   scheme
 =====================  ==========  ==========================================
 run                    to core     level, two-flop synchronizer
-budget                 to core     held 16-bit value, qualified by a request
-                                   toggle through a synchronizer and
-                                   acknowledged by a toggle back
-core reset state       to fabric   level, two-flop synchronizer
-fabric reset state     to core     level from an hclk register, two-flop
-                                   reset synchronizer
+budget                 to core     16-bit value held in an unreset register,
+                                   qualified by a request toggle through a
+                                   synchronizer and acknowledged by a toggle
+                                   back
+core reset state       to fabric   level from a ``clk`` register, two-flop
+                                   synchronizer without reset
+fabric reset state     to core     level from an ``hclk`` register held low
+                                   for two cycles, two-flop synchronizer
+                                   without reset
 busy                   to fabric   level, two-flop synchronizer
 tile done              to fabric   toggle, synchronizer, edge detect
 framing error          to fabric   toggle, synchronizer, edge detect
@@ -449,6 +491,15 @@ utilization                 54.2%
 The die is still a 3:2 rectangle with the long edge west, and the macro
 column of 1,443 um leaves regions of 155 um south and north of it. A later
 RTL change needs a reason from a report, a review or a failing test.
+
+Four changes followed the freeze, each for a case of the second review
+that the design review records: the lifting order (columns first), the core
+reset sequencer, the crossing's reset handling, and bank turns that let one
+bank load while the other is lifted. The outline is unchanged. Placement
+density was lowered from 0.62 to 0.58, and the low-density strip along the
+macro column was extended 60 um into each channel, because the first global
+route of the changed design overflowed at the bank 0 channel's mouth and in
+the lifting engine's buffer.
 
 Pins on the west edge are on Metal3, in the hub's port order from south to
 north: the pixel stream, the bitstream, the AHB-Lite slave and the

@@ -92,3 +92,53 @@ worked through the RTL:
 The all draw stays at 83%, below its bar, and is listed in
 ``signoff/pending``. The design and the draw were not changed to remove a
 survivor.
+
+mutants-3: the RTL after the second review
+------------------------------------------
+
+The RTL changes of ``second_review.rst`` gave a new draw. Run signoff-5
+caught 27 of 30 over all modules (90%, 1 more proved equivalent) and 16 of
+20 in control logic (80%), so the pending row for mutants was removed. The
+survivors, each worked through the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no output differs
+   * - 0 (all)
+     - loader entry clock enable stuck at 1
+     - The entry registers load only on an accepted beat or a port clear,
+       so a clock that always runs changes only power.
+   * - 4 (all)
+     - ``scan_en`` stuck at 0 at the test enable of the budget hold gate
+     - The test enable matters in scan shift only, and every bench run has
+       ``scan_en`` at 0. The scan shift check runs on the netlist.
+   * - 27 (all)
+     - bit 14 of the packer's pending budget stuck at 0
+     - The pending path, a tile start while the last tile is still
+       leaving, cannot be reached: the sequencer frees the coding bank only
+       after the tile's last beat is taken, and the next tile starts coding
+       after its maxima pass. Coverage lists the same two lines as never
+       run.
+   * - 90 (control)
+     - the budget resend may fire while the core is in reset
+     - The core's request synchronizer is held in reset, so the core sees
+       the request only after it leaves reset and then takes the same
+       ``BUDGET``, as the resend would.
+   * - 97 (control)
+     - the lifting engine's second read candidate issues only with the
+       first
+     - Where the first issues, the second's issue changes nothing, since
+       both candidates are refilled anyway. Where it does not, an S word no
+       longer passes a waiting D word, which makes lifting slower but not
+       different, and lifting stays hidden behind coding.
+   * - 104 (control)
+     - the loader's framing error register without reset
+     - It loads on every ``clk`` edge, and ``clk`` runs through reset.
+   * - 105 (control)
+     - the packer's ready update taken on a full beat instead of the last
+       beat
+     - In every reachable state both branches give the same value, because
+       after a full beat the buffer holds at most 48 bits.

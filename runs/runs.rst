@@ -171,3 +171,63 @@ is in the file that the last column names.
      - 0
      - 54.2%, record within 2%
      - ``signoff_3.rst``
+   * - route-6
+     - 22ecfd7
+     - GDS, sign-off logic, layout and timing groups
+     - +1.019
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 363,620 cells
+     - ``second_review.rst``
+   * - route-7
+     - 2b3f4bc, Metal3 0.3
+     - GDS, same groups
+     - +1.433
+     - 0
+     - +0.082
+     - 0
+     - slew 4 pins over
+     - 365,150 cells
+     - ``second_review.rst``
+   * - route-8
+     - 2b3f4bc to a1c2d1e
+     - global route, nine attempts
+     - --
+     - --
+     - --
+     - 1 to 722 edges
+     - not run
+     - --
+     - ``second_review.rst``
+   * - signoff-5
+     - a1c2d1e
+     - whole sign-off, GDS
+     - +1.253
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 53.5% placed, 373,150 cells
+     - ``second_review.rst``
+   * - power-3
+     - a1c2d1e
+     - power ratios, routed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - idle 14.6%, half load 58.1%
+     - ``second_review.rst``
+   * - mutants-3
+     - a1c2d1e
+     - mutants in signoff-5
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 27 of 30, 16 of 20
+     - ``mutants.rst``
