@@ -231,3 +231,13 @@ is in the file that the last column names.
      - --
      - 27 of 30, 16 of 20
      - ``mutants.rst``
+   * - signoff-6
+     - 75fe700
+     - make signoff, clean checkout
+     - +1.253
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - SIGNOFF PASS, record within 2%
+     - ``second_review.rst``

@@ -138,3 +138,25 @@ all eight chains, and the power ratios, idle
 14.6% (2.12 of 14.51 mW) and half load 58.1% (8.44 mW). The idle ratio now
 has 0.4 points of margin. The reset-order testbench passed on the same RTL
 (``make reset-order``).
+
+Release run
+-----------
+
+Run signoff-6 was ``make signoff`` in a clean checkout of commit 75fe700,
+with ``signoff/pending`` empty. It rebuilt everything in 24 min 56 s::
+
+    PASS  mutants      6 of 6 items passed, 762 s
+    PASS  lvs          12 of 12 items passed, 994 s
+    PASS  drc          3 of 3 items passed, 1018 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS aracari_lzc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    check_floorplan: all targets met
+    gating_share: share 97.1% (at least 90%)
+    reset-check: netlist PASS
+    scan-shift: PASS
+    reset-order: PASS
+    power: idle / full load 14.6% against 15%: PASS
+    power: half load / full load 58.1% against 60%: PASS
+
+The clean-checkout CI command (``.ci/run``, ``make test``) passed on the
+same commit in 300 s.
