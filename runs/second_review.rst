@@ -5,7 +5,7 @@ A second review of the plan gave five cases, found by reading alone. Each
 was turned into a test or a check and run on the design at commit 1921b6c,
 the signed-off layout of ``signoff_3.rst``. Four of the five failed there,
 and the RTL was changed at the cause. The design review table in the
-documentation (findings 10 to 14) gives each case in brief. Rows in
+documentation (findings 10 to 14) gives each case briefly. Rows in
 ``runs.rst``: route-6 to route-9 and signoff-5.
 
 Cases
