@@ -98,3 +98,8 @@ max = 32768
 figure = "tile_lane_cycles"
 value = "bench_tile_cycles * bench_lanes"
 max = 65536
+
+# Outline fixed at RTL freeze: 1,200 x 1,800 um, 3:2 with the long edge west
+[[goal]]
+figure = "die_area_um2"
+max = 2160000
