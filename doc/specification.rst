@@ -281,22 +281,26 @@ go in the same cycle.
 A sample of band level *L* (1 if its row or column is odd, 2 if both are even
 and one of them halved is odd, 3 otherwise) shares its word with the samples
 2^L away in row and column. A line of *N* samples of the current band
-therefore lies in *N*/2 words, two samples in each: *N*/4 words hold its odd
-positions ``4k+1`` and ``4k+3``, and *N*/4 hold two even positions. The
-lifting engine reads a line's even words ahead of its odd ones, so that each
-odd word finds ``x[4k]``, ``x[4k+2]`` and ``x[4k+4]`` in a buffer of eight
-words, writes the two high-pass samples, and then the even words that they
-complete, masked to the line's lanes. At 4 lanes the lines ``u`` and ``u+2``
-of the odd rows and columns (every line at level 3) share all their words
-and go through two datapaths at once.
+therefore lies in *N*/2 words, two samples in each: *N*/4 D words hold its
+odd positions ``4k+1`` and ``4k+3``, and *N*/4 S words hold two even
+positions. The lifting engine reads a line as S0, S1, S2, D0, S3, D1 and so
+on, so that each D word finds ``x[4k]``, ``x[4k+2]`` and ``x[4k+4]`` in a
+buffer of eight S words. It writes the two high-pass samples of the D word,
+and then, one a cycle, the S words that they complete, masked to the line's
+lanes. At 4 lanes the lines ``u`` and ``u+2`` of the odd rows and columns
+(every line at level 3) share all their words and go through two datapaths
+at once. A read waits while the write of its cycle needs the same macro, and
+an S word behind a waiting D word can then go first.
 
 A tile then takes 3,968 word reads and as many masked writes at 4 lanes,
-and 5,376 of each at 2. The loader writes two words for a beat of an odd row
+and 5,376 of each at 2, which the engine does in 5,659 and 7,677 cycles
+whatever the data. The loader writes two words for a beat of an odd row
 and three for a beat of an even row, since ``(r, c)`` and ``(r, c ^ 2)``
-share a word when ``r`` or ``c`` is odd: 2,560 writes a tile. Even with no
-read and write ever in the same cycle, loading and lifting take at most
-2,560 + 7,936 = 10,496 cycles at 4 lanes and 2,560 + 10,752 = 13,312 at 2,
-inside the budgets of 12,000 and 24,000.
+share a word when ``r`` or ``c`` is odd: 2,560 writes a tile, done in 2,561
+cycles. Loading and lifting one bank therefore take 8,220 cycles at 4 lanes
+and 10,238 at 2. Even with no read and write ever in the same cycle, they
+would take at most 2,560 + 7,936 = 10,496 cycles at 4 lanes and
+2,560 + 10,752 = 13,312 at 2, inside the budgets of 12,000 and 24,000.
 
 Marker port schedule
 ~~~~~~~~~~~~~~~~~~~~
