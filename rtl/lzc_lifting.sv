@@ -1,17 +1,4 @@
 // Lifting engine
-//
-// A line of band size N lies in N/2 bank words, two samples in each. N/4 D
-// words hold positions 4k+1 and 4k+3 and N/4 S words hold two even positions
-// paired by the tree order. The line is read as S0, S1, S2, D0, S3, D1 and so
-// on, so each D word finds x[4k], x[4k+2] and x[4k+4] in an eight-entry buffer
-// of S words. It then writes its two high-pass samples, followed one a cycle
-// by the S words it completes, masked to the line's lanes. At four lanes the
-// lines u and u+2 of the odd rows or columns (all lines at level 3) share
-// every word and use two datapaths at once. A read waits while the write of
-// its cycle needs the same macro, and an S word may then pass a waiting D
-// word. A tile takes 5,376 reads and as many writes at two lanes and 3,968 at
-// four, which come to 7,677 and 5,659 cycles whatever the data, or 10,238 and
-// 8,220 with the 2,561 cycles of loading.
 module lzc_lifting #(
   parameter int LANES = 4
 ) (
