@@ -33,3 +33,22 @@ reference = $(SYNTHESIS) ref --top aracari_lzc --threads $(TOOL_THREADS) \
 
 # equivalence JOB_DIR: run in the job's own folder, inputs one folder below
 equivalence = (cd $(1) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1) || { tail -n 30 $(1)/equivalence.log; exit 1; }
+
+# Cells of each unit: synthesis with every module kept, logic still optimised across the borders
+UNIT_SIZES_BUILD := $(BUILD)/unit_sizes
+UNIT_MODULES := lzc_loader lzc_lifting lzc_dmax lzc_coder lzc_packer lzc_sequencer lzc_bank \
+	lzc_control lzc_crossing lzc_reset_sync lzc_sram_256x64 lzc_sram_256x32
+UNIT_FLAT_CELLS = $(wildcard $(FLOW_BUILD)/synth/cells.txt)
+
+.PHONY: unit-sizes
+unit-sizes:
+	@test -n "$(RTL_FILES)" || { echo "unit-sizes: design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(UNIT_SIZES_BUILD)
+	@rm -f $(UNIT_SIZES_BUILD)/*.txt $(UNIT_SIZES_BUILD)/synthesis.log
+	@echo "unit-sizes: synthesis with the hierarchy kept"
+	timeout 900 $(SYNTHESIS) tools/unit_sizes.tcl $(UNIT_SIZES_BUILD) $(RTL_FILES) > $(UNIT_SIZES_BUILD)/synthesis.log 2>&1 \
+		|| { tail -n 30 $(UNIT_SIZES_BUILD)/synthesis.log; echo "unit-sizes: synthesis failed"; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(UNIT_SIZES_BUILD)/synthesis.log
+	$(PYTHON) tools/unit_sizes.py --cells $(UNIT_SIZES_BUILD)/cells.txt --results $(UNIT_SIZES_BUILD)/results.txt \
+		--top aracari_lzc --units $(UNIT_MODULES) --sources $(RTL_FILES) --macros $(SRAM_MASTERS) \
+		$(if $(UNIT_FLAT_CELLS),--flat $(UNIT_FLAT_CELLS)) --out $(UNIT_SIZES_BUILD)/units.txt
