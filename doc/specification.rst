@@ -5,11 +5,12 @@ Aracari-LZC codes 64 x 64 tiles of 12-bit pixels with three levels of
 reversible 5/3 lifting and a listless zerotree bit-plane coder. Each tile
 leaves as a byte stream on a 32-bit AXI4-Stream port, truncated at a
 programmed byte budget. The block is one hard macro, ``aracari_lzc``, in IHP
-SG13G2, closed at 115 MHz on the core clock, with about 31,000 standard cells
-and six single-port SRAMs. What is seen at the ports and registers is given
-in the interface specification (``doc/interface.rst``); this document gives
-the coding algorithm, the units, the memories, the schedules and the physical
-plan, with the derivation of the main sizes and margins.
+SG13G2, closed at 115 MHz on the core clock, with six single-port SRAMs and
+13,509 standard cells at ``LANES`` = 4 (synthesis of commit b173758). What is
+seen at the ports and registers is given in the interface specification.
+This document gives the coding algorithm, the units, the memories, the
+schedules and the physical plan, with the derivation of the main sizes and
+margins.
 
 The reference model (``model/``) implements this document bit for bit. Where
 the two disagree, the disagreement is a fault of one of them.
@@ -468,11 +469,82 @@ its west mouth on Metal3 and Metal5. A logic strip about 440 um wide runs the
 full height west of the macros. Metal1 to Metal4 are blocked over the macros,
 so the column is crossed east-west only on Metal5.
 
-Die estimate at 54% utilization: the macros cover 743,000 um2. With about
-31,000 cells of 18 um2 on average (560,000 um2), cells and macros need
-1.30 mm2, and a core of 1.30 / 0.54 = 2.41 mm2, which is 1,268 x 1,902 um as
-a 2:3 rectangle. The plan took a 1,280 x 1,920 um die, to be fixed at RTL
-freeze from the real cell area.
+The plan estimated the die at 54% utilization from a size of about 31,000
+cells, which was given for the whole block and not a unit. The macros cover
+743,000 um2. With 31,000 cells of 18 um2 on average (560,000 um2), cells and
+macros need 1.30 mm2, and a core of 1.30 / 0.54 = 2.41 mm2, which is
+1,268 x 1,902 um as a 2:3 rectangle. The plan took a 1,280 x 1,920 um die, to
+be fixed at RTL freeze from the real cell area. Synthesis gave fewer than
+half as many cells, so the outline of the RTL freeze below replaced this
+estimate.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+Run unit-sizes-1 synthesized commit 62c2419 at ``LANES`` = 4 with the
+settings of the layout's netlist, but with every module kept as a block of
+its own, so that you can see where the cells are (``make unit-sizes``).
+Logic is still optimised across the module borders. Each unit includes its
+clock gates, synchronizers and SRAM wrappers, and the cell area leaves out
+the six macros.
+
+====================================  =========  ======  ===============  ===================
+unit (module)                         registers  cells   cell area (um2)  planned
+====================================  =========  ======  ===============  ===================
+loader (``lzc_loader``)               207        1,001   17,132
+lifting (``lzc_lifting``)             1,663      6,380   125,996
+maxima pass (``lzc_dmax``)            199        594     13,360
+coder (``lzc_coder``)                 567        1,750   38,704
+packer (``lzc_packer``)               187        1,149   17,709
+sequencer (``lzc_sequencer``)         17         98      1,591
+two bank ports (``lzc_bank``)         578        1,764   38,770           about 200 registers
+                                                                          a channel
+control (``lzc_control``)             84         316     6,255
+crossing (``lzc_crossing``)           77         128     4,304
+reset (``lzc_reset_sync``)            7          9       359
+marker and maxima wrappers            0          70      546
+top, bank request and read select     0          448     4,057
+total                                 3,586      13,707  268,782          31,000 cells,
+                                                                          560,000 um2
+flat netlist, commit b173758          3,586      13,509  267,345
+====================================  =========  ======  ===============  ===================
+
+The units add up to 198 cells (1.5%) and 1,437 um2 more than the flat
+netlist. All of them are ``sg13g2_buf_1`` at the kept borders, and every
+other cell type has the same count in both.
+
+The block needs few cells because the bulk of its data lives in the SRAMs,
+and every unit works on a few bank words at a time:
+
+* The lifting engine holds about half the logic, but no line or tile. The
+  transform runs in place in the bank, and the engine keeps only eight S
+  words for each datapath (512 registers for the two), the captured read
+  word, the tags of the reads in flight and three pipeline stages. At
+  4 lanes it has two datapaths, not four, because each D word carries two
+  samples of one line, so each datapath makes two high-pass and two
+  low-pass samples with six adders and subtractors of 16 to 18 bits.
+* The coder keeps the markers of the 4,096 coefficients and the maxima in
+  their SRAMs. It holds one marker word, one parent word and one maxima
+  word, and takes one sibling group, a single bank word, at a time. Of each
+  coefficient it reads only the plane's bit and the sign, so a lane needs
+  only two 4-bit comparisons and the packing of its bits. Its largest
+  register groups are the 64-bit marker write buffer and an eight-entry
+  queue of coded bits.
+* The maxima pass also works on one group a cycle. It reduces the four
+  15-bit magnitudes to 4-bit lengths and writes them to the maxima memory,
+  which it reads back for parents below 256, so no tree of maxima is kept
+  in registers.
+* The loader writes each beat straight to its tree addresses, so it needs
+  only a skid buffer of two 48-bit beats and one 64-bit masked write word,
+  and no reorder buffer.
+* The packer holds a 64-bit bit buffer, the 32-bit port and skid registers
+  and two 16-bit budget registers.
+
+A bank port came out at 289 registers against the plan's 200 a channel.
+Each of its two macros has its own request registers (enable, write enable,
+9-bit address, 64-bit data and 4-bit mask) and a 64-bit read data register,
+and the two bank channels still met timing and routing in sign-off run
+signoff-5.
 
 RTL freeze
 ~~~~~~~~~~

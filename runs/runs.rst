@@ -241,3 +241,13 @@ is in the file that the last column names.
      - 0
      - SIGNOFF PASS, record within 2%
      - ``second_review.rst``
+   * - unit-sizes-1
+     - 62c2419
+     - synthesis, every module kept
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 13,707 cells by unit, 268,782 of cells
+     - specification, Cells by unit
