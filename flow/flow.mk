@@ -18,7 +18,7 @@ STREAM_ARGS := --top aracari_lzc --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATF
 	$(foreach master,$(SRAM_MASTERS),--cells $(KIT_DIR)/sg13g2_sram/gds/$(master).gds) \
 	--allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$'
 
-.PHONY: handoff synth floorplan scan place cts route finish views report picture route-picture equivalence early check-floorplan FORCE
+.PHONY: handoff synth floorplan scan place cts route finish extract views report picture route-picture equivalence early check-floorplan FORCE
 
 synth: $(FLOW_BUILD)/synth/aracari_lzc.v
 floorplan: $(FLOW_BUILD)/floorplan/aracari_lzc.odb
@@ -27,11 +27,12 @@ place: $(FLOW_BUILD)/place/aracari_lzc.odb
 cts: $(FLOW_BUILD)/cts/aracari_lzc.odb
 route: $(FLOW_BUILD)/route/aracari_lzc.odb
 finish: $(FLOW_BUILD)/finish/aracari_lzc.gds
+extract: $(FLOW_BUILD)/extract/aracari_lzc.spef
 views: $(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_fast.lib
 report: $(FLOW_BUILD)/report/report.log
 picture: $(FLOW_BUILD)/picture/aracari_lzc.png
 route-picture: $(FLOW_BUILD)/route_picture/aracari_lzc.png
-handoff: $(FLOW_BUILD)/handoff/aracari_lzc.spef
+handoff: $(FLOW_BUILD)/handoff/sdc_check.txt
 equivalence: $(FLOW_BUILD)/equivalence/pass
 early: $(FLOW_BUILD)/early/pass
 
@@ -57,11 +58,13 @@ STAGE_INPUTS_route = flow/route.tcl $(FLOW_COMMON)
 STAGE_TOOL_route = $(ROUTER_VERSION)
 STAGE_INPUTS_finish = flow/finish.tcl flow/stream.py $(FLOW_COMMON)
 STAGE_TOOL_finish = $(ROUTER_VERSION) $(STREAM_VERSION)
+STAGE_INPUTS_extract = flow/extract.tcl flow/handoff_sdc.tcl $(FLOW_COMMON)
+STAGE_TOOL_extract = $(ROUTER_VERSION)
 STAGE_INPUTS_views = flow/views.tcl $(FLOW_COMMON)
 STAGE_TOOL_views = $(ROUTER_VERSION)
 STAGE_INPUTS_route_picture = flow/picture.tcl flow/settings.tcl
 STAGE_TOOL_route_picture =
-STAGE_INPUTS_handoff = flow/handoff.tcl $(FLOW_COMMON)
+STAGE_INPUTS_handoff = flow/handoff_check.tcl scripts/check_handoff_sdc.py $(FLOW_COMMON)
 STAGE_TOOL_handoff = $(ROUTER_VERSION)
 STAGE_INPUTS_report = flow/report.tcl $(FLOW_COMMON)
 STAGE_TOOL_report = $(ROUTER_VERSION)
@@ -110,19 +113,33 @@ $(FLOW_BUILD)/finish/aracari_lzc.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW_
 	$(STREAM) flow/stream.py $(@D)/aracari_lzc.def $@ $(STREAM_ARGS) > $(@D)/stream.log 2>&1 || { tail -n 20 $(@D)/stream.log; exit 1; }
 	grep -E '^[a-z ]+: ' $(@D)/stream.log || true
 
+# Parasitics of the final layout, and stand-alone constraints of each mode for chip integration
+$(FLOW_BUILD)/extract/aracari_lzc.spef: $(FLOW_BUILD)/extract/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds
+	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
+		$(call router,flow/extract.tcl,$(@D)/extract.log)
+	for mode in func shift; do \
+		STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb HANDOFF_SPEF=$@ HANDOFF_MODE=$$mode STAGE_OUTPUT_DIR=$(@D) \
+			$(call router,flow/handoff_sdc.tcl,$(@D)/handoff_sdc_$$mode.log); \
+	done
+
 # Abstract LEF and one Liberty model for each corner, each corner in a session of its own
-$(FLOW_BUILD)/views/aracari_lzc_%.lib: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds
-	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) VIEW_CORNER=$* \
+$(FLOW_BUILD)/views/aracari_lzc_%.lib: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds \
+		$(FLOW_BUILD)/extract/aracari_lzc.spef
+	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=$(FLOW_BUILD)/extract/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(@D) VIEW_CORNER=$* \
 		$(call router,flow/views.tcl,$(@D)/views_$*.log)
 
-# Parasitics of the final layout, and the hand-off views gathered in one folder
-$(FLOW_BUILD)/handoff/aracari_lzc.spef: $(FLOW_BUILD)/handoff/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds \
-		$(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_fast.lib
-	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
-		$(call router,flow/handoff.tcl,$(@D)/handoff.log)
+# The hand-off views gathered in one folder, and their constraints read in fresh sessions of the timer
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff_sdc.py --timer "$(ROUTER)" --script flow/handoff_check.tcl \
+	--netlist $(@D)/aracari_lzc.v --spef $(@D)/aracari_lzc.spef --work $(@D)/check --out $@ \
+	$(foreach mode,func shift,--handoff $(mode)=$(@D)/aracari_lzc.$(mode).sdc --project $(mode)=constraints/aracari_lzc.$(mode).sdc)
+
+$(FLOW_BUILD)/handoff/sdc_check.txt: $(FLOW_BUILD)/handoff/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds \
+		$(FLOW_BUILD)/extract/aracari_lzc.spef $(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_fast.lib
+	rm -f $(@D)/*.sdc $(@D)/*.lib $(@D)/*.spef $@
 	cp $(FLOW_BUILD)/finish/aracari_lzc.gds $(FLOW_BUILD)/finish/aracari_lzc.lef $(FLOW_BUILD)/finish/aracari_lzc.v $(@D)/
 	cp $(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_fast.lib $(@D)/
-	cp constraints/aracari_lzc.sdc constraints/aracari_lzc.func.sdc constraints/aracari_lzc.shift.sdc $(@D)/
+	cp $(FLOW_BUILD)/extract/aracari_lzc.spef $(FLOW_BUILD)/extract/aracari_lzc.func.sdc $(FLOW_BUILD)/extract/aracari_lzc.shift.sdc $(@D)/
+	$(HANDOFF_CHECK)
 	@ls $(@D)
 
 # Timing, congestion and utilization

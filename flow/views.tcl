@@ -16,7 +16,7 @@ foreach lib [set ${corner}_libs] {
 }
 read_db $::env(STAGE_INPUT_DB)
 
-# Read the constraints without the input drivers, which the model would count into every arc
+# Read the stand-alone functional constraints without the input drivers, which the model would count into every arc
 set stream [open $::env(STAGE_SDC)]
 set constraints [read $stream]
 close $stream
@@ -25,8 +25,6 @@ set view_sdc $output_dir/aracari_lzc_$corner.sdc
 set stream [open $view_sdc w]
 puts -nonewline $stream $constraints
 close $stream
-set sdc_mode func
-set ::clock_tree_built 1
 read_sdc $view_sdc
 source $rc_file
 

@@ -6,4 +6,4 @@ set output_dir $::env(STAGE_OUTPUT_DIR)
 # Extract the final wires and write them for chip integration
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $output_dir/aracari_lzc.spef
-puts "handoff: [file size $output_dir/aracari_lzc.spef] bytes of parasitics"
+puts "extract: [file size $output_dir/aracari_lzc.spef] bytes of parasitics"
