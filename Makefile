@@ -5,6 +5,7 @@ SHELL := /bin/bash
 export PYTHON ?= python3
 BUILD := build
 CONFIG := signoff/aracari_lzc.toml
+HANDOFF_POWER := $(BUILD)/flow/handoff/aracari_lzc.power.rpt
 
 include tools/tools.mk
 -include tools/sim.mk
@@ -13,7 +14,16 @@ include flow/flow.mk
 
 .PHONY: all test model-test cases signoff-ci gating signoff final-checks clean
 
-all: handoff route-picture
+all: handoff route-picture $(HANDOFF_POWER)
+
+# Power report of the hand-off netlist and SPEF, beside them in the hand-off folder
+# The analysis runs in a new make, because the power fragment picks its netlist when it is read, which
+# can be before the hand-off netlist exists.
+$(HANDOFF_POWER): handoff
+	$(MAKE) --no-print-directory $(BUILD)/power/report.txt \
+		POWER_NETLIST=$(BUILD)/flow/handoff/aracari_lzc.v POWER_SPEF=$(BUILD)/flow/handoff/aracari_lzc.spef
+	cmp -s $(BUILD)/power/report.txt $@ || cp $(BUILD)/power/report.txt $@
+	@echo "power: $@"
 
 # Model and script tests
 model-test:

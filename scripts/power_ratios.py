@@ -13,14 +13,32 @@ from pathlib import Path
 
 WINDOWS = {"workload": "full load", "half_load": "half load", "idle": "idle"}
 LIMITS = {"idle": 0.15, "half_load": 0.60}
-GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+CELL_GROUPS = {"Sequential": "sequential", "Combinational": "combinational", "Clock": "clock"}
+GROUPS = (*CELL_GROUPS, "Macro", "Pad")
+ORIGINS = {"global", "input", "user", "vcd", "saif", "propagated", "clock", "constant", "defaulted", "unknown"}
 EVENT = re.compile(r"^\[([\d.]+) ns\] tile (\S+) (in|out)\b")
 FIGURE = re.compile(r"^FIGURE (\w+) (-?\d+)\s*$")
 WINDOW_EDGE = re.compile(r"^POWER window_(from|to)_ns ([\d.]+) cycle (\d+)\s*$")
 BENCH_ERRORS = re.compile(r"^POWER ERRORS (\d+)\s*$")
+
+# Lines of the timer's reports
+GROUP_HEADING = re.compile(r"^Group\s+Internal\s+Switching\s+Leakage\s+Total\s*$")
+INSTANCE_HEADING = re.compile(r"^\s+Internal\s+Switching\s+Leakage\s+Total\s*$")
+UNIT_HEADING = re.compile(r"^\s+Power\s+Power\s+Power\s+Power \(Watts\)\s*$")
+RULE = re.compile(r"^-+\s*$")
+SHARES = re.compile(r"^\s+[\d.]+%\s+[\d.]+%\s+[\d.]+%\s*$")
 POWER_ROW = re.compile(r"^(\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+[\d.]+%\s*$")
-INSTANCE_ROW = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
-ANNOTATION_ROW = re.compile(r"^(vcd|unannotated)\s+(\d+)\s*$")
+NUMBER = r"[-+]?[\d.]+(?:[eE][-+]?\d+)?"
+INSTANCE_ROW = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+(\S+)\s*$")
+MACRO_COUNT = re.compile(r"^count (\d+)\s*$")
+ANNOTATION_ROW = re.compile(r"^(vcd|saif|input|unannotated)\s+(\d+)\s*$")
+LIBRARY_ROW = re.compile(r"^library (\S+) (\S+) (\S+) (\S+) (\S+)\s*$")
+PORT_ROW = re.compile(r"^port (\S+) (\S+) (\S+) (\w+)\s*$")
+PIN_ROW = re.compile(r"^pins (sram|cell) (\w+) (\w+) (\d+)\s*$")
+
+# Lines of the written report
+RATIO_LINE = re.compile(r"^(idle|half load) / full load\s+([\d.]+)%\s+([\d.]+)%\s+(PASS|FAIL)\s*$")
+RESULT_LINE = re.compile(r"^Result: (PASS|FAIL)\s*$")
 
 
 class Failure(Exception):
@@ -271,6 +289,32 @@ def power_script(args, vcd, out):
         f"if {{[llength $macros]}} {{ report_power -instances $macros -digits 6 >> {{{out}/macros.txt}} }}",
         f"report_power -instances [get_cells *] -digits 6 > {{{out}/instances.txt}}",
         f"report_activity_annotation > {{{out}/annotation.txt}}",
+
+        # write the corner of each library, from its default operating conditions
+        f"set library_file [open {{{out}/libraries.txt}} w]",
+        "foreach library [get_libs *] {",
+        "  set conditions [sta::LibertyLibrary_default_operating_conditions $library]",
+        "  if {$conditions eq \"NULL\"} { stop \"library [get_name $library] has no operating conditions\" }",
+        "  puts $library_file \"library [get_name $library] [sta::OperatingConditions_process $conditions]"
+        " [sta::OperatingConditions_voltage $conditions] [sta::OperatingConditions_temperature $conditions]"
+        " [get_property $library filename]\"",
+        "}",
+        "close $library_file",
+
+        # write the activity the timer uses at each port, and count the pins by where their activity comes from
+        f"set activity_file [open {{{out}/activity.txt}} w]",
+        "foreach port [get_ports *] {",
+        "  puts $activity_file \"port [get_full_name $port] [get_property $port activity]\"",
+        "}",
+        "foreach cell [get_cells *] {",
+        f"  set sram [string match {{{args.macro_pattern}}} [get_property $cell ref_name]]",
+        "  set kind [expr {$sram ? \"sram\" : \"cell\"}]",
+        "  foreach pin [get_pins -of_objects $cell] {",
+        "    incr pins($kind,[get_property $pin direction],[lindex [get_property $pin activity] 2])",
+        "  }",
+        "}",
+        "foreach key [lsort [array names pins]] { puts $activity_file \"pins [split $key ,] $pins($key)\" }",
+        "close $activity_file",
         "puts POWER-DONE",
     ]
     return "\n".join(lines) + "\n"
@@ -279,7 +323,7 @@ def power_script(args, vcd, out):
 def run_power(args, run, vcd):
     out = (Path(args.work) / run).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    for name in ("design.txt", "macros.txt", "instances.txt", "annotation.txt"):
+    for name in ("design.txt", "macros.txt", "instances.txt", "annotation.txt", "libraries.txt", "activity.txt"):
         (out / name).unlink(missing_ok=True)
     script = out / "power.tcl"
     script.write_text(power_script(args, vcd, out))
@@ -301,59 +345,159 @@ def run_power(args, run, vcd):
     return out
 
 
+def unparsed(path, index, line):
+    return Failure(f"{path}: unparsed line {index}: '{line.strip()}'")
+
+
+def powers(match, first, path):
+    return [number(match.group(k), path) for k in range(first, first + 4)]
+
+
 def parse_design(path):
-    groups = {}
-    for line in read_text(path, "power report").splitlines():
+    """Power of each group in watts: internal, switching, leakage and total."""
+    groups, headings = {}, set()
+    for index, line in enumerate(read_text(path, "power report").splitlines(), 1):
+        if not line.strip() or RULE.match(line) or SHARES.match(line):
+            continue
+        if GROUP_HEADING.match(line) or UNIT_HEADING.match(line):
+            headings.add("group" if GROUP_HEADING.match(line) else "unit")
+            continue
         match = POWER_ROW.match(line)
-        if match and match.group(1) in GROUPS:
-            groups[match.group(1)] = [number(match.group(k), path) for k in range(2, 6)]
-    missing = [name for name in GROUPS if name not in groups]
+        if not match or match.group(1) not in (*GROUPS, "Total"):
+            raise unparsed(path, index, line)
+        if match.group(1) in groups:
+            raise Failure(f"{path}: {match.group(1)} appears twice")
+        groups[match.group(1)] = powers(match, 2, path)
+    if headings != {"group", "unit"}:
+        raise Failure(f"{path}: no group heading in watts")
+    missing = [name for name in (*GROUPS, "Total") if name not in groups]
     if missing:
         raise Failure(f"{path}: no {', '.join(missing)} line")
+
+    # The groups must add up to the Total line, and each line's kinds to its total. The timer sums in
+    # single precision, so a column can miss by some parts in a million of the design's power.
+    tolerance = 1e-4 * abs(groups["Total"][3]) + 1e-12
+    for name, row in groups.items():
+        if abs(sum(row[:3]) - row[3]) > tolerance:
+            raise Failure(f"{path}: the {name} line does not add up to its total")
+    for k in range(4):
+        if abs(sum(groups[name][k] for name in GROUPS) - groups["Total"][k]) > tolerance:
+            raise Failure(f"{path}: the groups do not add up to the Total line")
     return groups
 
 
-def parse_instances(path):
+def parse_instances(path, text=None, first=1):
+    """Power of each instance in watts, from the lines of an instance report."""
     rows = {}
-    for line in read_text(path, "instance report").splitlines():
+    lines = (read_text(path, "instance report") if text is None else text).splitlines()
+    for index, line in enumerate(lines, first):
+        if not line.strip() or RULE.match(line) or INSTANCE_HEADING.match(line) or UNIT_HEADING.match(line):
+            continue
         match = INSTANCE_ROW.match(line)
-        if match and match.group(1)[0].isdigit():
-            rows[match.group(5)] = [number(match.group(k), path) for k in range(1, 5)]
+        if not match:
+            raise unparsed(path, index, line)
+        if match.group(5) in rows:
+            raise Failure(f"{path}: instance {match.group(5)} appears twice")
+        rows[match.group(5)] = powers(match, 1, path)
     return rows
+
+
+def parse_macros(path):
+    text = read_text(path, "macro report")
+    first, _, rest = text.partition("\n")
+    count = MACRO_COUNT.match(first)
+    if not count:
+        raise Failure(f"{path}: no macro count on the first line")
+    return int(count.group(1)), parse_instances(path, rest, 2)
+
+
+def parse_annotation(path):
+    counts = {}
+    for index, line in enumerate(read_text(path, "annotation report").splitlines(), 1):
+        if not line.strip():
+            continue
+        match = ANNOTATION_ROW.match(line.strip())
+        if not match:
+            raise unparsed(path, index, line)
+        counts[match.group(1)] = int(match.group(2))
+    if "vcd" not in counts or "unannotated" not in counts:
+        raise Failure(f"{path}: no annotated and unannotated pin counts")
+    return counts
+
+
+def parse_libraries(path):
+    """Name, process, voltage, temperature and file of each library the timer read."""
+    libraries = []
+    for index, line in enumerate(read_text(path, "library list").splitlines(), 1):
+        if not line.strip():
+            continue
+        match = LIBRARY_ROW.match(line)
+        if not match:
+            raise unparsed(path, index, line)
+        name, process, voltage, temperature, file = match.groups()
+        libraries.append((name, number(process, path), number(voltage, path), number(temperature, path), file))
+    if not libraries:
+        raise Failure(f"{path} lists no library")
+    return libraries
+
+
+def parse_activity(path):
+    """Activity of each port (transitions per second, duty, origin) and pin counts by origin."""
+    ports, pins = {}, {}
+    for index, line in enumerate(read_text(path, "activity list").splitlines(), 1):
+        if not line.strip():
+            continue
+        port = PORT_ROW.match(line)
+        pin = PIN_ROW.match(line)
+        origin = port.group(4) if port else pin.group(3) if pin else None
+        if origin not in ORIGINS:
+            raise unparsed(path, index, line)
+        if port:
+            ports[port.group(1)] = (number(port.group(2), path), number(port.group(3), path), origin)
+        else:
+            pins[(pin.group(1), pin.group(2), origin)] = int(pin.group(4))
+    if not ports or not pins:
+        raise Failure(f"{path}: no port activity or no pin counts")
+    return ports, pins
+
+
+def column_sums(rows):
+    rows = list(rows)
+    return [sum(row[k] for row in rows) for k in range(4)]
 
 
 def analyse(args, run, out):
     groups = parse_design(out / "design.txt")
-    macro_text = read_text(out / "macros.txt", "macro report")
-    count = re.match(r"count (\d+)", macro_text)
-    if not count:
-        raise Failure(f"{out}/macros.txt: no macro count")
-    macros = parse_instances(out / "macros.txt")
-    if len(macros) != int(count.group(1)) or len(macros) != args.macros:
+    count, macros = parse_macros(out / "macros.txt")
+    if len(macros) != count or count != args.macros:
         raise Failure(f"{WINDOWS[run]}: {len(macros)} macro instances found, {args.macros} expected")
 
-    # standard cells: the design total less every macro instance, checked against the group sums
-    cells = [groups["Total"][k] - sum(row[k] for row in macros.values()) for k in range(4)]
-    grouped = sum(groups[name][3] for name in ("Sequential", "Combinational", "Clock", "Pad"))
-    if abs(cells[3] - grouped) > 1e-3 * groups["Total"][3] + 1e-12:
-        raise Failure(f"{WINDOWS[run]}: cells less macros give {cells[3]:.6e} W, the cell groups {grouped:.6e} W")
+    # check that the macro group holds exactly the SRAM instances
+    sram = column_sums(macros.values())
+    if abs(sram[3] - groups["Macro"][3]) > 1e-4 * groups["Total"][3] + 1e-12:
+        raise Failure(f"{WINDOWS[run]}: the macro instances give {sram[3]:.6e} W, the macro group "
+                      f"{groups['Macro'][3]:.6e} W")
+    if groups["Pad"][3] != 0.0:
+        raise Failure(f"{WINDOWS[run]}: the timer finds pad cells ({groups['Pad'][3]:.6e} W), "
+                      "which the report has no row for")
+
+    # add up the standard cells: the sequential, combinational and clock groups
+    cells = column_sums(groups[name] for name in CELL_GROUPS)
     if cells[3] <= 0.0 or cells[0] + cells[1] <= 0.0:
         raise Failure(f"{WINDOWS[run]}: no dynamic standard-cell power")
 
     # every pin of the netlist must take its activity from the simulation
-    annotation = {}
-    for line in read_text(out / "annotation.txt", "annotation report").splitlines():
-        match = ANNOTATION_ROW.match(line.strip())
-        if match:
-            annotation[match.group(1)] = int(match.group(2))
-    if "vcd" not in annotation:
-        raise Failure(f"{out}/annotation.txt: no annotated pin count")
-    unannotated = annotation.get("unannotated", 0)
-    if annotation["vcd"] == 0 or unannotated > args.unannotated * (annotation["vcd"] + unannotated):
-        raise Failure(f"{WINDOWS[run]}: {unannotated} pins have no activity and {annotation['vcd']} have, "
+    annotation = parse_annotation(out / "annotation.txt")
+    annotated, unannotated = annotation["vcd"], annotation["unannotated"]
+    if annotated == 0 or unannotated > args.unannotated * (annotated + unannotated):
+        raise Failure(f"{WINDOWS[run]}: {unannotated} pins have no activity and {annotated} have, "
                       "the activity does not match the netlist")
-    return {"cells": cells, "macro": groups["Total"][3] - cells[3], "groups": groups, "macros": set(macros),
-            "annotated": annotation["vcd"], "unannotated": unannotated,
+
+    ports, pins = parse_activity(out / "activity.txt")
+    if args.bus_select not in ports or ports[args.bus_select][2] != "vcd":
+        raise Failure(f"{WINDOWS[run]}: port {args.bus_select} takes no activity from the simulation")
+    return {"cells": cells, "groups": groups, "sram": sram, "macros": macros, "annotated": annotated,
+            "libraries": parse_libraries(out / "libraries.txt"), "ports": ports, "pins": pins,
             "instances": parse_instances(out / "instances.txt")}
 
 
@@ -379,36 +523,155 @@ def milliwatts(value):
     return f"{value * 1e3:.4f}"
 
 
+def corner(results, args):
+    """The one process, voltage and temperature of every library, the same in each window."""
+    listed = {run: sorted(result["libraries"]) for run, result in results.items()}
+    libraries = listed["workload"]
+    if any(other != libraries for other in listed.values()):
+        raise Failure("the windows were analysed with different libraries")
+    conditions = {(process, voltage, temperature) for _, process, voltage, temperature, _ in libraries}
+    if len(conditions) != 1:
+        raise Failure(f"the libraries are at {len(conditions)} different operating conditions")
+    files = {str(Path(file).resolve()) for *_, file in libraries}
+    given = [str(Path(file).resolve()) for file in args.liberty]
+    if files != set(given):
+        raise Failure("the timer's libraries are not the Liberty files given")
+    return conditions.pop(), given
+
+
+def source_of(copy, source, what):
+    """The file a copy was taken from, which must still hold the same content."""
+    if not source:
+        return copy
+    if not Path(source).is_file() or digest(source) != digest(copy):
+        raise Failure(f"the {what} {source} changed during the runs")
+    return source
+
+
+def counted(value, noun):
+    return f"{value} {noun}" if value == 1 else f"{value} {noun}s"
+
+
+def per_window(values):
+    """One phrase when every window gives the same, else the phrase of each window."""
+    if len(set(values.values())) == 1:
+        return f"{next(iter(values.values()))} in every window"
+    return ", ".join(f"{value} at {WINDOWS[run]}" for run, value in values.items())
+
+
+def pin_count(result, kind, origin):
+    return sum(count for (pin_kind, _, pin_origin), count in result["pins"].items()
+               if pin_kind == kind and pin_origin == origin)
+
+
+def notes(args, results, spans):
+    """What the figures leave out, in plain sentences."""
+    lines = ["Glitch power. The gate-level runs have no cell delays, so the activity holds no glitches."]
+
+    silent = {run: (pin_count(result, "sram", "unknown"), pin_count(result, "cell", "unknown"))
+              for run, result in results.items()}
+    if any(sum(counts) for counts in silent.values()):
+        pins = per_window({run: f"{counted(sram, 'SRAM pin')} and {counted(cells, 'cell pin')}"
+                           for run, (sram, cells) in silent.items()})
+        lines.append(f"SRAM read data. The timer does not carry activity out of the SRAMs' outputs, so it gives "
+                     f"none to {pins}, although the simulation records them. Their power counts as zero.")
+
+    lines.append("I/O. No pad cells are modelled. Output ports count with the loads of the constraints. Nets "
+                 "driven by input ports, clk and hclk included, have no driving cell, so their switching power "
+                 "is not counted.")
+
+    trunk = {run: counted(pin_count(result, "cell", "clock") + pin_count(result, "sram", "clock"), "pin")
+             for run, result in results.items()}
+    lines.append(f"Clock trunks. Ahead of the clock gates, the clock tree takes the clock rates of the constraints "
+                 f"rather than the simulation's ({per_window(trunk)}). Both clocks run through every window.")
+
+    changes = {run: round(results[run]["ports"][args.bus_select][0] * (spans[run][1] - spans[run][0]) * 1e-9)
+               for run in WINDOWS}
+    if any(changes.values()):
+        times = per_window({run: counted(value, "time") for run, value in changes.items()})
+        traffic = f"{args.bus_select} changes {times}, so AHB-Lite transfers are part of the activity."
+    else:
+        traffic = f"The bench makes no AHB-Lite transfer inside the windows ({args.bus_select} holds its value)."
+    lines.append("Fabric clock. The hclk domain is included, since the activity covers every net of the block. "
+                 + traffic)
+    return lines
+
+
+def wrap(text, indent, width=100):
+    lines, line = [], ""
+    for word in text.split():
+        if line and len(indent) + len(line) + 1 + len(word) > width:
+            lines.append(indent + line)
+            line = word
+        else:
+            line = f"{line} {word}" if line else word
+    return lines + [indent + line]
+
+
 def write_report(args, results, spans, ratios, verdicts):
-    parasitics = f"SPEF {args.spef}" if args.spef else f"placement estimate from {args.def_file}"
+    (process, voltage, temperature), libraries = corner(results, args)
+    netlist = source_of(args.netlist, args.netlist_source, "netlist")
+    if args.spef:
+        parasitics, parasitics_file = f"SPEF {source_of(args.spef, args.spef_source, 'SPEF')}", args.spef
+    else:
+        parasitics, parasitics_file = f"placement estimate from DEF {args.def_file}", args.def_file
     lines = [
-        "Aracari-LZC standard-cell power, typical corner",
+        "Aracari-LZC power at the typical corner",
         "",
-        f"Netlist      {args.netlist} (sha256 {digest(args.netlist)[:12]})",
+        f"Corner       process {process:g}, {voltage:.2f} V, {temperature:g} C in every library",
+        f"Liberty      {libraries[0]}",
+        *(f"             {library}" for library in libraries[1:]),
+        f"Netlist      {netlist}",
+        f"             sha256 {digest(args.netlist)}",
         f"Parasitics   {parasitics}",
-        f"Liberty      {', '.join(Path(path).name for path in args.liberty)}",
-        f"Macros       {args.macros} instances of {args.macro_pattern}, subtracted from the design total",
+        f"             sha256 {digest(parasitics_file)}",
+        f"Constraints  {args.sdc}",
         "",
-        f"{'Window':<10} {'From (ns)':>12} {'To (ns)':>12} {'Cycles':>7} {'Internal':>9} {'Switching':>9} "
-        f"{'Leakage':>9} {'Cells':>9} {'Macros':>9}  (mW)",
+        f"{'Window':<10} {'Bench run':<16} {'From (ns)':>12} {'To (ns)':>12} {'clk cycles':>10} "
+        f"{'clk (ns)':>8} {'Pins from VCD':>13}",
     ]
     for run, label in WINDOWS.items():
         start, stop, cycles = spans[run]
-        cells = results[run]["cells"]
-        lines.append(f"{label:<10} {start:>12.3f} {stop:>12.3f} {cycles:>7} {milliwatts(cells[0]):>9} "
-                     f"{milliwatts(cells[1]):>9} {milliwatts(cells[2]):>9} {milliwatts(cells[3]):>9} "
-                     f"{milliwatts(results[run]['macro']):>9}")
-    lines += ["", f"{'Ratio':<22} {'Measured':>9} {'Limit':>7}  Result"]
+        lines.append(f"{label:<10} {'+test=' + run:<16} {start:>12.3f} {stop:>12.3f} {cycles:>10} "
+                     f"{(stop - start) / cycles:>8.4f} {results[run]['annotated']:>13}")
+
+    # list the standard cells by group and kind
+    heading = f"{'Internal':>9} {'Switching':>9} {'Leakage':>9} {'Total':>9}"
+    lines += ["", "Standard cells (mW)", f"{'Window':<10} {'Group':<14} {heading}"]
+    for run, label in WINDOWS.items():
+        rows = [(name, results[run]["groups"][group]) for group, name in CELL_GROUPS.items()]
+        for index, (name, row) in enumerate(rows + [("all cells", results[run]["cells"])]):
+            lines.append(f"{label if index == 0 else '':<10} {name:<14} "
+                         + " ".join(f"{milliwatts(value):>9}" for value in row))
+
+    # list the SRAMs by instance and kind
+    width = max([len(name) for result in results.values() for name in result["macros"]] + [14])
+    lines += ["", "SRAM macros (mW)", f"{'Window':<10} {'Instance':<{width}} {heading}"]
+    for run, label in WINDOWS.items():
+        rows = sorted(results[run]["macros"].items()) + [(f"all {args.macros}", results[run]["sram"])]
+        for index, (name, row) in enumerate(rows):
+            lines.append(f"{label if index == 0 else '':<10} {name:<{width}} "
+                         + " ".join(f"{milliwatts(value):>9}" for value in row))
+
+    lines += ["", f"{'Standard-cell ratio':<22} {'Measured':>9} {'Limit':>7}  Result"]
     for run in LIMITS:
         lines.append(f"{WINDOWS[run] + ' / full load':<22} {ratios[run] * 100:>8.1f}% {LIMITS[run] * 100:>6.1f}%  "
                      f"{verdicts[run]}")
     lines += ["", "Idle power by unit (mW)"]
     for unit, value in breakdown(results["idle"], 8):
         lines.append(f"  {unit:<30} {milliwatts(value):>9}")
+    lines += ["", "Left out"]
+    for note in notes(args, results, spans):
+        lines += wrap(note, "  ")
     overall = "PASS" if all(verdict == "PASS" for verdict in verdicts.values()) else "FAIL"
     lines += ["", f"Result: {overall}"]
-    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.out).write_text("\n".join(lines) + "\n")
+
+    # Write a whole report or none, since the make rule takes a report as a finished analysis.
+    out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    partial = out.with_name(out.name + ".partial")
+    partial.write_text("\n".join(lines) + "\n")
+    partial.replace(out)
     return overall
 
 
@@ -460,15 +723,40 @@ def report(args):
         cells = results[run]["cells"]
         say(f"{WINDOWS[run]}: cells {milliwatts(cells[3])} mW (internal {milliwatts(cells[0])}, "
             f"switching {milliwatts(cells[1])}, leakage {milliwatts(cells[2])}), "
-            f"macros {milliwatts(results[run]['macro'])} mW, {results[run]['annotated']} pins annotated")
+            f"SRAMs {milliwatts(results[run]['sram'][3])} mW, {results[run]['annotated']} pins annotated")
 
     full = results["workload"]["cells"][3]
     ratios = {run: results[run]["cells"][3] / full for run in LIMITS}
     verdicts = {run: "PASS" if ratios[run] <= LIMITS[run] else "FAIL" for run in LIMITS}
     overall = write_report(args, results, spans, ratios, verdicts)
-    for run in LIMITS:
-        say(f"{WINDOWS[run]} / full load {ratios[run] * 100:.1f}% against {LIMITS[run] * 100:.0f}%: {verdicts[run]}")
-    say(f"report {args.out}: {overall}")
+    say(f"idle {ratios['idle'] * 100:.1f}% and half load {ratios['half_load'] * 100:.1f}% of full load, "
+        f"report {args.out}: {overall}")
+    return 0 if overall == "PASS" else 1
+
+
+# Stored verdict
+
+def verdict(args):
+    ratios, results = {}, []
+    for line in read_text(args.report, "power report").splitlines():
+        match = RATIO_LINE.match(line)
+        if match:
+            if match.group(1) in ratios:
+                raise Failure(f"{args.report}: two '{match.group(1)} / full load' lines")
+            ratios[match.group(1)] = match.groups()[1:]
+        match = RESULT_LINE.match(line)
+        if match:
+            results.append(match.group(1))
+    missing = [WINDOWS[run] for run in LIMITS if WINDOWS[run] not in ratios]
+    if missing or len(results) != 1:
+        raise Failure(f"{args.report} is no finished power report: "
+                      + (f"no ratio for {', '.join(missing)}" if missing else "not one Result line"))
+    for label, (measured, limit, result) in ratios.items():
+        say(f"{label} / full load {measured}% against {number(limit, args.report):.0f}%: {result}")
+    overall = "PASS" if all(result == "PASS" for _, _, result in ratios.values()) else "FAIL"
+    if results[0] != overall:
+        raise Failure(f"{args.report}: Result {results[0]} disagrees with its ratios")
+    say(f"report {args.report}: {overall}")
     return 0 if overall == "PASS" else 1
 
 
@@ -485,8 +773,10 @@ def main():
 
     report_parser = commands.add_parser("report", help="power of each window and the ratios")
     report_parser.add_argument("--netlist", required=True)
+    report_parser.add_argument("--netlist-source", help="file the netlist was copied from, named in the report")
     report_parser.add_argument("--top", default="aracari_lzc")
     report_parser.add_argument("--spef", help="parasitics of the routed netlist")
+    report_parser.add_argument("--spef-source", help="file the SPEF was copied from, named in the report")
     report_parser.add_argument("--def", dest="def_file", help="placed DEF for wire estimates without SPEF")
     report_parser.add_argument("--rc", help="layer and wire RC commands for the wire estimates")
     report_parser.add_argument("--lef", action="append", default=[], required=True)
@@ -498,17 +788,23 @@ def main():
     report_parser.add_argument("--scope", default="power_tb/bench/dut")
     report_parser.add_argument("--macro-pattern", default="RM_IHPSG13_*")
     report_parser.add_argument("--macros", type=int, default=6, help="macro instances expected")
+    report_parser.add_argument("--bus-select", default="ahb_hsel", help="port whose changes show bus transfers")
     report_parser.add_argument("--unannotated", type=float, default=0.001, help="largest share of pins without activity")
     report_parser.add_argument("--sta", default="openroad")
     report_parser.add_argument("--jobs", type=int, default=3)
     report_parser.add_argument("--work", default="build/power/analysis")
     report_parser.add_argument("--out", required=True)
+
+    verdict_parser = commands.add_parser("verdict", help="ratios and result of a written report")
+    verdict_parser.add_argument("report")
     args = parser.parse_args()
 
     try:
         if args.command == "windows":
             windows(args)
             return 0
+        if args.command == "verdict":
+            return verdict(args)
         return report(args)
     except Failure as error:
         say(f"FAIL {error}")

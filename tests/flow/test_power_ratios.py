@@ -1,5 +1,7 @@
 """Power ratio script on a small gated design."""
 
+import hashlib
+import importlib.util
 import os
 import shutil
 import subprocess
@@ -14,6 +16,10 @@ FLOPS = 8
 HALF_PERIOD_PS = 5000
 CYCLES = 100
 SCOPE = ("power_tb", "bench", "dut")
+
+SPEC = importlib.util.spec_from_file_location("power_ratios", SCRIPT)
+power_ratios = importlib.util.module_from_spec(SPEC)
+SPEC.loader.exec_module(power_ratios)
 
 
 def netlist():
@@ -152,10 +158,17 @@ def run(path, *extra):
                "--lef", str(KIT / "lef" / "sg13g2_tech.lef"), "--lef", str(KIT / "lef" / "sg13g2_stdcell.lef"),
                "--liberty", str(KIT / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"),
                "--sdc", str(path / "tiny.sdc"), "--windows", str(path / "windows.txt"),
-               "--macros", "0", "--work", str(path / "analysis"), "--out", str(path / "report.txt")]
+               "--macros", "0", "--bus-select", "en", "--work", str(path / "analysis"),
+               "--out", str(path / "report.txt")]
     for name in ("workload", "half_load", "idle"):
         command += ["--activity", f"{name}={path / (name + '.vcd')}", "--sim-log", f"{name}={path / (name + '.log')}"]
     result = subprocess.run(command + list(extra), capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result
+
+
+def verdict(report):
+    result = subprocess.run([sys.executable, str(SCRIPT), "verdict", str(report)], capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result
 
@@ -166,15 +179,42 @@ def test_consistent_case_passes(case):
     report = (case / "report.txt").read_text()
     print(report)
     assert "Result: PASS" in report
-    assert "SPEF" in report
+    assert "Corner       process 1, 1.20 V, 25 C in every library" in report
+    assert f"sha256 {hashlib.sha256((case / 'tiny.v').read_bytes()).hexdigest()}" in report
+    assert f"SPEF {case / 'tiny.spef'}" in report
+    for heading in ("Standard cells (mW)", "SRAM macros (mW)", "Standard-cell ratio", "Left out"):
+        assert heading in report
+    for run_name in ("workload", "half_load", "idle"):
+        assert f"+test={run_name}" in report
+    words = " ".join(report.split())
+    assert "en changes 0 times at full load, 1 time at half load, 0 times at idle" in words
+    assert "Glitch power" in words and "SRAM read data" not in words
+
+    # the full-load rows add up to the all-cells row
+    rows = [line.split() for line in report.splitlines()]
+    start = rows.index(["Window", "Group", "Internal", "Switching", "Leakage", "Total"])
+    groups = [float(row[-1]) for row in rows[start + 1:start + 4]]
+    assert rows[start + 4][:2] == ["all", "cells"]
+    assert abs(sum(groups) - float(rows[start + 4][-1])) < 2e-4
+    assert verdict(case / "report.txt").returncode == 0
 
 
 def test_busy_idle_fails(case):
     (case / "idle.vcd").write_text(vcd(lambda cycle: cycle % 4 != 0))
     result = run(case)
     assert result.returncode == 1
-    assert "idle / full load" in result.stdout and "FAIL" in result.stdout
     assert "Result: FAIL" in (case / "report.txt").read_text()
+    stored = verdict(case / "report.txt")
+    assert stored.returncode == 1
+    assert "idle / full load" in stored.stdout and "FAIL" in stored.stdout
+
+
+def test_netlist_changed_during_the_runs_fails(case):
+    (case / "source.v").write_text(netlist().replace("flop7", "flop8"))
+    result = run(case, "--netlist-source", str(case / "source.v"))
+    assert result.returncode == 1
+    assert "changed during the runs" in result.stdout
+    assert not (case / "report.txt").exists()
 
 
 def test_idle_equal_to_full_load_fails(case):
@@ -271,3 +311,137 @@ def test_half_load_window_after_full_load_fails(tmp_path):
     result = windows(tmp_path, [500, 1000, 2500, 3500], half_load_outs=[2000, 3000, 4000, 6300, 7500])
     assert result.returncode == 1
     assert "period before the window" in result.stdout
+
+
+# Timer reports, in the form of the routed netlist's full-load run
+DESIGN_REPORT = """\
+Group                    Internal    Switching      Leakage        Total
+                            Power        Power        Power        Power (Watts)
+------------------------------------------------------------------------
+Sequential           7.133126e-03 4.474086e-04 2.503982e-06 7.583039e-03  39.8%
+Combinational        4.176552e-04 1.597907e-03 1.789997e-06 2.017352e-03  10.6%
+Clock                2.870828e-03 2.036937e-03 5.631938e-07 4.908328e-03  25.7%
+Macro                4.564208e-03 0.000000e+00 1.881147e-06 4.566089e-03  23.9%
+Pad                  0.000000e+00 0.000000e+00 0.000000e+00 0.000000e+00   0.0%
+------------------------------------------------------------------------
+Total                1.498584e-02 4.082257e-03 6.738277e-06 1.907484e-02 100.0%
+                            78.6%        21.4%         0.0%
+"""
+
+MACRO_REPORT = """\
+count 2
+     Internal    Switching      Leakage        Total
+        Power        Power        Power        Power (Watts)
+----------------------------------------------------
+ 1.728218e-03 0.000000e+00 1.980155e-07 1.728416e-03 u_markers.u_macro
+ 2.128641e-04 0.000000e+00 9.900769e-08 2.129631e-04 u_maxima.u_macro
+"""
+
+STORED_REPORT = """\
+Standard-cell ratio     Measured   Limit  Result
+idle / full load           14.6%   15.0%  PASS
+half load / full load      58.1%   60.0%  PASS
+
+Result: PASS
+"""
+
+
+def parse(function, tmp_path, text):
+    path = tmp_path / "timer.txt"
+    path.write_text(text)
+    try:
+        value = function(path)
+    except power_ratios.Failure as error:
+        print(f"fails: {error}")
+        return str(error)
+    print(f"parsed: {value}")
+    return value
+
+
+def test_design_report_parsed(tmp_path):
+    groups = parse(power_ratios.parse_design, tmp_path, DESIGN_REPORT)
+    assert groups["Sequential"] == [7.133126e-03, 4.474086e-04, 2.503982e-06, 7.583039e-03]
+    assert groups["Total"][3] == 1.907484e-02
+
+
+def test_design_report_with_an_unknown_line_fails(tmp_path):
+    text = DESIGN_REPORT.replace("Pad ", "Warning: no pad cells\nPad ")
+    assert "unparsed line 8: 'Warning: no pad cells'" in parse(power_ratios.parse_design, tmp_path, text)
+
+
+def test_design_report_without_a_group_fails(tmp_path):
+    text = "".join(line for line in DESIGN_REPORT.splitlines(True) if not line.startswith("Clock"))
+    assert "no Clock line" in parse(power_ratios.parse_design, tmp_path, text)
+
+
+def test_design_report_in_other_units_fails(tmp_path):
+    text = DESIGN_REPORT.replace("(Watts)", "(mW)")
+    assert "unparsed line 2" in parse(power_ratios.parse_design, tmp_path, text)
+
+
+def test_design_report_off_its_total_fails(tmp_path):
+    text = DESIGN_REPORT.replace("4.908328e-03  25.7%", "5.908328e-03  25.7%")
+    assert "does not add up" in parse(power_ratios.parse_design, tmp_path, text)
+
+
+def test_macro_report_parsed(tmp_path):
+    count, rows = parse(power_ratios.parse_macros, tmp_path, MACRO_REPORT)
+    assert count == 2
+    assert rows["u_maxima.u_macro"] == [2.128641e-04, 0.0, 9.900769e-08, 2.129631e-04]
+
+
+def test_macro_report_with_a_bad_number_fails(tmp_path):
+    text = MACRO_REPORT.replace("2.128641e-04", "2.128641e-0x")
+    assert "unparsed line 6: '2.128641e-0x" in parse(power_ratios.parse_macros, tmp_path, text)
+
+
+def test_activity_of_an_unknown_origin_fails(tmp_path):
+    text = "port clk 1.15e+08 0.500 clock\npins cell input vcd 46599\npins cell output guessed 3\n"
+    assert "unparsed line 3" in parse(power_ratios.parse_activity, tmp_path, text)
+
+
+def test_libraries_at_two_corners_fail(tmp_path):
+    files = [str(KIT / "lib" / name) for name in ("a_typ_1p20V_25C.lib", "b_typ_1p20V_25C.lib")]
+    lines = [f"library a 1.0 1.2000000476837158 25.0 {files[0]}", f"library b 1.0 1.08 125.0 {files[1]}"]
+    libraries = parse(power_ratios.parse_libraries, tmp_path, "\n".join(lines) + "\n")
+    results = {run: {"libraries": libraries} for run in ("workload", "half_load", "idle")}
+    args = type("Args", (), {"liberty": files})
+    with pytest.raises(power_ratios.Failure, match="2 different operating conditions"):
+        power_ratios.corner(results, args)
+
+
+def test_stored_verdict_passes(tmp_path):
+    (tmp_path / "report.txt").write_text(STORED_REPORT)
+    result = verdict(tmp_path / "report.txt")
+    assert result.returncode == 0
+    assert "power: idle / full load 14.6% against 15%: PASS" in result.stdout
+    assert "power: half load / full load 58.1% against 60%: PASS" in result.stdout
+
+
+def test_stored_verdict_of_a_failed_ratio_fails(tmp_path):
+    text = STORED_REPORT.replace("14.6%   15.0%  PASS", "15.2%   15.0%  FAIL").replace("Result: PASS", "Result: FAIL")
+    (tmp_path / "report.txt").write_text(text)
+    result = verdict(tmp_path / "report.txt")
+    assert result.returncode == 1
+    assert "power: idle / full load 15.2% against 15%: FAIL" in result.stdout
+
+
+def test_stored_verdict_of_a_cut_report_fails(tmp_path):
+    (tmp_path / "report.txt").write_text(STORED_REPORT.replace("Result: PASS\n", ""))
+    result = verdict(tmp_path / "report.txt")
+    assert result.returncode == 1
+    assert "no finished power report" in result.stdout
+
+
+def test_stored_verdict_against_its_ratios_fails(tmp_path):
+    (tmp_path / "report.txt").write_text(STORED_REPORT.replace("58.1%   60.0%  PASS", "61.0%   60.0%  FAIL"))
+    result = verdict(tmp_path / "report.txt")
+    assert result.returncode == 1
+    assert "disagrees with its ratios" in result.stdout
+
+
+def test_instance_report_with_negative_internal_power_parsed(tmp_path):
+    antenna = " -9.645086e-14 0.000000e+00 4.320002e-12 4.223551e-12 ANTENNA_2\n"
+    text = MACRO_REPORT.replace("count 2", "count 3") + antenna
+    count, rows = parse(power_ratios.parse_macros, tmp_path, text)
+    assert count == 3 and rows["ANTENNA_2"][0] == -9.645086e-14
