@@ -1,6 +1,7 @@
 # Power ratios from gate-level activity
 
 POWER_BUILD := $(BUILD)/power
+POWER_REPORT := $(POWER_BUILD)/report.txt
 POWER_RUNS := workload half_load idle
 POWER_JOBS := 3
 POWER_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -23,13 +24,34 @@ POWER_RTL_SIM := poppy sim -f tb/bench.f --top aracari_lzc_tb --threads 1 --buil
 POWER_GATE_SIM := poppy sim -f $(POWER_BUILD)/gate.f --top power_tb --threads 1 --build-threads 1 --cache $(POWER_BUILD)/poppy-cache
 POWER_CELL_MODELS := $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
+# Inputs whose content decides a rerun: the design, the bench and its vectors, the kit views and the tools
+POWER_BENCH_FILES = $(shell grep -v '^+' tb/bench.f | sed 's|^\$$PDK_ROOT|$(PDK_ROOT)|')
+POWER_INPUTS = $(POWER_NETLIST) $(or $(POWER_SPEF),$(POWER_DEF) $(POWER_RC)) \
+	tb/bench.f $(POWER_BENCH_FILES) tb/power_tb.sv $(sort $(wildcard tests/cases/*)) design.json \
+	$(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(POWER_LEFS) $(POWER_LIBS) constraints/aracari_lzc.func.sdc constraints/aracari_lzc.sdc \
+	scripts/power_ratios.py tools/power.mk
+POWER_TOOLS = $(shell poppy --version 2>/dev/null) $(shell openroad -version 2>/dev/null)
+
 .PHONY: power
 
-power: $(POWER_NETLIST) tb/power_tb.sv tb/aracari_lzc_tb.sv scripts/power_ratios.py
+# Judge the stored report, whether or not the analysis ran again
+power: $(POWER_REPORT)
+	@$(PYTHON) scripts/power_ratios.py verdict $<
+
+# The sums file is rewritten only when the content of an input changes, so its date starts a rerun.
+$(POWER_BUILD)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(POWER_INPUTS) && echo "$(POWER_TOOLS)"; } > $@.new \
+	  || { rm -f $@.new; echo "power: an input of the analysis is missing"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; echo "power: inputs unchanged"; \
+	  else mv $@.new $@; echo "power: inputs changed"; fi
+
+$(POWER_REPORT): $(POWER_BUILD)/inputs.sha256
 	@test -n "$(SRAM_MASTERS)" || { echo "power: SRAM_MASTERS is not set"; exit 1; }
 	@mkdir -p $(POWER_BUILD)/design
 	@date +%s > $(POWER_BUILD)/start
-	@rm -f $(POWER_BUILD)/*.vcd $(POWER_BUILD)/*.log $(POWER_BUILD)/windows.txt $(POWER_BUILD)/report.txt
+	@rm -f $@ $(POWER_BUILD)/*.vcd $(POWER_BUILD)/*.log $(POWER_BUILD)/windows.txt
 
 	@# Copy the netlist and its parasitics, since the flow may rewrite them during the runs
 	@rm -f $(POWER_BUILD)/design/*
@@ -54,11 +76,12 @@ power: $(POWER_NETLIST) tb/power_tb.sv tb/aracari_lzc_tb.sv scripts/power_ratios
 	  +dump_file=$(POWER_BUILD)/$$0.vcd > $(POWER_BUILD)/gate-$$0.log 2>&1' \
 	  || { echo "power: a gate-level run failed, see $(POWER_BUILD)/gate-*.log"; exit 1; }
 
-	@# Power of each window and the ratios
-	$(PYTHON) scripts/power_ratios.py report --netlist $(POWER_BUILD)/design/aracari_lzc.v \
-	  $(if $(POWER_SPEF),--spef $(POWER_BUILD)/design/aracari_lzc.spef,--def $(POWER_BUILD)/design/aracari_lzc.def --rc $(POWER_RC)) \
+	@# Power of each window and the ratios. A ratio over its limit still leaves a finished report, which
+	@# the power target judges, so only a missing report fails here.
+	$(PYTHON) scripts/power_ratios.py report --netlist $(POWER_BUILD)/design/aracari_lzc.v --netlist-source $(POWER_NETLIST) \
+	  $(if $(POWER_SPEF),--spef $(POWER_BUILD)/design/aracari_lzc.spef --spef-source $(POWER_SPEF),--def $(POWER_BUILD)/design/aracari_lzc.def --rc $(POWER_RC)) \
 	  $(foreach lef,$(POWER_LEFS),--lef $(lef)) $(foreach lib,$(POWER_LIBS),--liberty $(lib)) \
 	  --sdc constraints/aracari_lzc.func.sdc --windows $(POWER_BUILD)/windows.txt \
 	  $(foreach run,$(POWER_RUNS),--activity $(run)=$(POWER_BUILD)/$(run).vcd --sim-log $(run)=$(POWER_BUILD)/gate-$(run).log) \
-	  --macros 6 --jobs $(POWER_JOBS) --work $(POWER_BUILD)/analysis --out $(POWER_BUILD)/report.txt; \
-	  status=$$?; echo "power: $$(( $$(date +%s) - $$(cat $(POWER_BUILD)/start) )) s"; exit $$status
+	  --macros 6 --jobs $(POWER_JOBS) --work $(POWER_BUILD)/analysis --out $@; \
+	  echo "power: $$(( $$(date +%s) - $$(cat $(POWER_BUILD)/start) )) s"; test -s $@
