@@ -12,7 +12,7 @@ include tools/tools.mk
 -include tools/power.mk
 include flow/flow.mk
 
-.PHONY: all test model-test cases signoff-ci gating signoff final-checks clean
+.PHONY: all test model-test cases signoff-ci gating signoff signoff-record margins final-checks clean
 
 all: handoff route-picture $(HANDOFF_POWER)
 
@@ -46,9 +46,23 @@ gating: $(GATING_NETLIST)
 test: model-test signoff-ci place equivalence early check-floorplan gating reset-check scan-shift reset-order
 	@echo "test: all steps passed"
 
-# Sign-off of the finished layout, then the project's own checks of what it leaves out
+# Sign-off of the finished layout at the release bars, the project's own checks of what it leaves out, and
+# the margin of every judged class
+SIGNOFF_OUT := $(BUILD)/signoff/aracari_lzc
 signoff: all
-	signoff run $(CONFIG) --out $(BUILD)/signoff/aracari_lzc; status=$$?; $(MAKE) final-checks && exit $$status
+	signoff run $(CONFIG) --release --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) final-checks 2>&1 | tee $(BUILD)/signoff/final-checks.log; checks=$${PIPESTATUS[0]}; \
+	test $$status -eq 0 -a $$checks -eq 0 && $(MAKE) margins
+
+# Figures of a sign-off run without the release bars, written to runs/signoff.csv for the record check
+signoff-record: all
+	signoff run $(CONFIG) --record --out $(BUILD)/signoff/record
+
+SETTING = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' flow/settings.tcl)
+margins:
+	$(PYTHON) scripts/margin_table.py --report $(SIGNOFF_OUT)/report.json --checks $(BUILD)/signoff/final-checks.log \
+		--power $(HANDOFF_POWER) --target-utilization $(call SETTING,target_utilization) \
+		--utilization-tolerance $(call SETTING,utilization_tolerance) --out $(BUILD)/signoff/margins.rst
 
 FINAL_NETLIST := $(BUILD)/flow/finish/aracari_lzc.v
 final-checks: all
