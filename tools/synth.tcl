@@ -24,6 +24,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# Group the cells by module for the unit sizes, still optimising over the borders as the flat run does
+set by_unit [expr {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)}]
+if {$by_unit} {
+    set_keep_hierarchy -all -across
+}
+
 # Read the design
 read_rtl -top aracari_lzc $sources
 link_design aracari_lzc
@@ -33,8 +39,16 @@ set sdc_mode func
 read_sdc -read_dir /opt/signoff constraints/aracari_lzc.sdc
 
 # Synthesize
-synthesize -stages $output_dir/stages
+if {$by_unit} {
+    synthesize
+} else {
+    synthesize -stages $output_dir/stages
+}
 report_results > $output_dir/results.txt
 report_cell_usage > $output_dir/cells.txt
-report_checks -path_count 5 > $output_dir/paths.txt
-write_netlist $output_dir/aracari_lzc.v
+
+# Write the netlist, unless the run is for the unit sizes
+if {!$by_unit} {
+    report_checks -path_count 5 > $output_dir/paths.txt
+    write_netlist $output_dir/aracari_lzc.v
+}

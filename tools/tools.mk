@@ -46,7 +46,7 @@ unit-sizes:
 	@mkdir -p $(UNIT_SIZES_BUILD)
 	@rm -f $(UNIT_SIZES_BUILD)/*.txt $(UNIT_SIZES_BUILD)/synthesis.log
 	@echo "unit-sizes: synthesis with the hierarchy kept"
-	timeout 900 $(SYNTHESIS) tools/unit_sizes.tcl $(UNIT_SIZES_BUILD) $(RTL_FILES) > $(UNIT_SIZES_BUILD)/synthesis.log 2>&1 \
+	SYNTH_BY_UNIT=1 timeout 900 $(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(UNIT_SIZES_BUILD) $(RTL_FILES) > $(UNIT_SIZES_BUILD)/synthesis.log 2>&1 \
 		|| { tail -n 30 $(UNIT_SIZES_BUILD)/synthesis.log; echo "unit-sizes: synthesis failed"; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(UNIT_SIZES_BUILD)/synthesis.log
 	$(PYTHON) tools/unit_sizes.py --cells $(UNIT_SIZES_BUILD)/cells.txt --results $(UNIT_SIZES_BUILD)/results.txt \
