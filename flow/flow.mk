@@ -4,7 +4,7 @@ FLOW_BUILD := $(BUILD)/flow
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/open.tcl flow/settings.tcl $(SDC_FILES)
+FLOW_COMMON := flow/open.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 

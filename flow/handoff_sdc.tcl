@@ -1,23 +1,10 @@
 # Hand-off constraints
 
-source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $threads
+source [file join [file dirname [info script]] libraries.tcl]
 set mode $::env(HANDOFF_MODE)
 set output_dir $::env(STAGE_OUTPUT_DIR)
 
-# Read the final layout and its parasitics at both corners
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $sram_masters {
-    read_lef $sram_dir/lef/$master.lef
-}
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
+# Read the final layout and its parasitics
 read_db $::env(STAGE_INPUT_DB)
 read_spef $::env(HANDOFF_SPEF)
 

@@ -1,21 +1,6 @@
 # Design loading for every stage
 
-source [file join [file dirname [info script]] settings.tcl]
-set_thread_count $threads
-
-# Read the libraries, both corners
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $sram_masters {
-    read_lef $sram_dir/lef/$master.lef
-}
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
+source [file join [file dirname [info script]] libraries.tcl]
 
 # Read the design: the netlist at the floorplan, else the previous stage
 if {[info exists ::env(STAGE_INPUT_DB)]} {
