@@ -115,7 +115,7 @@ set clk_pin [dict get $reference clk]
 set hclk_pin [dict get $reference hclk]
 line "# Port budgets on clk"
 line "# They count from the mean clock arrival at the block's registers, which [dict get $register clk] stands for"
-line "# ([dict get $arrival clk slow] ns at slow_1p08V_125C, [dict get $arrival clk fast] ns at fast_1p32V_m40C, from the clk port)."
+line "# ([dict get $arrival clk slow] ns at slow_1p08V_125C, [dict get $arrival clk fast] ns at fast_1p32V_m40C, from the clk port, with the hand-off SPEF)."
 budget input clk $clk_pin $pixel_budget {pix_tdata[*] pix_tvalid pix_tlast}
 budget output clk $clk_pin $pixel_budget {pix_tready}
 budget input clk $clk_pin $bitstream_budget {bs_tready}
@@ -126,7 +126,7 @@ line ""
 
 line "# Port budgets on hclk"
 line "# They count from the mean clock arrival at the block's registers, which [dict get $register hclk] stands for"
-line "# ([dict get $arrival hclk slow] ns at slow_1p08V_125C, [dict get $arrival hclk fast] ns at fast_1p32V_m40C, from the hclk port)."
+line "# ([dict get $arrival hclk slow] ns at slow_1p08V_125C, [dict get $arrival hclk fast] ns at fast_1p32V_m40C, from the hclk port, with the hand-off SPEF)."
 budget input hclk $hclk_pin $ahb_budget {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}
 budget output hclk $hclk_pin $ahb_budget {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}
 budget input hclk $hclk_pin $hclk_scan_budget $hclk_scan_in
