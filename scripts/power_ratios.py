@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import fnmatch
 import hashlib
 import math
 import os
@@ -16,6 +17,7 @@ LIMITS = {"idle": 0.15, "half_load": 0.60}
 CELL_GROUPS = {"Sequential": "sequential", "Combinational": "combinational", "Clock": "clock"}
 GROUPS = (*CELL_GROUPS, "Macro", "Pad")
 ORIGINS = {"global", "input", "user", "vcd", "saif", "propagated", "clock", "constant", "defaulted", "unknown"}
+SIMULATED = {"vcd", "clock", "constant"}
 EVENT = re.compile(r"^\[([\d.]+) ns\] tile (\S+) (in|out)\b")
 FIGURE = re.compile(r"^FIGURE (\w+) (-?\d+)\s*$")
 WINDOW_EDGE = re.compile(r"^POWER window_(from|to)_ns ([\d.]+) cycle (\d+)\s*$")
@@ -32,9 +34,18 @@ NUMBER = r"[-+]?[\d.]+(?:[eE][-+]?\d+)?"
 INSTANCE_ROW = re.compile(rf"^\s*({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+(\S+)\s*$")
 MACRO_COUNT = re.compile(r"^count (\d+)\s*$")
 ANNOTATION_ROW = re.compile(r"^(vcd|saif|input|unannotated)\s+(\d+)\s*$")
+ANNOTATED_HEADING = re.compile(r"^Annotated pins:\s*$")
+ANNOTATED_ROW = re.compile(r"^\s+(vcd|saif|input)\s+(\S+)\s*$")
 LIBRARY_ROW = re.compile(r"^library (\S+) (\S+) (\S+) (\S+) (\S+)\s*$")
 PORT_ROW = re.compile(r"^port (\S+) (\S+) (\S+) (\w+)\s*$")
 PIN_ROW = re.compile(r"^pins (sram|cell) (\w+) (\w+) (\d+)\s*$")
+PIN_ORIGIN_ROW = re.compile(r"^(\w+) (\S+)\s*$")
+
+# Groups of a Liberty file
+LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|[{}]', re.S)
+LIBERTY_CELL = re.compile(r'\bcell\s*\(\s*"?([^\s")]+)"?\s*\)\s*\{')
+LIBERTY_TIMING = re.compile(r"\btiming\s*\(\s*\)\s*\{")
+CLOCK_EDGE = re.compile(r'\btiming_type\s*:\s*"?(rising_edge|falling_edge)"?\s*;')
 
 # Lines of the written report
 RATIO_LINE = re.compile(r"^(idle|half load) / full load\s+([\d.]+)%\s+([\d.]+)%\s+(PASS|FAIL)\s*$")
@@ -258,6 +269,63 @@ def digest(path):
 
 # Power analysis
 
+def group_end(text, brace, path):
+    depth = 0
+    for token in LIBERTY_TOKEN.finditer(text, brace):
+        if token.group() == "{":
+            depth += 1
+        elif token.group() == "}":
+            depth -= 1
+            if depth == 0:
+                return token.end()
+    raise Failure(f"{path}: the group at character {brace} is not closed")
+
+
+def read_arcs_removed(text, pattern, path):
+    """The Liberty text without the clock-to-output arcs of its macro cells, and how many were removed."""
+    cuts = []
+    for cell in LIBERTY_CELL.finditer(text):
+        if not fnmatch.fnmatchcase(cell.group(1), pattern):
+            continue
+        end = group_end(text, cell.end() - 1, path)
+        found = 0
+        for timing in LIBERTY_TIMING.finditer(text, cell.end(), end):
+            stop = group_end(text, timing.end() - 1, path)
+            if CLOCK_EDGE.search(text, timing.end(), stop):
+                cuts.append((timing.start(), stop))
+                found += 1
+        if not found:
+            raise Failure(f"{path}: macro cell {cell.group(1)} has no clock-to-output arc")
+    kept, last = [], 0
+    for start, stop in cuts:
+        kept.append(text[last:start])
+        last = stop
+    return "".join(kept) + text[last:], len(cuts)
+
+
+# The timer carries no activity across the clock-to-output arc of a cell without flops, so with the kit's SRAM
+# views it leaves the read-data pins, and every pin they drive, without activity even where the VCD records them.
+# The SRAM views are read without that arc, which makes the read-data pins start points that take the VCD.
+def power_views(args):
+    """The Liberty files the timer reads, and how many arcs were removed from their macro cells."""
+    folder = Path(args.work).resolve() / "liberty"
+    folder.mkdir(parents=True, exist_ok=True)
+    views, removed = [], 0
+    for source in args.liberty:
+        text, arcs = read_arcs_removed(read_text(source, "Liberty file"), args.macro_pattern, source)
+        if not arcs:
+            views.append(str(Path(source).resolve()))
+            continue
+        view = folder / Path(source).name
+        if str(view) in views:
+            raise Failure(f"two Liberty files are named {view.name}")
+        view.write_text(text)
+        views.append(str(view))
+        removed += arcs
+        say(f"{Path(source).name} read without its {counted(arcs, 'clock-to-output arc')}")
+    return views, removed
+
+
 def tcl_list(paths):
     return " ".join("{" + str(Path(path).resolve()) + "}" for path in paths)
 
@@ -266,7 +334,7 @@ def power_script(args, vcd, out):
     lines = [
         "proc stop {message} { puts \"POWER-FAIL $message\"; exit 1 }",
         f"foreach lef [list {tcl_list(args.lef)}] {{ read_lef $lef }}",
-        f"foreach lib [list {tcl_list(args.liberty)}] {{ read_liberty $lib }}",
+        f"foreach lib [list {tcl_list(args.views)}] {{ read_liberty $lib }}",
         f"read_verilog {{{Path(args.netlist).resolve()}}}",
         f"link_design {args.top}",
     ]
@@ -288,7 +356,7 @@ def power_script(args, vcd, out):
         "close $macro_file",
         f"if {{[llength $macros]}} {{ report_power -instances $macros -digits 6 >> {{{out}/macros.txt}} }}",
         f"report_power -instances [get_cells *] -digits 6 > {{{out}/instances.txt}}",
-        f"report_activity_annotation > {{{out}/annotation.txt}}",
+        f"report_activity_annotation -report_annotated > {{{out}/annotation.txt}}",
 
         # write the corner of each library, from its default operating conditions
         f"set library_file [open {{{out}/libraries.txt}} w]",
@@ -301,8 +369,9 @@ def power_script(args, vcd, out):
         "}",
         "close $library_file",
 
-        # write the activity the timer uses at each port, and count the pins by where their activity comes from
+        # write each port's activity, each pin's origin and the pin counts by origin
         f"set activity_file [open {{{out}/activity.txt}} w]",
+        f"set pin_file [open {{{out}/pins.txt}} w]",
         "foreach port [get_ports *] {",
         "  puts $activity_file \"port [get_full_name $port] [get_property $port activity]\"",
         "}",
@@ -310,11 +379,14 @@ def power_script(args, vcd, out):
         f"  set sram [string match {{{args.macro_pattern}}} [get_property $cell ref_name]]",
         "  set kind [expr {$sram ? \"sram\" : \"cell\"}]",
         "  foreach pin [get_pins -of_objects $cell] {",
-        "    incr pins($kind,[get_property $pin direction],[lindex [get_property $pin activity] 2])",
+        "    set origin [lindex [get_property $pin activity] 2]",
+        "    incr pins($kind,[get_property $pin direction],$origin)",
+        "    puts $pin_file \"$origin [get_full_name $pin]\"",
         "  }",
         "}",
         "foreach key [lsort [array names pins]] { puts $activity_file \"pins [split $key ,] $pins($key)\" }",
         "close $activity_file",
+        "close $pin_file",
         "puts POWER-DONE",
     ]
     return "\n".join(lines) + "\n"
@@ -323,7 +395,8 @@ def power_script(args, vcd, out):
 def run_power(args, run, vcd):
     out = (Path(args.work) / run).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    for name in ("design.txt", "macros.txt", "instances.txt", "annotation.txt", "libraries.txt", "activity.txt"):
+    for name in ("design.txt", "macros.txt", "instances.txt", "annotation.txt", "libraries.txt", "activity.txt",
+                 "pins.txt"):
         (out / name).unlink(missing_ok=True)
     script = out / "power.tcl"
     script.write_text(power_script(args, vcd, out))
@@ -412,17 +485,29 @@ def parse_macros(path):
 
 
 def parse_annotation(path):
-    counts = {}
+    """Pin counts by annotation, and the pins and ports that the timer matched in the activity file."""
+    counts, recorded, listing = {}, [], False
     for index, line in enumerate(read_text(path, "annotation report").splitlines(), 1):
         if not line.strip():
             continue
-        match = ANNOTATION_ROW.match(line.strip())
+        if ANNOTATED_HEADING.match(line) and not listing:
+            listing = True
+            continue
+        match = ANNOTATED_ROW.match(line) if listing else ANNOTATION_ROW.match(line.strip())
         if not match:
             raise unparsed(path, index, line)
-        counts[match.group(1)] = int(match.group(2))
+        if listing:
+            recorded.append(match.group(2))
+        else:
+            counts[match.group(1)] = int(match.group(2))
     if "vcd" not in counts or "unannotated" not in counts:
         raise Failure(f"{path}: no annotated and unannotated pin counts")
-    return counts
+    if not listing:
+        raise Failure(f"{path}: no list of annotated pins")
+    if len(recorded) != sum(counts[kind] for kind in counts if kind != "unannotated"):
+        raise Failure(f"{path}: lists {len(recorded)} annotated pins, its counts give "
+                      f"{sum(counts[kind] for kind in counts if kind != 'unannotated')}")
+    return counts, recorded
 
 
 def parse_libraries(path):
@@ -461,12 +546,55 @@ def parse_activity(path):
     return ports, pins
 
 
+def parse_pin_origins(path):
+    """Where the timer takes each instance pin's activity from."""
+    origins = {}
+    for index, line in enumerate(read_text(path, "pin list").splitlines(), 1):
+        match = PIN_ORIGIN_ROW.match(line)
+        if not match or match.group(1) not in ORIGINS:
+            raise unparsed(path, index, line)
+        origins[match.group(2)] = match.group(1)
+    if not origins:
+        raise Failure(f"{path} lists no pin")
+    return origins
+
+
+def check_simulated(recorded, origins, run):
+    """Every pin and port that the activity file records must carry the simulated activity in the timer."""
+    missing = [name for name in recorded if name not in origins]
+    if missing:
+        raise Failure(f"{WINDOWS[run]}: the timer matched {counted(len(missing), 'pin')} of the activity file "
+                      f"that it does not list, first {missing[0]}")
+    silent = [name for name in recorded if origins[name] not in SIMULATED]
+    if silent:
+        kinds = {}
+        for name in silent:
+            kinds[origins[name]] = kinds.get(origins[name], 0) + 1
+        found = ", ".join(f"{count} {origin}" for origin, count in sorted(kinds.items()))
+        raise Failure(f"{WINDOWS[run]}: the timer does not use the simulated activity of "
+                      f"{counted(len(silent), 'pin')} that the activity file records ({found}), "
+                      f"first {', '.join(silent[:3])}")
+
+
 def column_sums(rows):
     rows = list(rows)
     return [sum(row[k] for row in rows) for k in range(4)]
 
 
 def analyse(args, run, out):
+    # check that the timer uses the simulated activity at every recorded pin
+    annotation, recorded = parse_annotation(out / "annotation.txt")
+    annotated, unannotated = annotation["vcd"], annotation["unannotated"]
+    if annotated == 0 or unannotated > args.unannotated * (annotated + unannotated):
+        raise Failure(f"{WINDOWS[run]}: {unannotated} pins have no activity and {annotated} have, "
+                      "the activity does not match the netlist")
+    ports, pins = parse_activity(out / "activity.txt")
+    origins = parse_pin_origins(out / "pins.txt")
+    origins.update((name, port[2]) for name, port in ports.items())
+    check_simulated(recorded, origins, run)
+    if args.bus_select not in ports or ports[args.bus_select][2] != "vcd":
+        raise Failure(f"{WINDOWS[run]}: port {args.bus_select} takes no activity from the simulation")
+
     groups = parse_design(out / "design.txt")
     count, macros = parse_macros(out / "macros.txt")
     if len(macros) != count or count != args.macros:
@@ -486,16 +614,6 @@ def analyse(args, run, out):
     if cells[3] <= 0.0 or cells[0] + cells[1] <= 0.0:
         raise Failure(f"{WINDOWS[run]}: no dynamic standard-cell power")
 
-    # every pin of the netlist must take its activity from the simulation
-    annotation = parse_annotation(out / "annotation.txt")
-    annotated, unannotated = annotation["vcd"], annotation["unannotated"]
-    if annotated == 0 or unannotated > args.unannotated * (annotated + unannotated):
-        raise Failure(f"{WINDOWS[run]}: {unannotated} pins have no activity and {annotated} have, "
-                      "the activity does not match the netlist")
-
-    ports, pins = parse_activity(out / "activity.txt")
-    if args.bus_select not in ports or ports[args.bus_select][2] != "vcd":
-        raise Failure(f"{WINDOWS[run]}: port {args.bus_select} takes no activity from the simulation")
     return {"cells": cells, "groups": groups, "sram": sram, "macros": macros, "annotated": annotated,
             "libraries": parse_libraries(out / "libraries.txt"), "ports": ports, "pins": pins,
             "instances": parse_instances(out / "instances.txt")}
@@ -533,10 +651,9 @@ def corner(results, args):
     if len(conditions) != 1:
         raise Failure(f"the libraries are at {len(conditions)} different operating conditions")
     files = {str(Path(file).resolve()) for *_, file in libraries}
-    given = [str(Path(file).resolve()) for file in args.liberty]
-    if files != set(given):
+    if files != {str(Path(file).resolve()) for file in args.views}:
         raise Failure("the timer's libraries are not the Liberty files given")
-    return conditions.pop(), given
+    return conditions.pop(), [str(Path(file).resolve()) for file in args.liberty]
 
 
 def source_of(copy, source, what):
@@ -568,13 +685,11 @@ def notes(args, results, spans):
     """What the figures leave out, in plain sentences."""
     lines = ["Glitch power. The gate-level runs have no cell delays, so the activity holds no glitches."]
 
-    silent = {run: (pin_count(result, "sram", "unknown"), pin_count(result, "cell", "unknown"))
-              for run, result in results.items()}
-    if any(sum(counts) for counts in silent.values()):
-        pins = per_window({run: f"{counted(sram, 'SRAM pin')} and {counted(cells, 'cell pin')}"
-                           for run, (sram, cells) in silent.items()})
-        lines.append(f"SRAM read data. The timer does not carry activity out of the SRAMs' outputs, so it gives "
-                     f"none to {pins}, although the simulation records them. Their power counts as zero.")
+    if args.read_arcs:
+        lines.append("SRAM output slew. The SRAM views are read without the clock-to-output arcs of their read "
+                     "data, because the timer carries no activity across such an arc of a cell without flops. The "
+                     "read-data nets therefore start with zero slew, and the input power of the cells on them is "
+                     "taken at that slew.")
 
     lines.append("I/O. No pad cells are modelled. Output ports count with the loads of the constraints. Nets "
                  "driven by input ports, clk and hclk included, have no driving cell, so their switching power "
@@ -714,6 +829,7 @@ def report(args):
         raise Failure(f"the windows give clk periods from {min(periods):.4f} to {max(periods):.4f} ns")
 
     say(f"parasitics: {'SPEF ' + args.spef if args.spef else 'placement estimate'}")
+    args.views, args.read_arcs = power_views(args)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         jobs = {run: pool.submit(run_power, args, run, activity[run]) for run in WINDOWS}
         outs = {run: job.result() for run, job in jobs.items()}

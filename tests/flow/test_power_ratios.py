@@ -12,6 +12,12 @@ import pytest
 
 SCRIPT = Path(__file__).resolve().parents[2] / "scripts" / "power_ratios.py"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_stdcell"
+SRAM_KIT = KIT.parent / "sg13g2_sram"
+SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+SRAM_INPUTS = ["A_DLY", "A_WEN", "A_BIST_EN", "A_BIST_CLK", "A_BIST_MEN", "A_BIST_REN", "A_BIST_WEN"]
+SRAM_INPUTS += [f"{bus}[{bit}]" for bus, width in (("A_ADDR", 8), ("A_BIST_ADDR", 8), ("A_BM", 32), ("A_BIST_BM", 32),
+                                                   ("A_DIN", 32), ("A_BIST_DIN", 32)) for bit in range(width)]
+READ_BITS = 32
 FLOPS = 8
 HALF_PERIOD_PS = 5000
 CYCLES = 100
@@ -22,11 +28,27 @@ power_ratios = importlib.util.module_from_spec(SPEC)
 SPEC.loader.exec_module(power_ratios)
 
 
-def netlist():
-    lines = ["module tiny (clk, en, rst_n, scan_en, done);",
+def netlist(sram=False):
+    lines = [f"module tiny (clk, en, rst_n, scan_en, done{', low' if sram else ''});",
              "  input clk;", "  input en;", "  input rst_n;", "  input scan_en;", "  output done;",
              "  wire gclk;"]
     lines += [f"  wire q{index};\n  wire d{index};" for index in range(FLOPS)]
+    if sram:
+        lines += ["  input low;", "  wire rb1;", "  wire held0;", "  wire held1;"]
+        lines += [f"  wire rd{bit};" for bit in range(READ_BITS)]
+        buses = {}
+        for name in SRAM_INPUTS:
+            if "[" in name:
+                buses.setdefault(name.split("[")[0], []).append("low")
+            else:
+                buses[name] = "low"
+        buses["A_DOUT"] = [f"rd{bit}" for bit in reversed(range(READ_BITS))]
+        connections = ", ".join(f".{name}({{{', '.join(net)}}})" if isinstance(net, list) else f".{name}({net})"
+                                for name, net in buses.items())
+        lines.append(f"  {SRAM} ram (.A_CLK(gclk), .A_MEN(en), .A_REN(en), {connections});")
+        lines += ["  sg13g2_dfrbpq_1 hold0 (.CLK(gclk), .D(rd0), .RESET_B(rst_n), .Q(held0));",
+                  "  sg13g2_buf_1 rdbuf (.A(rd1), .X(rb1));",
+                  "  sg13g2_dfrbpq_1 hold1 (.CLK(gclk), .D(rb1), .RESET_B(rst_n), .Q(held1));"]
     lines.append("  sg13g2_slgcp_1 gate (.CLK(clk), .GATE(en), .SCE(scan_en), .GCLK(gclk));")
     for index in range(FLOPS):
         lines.append(f"  sg13g2_dfrbpq_1 flop{index} (.CLK(gclk), .D(d{index}), .RESET_B(rst_n), .Q(q{index}));")
@@ -35,7 +57,7 @@ def netlist():
     return "\n".join(lines) + "\n"
 
 
-def pins():
+def pins(sram=False):
     """Every pin of the design and the signal that drives it."""
     table = {("clk",): "clk", ("en",): "en", ("rst_n",): "rst_n", ("scan_en",): "scan_en", ("done",): "done",
              ("gate", "CLK"): "clk", ("gate", "GATE"): "en", ("gate", "SCE"): "scan_en", ("gate", "GCLK"): "gclk"}
@@ -48,21 +70,35 @@ def pins():
         table[(f"inv{index}", "Y")] = f"d{index}"
     table[("out", "A")] = "q0"
     table[("out", "X")] = "done"
+    if sram:
+        table[("low",)] = "low"
+        table.update({("ram", name): "low" for name in SRAM_INPUTS})
+        table.update({("ram", "A_CLK"): "gclk", ("ram", "A_MEN"): "en", ("ram", "A_REN"): "en"})
+        table.update({("ram", f"A_DOUT[{bit}]"): f"rd{bit}" for bit in range(READ_BITS)})
+        table.update({("hold0", "CLK"): "gclk", ("hold0", "D"): "rd0", ("hold0", "RESET_B"): "rst_n",
+                      ("hold0", "Q"): "held0", ("rdbuf", "A"): "rd1", ("rdbuf", "X"): "rb1",
+                      ("hold1", "CLK"): "gclk", ("hold1", "D"): "rb1", ("hold1", "RESET_B"): "rst_n",
+                      ("hold1", "Q"): "held1"})
     return table
 
 
-def initial(enabled):
+def initial(enabled, sram=False):
     state = {"clk": 0, "en": int(enabled(0)), "rst_n": 1, "scan_en": 0, "gclk": 0}
     for index in range(FLOPS):
         state[f"q{index}"] = index % 2
         state[f"d{index}"] = 1 - index % 2
     state["done"] = state["q0"]
+    if sram:
+        state.update({"low": 0, "rb1": 0, "held0": 0, "held1": 0})
+        state.update({f"rd{bit}": 0 for bit in range(READ_BITS)})
     return state
 
 
-def waves(enabled):
-    """Signal changes of CYCLES clk cycles, the gate open while enabled(cycle) holds."""
-    state = initial(enabled)
+def waves(enabled, sram=False):
+    """Signal changes of CYCLES clk cycles, the gate open while enabled(cycle) holds.
+
+    With the SRAM, each open cycle reads back the first two flops' values, which two more flops take."""
+    state = initial(enabled, sram)
     changes = []
     for step in range(1, 2 * CYCLES + 1):
         new = dict(state)
@@ -74,6 +110,9 @@ def waves(enabled):
                     new[f"q{index}"] = 1 - state[f"q{index}"]
                     new[f"d{index}"] = state[f"q{index}"]
                 new["done"] = new["q0"]
+                if sram:
+                    new.update({"rd0": state["q0"], "rd1": state["q1"], "rb1": state["q1"],
+                                "held0": state["rd0"], "held1": state["rb1"]})
         else:
             new["gclk"] = 0
             new["en"] = int(enabled(step // 2))
@@ -82,8 +121,8 @@ def waves(enabled):
     return changes
 
 
-def vcd(enabled):
-    table = pins()
+def vcd(enabled, sram=False):
+    table = pins(sram)
     codes = {pin: f"v{number}" for number, pin in enumerate(sorted(table))}
     lines = ["$timescale 1 ps $end"]
     lines += [f"$scope module {name} $end" for name in SCOPE]
@@ -100,19 +139,19 @@ def vcd(enabled):
     lines += ["$upscope $end"] * len(SCOPE)
     lines.append("$enddefinitions $end")
 
-    start = initial(enabled)
+    start = initial(enabled, sram)
     lines += ["#0", "$dumpvars"]
     lines += [f"{start[signal]}{codes[pin]}" for pin, signal in sorted(table.items())]
     lines.append("$end")
-    for time, changed in waves(enabled):
+    for time, changed in waves(enabled, sram):
         lines.append(f"#{time}")
         lines += [f"{changed[signal]}{codes[pin]}" for pin, signal in sorted(table.items()) if signal in changed]
     return "\n".join(lines) + "\n"
 
 
-def spef():
+def spef(sram=False):
     nets = {}
-    for pin, signal in pins().items():
+    for pin, signal in pins(sram).items():
         nets.setdefault(signal, []).append(pin)
     lines = ['*SPEF "IEEE 1481-1998"', '*DESIGN "tiny"', '*DATE "0"', '*VENDOR "test"', '*PROGRAM "test"',
              '*VERSION "1"', '*DESIGN_FLOW "NETLIST_TYPE_VERILOG"', "*DIVIDER /", "*DELIMITER :",
@@ -123,7 +162,7 @@ def spef():
             if len(pin) == 1:
                 lines.append(f"*P {pin[0]} {'O' if pin[0] == 'done' else 'I'}")
             else:
-                direction = "O" if pin[1] in ("GCLK", "Q", "Y", "X") else "I"
+                direction = "O" if pin[1] in ("GCLK", "Q", "Y", "X") or pin[1].startswith("A_DOUT") else "I"
                 lines.append(f"*I {pin[0]}:{pin[1]} {direction}")
         lines += ["*CAP", f"1 {signal}:1 0.002", "*END", ""]
     return "\n".join(lines) + "\n"
@@ -135,21 +174,34 @@ def sim_log(first_cycle):
             "POWER ERRORS 0\n")
 
 
-@pytest.fixture
-def case(tmp_path):
+def write_case(tmp_path, sram):
     """A consistent case: full load always gated on, half load for half the cycles, idle never."""
-    (tmp_path / "tiny.v").write_text(netlist())
-    (tmp_path / "tiny.spef").write_text(spef())
+    (tmp_path / "tiny.v").write_text(netlist(sram))
+    (tmp_path / "tiny.spef").write_text(spef(sram))
     (tmp_path / "tiny.sdc").write_text("create_clock -name clk -period 10 [get_ports clk]\n")
-    (tmp_path / "workload.vcd").write_text(vcd(lambda cycle: True))
-    (tmp_path / "half_load.vcd").write_text(vcd(lambda cycle: cycle < CYCLES // 2))
-    (tmp_path / "idle.vcd").write_text(vcd(lambda cycle: False))
+    (tmp_path / "workload.vcd").write_text(vcd(lambda cycle: True, sram))
+    (tmp_path / "half_load.vcd").write_text(vcd(lambda cycle: cycle < CYCLES // 2, sram))
+    (tmp_path / "idle.vcd").write_text(vcd(lambda cycle: False, sram))
     rows = "".join(f"{run} 0.000 {CYCLES * 2 * HALF_PERIOD_PS / 1000:.3f} {CYCLES}\n"
                    for run in ("workload", "half_load", "idle"))
     (tmp_path / "windows.txt").write_text("# run from_ns to_ns cycles\n" + rows)
     for run in ("workload", "half_load", "idle"):
         (tmp_path / f"{run}.log").write_text(sim_log(10))
     return tmp_path
+
+
+@pytest.fixture
+def case(tmp_path):
+    return write_case(tmp_path, sram=False)
+
+
+@pytest.fixture
+def sram_case(tmp_path):
+    return write_case(tmp_path, sram=True)
+
+
+SRAM_VIEWS = ("--lef", str(SRAM_KIT / "lef" / f"{SRAM}.lef"),
+              "--liberty", str(SRAM_KIT / "lib" / f"{SRAM}_typ_1p20V_25C.lib"), "--macros", "1")
 
 
 def run(path, *extra):
@@ -244,6 +296,35 @@ def test_window_off_the_figures_fails(case):
     result = run(case)
     assert result.returncode == 1
     assert "clk cycles" in result.stdout
+
+
+def test_sram_read_data_carries_its_activity(sram_case):
+    result = run(sram_case, *SRAM_VIEWS)
+    assert result.returncode == 0
+    assert f"{SRAM}_typ_1p20V_25C.lib read without its 1 clock-to-output arc" in result.stdout
+    view = (sram_case / "analysis" / "liberty" / f"{SRAM}_typ_1p20V_25C.lib").read_text()
+    assert "rising_edge" not in view and "setup_rising" in view
+
+    # the read-data pins take the simulation's activity, and the read-data nets switch
+    origins = (sram_case / "analysis" / "workload" / "pins.txt").read_text().splitlines()
+    for pin in ("ram/A_DOUT[0]", "ram/A_DOUT[1]", "hold0/D", "rdbuf/A", "rdbuf/X", "hold1/D"):
+        assert f"vcd {pin}" in origins
+    report = (sram_case / "report.txt").read_text()
+    print(report)
+    row = next(line.split() for line in report.splitlines() if line.split()[:3] == ["full", "load", "ram"])
+    assert float(row[4]) > 0.0
+    assert "SRAM output slew" in " ".join(report.split())
+    assert str(SRAM_KIT / "lib" / f"{SRAM}_typ_1p20V_25C.lib") in report
+    assert "analysis/liberty" not in report
+
+
+def test_sram_read_data_without_activity_fails(sram_case):
+    result = run(sram_case, *SRAM_VIEWS, "--macro-pattern", "RM_OTHER_*", "--macros", "0")
+    assert result.returncode == 1
+    assert "read without" not in result.stdout
+    assert "does not use the simulated activity of 36 pins" in result.stdout
+    assert "(36 unknown), first hold0/D, hold1/D, ram/A_DOUT[0]" in result.stdout
+    assert not (sram_case / "report.txt").exists()
 
 
 def bench_log(outs, ins, figures):
@@ -346,6 +427,11 @@ Result: PASS
 """
 
 
+def write(path, text):
+    path.write_text(text)
+    return path
+
+
 def parse(function, tmp_path, text):
     path = tmp_path / "timer.txt"
     path.write_text(text)
@@ -405,9 +491,99 @@ def test_libraries_at_two_corners_fail(tmp_path):
     lines = [f"library a 1.0 1.2000000476837158 25.0 {files[0]}", f"library b 1.0 1.08 125.0 {files[1]}"]
     libraries = parse(power_ratios.parse_libraries, tmp_path, "\n".join(lines) + "\n")
     results = {run: {"libraries": libraries} for run in ("workload", "half_load", "idle")}
-    args = type("Args", (), {"liberty": files})
+    args = type("Args", (), {"liberty": files, "views": files})
     with pytest.raises(power_ratios.Failure, match="2 different operating conditions"):
         power_ratios.corner(results, args)
+
+
+MACRO_LIBERTY = """\
+library (macros) {
+  /* a brace in a comment: { */
+  cell (RM_IHPSG13_1P_64x8) {
+    pin (A_CLK) { direction : input; clock : true; }
+    pin (A_DIN) {
+      direction : input;
+      timing () { related_pin : "A_CLK"; timing_type : setup_rising; rise_constraint (scalar) { values ("0.1"); } }
+    }
+    bus (A_DOUT) {
+      direction : output;
+      timing () {
+        related_pin : "A_CLK";
+        timing_type : rising_edge;
+        cell_rise (scalar) { values ("3.0"); }
+      }
+    }
+  }
+  cell (sg13g2_dfrbpq_1) {
+    pin (Q) { direction : output; timing () { related_pin : "CLK"; timing_type : rising_edge; } }
+  }
+}
+"""
+
+
+def test_macro_read_arcs_removed():
+    text, removed = power_ratios.read_arcs_removed(MACRO_LIBERTY, "RM_IHPSG13_*", "macros.lib")
+    print(text)
+    assert removed == 1
+    assert "setup_rising" in text and "cell_rise" not in text
+    assert text.count("rising_edge") == 1 and 'related_pin : "CLK"' in text
+    assert "bus (A_DOUT) {\n      direction : output;\n      \n    }\n" in text
+
+
+def test_macro_without_a_read_arc_fails():
+    text = MACRO_LIBERTY.replace("timing_type : rising_edge;\n", "timing_type : combinational;\n")
+    with pytest.raises(power_ratios.Failure, match="RM_IHPSG13_1P_64x8 has no clock-to-output arc"):
+        power_ratios.read_arcs_removed(text, "RM_IHPSG13_*", "macros.lib")
+
+
+def test_macro_group_left_open_fails():
+    text = MACRO_LIBERTY[:MACRO_LIBERTY.index("  cell (sg13g2_dfrbpq_1)")]
+    with pytest.raises(power_ratios.Failure, match="is not closed"):
+        power_ratios.read_arcs_removed(text.replace("  }\n  }\n", "  }\n", 1), "RM_IHPSG13_*", "macros.lib")
+
+
+ANNOTATION_REPORT = """\
+vcd             4
+unannotated     0
+Annotated pins:
+  vcd clk
+  vcd ram/A_CLK
+  vcd ram/A_DOUT[0]
+  vcd hold0/D
+"""
+
+
+def test_annotation_listing_parsed(tmp_path):
+    counts, recorded = parse(power_ratios.parse_annotation, tmp_path, ANNOTATION_REPORT)
+    assert counts == {"vcd": 4, "unannotated": 0}
+    assert recorded == ["clk", "ram/A_CLK", "ram/A_DOUT[0]", "hold0/D"]
+
+
+def test_annotation_listing_short_of_its_count_fails(tmp_path):
+    text = ANNOTATION_REPORT.replace("  vcd hold0/D\n", "")
+    assert "lists 3 annotated pins, its counts give 4" in parse(power_ratios.parse_annotation, tmp_path, text)
+
+
+def test_recorded_pin_without_activity_fails(tmp_path):
+    _, recorded = power_ratios.parse_annotation(write(tmp_path / "annotation.txt", ANNOTATION_REPORT))
+    origins = parse(power_ratios.parse_pin_origins, tmp_path,
+                    "clock ram/A_CLK\nunknown ram/A_DOUT[0]\nunknown hold0/D\nvcd hold0/Q\n")
+    origins["clk"] = "clock"
+    with pytest.raises(power_ratios.Failure, match=r"simulated activity of 2 pins .* \(2 unknown\), "
+                                                    r"first ram/A_DOUT\[0\], hold0/D"):
+        power_ratios.check_simulated(recorded, origins, "workload")
+    origins.update({"ram/A_DOUT[0]": "vcd", "hold0/D": "vcd"})
+    power_ratios.check_simulated(recorded, origins, "workload")
+
+
+def test_recorded_pin_the_timer_does_not_list_fails(tmp_path):
+    origins = {"clk": "clock", "ram/A_CLK": "clock", "hold0/D": "vcd"}
+    with pytest.raises(power_ratios.Failure, match="does not list, first ram/A_DOUT"):
+        power_ratios.check_simulated(["clk", "ram/A_CLK", "ram/A_DOUT[0]", "hold0/D"], origins, "workload")
+
+
+def test_pin_list_with_an_unknown_origin_fails(tmp_path):
+    assert "unparsed line 2" in parse(power_ratios.parse_pin_origins, tmp_path, "vcd hold0/D\nguessed hold0/Q\n")
 
 
 def test_stored_verdict_passes(tmp_path):
