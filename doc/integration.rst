@@ -5,7 +5,9 @@ Aracari-LZC is delivered as one hard macro, ``aracari_lzc``, for the camera
 SoC's top level in IHP SG13G2. This page tells you what the macro needs
 from the chip and what its views contain. The port behaviour is in the
 interface specification, and the floorplan and clocking in the
-specification.
+specification. Every figure on this page comes from release 1.0 and its
+release run, release-1 (the run record of release 1.0 gives the commit, the
+reports and the SHA-256 of each view).
 
 Views
 -----
@@ -17,44 +19,130 @@ file                        contents
 ==========================  ==================================================
 ``aracari_lzc.gds``         layout, with the kit's cell and SRAM layouts merged
 ``aracari_lzc.lef``         abstract: outline, pins, obstructions on Metal1
-                            to TopMetal1, antenna data of every signal pin
+                            to TopMetal1, antenna data of the signal pins
 ``aracari_lzc_slow.lib``    timing model at slow_1p08V_125C
 ``aracari_lzc_fast.lib``    timing model at fast_1p32V_m40C
-``aracari_lzc.v``           final netlist, with fill and scan
+``aracari_lzc.v``           final netlist, with scan, clock trees and fill
 ``aracari_lzc.spef``        parasitics of the final wires, nominal RC
-``aracari_lzc*.sdc``        the block's constraints, shared body and one
-                            file for each mode
+``aracari_lzc.func.sdc``    stand-alone constraints, functional mode
+``aracari_lzc.shift.sdc``   stand-alone constraints, scan shift mode
+``aracari_lzc.power.rpt``   power at full load, half load and idle, and both
+                            ratios
+``sdc_check.txt``           the constraints read with the netlist and SPEF
 ==========================  ==================================================
 
-The timing models are written from the routed block, one corner in a
-session of its own. The model writer leaves out the constraints'
-``-through`` and ``-to`` exceptions, so paths that the block bounds with a
-maximum delay (the clock crossings and the core reset) appear in them with
-their plain timing. Treat the models as tighter than the block.
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written from the routed block with one corner loaded, and
+from the functional constraints without their input drivers, so your own
+drivers apply. A model holds setup and hold checks of the inputs against
+their clock, clock-to-output arcs, the clock tree's insertion delay, and
+the clocks' minimum period and pulse width. What a model leaves out:
+
+* The scan shift mode. Time shift with the netlist, the SPEF and the shift
+  constraints.
+* Exceptions with ``-to`` or ``-through``. In this block those are the four
+  bounds between ``clk`` and ``hclk``, which lie inside the block and have
+  no port arc, so no arc of the model changes. The ``rst_n`` input appears
+  as a plain setup check against ``clk`` instead of its 8.695 ns bound, which
+  is tighter.
+* Power. Use the power report.
+* The 44 inputs that the block does not read (``ahb_haddr[31:12]``,
+  ``ahb_hwdata[31:16]``, ``ahb_hburst``, ``ahb_hprot`` and
+  ``ahb_htrans[0]``). They have pins and no arc.
+
+Constraints
+~~~~~~~~~~~
+
+The two SDC files stand alone. They hold the clocks, uncertainty, derates,
+case analysis, drivers, loads, port budgets and exceptions, each exception
+with its reason, and read in any timer with the netlist, the SPEF and the
+kit's Liberty. ``make`` reads each in a fresh session of the flow's timer at
+both corners. The slack of every path group equals that of the project's
+own constraints within 1.0 ps, and a copy with one port renamed stops the
+read (``sdc_check.txt``).
+
+The port budgets count from the mean clock arrival at the block's
+registers. Each file names a register whose clock pin stands for that mean
+(``-reference_pin``). At release 1.0 the means are:
+
+=======  ===============  =============  ===============
+clock    slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
+=======  ===============  =============  ===============
+clk      2.765 ns         1.722 ns       1.134 ns
+hclk     1.010 ns         0.643 ns       0.441 ns
+=======  ===============  =============  ===============
+
+These are the insertion delays from the clock pin, with sign-off's
+extraction (maximum RC at the slow corner, minimum at the fast one). The
+SDC files quote the same means with the hand-off SPEF, which has nominal RC
+(2.656 ns for ``clk`` at the slow corner). The block's port
+registers lie within 0.106 ns of the mean of ``clk`` and 0.019 ns of the
+mean of ``hclk`` at every corner. Your clock tree must therefore treat the
+block's ``clk`` pin as a sink with 2.765 ns (slow) and 1.134 ns (fast) of
+insertion delay, and balance the image hub's stream registers against that
+arrival, not against the pin. The budgets leave nothing for skew between
+the hub and the block. Any difference comes out of the hub's share of the
+period (8.695 ns less 3.5 ns on the pixel stream, less 3.9 ns on the
+bitstream, less 0.261 ns of uncertainty) for setup, and out of the hold
+margin for hold. The same holds for ``hclk`` and the AHB-Lite fabric, with
+10 ns budgets in a 20 ns period.
 
 Outline and pins
 ----------------
 
-The die is 1,200 x 1,800 um, with the long edge west. The 204 signal pins
-sit on Metal3 along the west edge, 6.3 um apart, in the image hub's port
-order from south to north: the pixel stream, the bitstream, the AHB-Lite
-slave and the interrupt, each bus from bit 0 up (``flow/pin_order.txt``).
-The hub abuts this edge. The 22 clock, reset and scan pins sit on the south
-edge, 4.8 um apart.
+The die is 1,200 x 1,800 um (2,160,000 um2), with the long edge west. The
+204 signal pins sit on Metal3 along the west edge, 6.3 um apart, in the
+image hub's port order from south to north: the pixel stream, the
+bitstream, the AHB-Lite slave and the interrupt, each bus from bit 0 up
+(``flow/pin_order.txt``). The hub abuts this edge. The 22 clock, reset and
+scan pins sit on the south edge, 4.8 um apart.
+
+The abstract carries antenna data for every signal pin that joins a net:
+the gate area behind each of the 100 read inputs (``ANTENNAGATEAREA``), the
+diffusion area of each of the 82 outputs and of the input diodes
+(``ANTENNADIFFAREA``), and the metal and cut areas of the block's wires up
+to the pin (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``). The 44
+unread inputs join nothing and have none. Your router can check the wire
+that you add to each pin against the kit's ratios with these figures.
 
 Power
 -----
 
-VDD and VSS are vertical TopMetal1 stripes, 5 um wide at a 75.6 um pitch,
-across the core. Join them from your TopMetal2 straps. The macro uses no
-TopMetal2, so your straps may cross it anywhere. The specification allows
-3% of static drop a rail in all. Sign-off measured 0.037% inside the block
-with its TopMetal1 pins as ideal supplies, so nearly the whole budget is
-yours, but your strap pitch sets the real figure.
+VDD and VSS are vertical TopMetal1 stripes, 5 um wide, that run the full
+height of the die in pairs at a 75.6 um pitch. VSS has 16 stripes, the
+first at x = 36.56 um, and VDD 15, each 10 um east of a VSS stripe. Join
+them from your TopMetal2 straps. The macro uses no TopMetal2, so your
+straps may cross it anywhere.
 
-Cell power at the typical corner, from the routed netlist and the bench's
-activity: 13.46 mW at full load, 7.79 mW at half load and 1.99 mW at idle,
-plus 4.57 mW in the SRAMs at full load.
+Inside the block, Metal1 rails under the rows and horizontal Metal5 stripes
+(2 um wide, 37.8 um pitch) are tied to the TopMetal1 stripes. The six SRAMs
+have their supply pins on Metal4: ``VDD!`` and ``VDDARRAY!`` are joined to
+VDD and ``VSS!`` to VSS, by the Metal5 stripes that cross them. The SRAMs
+therefore take their supply from the same TopMetal1 stripes, and need
+nothing of their own from the chip.
+
+The specification allows 3% of static drop a rail in all. Sign-off
+measured 0.088% on VDD and 0.114% on VSS (1.37 mV) inside the block, with
+the TopMetal1 pins as ideal supplies. Nearly the whole budget is yours, but
+your strap pitch sets the real figure.
+
+Power at the typical corner, from the routed netlist with its parasitics and
+the testbench's activity (``aracari_lzc.power.rpt``):
+
+==========  ==================  ===========
+window      standard cells      SRAMs
+==========  ==================  ===========
+full load   14.68 mW            4.59 mW
+half load   8.52 mW (58.1%)     1.85 mW
+idle        2.12 mW (14.4%)     0.002 mW
+==========  ==================  ===========
+
+The idle and half-load ratios count standard cells alone, against limits of
+15% and 60% of full load. The activity comes from simulation without cell
+delays, so glitch power is left out. The report lists the bench runs, their
+windows and what else the method leaves out.
 
 Clocks and resets
 -----------------
@@ -62,10 +150,10 @@ Clocks and resets
 ========  ===========  ===================================================
 port      period       notes
 ========  ===========  ===================================================
-clk       8.695 ns     core; insertion delay about 2.8 ns at the slow
-                       corner and 1.1 ns at the fast one
-hclk      20 ns        fabric, asynchronous to clk; insertion delay about
-                       1.0 ns slow and 0.44 ns fast
+clk       8.695 ns     core; insertion delay 2.765 ns at the slow corner
+                       and 1.134 ns at the fast one
+hclk      20 ns        fabric, asynchronous to clk; insertion delay
+                       1.010 ns slow and 0.441 ns fast
 rst_n     --           asserted at any time and sampled by the block's own
                        synchronizer, so it takes effect on clk edges; hold
                        it low for at least two clk cycles with clk running
@@ -73,17 +161,20 @@ hresetn   --           must be released on an hclk edge, as AHB-Lite
                        defines it; it is timed with a 10 ns input budget
 ========  ===========  ===================================================
 
-The port budgets count from the mean clock arrival at the port registers,
-so a chip-level clock tree that balances to the block's pins keeps them.
-
 Scan
 ----
 
 Every flop is a scan flop on one of eight chains, ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 are on clk, 493 or 490 flops each, and chain
-7 is on hclk, 101 flops. For shift, hold ``scan_en`` and ``scan_mode`` at 1
+``scan_out[i]``. Chains 0 to 5 are on clk with 495 flops each, chain 6 on
+clk with 492, and chain 7 on hclk with 124. A full load or unload therefore
+takes 495 shift cycles. For shift, hold ``scan_en`` and ``scan_mode`` at 1
 and both resets at 1, and give both clock ports a clock of at most 25 MHz.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight
 through, so the resets come from the pins during test. The SRAMs' BIST
 ports are tied off inside the block. Clock gates open in shift through
 their test enable, which ``scan_en`` drives.
+
+The scan inputs reach their first flop through one input buffer. At the
+fast corner the thinnest hold margin of the block, 0.049 ns, is on
+``scan_in[2]``, so your scan driver should not launch its data earlier than
+the mean clock arrival.
