@@ -64,7 +64,10 @@ def main():
     if faults:
         sys.exit(f"stream: {faults} faults, {args.gds_file} not written")
 
-    merged.write(args.gds_file)
+    # Write without time stamps, so that the same layout always gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.gds_file, options)
     print(f"stream: wrote {args.gds_file}, {merged.cells()} cells, {empty} of them empty by design")
 
 
