@@ -6,7 +6,7 @@ SoC's top level in IHP SG13G2. This page tells you what the macro needs
 from the chip and what its views contain. The port behaviour is in the
 interface specification, and the floorplan and clocking in the
 specification. Every figure on this page comes from release 1.0 and its
-release run, release-1 (the run record of release 1.0 gives the commit, the
+release run, release-2 (the run record of release 1.0 gives the commit, the
 reports and the SHA-256 of each view).
 
 Views

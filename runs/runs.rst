@@ -251,3 +251,43 @@ is in the file that the last column names.
      - --
      - 13,707 cells by unit, 268,782 of cells
      - specification, Cells by unit
+   * - signoff-7
+     - 05a4195, working tree
+     - whole sign-off, ``--release``
+     - +1.253
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - SIGNOFF PASS, figures equal to the record
+     - ``release_1_0.rst``
+   * - power-4
+     - de304db
+     - power ratios, routed, SRAM read data simulated
+     - --
+     - --
+     - --
+     - --
+     - --
+     - idle 14.4%, half load 58.1%
+     - ``release_1_0.rst``
+   * - release-1
+     - 914361c
+     - make signoff, clean checkout, ``--release``
+     - +1.253
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - SIGNOFF PASS, own checks pass; GDS bytes differ between builds
+     - ``release_1_0.rst``
+   * - release-2
+     - f166edd
+     - make signoff, clean checkout, ``--release``
+     - +1.253
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - SIGNOFF PASS at the release bars, own checks pass; release 1.0
+     - ``release_1_0.rst``

@@ -8,7 +8,8 @@ plane by bit plane without lists, and sends each tile on a 32-bit AXI4-Stream
 port, truncated at a programmed byte budget. An AHB-Lite slave on the 50 MHz
 fabric clock holds the budget, start, status and interrupt. The core clock
 runs at 115 MHz. The block has six SRAM macros and, at four lanes, 13,509
-synthesized standard cells.
+synthesized standard cells. Release 1.0 is signed off; the hand-off views
+are built by `make`.
 
 ![Routed layout](runs/route.png)
 
@@ -18,46 +19,55 @@ scan on the south edge.
 
 ## Targets and results
 
-Figures are from commit a1c2d1e and sign-off run signoff-5 in `runs/runs.rst`
-(record `runs/second_review.rst`), unless the last column names another
-run. Sign-off extracts its own parasitics, with maximum RC at the slow
-corner and minimum RC at the fast one, and 5% OCV.
+Figures are from release 1.0 (commit f166edd) and its release run,
+release-2, which is `make signoff` from a clean checkout: the sign-off
+command at the release bars, then the project's own checks
+(`runs/release_1_0.rst`). Sign-off extracts its own parasitics, with maximum
+RC at the slow corner and minimum RC at the fast one, and 5% OCV. The run
+record also gives the margin of every judged class.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock 115 MHz, setup, slow_1p08V_125C | slack >= 0 | +1.253 ns | signoff-5 |
-| Setup, fast_1p32V_m40C | slack >= 0 | +3.496 ns | signoff-5 |
-| Hold, fast_1p32V_m40C (50 ps uncertainty) | slack >= 0 | +0.049 ns | signoff-5 |
-| Hold, slow_1p08V_125C | slack >= 0 | +0.287 ns | signoff-5 |
-| Scan shift mode, 25 MHz, worst setup | slack >= 0 | +7.713 ns | signoff-5 |
-| Fabric clock 50 MHz, crossings bounded | at most 8.695 ns | all bounded, none missed | signoff-5 |
-| I/O budgets (3.5, 3.9 and 10 ns), port register skew | met | met, skew 0.106 ns | signoff-5 |
-| Throughput, 4 lanes | at most 16,384 cycles a tile | 15,428 cycles | bench `workload` |
-| Imager rate, 14 Mpixel/s offered evenly | no stall of the hub | 1 beat queued at most, 33,646 cycles a tile | bench `sustained` |
-| Lanes | 2 to 4 | 4 | bench `workload` |
-| Cells | about 31,000 planned | 13,509 synthesized | signoff-5 |
-| Outline | 3:2, long edge west, 54% | 1,200 x 1,800 um, 53.5% at placement | signoff-5, own check |
-| Flops behind clock gates | at least 90% | 97.1% | signoff-5, own check |
-| Idle power, standard cells | at most 15% of full load | 14.6% (2.12 of 14.51 mW) | power-3 |
-| Half-load power, standard cells | at most 60% of full load | 58.1% (8.44 of 14.51 mW) | power-3 |
-| Static IR drop | 3% a rail | 0.088% VDD, 0.114% VSS (pins as ideal supplies) | signoff-5 |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as limited | signoff-5 |
-| DRC, LVS, antennas, router rules | clean | 0, clean, 0, 0 | signoff-5 |
-| Equivalence, netlist to RTL | proved | proved | signoff-5 |
-| Coverage | 90% of lines and branches | 99.6% and 98.1% | signoff-5 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90%, 80% | signoff-5 |
-| Scan chains | 8, no clock mixed | 8 (7 on clk, 1 on hclk), all shift | signoff-5, own check |
+| Target | Limit | Result |
+|---|---|---|
+| Core clock 115 MHz, setup, slow_1p08V_125C | slack >= 0 | +1.253 ns |
+| Setup, fast_1p32V_m40C | slack >= 0 | +3.381 ns |
+| Hold, fast_1p32V_m40C (50 ps uncertainty) | slack >= 0 | +0.049 ns |
+| Hold, slow_1p08V_125C | slack >= 0 | +0.287 ns |
+| Scan shift mode, 25 MHz, worst setup | slack >= 0 | +7.713 ns |
+| Fabric clock 50 MHz, crossings bounded | at most 8.695 ns | all bounded, none missed |
+| I/O budgets (3.5, 3.9 and 10 ns), port register skew | at most 0.5 ns | met, skew 0.106 ns |
+| Throughput, 4 lanes | at most 16,384 cycles a tile | 15,428 cycles (bench `workload`) |
+| Imager rate, 14 Mpixel/s offered evenly | no stall of the hub | 1 beat queued at most, 33,646 cycles a tile (bench `sustained`) |
+| Lanes | 2 to 4 | 4 |
+| Cells | planned 31,000, corrected to the synthesized count | 13,509 synthesized |
+| Outline | 3:2, long edge west, 54%, at most 2,160,000 um2 | 1,200 x 1,800 um, 53.5% at placement |
+| Flops behind clock gates | at least 90% | 97.1% |
+| Idle power, standard cells | at most 15% of full load | 14.4% (2.12 of 14.68 mW) |
+| Half-load power, standard cells | at most 60% of full load | 58.1% (8.52 of 14.68 mW) |
+| Static IR drop | 3% a rail | 0.088% VDD, 0.114% VSS (pins as ideal supplies) |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as limited |
+| DRC, LVS, antennas, router rules | clean | 0, clean, 0, 0 |
+| Equivalence, netlist to RTL | proved | proved |
+| Coverage | 90% of lines and branches | 99.6% and 98.1% |
+| Mutants caught, own bench alone | 85% of 30, 70% of 20 in control | 90%, 80% |
+| Scan chains | 8, no clock mixed | 8 (7 on clk, 1 on hclk), all shift |
 
 ## Status
 
-The design is signed off. `make signoff` from a clean checkout of commit
-75fe700 (run signoff-6) rebuilt the layout and the hand-off views in 24 min
-56 s and ended with SIGNOFF PASS: 30 checks passed, and frozen, rebuilt,
-levels and faults had nothing to judge. The run's figures lie within 2% of
-the recorded run signoff-5. The project's own checks passed on the same
-final netlist: the floorplan and scan targets, the gating share, the
-four-state reset check, the scan shift through all eight chains, the
-reset-order testbench and the power ratios. `signoff/pending` is empty.
+Release 1.0 is commit f166edd. Its release run, release-2, rebuilt
+the layout and every hand-off view from a clean checkout in 26 min 24 s and
+ended with SIGNOFF PASS at the release bars: 30 checks passed,
+nothing was open, and frozen, rebuilt, levels and faults had nothing to
+judge. Its figures lie within 2% of the record in `runs/signoff.csv`. The
+project's own checks passed on the same final netlist: the floorplan and
+scan targets, the gating share, the four-state reset check, the scan shift
+through all eight chains, the reset-order testbench and the power ratios.
+`signoff/pending` is empty.
+
+The hand-off views are built by `make` into `build/flow/handoff/`: GDS,
+abstract LEF, Liberty for the slow and fast corners, netlist, SPEF,
+stand-alone SDC for the `func` and `shift` modes, and the power report.
+`doc/integration.rst` describes them, and the run record gives the SHA-256
+of each.
 
 The RTL was frozen at 52f9f76. Four changes followed, each for a case of the
 second review in the design review, and the outline stayed as it was:
@@ -70,16 +80,24 @@ Left open or unchecked, as plain statements:
 - Static IR drop is computed with the block's TopMetal1 pins as ideal
   supplies, because the chip's TopMetal2 strap pitch is not known here, so
   the figure is far below what the chip will see.
-- The Liberty models are written by the router's timing-model writer, which
-  leaves out the through- and to-exceptions of the constraints, so they may
-  be tighter than the block.
+- The Liberty models leave out the through- and to-exceptions of the
+  constraints and the shift mode. In this block that touches no port arc,
+  but `rst_n` appears with a plain setup check.
 - The power ratios rest on one workload of four noise tiles and on activity
-  without cell delays, so glitch power is left out. The idle ratio has 0.4
-  points of margin.
+  without cell delays, so glitch power is left out. The SRAM views are read
+  without their read-data arcs, so that the read-data nets take the
+  simulated activity, and those nets start with zero slew.
+- The idle ratio has 0.6 points of margin. The clock trunks ahead of the 57
+  clock gates and the 104 ungated flops run at full rate at idle, and draw
+  1.69 of the 2.12 mW (1.54 mW on `clk`). The run record gives the reading.
+- Hold at the fast corner has 49 ps of margin, on the path from `scan_in[2]`
+  through one input buffer to the first flop of chain 2. The flow repairs
+  hold at global route only. The run record gives what sets it.
+- Sign-off's DRC ran without the deck's extra rules, and does not check
+  metal density.
 - Seven mutants survive; `runs/mutants.rst` gives for each why no output
   differs. Two of them sit on the packer's pending path, which the sequencer
   never reaches.
-- Hold at the fast corner has 49 ps of margin, on a scan input path.
 
 ## Building
 
@@ -90,8 +108,10 @@ pytest, and the machine's `signoff` command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make test` | Everything CI runs: model and script tests, sign-off's source checks (lock, design, bench, coverage, mutants), synthesis and placement, equivalence, sign-off's early checks, the floorplan, gating, reset, scan and reset-order checks |
-| `make` | The layout to GDS, and the hand-off views in `build/flow/handoff/`: GDS, abstract LEF, Liberty for the slow and fast corners, netlist, SPEF and SDC |
-| `make signoff` | The above, the sign-off command on the finished layout, then the project's own checks and the power ratios |
+| `make` | The layout to GDS, and the hand-off views in `build/flow/handoff/`: GDS, abstract LEF, Liberty for the slow and fast corners, netlist, SPEF, stand-alone SDC for each mode (read back in the timer), and the power report |
+| `make signoff` | The above, the sign-off command at the release bars on the finished layout, the project's own checks and the power ratios, then the margin table in `build/signoff/margins.rst` |
+| `make signoff-record` | The sign-off command without the release bars, renewing `runs/signoff.csv` |
+| `make unit-sizes` | Registers, cells and area of each unit at `LANES` = 4 |
 | `make bench` | The bench runs in the simulator |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the model |
 
