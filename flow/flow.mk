@@ -38,7 +38,8 @@ early: $(FLOW_BUILD)/early/pass
 
 # A stage reruns when the content of its inputs changes, not their dates, since the checkout is laid anew
 # and the build folder is kept. Each inputs.sha256 is rewritten only when the sums differ.
-update_sums = @mkdir -p $(@D); { sha256sum $(1); echo "$(2)"; } > $@.new; \
+update_sums = @mkdir -p $(@D); { sha256sum $(1) && echo "$(2)"; } > $@.new \
+	|| { rm -f $@.new; echo "flow: an input of $(@D) is missing"; exit 1; }; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(@D) inputs changed"; fi
 
 $(FLOW_BUILD)/%/inputs.sha256: FORCE
