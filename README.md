@@ -61,7 +61,9 @@ judge. Its figures lie within 2% of the record in `runs/signoff.csv`. The
 project's own checks passed on the same final netlist: the floorplan and
 scan targets, the gating share, the four-state reset check, the scan shift
 through all eight chains, the reset-order testbench and the power ratios.
-`signoff/pending` is empty.
+`signoff/pending` is empty. The commits after release 1.0 hold its record
+and make a flow stage stop when one of its inputs is missing. They change
+no built view.
 
 The hand-off views are built by `make` into `build/flow/handoff/`: GDS,
 abstract LEF, Liberty for the slow and fast corners, netlist, SPEF,
