@@ -94,3 +94,40 @@ reset-order:
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 0 ] && tail -n 1 $(TB_BUILD)/reset-order.log | grep -qx "BENCH PASS"; then echo "reset-order: PASS"; \
 	else echo "reset-order: FAIL, see $(TB_BUILD)/reset-order.log"; exit 1; fi
+
+# One bench run in the simulator on the RTL in BENCH_RTL, its plusargs joined by ':' in BENCH_RUN
+BENCH_RTL ?= rtl
+BENCH_RUN ?= +test=workload
+
+.PHONY: bench-run
+bench-run:
+	@mkdir -p $(TB_BUILD)
+	@sed 's#^rtl/#$(BENCH_RTL)/#' tb/bench.f > $(TB_BUILD)/bench_run.f
+	@poppy sim -f $(TB_BUILD)/bench_run.f --top $(TB_TOP) --threads 1 --build-threads 2 --cache $(TB_BUILD)/poppy-cache \
+	  $(subst :, ,$(BENCH_RUN)) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/bench-run.log 2>&1; \
+	status=$$?; \
+	grep -E -m 20 'ERROR|^BENCH' $(TB_BUILD)/bench-run.log; \
+	if [ $$status -eq 0 ] && tail -n 1 $(TB_BUILD)/bench-run.log | grep -qx "BENCH PASS"; then echo "bench-run: $(BENCH_RUN) PASS"; \
+	else echo "bench-run: $(BENCH_RUN) FAIL, see $(TB_BUILD)/bench-run.log"; exit 1; fi
+
+# Clock gates of the RTL: no edge while the block idles before and after a tile, and every clock
+# passed while scan_en is high. GATE_ACTIVITY_RTL points the bench at another copy of the RTL.
+GATE_ACTIVITY_RTL ?= rtl
+
+.PHONY: gate-activity
+gate-activity:
+	@mkdir -p $(TB_BUILD)
+	@grep -v -e '_tb.sv$$' tb/bench.f | sed 's#^rtl/#$(GATE_ACTIVITY_RTL)/#' > $(TB_BUILD)/gate_activity.f
+	@echo tb/gate_activity_tb.sv >> $(TB_BUILD)/gate_activity.f
+	@poppy sim -f $(TB_BUILD)/gate_activity.f --top gate_activity_tb --threads 1 --build-threads 2 \
+	  --cache $(TB_BUILD)/poppy-cache 2>&1 | tee $(TB_BUILD)/gate-activity.log | grep --line-buffered -E '^(\[|BENCH)'; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ] && tail -n 1 $(TB_BUILD)/gate-activity.log | grep -qx "BENCH PASS"; then echo "gate-activity: PASS"; \
+	else echo "gate-activity: FAIL, see $(TB_BUILD)/gate-activity.log"; exit 1; fi
+
+# Survivors of the mutation draw, each patched into a copy of the RTL under $(BUILD)/tb-mutants:
+# every check that tests/mutants/checks.txt lists must pass on the design and give its listed
+# result on the mutant
+.PHONY: mutant-tests
+mutant-tests:
+	$(PYTHON) tests/mutants/run_mutants.py --build $(BUILD)/tb-mutants --make "$(MAKE)"
