@@ -191,6 +191,7 @@ module reset_order_tb;
   int     src_beat = 0;
   int     src_gap = 0;
   bit     src_hold = 1'b0;
+  int     hold_beat = FAR;
   bit     offering = 1'b0;
   bit     hold_last = 1'b0;
   bit     need_run = 1'b1;
@@ -231,6 +232,11 @@ module reset_order_tb;
       fail("c", "pixel beat taken at a clk edge with the packer in reset");
     if (bs_take && (dut.u_loader.rst_n !== 1'b1 || dut.u_packer.rst_n !== 1'b1))
       fail("c", "bitstream beat taken at a clk edge with the loader or packer in reset");
+
+    // f: the loader reports nothing while it is in reset
+    if (dut.u_loader.rst_n === 1'b0 && {dut.u_loader.load_done, dut.u_loader.framing_error} !== 2'b00)
+      fail("f", $sformatf("loader in reset with load_done %b and framing_error %b", dut.u_loader.load_done,
+                          dut.u_loader.framing_error));
 
     // pixel beat
     if (pix_take) begin
@@ -332,7 +338,7 @@ module reset_order_tb;
   always @(posedge clk) begin
     int tile;
     if (src_gap > 0) src_gap--;
-    if (!offering && src_gap == 0 && !(src_hold && src_beat == 0)) begin
+    if (!offering && src_gap == 0 && !(src_hold && src_beat == 0) && src_beat != hold_beat) begin
       tile = tile_order[src_tile % tile_order.size()];
       offering = 1'b1;
       pix_tvalid <= #DRIVE 1'b1;
@@ -606,6 +612,39 @@ module reset_order_tb;
     recover(1'b0, 1'b1, 0);
   endtask
 
+  // A core reset with a tile's last pixel beat held back and offered for edge take_edge of the
+  // reset. Taken at edge 3, the beat is still being written when the ports close and clear its
+  // tlast, so the loader compares a cleared tlast on the edge that its reset arrives.
+  task automatic core_reset_last_beat(int take_edge);
+    int waited, low_edges;
+    hold_beat = TILE_BEATS - 1;
+    waited = 0;
+    while (!(src_beat == TILE_BEATS - 1 && !offering)) begin
+      @(negedge clk);
+      if (++waited > 200000) begin
+        fail("bench", "no tile reached its last pixel beat");
+        break;
+      end
+    end
+    wait_clk(8);
+    wait_assert_phase(4, $realtime);
+    rst_n = 1'b0;
+    resets++;
+    core_resets++;
+    note($sformatf("reset %0d: rst_n alone with a tile's last pixel beat held for edge %0d", resets, take_edge));
+    if (take_edge > 2) begin
+      @(posedge clk);
+      while (reset_edge < take_edge - 2) @(posedge clk);
+      #(CLK_PERIOD / 2.0);
+    end
+    hold_beat = FAR;
+    wait_clk(10);
+    wait_assert_phase(4, $realtime);
+    low_edges = reset_edge;
+    rst_n = 1'b1;
+    recover(1'b1, 1'b0, low_edges);
+  endtask
+
   // Both resets, each with its own fall time and length in ns from a common start
   task automatic both_resets(int index, realtime core_fall, realtime core_low, realtime fabric_fall,
                              realtime fabric_low);
@@ -671,6 +710,7 @@ module reset_order_tb;
       fabric_reset_alone(i);
     end
     for (int i = 0; i < 6; i++) fabric_reset_late_beat(i, 2 * i + 1);
+    for (int edge_number = 2; edge_number <= 4; edge_number++) core_reset_last_beat(edge_number);
     both_resets(0, 0.0, 200.0, 0.0, 200.0);
     both_resets(1, 0.0, 400.0, 100.0, 100.0);
     both_resets(2, 100.0, 100.0, 0.0, 400.0);
