@@ -43,7 +43,7 @@ gating: $(GATING_NETLIST)
 	$(PYTHON) scripts/gating_share.py $(GATING_NETLIST)
 
 # Everything CI runs, in order
-test: model-test signoff-ci place equivalence early check-floorplan gating reset-check scan-shift reset-order
+test: model-test signoff-ci place equivalence early check-floorplan gating reset-check scan-shift reset-order gate-activity
 	@echo "test: all steps passed"
 
 # Sign-off of the finished layout at the release bars, the project's own checks of what it leaves out, and
