@@ -12,7 +12,7 @@ include tools/tools.mk
 -include tools/power.mk
 include flow/flow.mk
 
-.PHONY: all test model-test cases signoff-ci gating signoff signoff-record margins final-checks clean
+.PHONY: all test model-test cases signoff-ci gating spares signoff signoff-record margins final-checks clean
 
 all: handoff route-picture $(HANDOFF_POWER)
 
@@ -42,8 +42,14 @@ GATING_NETLIST ?= $(BUILD)/flow/place/aracari_lzc.v
 gating: $(GATING_NETLIST)
 	$(PYTHON) scripts/gating_share.py $(GATING_NETLIST)
 
+# Spare cells: each cluster's mix, inputs on its tie cells, outputs open
+SPARES_NETLIST ?= $(BUILD)/flow/place/aracari_lzc.v
+spares: $(SPARES_NETLIST)
+	$(PYTHON) scripts/check_spares.py $(SPARES_NETLIST) --settings flow/settings.tcl --synth $(BUILD)/flow/synth/aracari_lzc.v \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),--lef $(KIT_DIR)/sg13g2_sram/lef/$(master).lef)
+
 # Everything CI runs, in order
-test: model-test signoff-ci place equivalence early check-floorplan gating reset-check scan-shift reset-order gate-activity
+test: model-test signoff-ci place equivalence early check-floorplan gating spares reset-check scan-shift reset-order gate-activity
 	@echo "test: all steps passed"
 
 # Sign-off of the finished layout at the release bars, the project's own checks of what it leaves out, and
@@ -68,6 +74,7 @@ FINAL_NETLIST := $(BUILD)/flow/finish/aracari_lzc.v
 final-checks: all
 	$(MAKE) check-floorplan
 	$(MAKE) gating GATING_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) spares SPARES_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-check RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-order

@@ -303,6 +303,16 @@ and 10,238 at 2. Even with no read and write ever in the same cycle, they
 would take at most 2,560 + 7,936 = 10,496 cycles at 4 lanes and
 2,560 + 10,752 = 13,312 at 2, inside the budgets of 12,000 and 24,000.
 
+Because lifting is hidden behind coding, the bench times it on the first
+tile of a run, which finds the lifting engine and the coding side free. The
+first bitstream beat of that tile must come at most 5,659 + 1,100 + 40 =
+6,799 cycles after its last pixel beat is taken at 4 lanes, and
+7,677 + 2,100 + 40 = 9,817 at 2. The 40 cycles cover the loader's last
+writes, the hand-overs between the units and the first beat's 33 bits. Plane
+13 gives these within seven groups, because each LL3 group emits at least
+four bits and the groups from 4 on, whose addresses 16 to 63 are tested,
+at least eight. Run mutants-4 measured 6,760 cycles at 4 lanes.
+
 Marker port schedule
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -589,3 +599,52 @@ VSS), and vertical TopMetal1 stripes, which are the block's supply pins.
 ``VDDARRAY!`` is a band about 73 um high on the 256-word macros, so the Metal5
 pitch over them is below that. TopMetal2 is left to the chip. Signals use
 Metal1 to Metal5. Static IR drop is at most 3% a rail.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a later change of function can be
+made in metal alone. A usual budget is 1 to 2% of the logic cells. At 12
+cells a cluster, 21 clusters give 252 cells, 1.9% of the 13,509 synthesized
+cells. The clusters are placed after global placement:
+
+* one in each gap of the macro column that holds logic: the south and north
+  regions and the three channels (bank 0, coder and bank 1);
+* a grid over the logic strip, two columns and six rows 290 um apart,
+  which covers the lifting engine, the loader and the bank ports;
+* one beside each of the control unit, the packer, the sequencer and the
+  coder, at the register nearest the centre of the unit's registers. These
+  units hold the register map, the budget and framing rules, the tile
+  schedule and the plane passes, which a later fix is most likely to touch.
+
+==========================  ===========  =======
+cell                        per cluster  total
+==========================  ===========  =======
+``sg13g2_inv_1``            2            42
+``sg13g2_nand2_1``          2            42
+``sg13g2_nor2_1``           2            42
+``sg13g2_a21oi_1``          1            21
+``sg13g2_o21ai_1``          1            21
+``sg13g2_mux2_1``           1            21
+``sg13g2_buf_2``            1            21
+``sg13g2_buf_8``            1            21
+``sg13g2_sdfrbpq_1``        1            21
+==========================  ===========  =======
+
+Every input is tied low through a tie cell of its own cluster, with at most
+eight pins on one tie cell because of the kit's fan-out limit, and the
+flop's ``RESET_B`` is tied high. That takes three ``sg13g2_tielo`` and one
+``sg13g2_tiehi`` a cluster, 84 in all. Outputs are left open. The flop's
+clock is joined to the nearest gated clock net, because a flop with a tied
+clock would stand in timing as an unclocked register, and a gated branch
+keeps the idle power as it was. The gates, the tie cells and their nets are
+marked dont_touch, so that repair leaves them. The flops are left free,
+because the clock tree builder reconnects their clock pins.
+
+A spare is named ``spare_CC_CELL_N``, with ``CC`` its cluster and ``CELL``
+the kit cell without its prefix (``spare_07_nand2_1_0``). Its tie cells are
+``spare_CC_tielo_N`` and ``spare_CC_tiehi_N``, driving the nets of the same
+name with ``_net`` added. An ECO script finds every spare NAND2 by the
+pattern ``spare_*_nand2_1_*``. ``make spares`` checks the mix of every
+cluster, the ties and the open outputs on a netlist, and sign-off's
+structure, equivalence and LVS checks take the spares as they are.

@@ -15,6 +15,9 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+# Add the spare cells, once the logic has its places
+source [file join [file dirname [info script]] spares.tcl]
+
 # Repair slew, load and fan-out, scan_en's tree among them
 estimate_parasitics -placement
 repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin

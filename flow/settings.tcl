@@ -81,6 +81,18 @@ set place_seed 1
 # Repair slew and load with room for sign-off's maximum RC, 1.12 times the nominal capacitance, and the detours of routing
 set place_slew_margin 20
 
+# Spare cells after placement: a cluster in each gap of the macro column, a grid over the logic strip, and one beside
+# each unit named, its cells and counts as pairs
+set spare_mix {
+    sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
+    sg13g2_buf_2 1 sg13g2_buf_8 1 sg13g2_sdfrbpq_1 1
+}
+set spare_gap_min 60.0
+set spare_strip_columns 2
+set spare_strip_rows 6
+set spare_units {u_control u_packer u_sequencer u_coder}
+set spare_tie_fanout 8
+
 # Clock tree, fan-out held to the library's limit of 8
 set clock_fanout_limit 8
 set cts_cluster_size $clock_fanout_limit

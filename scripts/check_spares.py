@@ -1,0 +1,165 @@
+#!/usr/bin/env python3
+"""Spare cells of a gate-level netlist against the layout settings."""
+
+import argparse
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from gating_share import read_instances  # noqa: E402
+
+SPARE = re.compile(r"^spare_(\d+)_(\w+?)_(\d+)$")
+TIE_OUTPUT = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+
+
+def read_settings(path):
+    text = Path(path).read_text()
+    settings = {}
+    for name in ("spare_tie_fanout", "spare_strip_columns", "spare_strip_rows"):
+        match = re.search(rf"^set {name} (\S+)", text, re.M)
+        if not match:
+            raise SystemExit(f"check_spares: {path} does not set {name}")
+        settings[name] = int(match.group(1))
+    for name in ("spare_mix", "spare_units"):
+        match = re.search(rf"^set {name} \{{([^}}]*)\}}", text, re.M)
+        if not match:
+            raise SystemExit(f"check_spares: {path} does not set {name}")
+        settings[name] = match.group(1).split()
+    words = settings["spare_mix"]
+    if len(words) % 2:
+        raise SystemExit("check_spares: spare_mix is not a list of cell and count pairs")
+    settings["spare_mix"] = {words[index]: int(words[index + 1]) for index in range(0, len(words), 2)}
+    return settings
+
+
+def read_pins(paths):
+    """Signal pins of each cell in LEF files, as {cell: {pin: direction}}."""
+    pins = defaultdict(dict)
+    cell = pin = None
+    direction = use = None
+    lines = [line for path in paths for line in Path(path).read_text().splitlines()]
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            cell = words[1]
+        elif words[0] == "PIN" and cell:
+            pin, direction, use = words[1], None, "SIGNAL"
+        elif words[0] == "DIRECTION" and pin:
+            direction = words[1]
+        elif words[0] == "USE" and pin:
+            use = words[1]
+        elif words[0] == "END" and pin and len(words) > 1 and words[1] == pin:
+            if use not in ("POWER", "GROUND"):
+                pins[cell][pin] = direction
+            pin = None
+        elif words[0] == "END" and cell and len(words) > 1 and words[1] == cell:
+            cell = None
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", required=True, action="append", help="LEF of the cells and macros, once a file")
+    parser.add_argument("--synth", required=True, help="synthesized netlist, whose cells the spare share counts against")
+    parser.add_argument("--share", type=float, nargs=2, default=(1.0, 2.0), help="least and most share in percent")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    pins = read_pins(args.lef)
+    print(f"check_spares: reading {args.netlist}")
+    instances = read_instances(args.netlist)
+    logic_cells = sum(1 for cell, _, _ in read_instances(args.synth) if cell.startswith("sg13g2_"))
+    if not instances or not logic_cells:
+        raise SystemExit("check_spares: FAIL a netlist could not be read")
+
+    faults = []
+    drivers = {}
+    loads = defaultdict(list)
+    spares = {}
+    for cell, name, connections in instances:
+        name = name.lstrip("\\")
+        if cell not in pins:
+            faults.append(f"{name}: cell {cell} is not in the LEF")
+            continue
+        for pin, net in connections.items():
+            if not net:
+                continue
+            if pins[cell].get(pin) == "OUTPUT":
+                drivers[net] = (cell, name)
+            else:
+                loads[net].append((name, pin))
+        if name.startswith("spare_"):
+            spares[name] = (cell, connections)
+
+    # Sort the spares by cluster
+    clusters = defaultdict(Counter)
+    for name, (cell, connections) in spares.items():
+        match = SPARE.match(name)
+        if not match:
+            faults.append(f"{name}: the name does not give cluster, kind and index")
+            continue
+        if not cell.endswith(match.group(2)):
+            faults.append(f"{name}: named as {match.group(2)} but is {cell}")
+        clusters[int(match.group(1))][cell] += 1
+
+    # Check each cluster's mix
+    least_clusters = settings["spare_strip_columns"] * settings["spare_strip_rows"] + len(settings["spare_units"])
+    if len(clusters) < least_clusters:
+        faults.append(f"{len(clusters)} clusters, at least {least_clusters} planned")
+    for cluster, counts in sorted(clusters.items()):
+        gates = {cell: count for cell, count in counts.items() if cell not in TIE_OUTPUT}
+        if gates != settings["spare_mix"]:
+            faults.append(f"cluster {cluster}: {gates} instead of {settings['spare_mix']}")
+
+    # Check the ties and the open outputs
+    for name, (cell, connections) in sorted(spares.items()):
+        for pin, direction in pins.get(cell, {}).items():
+            net = connections.get(pin, "")
+            if direction == "OUTPUT":
+                if cell in TIE_OUTPUT:
+                    outside = [load for load in loads.get(net, []) if not load[0].startswith("spare_")]
+                    if not net or outside or len(loads.get(net, [])) > settings["spare_tie_fanout"]:
+                        faults.append(f"{name}: drives {len(loads.get(net, []))} pins, {len(outside)} outside the spares")
+                elif net:
+                    faults.append(f"{name}/{pin}: output drives {net}")
+                continue
+            if not net:
+                faults.append(f"{name}/{pin}: input left open")
+                continue
+            driver = drivers.get(net, ("", ""))
+            if pin == "CLK":
+                if driver[0] in TIE_OUTPUT:
+                    faults.append(f"{name}/{pin}: clock tied, so the flop is unclocked")
+                continue
+            wanted = "sg13g2_tiehi" if pin == "RESET_B" else "sg13g2_tielo"
+            cluster = name.split("_")[1]
+            if driver[0] != wanted or not driver[1].startswith(f"spare_{cluster}_"):
+                faults.append(f"{name}/{pin}: on {net}, not on a {wanted} of its cluster")
+
+    # Report the count by kind
+    kinds = Counter(cell for cell, _ in spares.values())
+    gates = sum(count for cell, count in kinds.items() if cell not in TIE_OUTPUT)
+    share = 100.0 * gates / logic_cells
+    for cell, count in sorted(kinds.items()):
+        print(f"check_spares: {count:4d} {cell}")
+    print(f"check_spares: {gates} spare cells in {len(clusters)} clusters, {share:.2f}% of {logic_cells} synthesized cells,"
+          f" {sum(kinds[cell] for cell in TIE_OUTPUT)} tie cells")
+    if not args.share[0] <= share <= args.share[1]:
+        faults.append(f"spare share {share:.2f}% outside {args.share[0]} to {args.share[1]}%")
+    for fault in faults[:40]:
+        print(f"check_spares: FAIL {fault}")
+    if faults:
+        print(f"check_spares: FAIL {len(faults)} faults")
+        return 1
+    print("check_spares: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
