@@ -11,6 +11,9 @@ SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 ROUTER := laypnr -threads $(TOOL_THREADS) -exit -no_splash
 ROUTER_VERSION := $(shell laypnr --version 2>/dev/null)
 
+# Hold repair on the routed layout: pad only the ends under the margin, and move no placed cell
+ROUTED_HOLD_OPTIONS := -hold_missed_only -skip_cell_moves
+
 EQUIVALENCE := eqcheck
 EQUIVALENCE_JOB := tools/eqcheck.yaml
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
