@@ -18,7 +18,7 @@ STREAM_ARGS := --top aracari_lzc --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATF
 	$(foreach master,$(SRAM_MASTERS),--cells $(KIT_DIR)/sg13g2_sram/gds/$(master).gds) \
 	--allow-empty 'RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$'
 
-.PHONY: handoff synth floorplan scan place cts route finish extract views report picture route-picture equivalence early check-floorplan FORCE
+.PHONY: handoff synth floorplan scan place cts route hold finish extract views report picture route-picture equivalence early check-floorplan FORCE
 
 synth: $(FLOW_BUILD)/synth/aracari_lzc.v
 floorplan: $(FLOW_BUILD)/floorplan/aracari_lzc.odb
@@ -26,6 +26,7 @@ scan: $(FLOW_BUILD)/scan/aracari_lzc.odb
 place: $(FLOW_BUILD)/place/aracari_lzc.odb
 cts: $(FLOW_BUILD)/cts/aracari_lzc.odb
 route: $(FLOW_BUILD)/route/aracari_lzc.odb
+hold: $(FLOW_BUILD)/hold/aracari_lzc.odb
 finish: $(FLOW_BUILD)/finish/aracari_lzc.gds
 extract: $(FLOW_BUILD)/extract/aracari_lzc.spef
 views: $(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_fast.lib
@@ -55,8 +56,10 @@ STAGE_INPUTS_place = flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_
 STAGE_TOOL_place = $(ROUTER_VERSION)
 STAGE_INPUTS_cts = flow/cts.tcl $(FLOW_COMMON)
 STAGE_TOOL_cts = $(ROUTER_VERSION)
-STAGE_INPUTS_route = flow/route.tcl $(FLOW_COMMON)
+STAGE_INPUTS_route = flow/route.tcl flow/reports.tcl $(FLOW_COMMON)
 STAGE_TOOL_route = $(ROUTER_VERSION)
+STAGE_INPUTS_hold = flow/hold.tcl flow/reports.tcl $(FLOW_COMMON)
+STAGE_TOOL_hold = $(ROUTER_VERSION) $(ROUTED_HOLD_OPTIONS)
 STAGE_INPUTS_finish = flow/finish.tcl flow/stream.py $(FLOW_COMMON)
 STAGE_TOOL_finish = $(ROUTER_VERSION) $(STREAM_VERSION)
 STAGE_INPUTS_extract = flow/extract.tcl flow/handoff_sdc.tcl $(FLOW_COMMON)
@@ -107,9 +110,14 @@ $(FLOW_BUILD)/route/aracari_lzc.odb: $(FLOW_BUILD)/route/inputs.sha256 $(FLOW_BU
 	STAGE_INPUT_DB=$(FLOW_BUILD)/cts/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
 		$(call router,flow/route.tcl,$(@D)/route.log)
 
-# Fill, final netlist and DEF, and the GDS merged with the cells' and SRAMs' layouts
-$(FLOW_BUILD)/finish/aracari_lzc.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW_BUILD)/route/aracari_lzc.odb
+# Hold repair on the extracted wires, the new cells routed incrementally
+$(FLOW_BUILD)/hold/aracari_lzc.odb: $(FLOW_BUILD)/hold/inputs.sha256 $(FLOW_BUILD)/route/aracari_lzc.odb
 	STAGE_INPUT_DB=$(FLOW_BUILD)/route/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
+		ROUTED_HOLD_OPTIONS="$(ROUTED_HOLD_OPTIONS)" $(call router,flow/hold.tcl,$(@D)/hold.log)
+
+# Fill, final netlist and DEF, and the GDS merged with the cells' and SRAMs' layouts
+$(FLOW_BUILD)/finish/aracari_lzc.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW_BUILD)/hold/aracari_lzc.odb
+	STAGE_INPUT_DB=$(FLOW_BUILD)/hold/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
 		$(call router,flow/finish.tcl,$(@D)/finish.log)
 	$(STREAM) flow/stream.py $(@D)/aracari_lzc.def $@ $(STREAM_ARGS) > $(@D)/stream.log 2>&1 || { tail -n 20 $(@D)/stream.log; exit 1; }
 	grep -E '^[a-z ]+: ' $(@D)/stream.log || true

@@ -6,33 +6,7 @@ set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-
-proc count_matches {path pattern} {
-    if {![file exists $path]} {
-        return 0
-    }
-    set stream [open $path]
-    set count [regexp -all $pattern [read $stream]]
-    close $stream
-    return $count
-}
-
-proc report_corners {output_dir step} {
-    foreach corner {slow fast} {
-        report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} \
-            > $output_dir/${step}_setup_$corner.txt
-        report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew capacitance fanout} \
-            > $output_dir/${step}_hold_$corner.txt
-        puts "route: $step, setup at $corner"
-        report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
-        puts "route: $step, hold at $corner"
-        report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
-    }
-    report_worst_slack -max -digits 3
-    report_tns -max -digits 3
-    report_worst_slack -min -digits 3
-    report_tns -min -digits 3
-}
+source [file join [file dirname [info script]] reports.tcl]
 
 # Give hold into the SRAMs more margin than the rest, because the wires' estimates read it better than extraction
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_extra}] [get_pins -hierarchical */A_CLK]
@@ -50,7 +24,7 @@ if {$overflow > 0} {
 
 # Time the global routes, and repair hold at both corners on them
 estimate_parasitics -global_routing
-report_corners $output_dir global_route
+report_corners $output_dir route global_route
 global_route -start_incremental
 repair_timing -setup_margin 0 -hold_margin $hold_margin
 detailed_placement
@@ -71,7 +45,7 @@ if {$overflow > 0} {
     error "route: global routing overflows after repair, see $output_dir/congestion_repair.rpt"
 }
 estimate_parasitics -global_routing
-report_corners $output_dir repaired_global_route
+report_corners $output_dir route repaired_global_route
 
 # Repair antennas on the global routes
 repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
@@ -96,7 +70,7 @@ write_verilog $output_dir/aracari_lzc.v
 # Time the extracted wires, without the SRAMs' own margin
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 set_clock_uncertainty -hold $hold_uncertainty [get_pins -hierarchical */A_CLK]
-report_corners $output_dir detailed_route
+report_corners $output_dir route detailed_route
 report_clock_skew -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area

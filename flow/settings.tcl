@@ -116,5 +116,13 @@ set antenna_ratio_margin 30
 set route_end_iteration 64
 set rcx_rules $platform_dir/rcx_patterns.rules
 
+# Hold repair on the routed layout
+# Sign-off's fast corner read hold 13 ps below the flow's nominal extraction in the release run release-2 (0.049
+# against 0.062 ns), so the repair aims 30 ps past the 0.1 ns target. It keeps 0.5 ns of setup at the slow corner
+# as the flow reads it, which sign-off reads about 0.7 ns better.
+set routed_hold_margin 0.13
+set routed_setup_margin 0.5
+set routed_hold_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+
 # Fill, without decap cells
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
