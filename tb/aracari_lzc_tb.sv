@@ -356,6 +356,8 @@ module aracari_lzc_tb;
   bit    closing_before = 1'b0;
   int    pix_take_edge = FAR;
   int    bs_take_edge = FAR;
+  int    first_tile_edge = -1;
+  bit    first_beat_seen = 1'b0;
 
   // paced source: beat n of the run arrives at cycle floor(n * PACE_CYCLES / PACE_BEATS)
   localparam int PACE_CYCLES = 230;
@@ -450,6 +452,15 @@ module aracari_lzc_tb;
       take_bitstream_beat();
     end
 
+    // first bitstream beat of the run's first tile, which found every unit free
+    if (armed && first_tile_edge >= 0 && !first_beat_seen && s_bs_tvalid === 1'b1) begin
+      first_beat_seen = 1'b1;
+      note($sformatf("first tile: bitstream from %0d cycles after its last pixel beat", clk_cycle - first_tile_edge));
+      if (clk_cycle - first_tile_edge > first_beat_cycles_limit())
+        fail($sformatf("first tile: %0d cycles from the last pixel beat to the first bitstream beat, above %0d",
+                       clk_cycle - first_tile_edge, first_beat_cycles_limit()));
+    end
+
     // pixel beat taken
     if (pix_take && armed) begin
       pix_take_edge = reset_edge;
@@ -463,12 +474,17 @@ module aracari_lzc_tb;
         note($sformatf("tile %s in", pool_name[src_tiles[src_pos].id]));
         src_beat = 0;
         src_pos++;
+        if (tiles_in == 0) first_tile_edge = clk_cycle;
         tiles_in++;
       end
     end
 
     // a core reset drops every tile in flight once its ports have closed, at its fourth edge
     if (reset_edge == 4 && armed) begin
+      if (first_tile_edge >= 0 && !first_beat_seen) begin
+        first_beat_seen = 1'b1;
+        note("first tile dropped by a core reset before its bitstream, so its latency is not judged");
+      end
       note($sformatf("core reset: %0d tiles dropped, bitstream at beat %0d, pixels at beat %0d",
                      expected.size(), sink_beat, src_beat));
       expected.delete();
@@ -838,6 +854,12 @@ module aracari_lzc_tb;
     return lanes == 4 ? 15724 : 31060;
   endfunction
 
+  // Cycles from a tile's last pixel beat to its first bitstream beat, when the lifting engine
+  // and the coding side are free: lifting, the maxima pass and 40 for the rest
+  function automatic int first_beat_cycles_limit();
+    return lanes == 4 ? 5659 + 1100 + 40 : 7677 + 2100 + 40;
+  endfunction
+
   task automatic wait_out(int count, int cycles);
     int waited = 0;
     while (tiles_out < count) begin
@@ -1198,6 +1220,12 @@ module aracari_lzc_tb;
       hold_last = 1'b1;
       while (!(bs_tvalid === 1'b1 && bs_tlast === 1'b1 && bs_tready === 1'b0)) begin
         @(negedge clk);
+        if (bs_tvalid === 1'b1 && bs_tlast === 1'b0 && expected.size() != 0 &&
+            sink_beat == expected_len(expected[0].id, expected[0].budget) - 1) begin
+          fail($sformatf("boundary reset: beat %0d of tile %s has no bs_tlast, so the tile was not cut at %0d bytes",
+                         sink_beat, pool_name[expected[0].id], expected[0].budget));
+          finish_bench();
+        end
         if (++waited > 3 * tile_cycles_limit()) begin
           fail("boundary reset: no last bitstream beat");
           finish_bench();
@@ -1294,6 +1322,10 @@ module aracari_lzc_tb;
     queue_tiles(first + 2, 1, reset_budget);
     queue_tiles(first + 3, 1, reset_budget);
     queue_tiles(first, 2, reset_budget);
+
+    // Write BUDGET once more between core resets. The write moves the budget request to its
+    // other level, and the core must get the budget back after a reset at either level.
+    reg_write(BUDGET, reset_budget);
     for (int b = 0; b < 4; b++) begin
       core_reset_boundary(b < 2, 4 + b % 2, reset_budget);
       reg_expect(STATUS, {16'(tiles_counted), 16'h0}, 32'hFFFF_0003);
