@@ -142,3 +142,113 @@ survivors, each worked through the RTL:
        beat
      - In every reachable state both branches give the same value, because
        after a full beat the buffer holds at most 48 bits.
+
+mutants-4: tests for the survivors of mutants-3
+-----------------------------------------------
+
+Each of the seven survivors was written by hand as a patch in
+``tests/mutants`` and applied to a copy of the RTL under
+``build/tb-mutants``. ``make mutant-tests`` runs every listed check on the
+design first and then on each patched copy, and fails unless each gives its
+listed result. Run signoff-mutants (``--only bench,coverage,mutants``) drew
+the same 50 mutants as mutants-3 and now catches 90 and 97.
+
+=============  ===========================================  ============================  ======================
+survivor       check                                        on the mutant                 on the design
+=============  ===========================================  ============================  ======================
+0 (all)        ``make gate-activity``                       fail: 2,001 edges while idle  pass
+4 (all)        ``make gate-activity``                       fail: 0 of 11 edges passed    pass
+                                                            with ``scan_en`` high
+27 (all)       none, see below                              pass                          pass
+90 (control)   bench ``core_reset``                         fail: tile not cut            pass
+97 (control)   bench, first tile's latency, every run       fail: 7,250 cycles            pass: 6,760 cycles
+104 (control)  ``make reset-order``, check f                fail at edge 3 of a reset     pass
+105 (control)  none, see below                              pass                          pass
+=============  ===========================================  ============================  ======================
+
+Mutant 97 takes the read-ahead away, so an S word no longer passes a waiting
+D word. Probed on the patched copy, lifting then takes 6,148 cycles from its
+start pulse to its done pulse instead of 5,658, which coding still hides.
+The bench now times the first tile of every run, which finds the lifting
+engine and the coding side free, from the edge that takes its last pixel
+beat to the first edge that sees ``bs_tvalid``. The limit of 6,799 cycles
+is derived in the specification (section "Bank interleave and lifting
+schedule"). All twelve runs measure 6,760 cycles (6,759 in ``sustained``,
+whose beats arrive paced), and all twelve fail on the mutant::
+
+    [85712.1 ns] ERROR first tile: 7250 cycles from the last pixel beat to the
+    first bitstream beat, above 6799
+
+Mutant 90 is read the wrong way round in mutants-3. The term
+``!core_reset_q`` is stuck at 0, so the control unit never sends ``BUDGET``
+again after a core reset. The core still takes the budget after a reset
+whenever the request toggle stands at 1, because its synchronizer and its
+seen copy restart at 0 and the level then reads as a new request. In the
+``core_reset`` run the only ``BUDGET`` write left the toggle at 1 through
+every reset. The run now writes ``BUDGET`` once more, with the same value,
+ahead of the four boundary resets, so that the core must get its budget back
+at both levels of the toggle. A boundary reset also stops at once when the
+beat that should end a cut tile has no ``bs_tlast``, where it used to wait
+three tile intervals::
+
+    [643695.3 ns] ERROR boundary reset: beat 37 of tile mixed[1] has no
+    bs_tlast, so the tile was not cut at 150 bytes
+
+Mutants 0 and 4 change no output, so they get a white-box testbench of their
+own, ``make gate-activity``, which takes about two seconds and is part of
+``make test``. A probe bound to every ``lzc_clock_gate`` (57 instances)
+counts the edges at the gate's input and output in three windows: 2,000
+``clk`` cycles with RUN set before the first tile, 2,000 after a tile, both
+with no traffic, and 24 ``clk`` cycles with ``scan_en`` high. While idle no
+gate may pass an edge, and with ``scan_en`` high every gate must pass every
+edge. The check cannot be a sign-off run, because it reaches inside the
+design and because ``scan_en`` high shifts the scan chains of the netlist::
+
+    ERROR gate_activity_tb.dut.u_loader.u_gate_entry: 2001 edges in 2001 clock
+    cycles while idle before the first tile
+    ERROR gate_activity_tb.dut.u_crossing.u_hold_gate: 0 of 11 clock edges
+    passed with scan_en high
+
+Mutant 104 leaves the loader's framing flag set in reset only when the
+loader compares a tlast at the edge that its reset arrives. That happens
+when a tile's last pixel beat is taken at edge 3 of a core reset: the ports
+close at edge 4 and clear the beat's tlast, and at edge 5, the edge that
+resets the loader, the cleared tlast does not match beat 1023. The design
+clears the flag at once, and the mutant holds it for a cycle. The crossing's
+framing register is in reset for that cycle too, so no output changes. The
+reset-order testbench now has check f, which requires ``load_done`` and
+``framing_error`` low while the loader is in reset, and three core resets
+with a tile's last pixel beat held back for edge 2, 3 or 4::
+
+    [2931427.953 ns] ERROR f: loader in reset with load_done 0 and
+    framing_error 1
+
+Mutants 27 and 105 were run through all twelve bench runs in the simulator,
+the reset-order testbench and the gate-activity testbench, and pass all of
+them. Mutant 27 stays unreachable for the reason given in mutants-3. Mutant
+105 changes ``bits_ready`` in two cases only: after a cut, when the coder
+is aborting and then idle, and at a full beat that meets the coder's last
+transfer, after which the coder is finishing. An idle or finishing coder
+does not read ``bits_ready``, and the next ``code_start`` sets it to 1 in
+both. ``tests/mutants/checks.txt`` lists both as passing every check, so
+that a test which comes to catch one of them shows up as a change.
+
+==============  ===========  ===========  ======
+draw            mutants-3    mutants-4    needed
+==============  ===========  ===========  ======
+all (30)        27 (90%)     27 (90%)     26
+control (20)    16 (80%)     18 (90%)     14
+==============  ===========  ===========  ======
+
+From the signoff-mutants report::
+
+    all      pass  90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    control  pass  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The survivors are now 0, 4 and 27 in the all draw and 104 and 105 in control
+logic. Every sign-off bench run still passes in Verilator (``make
+bench-verilator`` and run signoff-bench, ``--only design,bench``), and the
+twelve runs take 14.3 s together, the longest being ``sustained`` at 2.7 s.
+The gate-level runs of sign-off (gatesim) were not run with the new bench.
+The limit at 2 lanes, 9,817 cycles, was not run either, because the bench is
+built with 4.
