@@ -280,6 +280,19 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
+# Keep Metal1 wires off the macros' edges
+# The macros' Metal1 reaches their outline as wide metal, which wants 0.22 um beside a long parallel run (M1.e),
+# and the router spaced a wire 0.18 um from it.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set band [expr {round($macro_metal1_band * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $band}] [expr {[$box yMin] - $band}] \
+            [expr {[$box xMax] + $band}] [expr {[$box yMax] + $band}]
+    }
+}
+
 # Check the grid
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

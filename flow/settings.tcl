@@ -42,6 +42,7 @@ set macro_column {
     {bank1_sram1  *bank1*sram1*  RM_IHPSG13_1P_512x64_c2_bm_bist R0 0}
 }
 set macro_halo 6.0
+set macro_metal1_band 1.0
 set logic_strip_width 440.0
 set pin_edge_blockage_width 30.0
 set pin_edge_density 40
