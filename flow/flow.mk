@@ -122,32 +122,33 @@ $(FLOW_BUILD)/finish/aracari_lzc.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW_
 	$(STREAM) flow/stream.py $(@D)/aracari_lzc.def $@ $(STREAM_ARGS) > $(@D)/stream.log 2>&1 || { tail -n 20 $(@D)/stream.log; exit 1; }
 	grep -E '^[a-z ]+: ' $(@D)/stream.log || true
 
-# Parasitics of the final layout, and stand-alone constraints of each mode for chip integration
+# Parasitics of the final layout, and stand-alone constraints of each mode and corner for chip integration
 $(FLOW_BUILD)/extract/aracari_lzc.spef: $(FLOW_BUILD)/extract/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds
 	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
 		$(call router,flow/extract.tcl,$(@D)/extract.log)
-	for mode in func shift; do \
-		STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb HANDOFF_SPEF=$@ HANDOFF_MODE=$$mode STAGE_OUTPUT_DIR=$(@D) \
-			$(call router,flow/handoff_sdc.tcl,$(@D)/handoff_sdc_$$mode.log); \
-	done
+	for mode in func shift; do for corner in slow fast; do \
+		STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb HANDOFF_SPEF=$@ HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+			STAGE_OUTPUT_DIR=$(@D) $(call router,flow/handoff_sdc.tcl,$(@D)/handoff_sdc_$${mode}_$${corner}.log); \
+	done; done
 
 # Abstract LEF and one Liberty model for each corner, each corner in a session of its own
 $(FLOW_BUILD)/views/aracari_lzc_%.lib: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds \
 		$(FLOW_BUILD)/extract/aracari_lzc.spef
-	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=$(FLOW_BUILD)/extract/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(@D) VIEW_CORNER=$* \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=$(FLOW_BUILD)/extract/aracari_lzc.func.$*.sdc STAGE_OUTPUT_DIR=$(@D) VIEW_CORNER=$* \
 		$(call router,flow/views.tcl,$(@D)/views_$*.log)
 
 # The hand-off views gathered in one folder, and their constraints read in fresh sessions of the timer
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff_sdc.py --timer "$(ROUTER)" --script flow/handoff_check.tcl \
 	--netlist $(@D)/aracari_lzc.v --spef $(@D)/aracari_lzc.spef --work $(@D)/check --out $@ \
-	$(foreach mode,func shift,--handoff $(mode)=$(@D)/aracari_lzc.$(mode).sdc --project $(mode)=constraints/aracari_lzc.$(mode).sdc)
+	$(foreach mode,func shift,--handoff $(mode)=$(@D)/aracari_lzc.$(mode).{corner}.sdc --project $(mode)=constraints/aracari_lzc.$(mode).sdc)
 
 $(FLOW_BUILD)/handoff/sdc_check.txt: $(FLOW_BUILD)/handoff/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds \
 		$(FLOW_BUILD)/extract/aracari_lzc.spef $(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_fast.lib
 	rm -f $(@D)/*.sdc $(@D)/*.lib $(@D)/*.spef $@
 	cp $(FLOW_BUILD)/finish/aracari_lzc.gds $(FLOW_BUILD)/finish/aracari_lzc.lef $(FLOW_BUILD)/finish/aracari_lzc.v $(@D)/
 	cp $(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_fast.lib $(@D)/
-	cp $(FLOW_BUILD)/extract/aracari_lzc.spef $(FLOW_BUILD)/extract/aracari_lzc.func.sdc $(FLOW_BUILD)/extract/aracari_lzc.shift.sdc $(@D)/
+	cp $(FLOW_BUILD)/extract/aracari_lzc.spef $(foreach mode,func shift,$(foreach corner,slow fast,\
+		$(FLOW_BUILD)/extract/aracari_lzc.$(mode).$(corner).sdc)) $(@D)/
 	$(HANDOFF_CHECK)
 	@ls $(@D)
 

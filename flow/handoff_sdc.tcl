@@ -1,8 +1,22 @@
 # Hand-off constraints
 
-source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
 set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
 set output_dir $::env(STAGE_OUTPUT_DIR)
+
+# Read one corner alone, as sign-off times it, because the register that stands for the mean clock arrival is
+# chosen at each corner, and its share of the tree with the port registers moves hold by up to 45 ps
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef $sram_dir/lef/$master.lef
+}
+foreach lib [set ${corner}_libs] {
+    read_liberty $lib
+}
+set corner_name [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 
 # Read the final layout and its parasitics
 read_db $::env(STAGE_INPUT_DB)
@@ -12,7 +26,7 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/aracari_lzc.$mode.sdc
 
-# Find each clock's reference register and its mean arrival at each corner
+# Find each clock's reference register and its mean arrival
 set reference {}
 set arrival {}
 foreach clock {clk hclk} {
@@ -26,10 +40,8 @@ foreach clock {clk hclk} {
         error "handoff sdc: the pattern $pattern does not find [get_full_name $pin] alone"
     }
     dict set reference $clock $pattern
-    foreach corner {slow fast} {
-        dict set arrival $clock $corner [format %.3f [mean_clock_arrival $clock $corner]]
-    }
-    puts "handoff sdc: $mode, $clock counts from [get_full_name $pin], mean arrival [dict get $arrival $clock slow] ns slow, [dict get $arrival $clock fast] ns fast"
+    dict set arrival $clock [format %.3f [mean_clock_arrival $clock]]
+    puts "handoff sdc: $mode at $corner, $clock counts from [get_full_name $pin], mean arrival [dict get $arrival $clock] ns"
 }
 
 # Split the scan ports by clock
@@ -61,9 +73,10 @@ proc budget {direction clock pin max ports} {
     lappend lines "set_${direction}_delay $reference -min 0.0 $ports"
 }
 
-line "# Aracari-LZC hand-off constraints, $mode mode"
+line "# Aracari-LZC hand-off constraints, $mode mode, $corner_name"
 line "# Written by flow/handoff_sdc.tcl from the project's constraints and the final layout; do not edit."
 line "# It reads without the project's own Tcl: every figure and reference register is written out."
+line "# Use it at $corner_name alone: the register that stands for the mean clock arrival is chosen at each corner."
 line ""
 line "set sdc_version 2.1"
 line "set_units -time ns -capacitance pF"
@@ -115,7 +128,7 @@ set clk_pin [dict get $reference clk]
 set hclk_pin [dict get $reference hclk]
 line "# Port budgets on clk"
 line "# They count from the mean clock arrival at the block's registers, which [dict get $register clk] stands for"
-line "# ([dict get $arrival clk slow] ns at slow_1p08V_125C, [dict get $arrival clk fast] ns at fast_1p32V_m40C, from the clk port, with the hand-off SPEF)."
+line "# ([dict get $arrival clk] ns at $corner_name from the clk port, with the hand-off SPEF)."
 budget input clk $clk_pin $pixel_budget {pix_tdata[*] pix_tvalid pix_tlast}
 budget output clk $clk_pin $pixel_budget {pix_tready}
 budget input clk $clk_pin $bitstream_budget {bs_tready}
@@ -126,7 +139,7 @@ line ""
 
 line "# Port budgets on hclk"
 line "# They count from the mean clock arrival at the block's registers, which [dict get $register hclk] stands for"
-line "# ([dict get $arrival hclk slow] ns at slow_1p08V_125C, [dict get $arrival hclk fast] ns at fast_1p32V_m40C, from the hclk port, with the hand-off SPEF)."
+line "# ([dict get $arrival hclk] ns at $corner_name from the hclk port, with the hand-off SPEF)."
 budget input hclk $hclk_pin $ahb_budget {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}
 budget output hclk $hclk_pin $ahb_budget {ahb_hreadyout ahb_hrdata[*] ahb_hresp irq}
 budget input hclk $hclk_pin $hclk_scan_budget $hclk_scan_in
@@ -150,7 +163,7 @@ line "# Hold has no meaning between the asynchronous clocks."
 line "set_false_path -hold -from \[get_clocks clk\] -to \[get_clocks hclk\]"
 line "set_false_path -hold -from \[get_clocks hclk\] -to \[get_clocks clk\]"
 
-set path $output_dir/aracari_lzc.$mode.sdc
+set path $output_dir/aracari_lzc.$mode.$corner.sdc
 set stream [open $path w]
 puts $stream [join $lines "\n"]
 close $stream

@@ -90,9 +90,10 @@ def check_mode(args, mode, handoff_sdc, project_sdc, work):
     rows = []
     for corner in args.corners:
         results = {}
+        sessions = (("handoff", handoff_sdc.replace("{corner}", corner)), ("project", project_sdc))
         with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
             jobs = {name: pool.submit(run_session, args, corner, sdc, work / f"{mode}_{corner}_{name}.log")
-                    for name, sdc in (("handoff", handoff_sdc), ("project", project_sdc))}
+                    for name, sdc in sessions}
             for name, job in jobs.items():
                 results[name] = job.result()
         for name, (code, text) in results.items():
@@ -107,12 +108,13 @@ def check_mode(args, mode, handoff_sdc, project_sdc, work):
     return rows
 
 
-def pairs(items):
+def pairs(items, corners):
+    """MODE=FILE arguments; {corner} in FILE stands for each corner's own file."""
     table = {}
     for item in items:
         mode, _, path = item.partition("=")
-        if not path or not Path(path).is_file():
-            raise Failure(f"'{item}' is not MODE=FILE with an existing file")
+        if not path or not all(Path(path.replace("{corner}", corner)).is_file() for corner in corners):
+            raise Failure(f"'{item}' is not MODE=FILE with an existing file at every corner")
         table[mode] = path
     return table
 
@@ -123,7 +125,8 @@ def main():
     parser.add_argument("--script", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--handoff", action="append", default=[], help="MODE=SDC of the hand-off")
+    parser.add_argument("--handoff", action="append", default=[],
+                        help="MODE=SDC of the hand-off, with {corner} where each corner has its own file")
     parser.add_argument("--project", action="append", default=[], help="MODE=SDC of the project")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--work", required=True)
@@ -133,8 +136,8 @@ def main():
         for path in (args.script, args.netlist, args.spef):
             if not Path(path).is_file() or Path(path).stat().st_size == 0:
                 raise Failure(f"missing or empty input {path}")
-        handoff = pairs(args.handoff)
-        project = pairs(args.project)
+        handoff = pairs(args.handoff, args.corners)
+        project = pairs(args.project, args.corners)
         if not handoff or set(handoff) != set(project):
             raise Failure(f"hand-off modes {sorted(handoff)} and project modes {sorted(project)} differ")
         work = Path(args.work)
@@ -147,7 +150,7 @@ def main():
 
         # See the same step fail on a copy with one port renamed
         mode = sorted(handoff)[0]
-        bad = renamed_copy(handoff[mode], work / f"renamed.{mode}.sdc")
+        bad = renamed_copy(handoff[mode].replace("{corner}", args.corners[0]), work / f"renamed.{mode}.sdc")
         code, text = run_session(args, args.corners[0], bad, work / "renamed.log")
         if code == 0 or "does not read" not in text and "faults in" not in text:
             raise Failure(f"the copy with pix_tvalid renamed read without a fault, see {work / 'renamed.log'}")

@@ -82,3 +82,37 @@ def test_missing_timer_fails(tmp_path):
     print(result.stdout)
     assert result.returncode == 1
     assert "cannot start the timer" in result.stdout
+
+
+def test_corner_files_read_at_their_corner(tmp_path):
+    for corner, slack in (("slow", 1.2345), ("fast", 2.5)):
+        (tmp_path / f"handoff.func.{corner}.sdc").write_text(SDC.format(slack=slack))
+    assert run(tmp_path, SDC.format(slack=1.0), SDC.format(slack=1.0)).returncode == 0
+    project = tmp_path / "project.func.sdc"
+    command = [sys.executable, str(SCRIPT), "--timer", f"{sys.executable} {tmp_path / 'timer.py'}",
+               "--script", str(tmp_path / "script.tcl"), "--netlist", str(tmp_path / "net.v"),
+               "--spef", str(tmp_path / "net.spef"), "--handoff", f"func={tmp_path / 'handoff.func.{corner}.sdc'}",
+               "--work", str(tmp_path / "work"), "--out", str(tmp_path / "report.txt")]
+    project.write_text(SDC.format(slack=1.2345))
+    result = subprocess.run(command + ["--project", f"func={project}"], capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "fast" in result.stdout and "2.5000" in result.stdout
+    (tmp_path / "handoff.func.fast.sdc").write_text(SDC.format(slack=1.2345))
+    result = subprocess.run(command + ["--project", f"func={project}"], capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 0
+
+
+def test_missing_corner_file_fails(tmp_path):
+    (tmp_path / "handoff.func.slow.sdc").write_text(SDC.format(slack=1.0))
+    assert run(tmp_path, SDC.format(slack=1.0), SDC.format(slack=1.0)).returncode == 0
+    command = [sys.executable, str(SCRIPT), "--timer", f"{sys.executable} {tmp_path / 'timer.py'}",
+               "--script", str(tmp_path / "script.tcl"), "--netlist", str(tmp_path / "net.v"),
+               "--spef", str(tmp_path / "net.spef"), "--handoff", f"func={tmp_path / 'handoff.func.{corner}.sdc'}",
+               "--project", f"func={tmp_path / 'project.func.sdc'}",
+               "--work", str(tmp_path / "work"), "--out", str(tmp_path / "report.txt")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode == 1
+    assert "existing file at every corner" in result.stdout
