@@ -8,17 +8,17 @@ aracari_lzc,bench_lanes,4
 aracari_lzc,bench_sustained_backlog,1
 aracari_lzc,bench_sustained_tile_cycles,33646
 aracari_lzc,bench_tile_cycles,15428
-aracari_lzc,cell_area_um2,373155
+aracari_lzc,cell_area_um2,373044
 aracari_lzc,core_area_um2,2.03399e+06
 aracari_lzc,die_area_um2,2.16e+06
 aracari_lzc,excepted_endpoints,108
 aracari_lzc,exceptions,12
-aracari_lzc,hold_slack_ns,0.049384
+aracari_lzc,hold_slack_ns,0.114418
 aracari_lzc,max_delays_ns,8.695
 aracari_lzc,period_ns,8.695
-aracari_lzc,power_mw,16.3239
-aracari_lzc,setup_slack_ns,1.25258
+aracari_lzc,power_mw,15.4279
+aracari_lzc,setup_slack_ns,1.17246
 aracari_lzc,synth_cells,13509
 aracari_lzc,tile_lane_cycles,61712
 aracari_lzc,timed_endpoints,19332
-aracari_lzc,wire_length_um,1.43445e+06
+aracari_lzc,wire_length_um,1.44506e+06
