@@ -16,8 +16,8 @@ set cells_before [llength [get_cells *]]
 # Repair hold at the fast corner while setup is read at the slow one, on the extracted wires
 # Plain buffers are kept out, so that hold is padded with delay cells, and the tool's own options keep the
 # repair to the ends under the margin and the placed cells where they are. With neither, the repair strung
-# chains of the smallest buffer, 1,002 cells for 114 ends. Only the new cells and the nets that they cut are
-# routed again.
+# chains of the smallest buffer, 1,002 cells for 114 ends, and with only the two smallest kept out it took
+# the next, 93 of them. Only the new cells and the nets that they cut are routed again.
 global_route -start_incremental
 set_dont_use [concat $dont_use_cells $routed_hold_dont_use]
 set tool_options [expr {[info exists ::env(ROUTED_HOLD_OPTIONS)] ? $::env(ROUTED_HOLD_OPTIONS) : ""}]

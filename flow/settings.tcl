@@ -123,7 +123,7 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # as the flow reads it, which sign-off reads about 0.7 ns better.
 set routed_hold_margin 0.13
 set routed_setup_margin 0.5
-set routed_hold_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+set routed_hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Fill, without decap cells
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
