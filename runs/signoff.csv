@@ -13,12 +13,12 @@ aracari_lzc,core_area_um2,2.03399e+06
 aracari_lzc,die_area_um2,2.16e+06
 aracari_lzc,excepted_endpoints,108
 aracari_lzc,exceptions,12
-aracari_lzc,hold_slack_ns,0.114418
+aracari_lzc,hold_slack_ns,0.114368
 aracari_lzc,max_delays_ns,8.695
 aracari_lzc,period_ns,8.695
-aracari_lzc,power_mw,15.4279
-aracari_lzc,setup_slack_ns,1.17246
+aracari_lzc,power_mw,15.4243
+aracari_lzc,setup_slack_ns,1.17918
 aracari_lzc,synth_cells,13509
 aracari_lzc,tile_lane_cycles,61712
 aracari_lzc,timed_endpoints,19332
-aracari_lzc,wire_length_um,1.44506e+06
+aracari_lzc,wire_length_um,1.44514e+06
