@@ -5,8 +5,8 @@ Aracari-LZC is delivered as one hard macro, ``aracari_lzc``, for the camera
 SoC's top level in IHP SG13G2. This page tells you what the macro needs
 from the chip and what its views contain. The port behaviour is in the
 interface specification, and the floorplan and clocking in the
-specification. Every figure on this page comes from release 1.0 and its
-release run, release-2 (the run record of release 1.0 gives the commit, the
+specification. Every figure on this page comes from release 1.1 and its
+release run, release-3 (the run record of release 1.1 gives the commit, the
 reports and the SHA-256 of each view).
 
 Views
@@ -14,29 +14,33 @@ Views
 
 ``make`` builds every view into ``build/flow/handoff/``.
 
-==========================  ==================================================
-file                        contents
-==========================  ==================================================
-``aracari_lzc.gds``         layout, with the kit's cell and SRAM layouts merged
-``aracari_lzc.lef``         abstract: outline, pins, obstructions on Metal1
-                            to TopMetal1, antenna data of the signal pins
-``aracari_lzc_slow.lib``    timing model at slow_1p08V_125C
-``aracari_lzc_fast.lib``    timing model at fast_1p32V_m40C
-``aracari_lzc.v``           final netlist, with scan, clock trees and fill
-``aracari_lzc.spef``        parasitics of the final wires, nominal RC
-``aracari_lzc.func.sdc``    stand-alone constraints, functional mode
-``aracari_lzc.shift.sdc``   stand-alone constraints, scan shift mode
-``aracari_lzc.power.rpt``   power at full load, half load and idle, and both
-                            ratios
-``sdc_check.txt``           the constraints read with the netlist and SPEF
-==========================  ==================================================
+===============================  ==================================================
+file                             contents
+===============================  ==================================================
+``aracari_lzc.gds``              layout, with the kit's cell and SRAM layouts merged
+``aracari_lzc.lef``              abstract: outline, pins, obstructions on Metal1
+                                 to TopMetal1, antenna data of the signal pins
+``aracari_lzc_slow.lib``         timing model at slow_1p08V_125C
+``aracari_lzc_fast.lib``         timing model at fast_1p32V_m40C
+``aracari_lzc.v``                final netlist, with scan, clock trees, spares and fill
+``aracari_lzc.spef``             parasitics of the final wires, nominal RC
+``aracari_lzc.func.slow.sdc``    stand-alone constraints, functional mode, at
+                                 slow_1p08V_125C
+``aracari_lzc.func.fast.sdc``    the same at fast_1p32V_m40C
+``aracari_lzc.shift.slow.sdc``   stand-alone constraints, scan shift mode, at
+                                 slow_1p08V_125C
+``aracari_lzc.shift.fast.sdc``   the same at fast_1p32V_m40C
+``aracari_lzc.power.rpt``        power at full load, half load and idle, and both
+                                 ratios
+``sdc_check.txt``                the constraints read with the netlist and SPEF
+===============================  ==================================================
 
 Timing models
 ~~~~~~~~~~~~~
 
 Each model is written from the routed block with one corner loaded, and
-from the functional constraints without their input drivers, so your own
-drivers apply. A model holds setup and hold checks of the inputs against
+from that corner's functional constraints without their input drivers, so
+your own drivers apply. A model holds setup and hold checks of the inputs against
 their clock, clock-to-output arcs, the clock tree's insertion delay, and
 the clocks' minimum period and pulse width. What a model leaves out:
 
@@ -55,32 +59,36 @@ the clocks' minimum period and pulse width. What a model leaves out:
 Constraints
 ~~~~~~~~~~~
 
-The two SDC files stand alone. They hold the clocks, uncertainty, derates,
-case analysis, drivers, loads, port budgets and exceptions, each exception
-with its reason, and read in any timer with the netlist, the SPEF and the
-kit's Liberty. ``make`` reads each in a fresh session of the flow's timer at
-both corners. The slack of every path group equals that of the project's
-own constraints within 1.0 ps, and a copy with one port renamed stops the
-read (``sdc_check.txt``).
+The four SDC files stand alone, one for each mode and corner. They hold
+the clocks, uncertainty, derates, case analysis, drivers, loads, port
+budgets and exceptions, each exception with its reason, and read in any
+timer with the netlist, the SPEF and the kit's Liberty. ``make`` reads each
+in a fresh session of the flow's timer at its corner. The slack of every
+path group equals that of the project's own constraints within 0.1 ps, and
+a copy with one port renamed stops the read (``sdc_check.txt``).
 
 The port budgets count from the mean clock arrival at the block's
-registers. Each file names a register whose clock pin stands for that mean
-(``-reference_pin``). At release 1.0 the means are:
+registers. Each file names the register whose clock pin lies nearest that
+mean at its corner (``-reference_pin``), as sign-off chooses it. The choice
+differs between the corners, and the clock path that the chosen register
+shares with a port register moves that port's hold by up to 45 ps, so use
+each file with its own corner's libraries only. At release 1.1 the means
+are:
 
 =======  ===============  =============  ===============
 clock    slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 =======  ===============  =============  ===============
-clk      2.765 ns         1.722 ns       1.134 ns
-hclk     1.010 ns         0.643 ns       0.441 ns
+clk      2.828 ns         1.722 ns       1.105 ns
+hclk     1.168 ns         0.745 ns       0.511 ns
 =======  ===============  =============  ===============
 
 These are the insertion delays from the clock pin, with sign-off's
 extraction (maximum RC at the slow corner, minimum at the fast one). The
 SDC files quote the same means with the hand-off SPEF, which has nominal RC
-(2.656 ns for ``clk`` at the slow corner). The block's port
-registers lie within 0.106 ns of the mean of ``clk`` and 0.019 ns of the
+(2.698 ns for ``clk`` at the slow corner). The block's port
+registers lie within 0.147 ns of the mean of ``clk`` and 0.029 ns of the
 mean of ``hclk`` at every corner. Your clock tree must therefore treat the
-block's ``clk`` pin as a sink with 2.765 ns (slow) and 1.134 ns (fast) of
+block's ``clk`` pin as a sink with 2.828 ns (slow) and 1.105 ns (fast) of
 insertion delay, and balance the image hub's stream registers against that
 arrival, not against the pin. The budgets leave nothing for skew between
 the hub and the block. Any difference comes out of the hub's share of the
@@ -124,7 +132,7 @@ therefore take their supply from the same TopMetal1 stripes, and need
 nothing of their own from the chip.
 
 The specification allows 3% of static drop a rail in all. Sign-off
-measured 0.088% on VDD and 0.114% on VSS (1.37 mV) inside the block, with
+measured 0.099% on VDD and 0.106% on VSS (1.28 mV) inside the block, with
 the TopMetal1 pins as ideal supplies. Nearly the whole budget is yours, but
 your strap pitch sets the real figure.
 
@@ -134,9 +142,9 @@ the testbench's activity (``aracari_lzc.power.rpt``):
 ==========  ==================  ===========
 window      standard cells      SRAMs
 ==========  ==================  ===========
-full load   14.68 mW            4.59 mW
-half load   8.52 mW (58.1%)     1.85 mW
-idle        2.12 mW (14.4%)     0.002 mW
+full load   13.77 mW            4.59 mW
+half load   8.02 mW (58.3%)     1.85 mW
+idle        2.00 mW (14.5%)     0.002 mW
 ==========  ==================  ===========
 
 The idle and half-load ratios count standard cells alone, against limits of
@@ -150,10 +158,10 @@ Clocks and resets
 ========  ===========  ===================================================
 port      period       notes
 ========  ===========  ===================================================
-clk       8.695 ns     core; insertion delay 2.765 ns at the slow corner
-                       and 1.134 ns at the fast one
+clk       8.695 ns     core; insertion delay 2.828 ns at the slow corner
+                       and 1.105 ns at the fast one
 hclk      20 ns        fabric, asynchronous to clk; insertion delay
-                       1.010 ns slow and 0.441 ns fast
+                       1.168 ns slow and 0.511 ns fast
 rst_n     --           asserted at any time and sampled by the block's own
                        synchronizer, so it takes effect on clk edges; hold
                        it low for at least two clk cycles with clk running
@@ -172,9 +180,40 @@ and both resets at 1, and give both clock ports a clock of at most 25 MHz.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight
 through, so the resets come from the pins during test. The SRAMs' BIST
 ports are tied off inside the block. Clock gates open in shift through
-their test enable, which ``scan_en`` drives.
+their test enable, which ``scan_en`` drives. The 21 spare flops are scan flops too, but stand on no
+chain.
 
-The scan inputs reach their first flop through one input buffer. At the
-fast corner the thinnest hold margin of the block, 0.049 ns, is on
-``scan_in[2]``, so your scan driver should not launch its data earlier than
-the mean clock arrival.
+The scan inputs reach their first flop through one input buffer, and their
+budgets count from the mean clock arrival, so your scan driver should not
+launch its data earlier than that arrival. The thinnest hold margin of the
+block, 0.114 ns at the fast corner, lies inside it, between two chain
+neighbours.
+
+Spare cells
+-----------
+
+The block carries 252 spare cells for metal-only changes, in 21 clusters of
+12, with 84 tie cells. The specification's floorplan section gives their
+places and reasons.
+
+==========================  =====  ===========================
+cell                        count  instance names
+==========================  =====  ===========================
+``sg13g2_inv_1``            42     ``spare_*_inv_1_*``
+``sg13g2_nand2_1``          42     ``spare_*_nand2_1_*``
+``sg13g2_nor2_1``           42     ``spare_*_nor2_1_*``
+``sg13g2_a21oi_1``          21     ``spare_*_a21oi_1_*``
+``sg13g2_o21ai_1``          21     ``spare_*_o21ai_1_*``
+``sg13g2_mux2_1``           21     ``spare_*_mux2_1_*``
+``sg13g2_buf_2``            21     ``spare_*_buf_2_*``
+``sg13g2_buf_8``            21     ``spare_*_buf_8_*``
+``sg13g2_sdfrbpq_1``        21     ``spare_*_sdfrbpq_1_*``
+``sg13g2_tielo``            63     ``spare_*_tielo_*``
+``sg13g2_tiehi``            21     ``spare_*_tiehi_*``
+==========================  =====  ===========================
+
+Every spare input is tied low to a tie cell of its cluster, each flop's
+``RESET_B`` is tied high, and every output is open. Each spare flop is
+clocked from the nearest gated clock of the logic, so it toggles only while
+that unit runs. To use a spare, disconnect its input from the tie net and
+join it to the new net, in metal alone.

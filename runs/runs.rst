@@ -291,3 +291,73 @@ is in the file that the last column names.
      - 0
      - SIGNOFF PASS at the release bars, own checks pass; release 1.0
      - ``release_1_0.rst``
+   * - signoff-slack
+     - e85a5c9, working tree
+     - slack, clocks, electrical, structure: spares and routed hold repair
+     - +1.249
+     - 0
+     - +0.118
+     - 0
+     - --
+     - structure failed: a tie net named as its cell
+     - ``release_1_1.rst``
+   * - signoff-try2
+     - e85a5c9, working tree
+     - whole sign-off
+     - +1.249
+     - 0
+     - +0.118
+     - 0
+     - 2 (M1.e)
+     - record failed on power only, 15.38 mW
+     - ``release_1_1.rst``
+   * - signoff-drc
+     - fd23e9e, working tree
+     - drc, routing, antenna, slack: Metal1 band at the macros
+     - +1.173
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - passed
+     - ``release_1_1.rst``
+   * - mutants-4
+     - 4c096c4
+     - bench, coverage and mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 27 of 30, 18 of 20
+     - ``mutants.rst``
+   * - signoff-record
+     - c407e27, working tree
+     - whole sign-off, ``--record``
+     - +1.173
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - SIGNOFF PASS, record renewed
+     - ``release_1_1.rst``
+   * - signoff-record-2
+     - 7db89be
+     - whole sign-off, ``--record``, hold padded with delay cells alone
+     - +1.179
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - SIGNOFF PASS, record renewed
+     - ``release_1_1.rst``
+   * - release-3
+     - a3dfa5a
+     - make signoff, clean checkout, ``--release``
+     - +1.179
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - SIGNOFF PASS at the release bars, own checks pass; release 1.1
+     - ``release_1_1.rst``
