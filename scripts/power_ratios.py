@@ -50,6 +50,22 @@ CLOCK_EDGE = re.compile(r'\btiming_type\s*:\s*"?(rising_edge|falling_edge)"?\s*;
 # Lines of the written report
 RATIO_LINE = re.compile(r"^(idle|half load) / full load\s+([\d.]+)%\s+([\d.]+)%\s+(PASS|FAIL)\s*$")
 RESULT_LINE = re.compile(r"^Result: (PASS|FAIL)\s*$")
+TOTAL_LINE = re.compile(r"^(full load|half load|idle) standard cells\s+([\d.]+) mW\s*$")
+
+# Cells and ports of the netlist
+VERILOG_TOKEN = re.compile(r"\s*(?:(?P<comment>//[^\n]*|/\*.*?\*/)|(?P<name>\\\S+|[A-Za-z_][\w$]*)"
+                           r"|(?P<constant>\d*'[sS]?[bBoOdDhH][\w?]+)|(?P<number>\d+)|(?P<mark>[(){}\[\],.;:])"
+                           r"|(?P<other>\S))", re.S)
+PLAIN_NAME = re.compile(r"[A-Za-z_][\w$]*")
+OUTPUT_PINS = {"X", "Y", "Z", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
+CELL_KINDS = (("gate", re.compile(r"sg13g2_s?lgcp_\d+")), ("flop", re.compile(r"sg13g2_s?df\w+")),
+              ("latch", re.compile(r"sg13g2_dl[hl]\w+")), ("buffer", re.compile(r"sg13g2_(?:buf|inv)_\d+")),
+              ("logic", re.compile(r"sg13g2_\w+")))
+CLOCK_PINS = {"gate": ("CLK",), "flop": ("CLK",), "latch": ("GATE", "GATE_N"), "macro": ("A_CLK",)}
+ANTENNA = "sg13g2_antennanp"
+CLOCKS = ("clk", "hclk")
+PORT_DOMAINS = ("ahb_*=hclk", "hresetn=hclk", "pix_*=clk", "bs_*=clk", "rst_n=clk", "scan_*=none")
+LEAKAGE_ROW, TOTAL_ROW = (6, 0), (7, 0)
 
 
 class Failure(Exception):
@@ -723,7 +739,7 @@ def wrap(text, indent, width=100):
     return lines + [indent + line]
 
 
-def write_report(args, results, spans, ratios, verdicts):
+def write_report(args, results, spans, ratios, verdicts, domain_table):
     (process, voltage, temperature), libraries = corner(results, args)
     netlist = source_of(args.netlist, args.netlist_source, "netlist")
     if args.spef:
@@ -772,7 +788,10 @@ def write_report(args, results, spans, ratios, verdicts):
     for run in LIMITS:
         lines.append(f"{WINDOWS[run] + ' / full load':<22} {ratios[run] * 100:>8.1f}% {LIMITS[run] * 100:>6.1f}%  "
                      f"{verdicts[run]}")
-    lines += ["", "Idle power by unit (mW)"]
+    lines.append("")
+    for run, label in WINDOWS.items():
+        lines.append(f"{label + ' standard cells':<26} {milliwatts(results[run]['cells'][3]):>9} mW")
+    lines += ["", *domain_table, "", "Idle power by unit (mW)"]
     for unit, value in breakdown(results["idle"], 8):
         lines.append(f"  {unit:<30} {milliwatts(value):>9}")
     lines += ["", "Left out"]
@@ -790,7 +809,7 @@ def write_report(args, results, spans, ratios, verdicts):
     return overall
 
 
-def pairs(items, what):
+def pairs(items, what, complete=True):
     table = {}
     for item in items:
         run, _, path = item.partition("=")
@@ -798,7 +817,7 @@ def pairs(items, what):
             raise Failure(f"{what} '{item}' is not RUN=FILE with RUN one of {', '.join(WINDOWS)}")
         table[run] = path
     missing = set(WINDOWS) - set(table)
-    if missing:
+    if missing and complete:
         raise Failure(f"no {what} for {', '.join(sorted(missing))}")
     return table
 
@@ -841,25 +860,462 @@ def report(args):
             f"switching {milliwatts(cells[1])}, leakage {milliwatts(cells[2])}), "
             f"SRAMs {milliwatts(results[run]['sram'][3])} mW, {results[run]['annotated']} pins annotated")
 
+    classes, macros = domain_classes(args)
+    splits = {run: split_power(classes, macros, results[run]["instances"], results[run]["cells"], run)
+              for run in WINDOWS}
     full = results["workload"]["cells"][3]
     ratios = {run: results[run]["cells"][3] / full for run in LIMITS}
     verdicts = {run: "PASS" if ratios[run] <= LIMITS[run] else "FAIL" for run in LIMITS}
-    overall = write_report(args, results, spans, ratios, verdicts)
+    overall = write_report(args, results, spans, ratios, verdicts, split_lines(splits, args.clock))
     say(f"idle {ratios['idle'] * 100:.1f}% and half load {ratios['half_load'] * 100:.1f}% of full load, "
         f"report {args.out}: {overall}")
     return 0 if overall == "PASS" else 1
 
 
+# Clock domains of the netlist
+
+def verilog_line(text, offset):
+    start = text.rfind("\n", 0, offset) + 1
+    end = text.find("\n", offset)
+    return text.count("\n", 0, offset) + 1, text[start:end if end >= 0 else len(text)]
+
+
+def net_key(name):
+    if name.startswith("\\") and PLAIN_NAME.fullmatch(name[1:]):
+        return name[1:]
+    return name
+
+
+def timer_name(name):
+    """An instance name as the timer writes it: an escaped name keeps its brackets, dividers and escapes escaped."""
+    if not name.startswith("\\"):
+        return name
+    return re.sub(r"([\[\]/\\])", r"\\\1", name[1:])
+
+
+def span_bits(first, last):
+    step = -1 if first >= last else 1
+    return list(range(first, last + step, step))
+
+
+def bit_range(statement, position):
+    """The bits of a range [first:last] or an index [bit] at position, and the position after it."""
+    texts = [token[1] for token in statement[position:position + 5]]
+    if len(texts) >= 3 and texts[1].isdigit() and texts[2] == "]":
+        return [int(texts[1])], position + 3
+    if len(texts) == 5 and texts[1].isdigit() and texts[2] == ":" and texts[3].isdigit() and texts[4] == "]":
+        return span_bits(int(texts[1]), int(texts[3])), position + 5
+    raise IndexError
+
+
+def bits(statement, position, widths):
+    """Nets of the expression at position, None for each constant, and the position after it."""
+    kind, text, _ = statement[position]
+    if text == "{":
+        nets, position = [], position + 1
+        while True:
+            more, position = bits(statement, position, widths)
+            nets += more
+            if statement[position][1] == "}":
+                return nets, position + 1
+            if statement[position][1] != ",":
+                raise IndexError
+            position += 1
+    if kind in ("constant", "number"):
+        return [None], position + 1
+    if kind != "name":
+        raise IndexError
+    name = net_key(text)
+    if statement[position + 1][1] == "[":
+        selected, position = bit_range(statement, position + 1)
+        return [f"{name}[{bit}]" for bit in selected], position
+    if name in widths:
+        return [f"{name}[{bit}]" for bit in widths[name]], position + 1
+    return [name], position + 1
+
+
+def connections(statement, widths):
+    """Nets on each pin of an instance statement."""
+    if len(statement) < 4 or statement[2][1] != "(" or statement[-1][1] != ")":
+        raise IndexError
+    pins, position = {}, 3
+    while position < len(statement) - 1:
+        dot, (kind, pin, _), bracket = statement[position:position + 3]
+        if dot[1] != "." or kind != "name" or bracket[1] != "(" or pin in pins:
+            raise IndexError
+        if statement[position + 3][1] == ")":
+            nets, position = [], position + 3
+        else:
+            nets, position = bits(statement, position + 3, widths)
+        if statement[position][1] != ")":
+            raise IndexError
+        pins[pin] = nets
+        position += 1
+        if statement[position][1] == ",":
+            position += 1
+        elif position != len(statement) - 1:
+            raise IndexError
+    return pins
+
+
+def declaration(statement):
+    """Bits and names of a port or wire declaration."""
+    position = 2 if statement[0][1] != "wire" and statement[1][1] == "wire" else 1
+    span = None
+    if statement[position][1] == "[":
+        start = position
+        span, position = bit_range(statement, position)
+        if position - start != 5:
+            raise IndexError
+    names = statement[position::2]
+    commas = statement[position + 1::2]
+    if not names or any(kind != "name" for kind, _, _ in names) or any(text != "," for _, text, _ in commas):
+        raise IndexError
+    return span, [net_key(text) for _, text, _ in names]
+
+
+def read_netlist(path):
+    """Input ports and instances of a flat Verilog netlist, the instances under the timer's names."""
+    text = read_text(path, "netlist")
+
+    def fail(offset):
+        index, line = verilog_line(text, offset)
+        return unparsed(path, index, line)
+
+    # split the tokens into statements
+    statements, current = [], []
+    for match in VERILOG_TOKEN.finditer(text):
+        kind = match.lastgroup
+        if kind == "comment":
+            continue
+        if kind == "other":
+            raise fail(match.start(kind))
+        token = (kind, match.group(kind), match.start(kind))
+        if kind == "mark" and token[1] == ";":
+            if not current:
+                raise fail(token[2])
+            statements.append(current)
+            current = []
+        elif kind == "name" and token[1] == "endmodule" and not current:
+            statements.append([token])
+        else:
+            current.append(token)
+    if current:
+        raise fail(current[0][2])
+
+    # read the declarations ahead of the instances, which may use whole buses
+    modules = [statement for statement in statements if statement[0][1] == "module"]
+    if len(modules) != 1 or statements[-1][0][1] != "endmodule" or statements[0] is not modules[0]:
+        raise Failure(f"{path} is not one flat module")
+    if any(text in ("input", "output", "inout") for _, text, _ in modules[0]):
+        raise fail(modules[0][0][2])
+    widths, inputs = {}, {}
+    for statement in statements[1:-1]:
+        direction = statement[0][1]
+        if direction not in ("input", "output", "inout", "wire"):
+            continue
+        try:
+            span, names = declaration(statement)
+        except IndexError:
+            raise fail(statement[0][2])
+        for name in names:
+            if span:
+                widths[name] = span
+            if direction in ("input", "inout"):
+                inputs[name] = [f"{name}[{bit}]" for bit in span] if span else [name]
+
+    # read the instances
+    instances = {}
+    for statement in statements[1:-1]:
+        kind, master, offset = statement[0]
+        if master in ("input", "output", "inout", "wire"):
+            continue
+        if kind != "name" or len(statement) < 2 or statement[1][0] != "name" or master in ("module", "endmodule"):
+            raise fail(offset)
+        try:
+            pins = connections(statement, widths)
+        except IndexError:
+            raise fail(offset)
+        name = timer_name(statement[1][1])
+        if name in instances:
+            raise Failure(f"{path}: instance {name} appears twice")
+        instances[name] = (master, pins)
+    return {"inputs": inputs, "instances": instances}
+
+
+def cell_kind(name, master, macro_pattern):
+    if fnmatch.fnmatchcase(master, macro_pattern):
+        return "macro"
+    for kind, pattern in CELL_KINDS:
+        if pattern.fullmatch(master):
+            return kind
+    raise Failure(f"instance {name} is a {master}, neither a standard cell of the kit nor a macro")
+
+
+def port_rules(items):
+    """Input port patterns and their clock domains, the given ones ahead of the defaults."""
+    rules = []
+    for item in (*items, *PORT_DOMAINS):
+        pattern, _, domain = item.partition("=")
+        if not pattern or not domain:
+            raise Failure(f"port domain '{item}' is not PATTERN=CLOCK")
+        rules.append((pattern, None if domain == "none" else domain))
+    return rules
+
+
+def clock_network(clock, inputs, instances, kinds, loads, clocked):
+    """Follow a clock from its port through buffers, inverters and gates up to the clock pins."""
+    stack = [(net, 0, 0) for net in inputs[clock]]
+    while stack:
+        net, depth, level = stack.pop()
+        for name, pin in loads.get(net, ()):
+            kind = kinds[name]
+            master, pins = instances[name]
+            if kind == "buffer" and pin == "A":
+                place = (clock, depth, level + 1)
+            elif kind == "gate" and pin == "CLK":
+                place = (clock, depth + 1, 0)
+            elif pin in CLOCK_PINS.get(kind, ()):
+                place = (clock, depth, level)
+            elif master == ANTENNA:
+                continue
+            else:
+                raise Failure(f"the {clock} network reaches pin {pin} of {name} ({master}), "
+                              "which is neither a clock pin nor the input of a clock buffer")
+            if name in clocked:
+                raise Failure(f"{name} is reached twice from the clock ports, from {clocked[name][0]} and {clock}")
+            clocked[name] = place
+            if kind in ("buffer", "gate"):
+                stack += [(out, place[1], place[2]) for output, nets in pins.items() if output in OUTPUT_PINS
+                          for out in nets if out]
+
+
+def classify(netlist, clocks, rules, macro_pattern):
+    """The domain and row of every standard cell, and the names of the macros."""
+    instances, inputs = netlist["instances"], netlist["inputs"]
+    kinds = {name: cell_kind(name, master, macro_pattern) for name, (master, _) in instances.items()}
+
+    # find the driver and the loads of every net
+    drivers, loads = {}, {}
+    for port, nets in inputs.items():
+        drivers.update((net, ("port", port)) for net in nets)
+    for name, (_, pins) in instances.items():
+        for pin, nets in pins.items():
+            output = pin.startswith("A_DOUT") if kinds[name] == "macro" else pin in OUTPUT_PINS
+            for net in nets:
+                if net is None:
+                    continue
+                if not output:
+                    loads.setdefault(net, []).append((name, pin))
+                elif net in drivers:
+                    raise Failure(f"net {net} has two drivers, {drivers[net][1]} and {name}/{pin}")
+                else:
+                    drivers[net] = ("cell", name)
+
+    # place the clock network, the registers and the SRAMs
+    clocked = {}
+    for clock in clocks:
+        if clock not in inputs:
+            raise Failure(f"the netlist has no input port {clock}")
+        clock_network(clock, inputs, instances, kinds, loads, clocked)
+    unclocked = [name for name, kind in kinds.items() if kind in CLOCK_PINS and name not in clocked]
+    if unclocked:
+        raise Failure(f"the clock pins of {counted(len(unclocked), 'instance')} take no clock from "
+                      f"{' or '.join(clocks)}, first {unclocked[0]} ({instances[unclocked[0]][0]})")
+
+    # give every input port its domain
+    port_domains = {}
+    for port in inputs:
+        if port in clocks:
+            port_domains[port] = {port}
+            continue
+        found = [domain for pattern, domain in rules if fnmatch.fnmatchcase(port, pattern)]
+        if not found:
+            raise Failure(f"input port {port} belongs to no clock domain")
+        if found[0] is not None and found[0] not in clocks:
+            raise Failure(f"input port {port} is given to {found[0]}, which is not one of {', '.join(clocks)}")
+        port_domains[port] = {found[0]} - {None}
+
+    # take each cell's domains from its fan-in, which stops at registers, SRAMs and ports
+    def source(net, reader):
+        if net not in drivers:
+            raise Failure(f"net {net} on {reader} has no driver")
+        kind, name = drivers[net]
+        if kind == "port":
+            return port_domains[name]
+        return {clocked[name][0]} if name in clocked else domains[name]
+
+    def fan_in(name):
+        return [net for pin, nets in instances[name][1].items() if pin not in OUTPUT_PINS for net in nets if net]
+
+    domains = {}
+    for start in (name for name, kind in kinds.items() if kind in ("logic", "buffer") and name not in clocked):
+        stack, open_cells = [(start, False)], set()
+        while stack:
+            name, ready = stack.pop()
+            if ready:
+                domains[name] = set().union(*(source(net, name) for net in fan_in(name)))
+                open_cells.discard(name)
+                continue
+            if name in domains:
+                continue
+            if name in open_cells:
+                raise Failure(f"a combinational loop runs through {name}")
+            open_cells.add(name)
+            stack.append((name, True))
+            for net in fan_in(name):
+                kind, driver = drivers.get(net, ("port", None))
+                if kind == "cell" and driver not in clocked and driver not in domains:
+                    stack.append((driver, False))
+
+    # sort the cells into rows
+    classes = {}
+    for name, kind in kinds.items():
+        if kind == "macro":
+            continue
+        if name not in clocked:
+            found = domains[name]
+            classes[name] = (next(iter(found)) if len(found) == 1 else None, (5, 0))
+            continue
+        clock, depth, level = clocked[name]
+        if kind == "buffer":
+            row = (0, level) if depth == 0 else (2, depth)
+        elif kind == "gate":
+            row = (1, depth)
+        else:
+            row = (3, 0) if depth else (4, 0)
+        classes[name] = (clock, row)
+    return classes, {name for name, kind in kinds.items() if kind == "macro"}
+
+
+def row_label(row):
+    order, step = row
+    return (f"clock tree level {step}", f"clock gates depth {step}", f"gated tree depth {step}", "gated registers",
+            "ungated registers", "combinational", "leakage", "total")[order]
+
+
+def split_power(classes, macros, instances, cells, run):
+    """Count and power of each domain's rows in one window, checked against the timer's standard-cell total."""
+    strange = [name for name in instances if name not in classes and name not in macros]
+    if strange:
+        raise Failure(f"{WINDOWS[run]}: the instance report names {counted(len(strange), 'instance')} that the "
+                      f"netlist lacks, first {strange[0]}")
+    missing = [name for name in (*classes, *macros) if name not in instances]
+    if missing:
+        raise Failure(f"{WINDOWS[run]}: the instance report lacks {counted(len(missing), 'instance')} of the "
+                      f"netlist, first {missing[0]}")
+
+    # Each row takes the instance's total less its leakage, so that the rows and the leakage row add up to
+    # the timer's totals exactly.
+    rows = {}
+    for name, (domain, row) in classes.items():
+        power = instances[name]
+        for key, value in ((row, power[3] - power[2]), (LEAKAGE_ROW, power[2]), (TOTAL_ROW, power[3])):
+            count, total = rows.get((domain, key), (0, 0.0))
+            rows[(domain, key)] = (count + 1, total + value)
+
+    sums = column_sums(instances[name] for name in classes)
+    tolerance = 1e-4 * abs(cells[3]) + 1e-12
+    for index, kind in enumerate(("internal", "switching", "leakage", "total")):
+        if abs(sums[index] - cells[index]) > tolerance:
+            raise Failure(f"{WINDOWS[run]}: the standard cells' {kind} power adds up to {sums[index]:.6e} W, "
+                          f"the timer's design report gives {cells[index]:.6e} W")
+    return rows
+
+
+def split_lines(splits, clocks):
+    """The rows of each domain, and how much of the clock network lies behind the gates."""
+    domains = [*clocks, None]
+    keys = sorted({key for rows in splits.values() for key in rows},
+                  key=lambda key: (domains.index(key[0]), key[1]))
+    first = next(iter(splits.values()))
+    heading = " ".join(f"{label:>10}" for label in WINDOWS.values())
+    lines = ["Standard cells by clock domain (mW, leakage on its own row)",
+             f"{'Domain':<14} {'Group':<22} {'Cells':>7} {heading}"]
+    previous = ""
+    for domain, row in keys:
+        name = "mixed or none" if domain is None else domain
+        values = " ".join(f"{milliwatts(splits[run][(domain, row)][1]):>10}" for run in WINDOWS)
+        lines.append(f"{name if domain != previous else '':<14} {row_label(row):<22} "
+                     f"{first[(domain, row)][0]:>7} {values}")
+        previous = domain
+    for row in (LEAKAGE_ROW, TOTAL_ROW):
+        count = sum(first[(domain, row)][0] for domain in domains if (domain, row) in first)
+        sums = [sum(rows[(domain, row)][1] for domain in domains if (domain, row) in rows) for rows in splits.values()]
+        values = " ".join(f"{milliwatts(value):>10}" for value in sums)
+        lines.append(f"{'all' if row == LEAKAGE_ROW else '':<14} {row_label(row):<22} {count:>7} {values}")
+
+    # add up each side of the gates, for the clock network alone and with the registers
+    sides = {}
+    for domain, (order, step) in first:
+        if order > 4:
+            continue
+        behind = order in (2, 3) or (order == 1 and step > 1)
+        for group in (domain, "both clocks"):
+            for part in ("network", "registers") if order < 3 else ("registers",):
+                side = sides.setdefault((group, part, behind), [0] + [0.0] * len(splits))
+                side[0] += first[(domain, (order, step))][0]
+                for index, rows in enumerate(splits.values()):
+                    side[index + 1] += rows[(domain, (order, step))][1]
+    lines += ["", f"{'Clock tree and gate power behind a gate':<45} {heading}"]
+    for group in (*clocks, "both clocks"):
+        ahead = sides.get((group, "network", False), [0] + [0.0] * len(splits))
+        behind = sides.get((group, "network", True), [0] + [0.0] * len(splits))
+        shares = [f"{late / (early + late) * 100:.1f}%" if early + late > 0 else "-"
+                  for early, late in zip(ahead[1:], behind[1:])]
+        lines.append(f"{group:<45} " + " ".join(f"{share:>10}" for share in shares))
+    lines += ["", f"{'Clock network and registers (mW)':<37} {'Cells':>7} {heading}"]
+    for group in (*clocks, "both clocks"):
+        for behind in (False, True):
+            side = sides.get((group, "registers", behind), [0] + [0.0] * len(splits))
+            lines.append(f"{group if not behind else '':<14} {'behind gates' if behind else 'ahead of gates':<22} "
+                         f"{side[0]:>7} " + " ".join(f"{milliwatts(value):>10}" for value in side[1:]))
+    return lines
+
+
+def domain_classes(args):
+    """Domain and row of each standard cell of the netlist given, and the macro names."""
+    netlist = read_netlist(args.netlist)
+    classes, macros = classify(netlist, args.clock, port_rules(args.port_domain), args.macro_pattern)
+    say(f"netlist {args.netlist}: {counted(len(classes), 'standard cell')}, {counted(len(macros), 'macro')}")
+    for clock in args.clock:
+        rows = [row for domain, row in classes.values() if domain == clock]
+        levels = max([step for order, step in rows if order == 0], default=0)
+        gates = sum(1 for order, _ in rows if order == 1)
+        gated = sum(1 for order, _ in rows if order == 3)
+        say(f"{clock}: {counted(levels, 'tree level')} ahead of the gates, {counted(gates, 'clock gate')}, "
+            f"{gated} of {gated + sum(1 for order, _ in rows if order == 4)} registers behind a gate")
+    return classes, macros
+
+
+def split(args):
+    reports = pairs(args.instances, "instance report")
+    designs = {run: str(Path(path).with_name("design.txt")) for run, path in reports.items()}
+    designs.update(pairs(args.design, "design report", complete=False))
+    classes, macros = domain_classes(args)
+    splits = {}
+    for run, label in WINDOWS.items():
+        cells = column_sums(parse_design(designs[run])[name] for name in CELL_GROUPS)
+        splits[run] = split_power(classes, macros, parse_instances(reports[run]), cells, run)
+        say(f"{label}: the standard-cell instances add up to {milliwatts(cells[3])} mW, as in {designs[run]}")
+    print("\n".join(split_lines(splits, args.clock)))
+
+
 # Stored verdict
 
 def verdict(args):
-    ratios, results = {}, []
+    ratios, totals, results = {}, {}, []
     for line in read_text(args.report, "power report").splitlines():
         match = RATIO_LINE.match(line)
         if match:
             if match.group(1) in ratios:
                 raise Failure(f"{args.report}: two '{match.group(1)} / full load' lines")
             ratios[match.group(1)] = match.groups()[1:]
+        match = TOTAL_LINE.match(line)
+        if match:
+            if match.group(1) in totals:
+                raise Failure(f"{args.report}: two '{match.group(1)} standard cells' lines")
+            totals[match.group(1)] = match.group(2)
         match = RESULT_LINE.match(line)
         if match:
             results.append(match.group(1))
@@ -872,8 +1328,27 @@ def verdict(args):
     overall = "PASS" if all(result == "PASS" for _, _, result in ratios.values()) else "FAIL"
     if results[0] != overall:
         raise Failure(f"{args.report}: Result {results[0]} disagrees with its ratios")
+
+    # hold the report to the release bars given
+    bars = [(args.full_max_mw, "full load standard cells", totals.get("full load"), " mW"),
+            (args.idle_max_mw, "idle standard cells", totals.get("idle"), " mW"),
+            (args.half_max_pct, "half load / full load", ratios["half load"][0], "%")]
+    for bar, label, measured, unit in bars:
+        if bar is None:
+            continue
+        if measured is None:
+            raise Failure(f"{args.report} has no '{label}' line for the bar of {bar:g}{unit}")
+        result = "PASS" if number(measured, args.report) <= bar else "FAIL"
+        say(f"{label} {measured}{unit} against the bar of {bar:g}{unit}: {result}")
+        overall = "PASS" if overall == "PASS" and result == "PASS" else "FAIL"
     say(f"report {args.report}: {overall}")
     return 0 if overall == "PASS" else 1
+
+
+def domain_options(parser):
+    parser.add_argument("--clock", action="append", help=f"clock port, by default {' and '.join(CLOCKS)}")
+    parser.add_argument("--port-domain", action="append", default=[],
+                        help=f"PATTERN=CLOCK or PATTERN=none for input ports, ahead of {' '.join(PORT_DOMAINS)}")
 
 
 def main():
@@ -910,10 +1385,24 @@ def main():
     report_parser.add_argument("--jobs", type=int, default=3)
     report_parser.add_argument("--work", default="build/power/analysis")
     report_parser.add_argument("--out", required=True)
+    domain_options(report_parser)
+
+    split_parser = commands.add_parser("split", help="standard-cell power of each window by clock domain")
+    split_parser.add_argument("--netlist", required=True)
+    split_parser.add_argument("--instances", action="append", default=[], help="RUN=instances.txt of the timer")
+    split_parser.add_argument("--design", action="append", default=[],
+                              help="RUN=design.txt of the timer, by default beside the instance report")
+    split_parser.add_argument("--macro-pattern", default="RM_IHPSG13_*")
+    domain_options(split_parser)
 
     verdict_parser = commands.add_parser("verdict", help="ratios and result of a written report")
     verdict_parser.add_argument("report")
+    verdict_parser.add_argument("--full-max-mw", type=float, help="bar for the full-load standard-cell power")
+    verdict_parser.add_argument("--idle-max-mw", type=float, help="bar for the idle standard-cell power")
+    verdict_parser.add_argument("--half-max-pct", type=float, help="bar for the half-load ratio")
     args = parser.parse_args()
+    if args.command in ("report", "split"):
+        args.clock = args.clock or list(CLOCKS)
 
     try:
         if args.command == "windows":
@@ -921,6 +1410,9 @@ def main():
             return 0
         if args.command == "verdict":
             return verdict(args)
+        if args.command == "split":
+            split(args)
+            return 0
         return report(args)
     except Failure as error:
         say(f"FAIL {error}")

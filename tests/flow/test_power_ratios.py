@@ -211,7 +211,8 @@ def run(path, *extra):
                "--liberty", str(KIT / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"),
                "--sdc", str(path / "tiny.sdc"), "--windows", str(path / "windows.txt"),
                "--macros", "0", "--bus-select", "en", "--work", str(path / "analysis"),
-               "--out", str(path / "report.txt")]
+               "--out", str(path / "report.txt"), "--clock", "clk", "--port-domain", "en=clk",
+               "--port-domain", "low=none"]
     for name in ("workload", "half_load", "idle"):
         command += ["--activity", f"{name}={path / (name + '.vcd')}", "--sim-log", f"{name}={path / (name + '.log')}"]
     result = subprocess.run(command + list(extra), capture_output=True, text=True)
@@ -219,8 +220,9 @@ def run(path, *extra):
     return result
 
 
-def verdict(report):
-    result = subprocess.run([sys.executable, str(SCRIPT), "verdict", str(report)], capture_output=True, text=True)
+def verdict(report, *bars):
+    command = [sys.executable, str(SCRIPT), "verdict", str(report), *bars]
+    result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result
 
@@ -249,6 +251,14 @@ def test_consistent_case_passes(case):
     assert rows[start + 4][:2] == ["all", "cells"]
     assert abs(sum(groups) - float(rows[start + 4][-1])) < 2e-4
     assert verdict(case / "report.txt").returncode == 0
+
+    # the domain table follows the ratios and adds up to the same cells
+    assert report.index("Standard-cell ratio") < report.index("Standard cells by clock domain") \
+        < report.index("Idle power by unit")
+    split = next(index for index, row in enumerate(rows) if row[:2] == ["all", "leakage"]) + 1
+    assert rows[split][:3] == ["total", "18", rows[start + 4][-1]]
+    assert ["full", "load", "standard", "cells", rows[start + 4][-1], "mW"] in rows
+    assert verdict(case / "report.txt", "--full-max-mw", rows[start + 4][-1]).returncode == 0
 
 
 def test_busy_idle_fails(case):
@@ -621,3 +631,296 @@ def test_instance_report_with_negative_internal_power_parsed(tmp_path):
     text = MACRO_REPORT.replace("count 2", "count 3") + antenna
     count, rows = parse(power_ratios.parse_macros, tmp_path, text)
     assert count == 3 and rows["ANTENNA_2"][0] == -9.645086e-14
+
+
+# A small netlist of both clocks, with a root gate ahead of a unit gate
+SPLIT_NETLIST = r"""// clock domains
+module small (clk, hclk, rst_n, hresetn, pix_tvalid, ahb_hsel, scan_en, ahb_hrdata, bs_tdata);
+ input clk;
+ input hclk;
+ input rst_n;
+ input hresetn;
+ input pix_tvalid;
+ input ahb_hsel;
+ input scan_en;
+ output [1:0] ahb_hrdata;
+ output [1:0] bs_tdata;
+
+ wire [1:0] rd;
+ wire \u_unit.count_q ;
+
+ sg13g2_inv_8 clkbuf_0_clk (.A(clk),
+    .Y(clknet_0_clk));
+ sg13g2_buf_8 clkbuf_1_0_clk (.A(clknet_0_clk), .X(clknet_1_0_clk));
+ sg13g2_buf_8 clkbuf_1_1_clk (.A(clknet_0_clk), .X(clknet_1_1_clk));
+ sg13g2_antennanp ANTENNA_1 (.A(clknet_0_clk));
+ sg13g2_slgcp_1 \u_root.u_cell  (.GATE(run_q), .SCE(scan_en), .CLK(clknet_1_0_clk), .GCLK(root_gclk));
+ sg13g2_buf_4 clkbuf_0_root_gclk (.A(root_gclk), .X(root_net));
+ sg13g2_slgcp_1 \u_unit.u_cell  (.GATE(unit_en), .SCE(scan_en), .CLK(root_net), .GCLK(unit_gclk));
+ sg13g2_inv_2 clkbuf_0_unit_gclk (.A(unit_gclk), .Y(unit_net));
+ sg13g2_inv_2 clkbuf_1_unit_gclk (.A(unit_net), .Y(unit_leaf));
+ sg13g2_dfrbpq_1 \u_unit.count[0]$_DFF_PP0_  (.Q(\u_unit.count_q ), .CLK(unit_leaf), .D(count_d), .RESET_B(rst_n));
+ sg13g2_dlhq_1 \u_root.held  (.GATE(root_net), .D(\u_unit.count_q ), .Q(held_q));
+ sg13g2_dfrbpq_1 run_q_reg (.CLK(clknet_1_1_clk), .D(pix_tvalid), .RESET_B(rst_n), .Q(run_q));
+ sg13g2_sdfrbpq_1 spare_0_sdfrbpq_1_0 (.CLK(clknet_1_1_clk), .RESET_B(spare_hi), .SCD(spare_lo), .D(spare_lo),
+    .SCE(spare_lo));
+ sg13g2_tiehi spare_0_tiehi_0 (.L_HI(spare_hi));
+ sg13g2_tielo spare_0_tielo_0 (.L_LO(spare_lo));
+ RM_IHPSG13_1P_256x32_c2_bm_bist \u_unit.u_macro  (.A_CLK(unit_leaf), .A_MEN(run_q), .A_DIN({\u_unit.count_q ,
+    1'b0}), .A_DOUT(rd));
+ sg13g2_inv_1 \u_unit.count_next  (.A(\u_unit.count_q ), .Y(count_d));
+ sg13g2_buf_1 rdbuf (.A(rd[0]), .X(bs_tdata[0]));
+ sg13g2_inv_1 scan_inv (.A(scan_en), .Y(scan_n));
+ sg13g2_and2_1 unit_en_and (.A(scan_n), .B(run_q), .X(unit_en));
+ sg13g2_buf_1 pix_buf (.A(pix_tvalid), .X(bs_tdata[1]));
+ sg13g2_buf_8 clkbuf_0_hclk (.A(hclk), .X(hclknet_0));
+ sg13g2_slgcp_1 \u_control.u_gate.u_cell  (.GATE(ahb_hsel), .SCE(scan_en), .CLK(hclknet_0), .GCLK(hgclk));
+ sg13g2_sdfrbpq_1 \u_control.ahb_hrdata[0]$_DFFE_PN0P_  (.Q(ahb_hrdata[0]), .CLK(hgclk), .D(hrdata_d),
+    .RESET_B(hresetn), .SCD(scan_en), .SCE(scan_en));
+ sg13g2_dfrbpq_1 \u_control.sel_q$_DFF_PN0_  (.CLK(hclknet_0), .D(ahb_hsel), .RESET_B(hresetn), .Q(sel_q));
+ sg13g2_nand2_1 hrdata_nand (.A(sel_q), .B(ahb_hsel), .Y(hrdata_d));
+ sg13g2_buf_1 hsel_buf (.A(ahb_hsel), .X(ahb_hrdata[1]));
+ sg13g2_xor2_1 \u_crossing.flag  (.A(sel_q), .B(run_q), .X(cross));
+ sg13g2_nand2_1 cross_use (.A(cross), .B(spare_lo), .Y(cross_n));
+ sg13g2_fill_2 FILLER_0_0 ();
+endmodule
+"""
+
+# Domain and row (order, step) of each cell, under the timer's names
+SPLIT_CLASSES = {
+    "clkbuf_0_clk": ("clk", (0, 1)), "clkbuf_1_0_clk": ("clk", (0, 2)), "clkbuf_1_1_clk": ("clk", (0, 2)),
+    "u_root.u_cell": ("clk", (1, 1)), "u_unit.u_cell": ("clk", (1, 2)),
+    "clkbuf_0_root_gclk": ("clk", (2, 1)), "clkbuf_0_unit_gclk": ("clk", (2, 2)), "clkbuf_1_unit_gclk": ("clk", (2, 2)),
+    r"u_unit.count\[0\]$_DFF_PP0_": ("clk", (3, 0)), "u_root.held": ("clk", (3, 0)),
+    "run_q_reg": ("clk", (4, 0)), "spare_0_sdfrbpq_1_0": ("clk", (4, 0)),
+    "ANTENNA_1": ("clk", (5, 0)), "u_unit.count_next": ("clk", (5, 0)), "rdbuf": ("clk", (5, 0)),
+    "unit_en_and": ("clk", (5, 0)), "pix_buf": ("clk", (5, 0)),
+    "clkbuf_0_hclk": ("hclk", (0, 1)), "u_control.u_gate.u_cell": ("hclk", (1, 1)),
+    r"u_control.ahb_hrdata\[0\]$_DFFE_PN0P_": ("hclk", (3, 0)), "u_control.sel_q$_DFF_PN0_": ("hclk", (4, 0)),
+    "hrdata_nand": ("hclk", (5, 0)), "hsel_buf": ("hclk", (5, 0)),
+    "u_crossing.flag": (None, (5, 0)), "cross_use": (None, (5, 0)), "scan_inv": (None, (5, 0)),
+    "spare_0_tiehi_0": (None, (5, 0)), "spare_0_tielo_0": (None, (5, 0)), "FILLER_0_0": (None, (5, 0)),
+}
+SPLIT_MACRO = "u_unit.u_macro"
+SPLIT_SCALES = {"workload": 1.0, "half_load": 0.5, "idle": 0.1}
+
+
+def split_powers(run):
+    """Internal, switching and leakage power of each instance in watts, with the filler at zero."""
+    powers = {}
+    for index, name in enumerate([*SPLIT_CLASSES, SPLIT_MACRO]):
+        scale = 0.0 if name.startswith("FILLER") else SPLIT_SCALES[run]
+        powers[name] = ((index + 1) * 2e-5 * scale, (index + 1) * 1e-5 * scale, (index + 1) * 1e-9)
+    return powers
+
+
+def split_reports(run):
+    """The timer's instance report and design report of one window."""
+    powers = split_powers(run)
+    rows = [f"{internal:13.6e} {switching:12.6e} {leakage:12.6e} {internal + switching + leakage:12.6e} {name}"
+            for name, (internal, switching, leakage) in powers.items()]
+    instances = ("     Internal    Switching      Leakage        Total\n"
+                 "        Power        Power        Power        Power (Watts)\n" + "-" * 52 + "\n"
+                 + "\n".join(rows) + "\n")
+    groups = {group: [0.0] * 3 for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad")}
+    for name, values in powers.items():
+        order = 9 if name == SPLIT_MACRO else SPLIT_CLASSES[name][1][0]
+        group = ("Macro" if order == 9 else "Sequential" if order in (3, 4) else "Clock" if order < 3
+                 else "Combinational")
+        groups[group] = [total + value for total, value in zip(groups[group], values)]
+    groups["Total"] = [sum(row[kind] for row in groups.values()) for kind in range(3)]
+    lines = ["Group                    Internal    Switching      Leakage        Total",
+             "                            Power        Power        Power        Power (Watts)", "-" * 72]
+    for group, row in groups.items():
+        if group == "Total":
+            lines.append("-" * 72)
+        lines.append(f"{group:<20} {row[0]:.6e} {row[1]:.6e} {row[2]:.6e} {sum(row):.6e} 100.0%")
+    return instances, "\n".join(lines) + "\n"
+
+
+@pytest.fixture
+def split_case(tmp_path):
+    (tmp_path / "small.v").write_text(SPLIT_NETLIST)
+    for run in SPLIT_SCALES:
+        (tmp_path / run).mkdir()
+        instances, design = split_reports(run)
+        (tmp_path / run / "instances.txt").write_text(instances)
+        (tmp_path / run / "design.txt").write_text(design)
+    return tmp_path
+
+
+def split(path, *extra):
+    command = [sys.executable, str(SCRIPT), "split", "--netlist", str(path / "small.v")]
+    command += [item for run in SPLIT_SCALES for item in ("--instances", f"{run}={path / run / 'instances.txt'}")]
+    result = subprocess.run(command + list(extra), capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result
+
+
+def test_split_by_clock_domain(split_case):
+    netlist = power_ratios.read_netlist(split_case / "small.v")
+    classes, macros = power_ratios.classify(netlist, ["clk", "hclk"], power_ratios.port_rules([]), "RM_IHPSG13_*")
+    assert classes == SPLIT_CLASSES
+    assert macros == {SPLIT_MACRO}
+    assert netlist["instances"][SPLIT_MACRO][1]["A_DIN"] == ["\\u_unit.count_q", None]
+    assert netlist["instances"][SPLIT_MACRO][1]["A_DOUT"] == ["rd[1]", "rd[0]"]
+
+    result = split(split_case)
+    assert result.returncode == 0
+    assert "clk: 2 tree levels ahead of the gates, 2 clock gates, 2 of 4 registers behind a gate" in result.stdout
+    rows = {}
+    domain = None
+    for line in result.stdout[result.stdout.index("Domain "):].splitlines():
+        words = line.split()
+        if len(words) >= 5 and words[-4].isdigit():
+            label = " ".join(words[:-4])
+            if label.startswith(("clk ", "hclk ", "mixed or none ", "all ")):
+                domain, label = ("mixed or none", label[14:]) if label.startswith("mixed") else label.split(" ", 1)
+            rows[(domain, label)] = [int(words[-4])] + [float(word) for word in words[-3:]]
+
+    # each row holds its cells' total less leakage, each leakage row the leakage alone
+    expected = {}
+    for run_index, run in enumerate(SPLIT_SCALES):
+        for name, (internal, switching, leakage) in split_powers(run).items():
+            if name == SPLIT_MACRO:
+                continue
+            clock, row = SPLIT_CLASSES[name]
+            label = power_ratios.row_label(row)
+            for key, value in (((clock or "mixed or none", label), internal + switching),
+                               ((clock or "mixed or none", "leakage"), leakage),
+                               (("all", "total"), internal + switching + leakage)):
+                counts = expected.setdefault(key, [set(), 0.0, 0.0, 0.0])
+                counts[0].add(name)
+                counts[run_index + 1] += value * 1e3
+    for key, (names, *values) in expected.items():
+        print(key, rows[key])
+        assert rows[key][0] == len(names)
+        assert rows[key][1:] == pytest.approx(values, abs=1e-4)
+    assert rows[("clk", "gated tree depth 2")][0] == 2 and rows[("clk", "clock gates depth 2")][0] == 1
+    assert rows[("mixed or none", "combinational")][0] == 6
+
+    # the clock network behind a gate: the gated trees and the second gate
+    network = [name for name, (clock, (order, _)) in SPLIT_CLASSES.items() if clock == "clk" and order < 3]
+    behind = [name for name in network if SPLIT_CLASSES[name][1][0] == 2 or SPLIT_CLASSES[name][1] == (1, 2)]
+    powers = split_powers("workload")
+    share = sum(sum(powers[name][:2]) for name in behind) / sum(sum(powers[name][:2]) for name in network)
+    line = next(line for line in result.stdout.splitlines() if line.startswith("clk ") and "%" in line)
+    assert line.split()[1] == f"{share * 100:.1f}%"
+    assert rows[("clk", "behind gates")][0] == len(behind) + 2
+    assert rows[("hclk", "ahead of gates")][0] == 3
+
+
+def test_split_of_an_instance_the_netlist_lacks_fails(split_case):
+    report = split_case / "half_load" / "instances.txt"
+    report.write_text(report.read_text() + " 1.000000e-06 0.000000e+00 1.000000e-09 1.001000e-06 u_unit.ghost\n")
+    result = split(split_case)
+    assert result.returncode == 1
+    assert "half load: the instance report names 1 instance that the netlist lacks, first u_unit.ghost" in result.stdout
+
+
+def test_split_of_a_cell_missing_from_the_instance_report_fails(split_case):
+    report = split_case / "idle" / "instances.txt"
+    report.write_text("".join(line for line in report.read_text().splitlines(True) if not line.endswith(" rdbuf\n")))
+    result = split(split_case)
+    assert result.returncode == 1
+    assert "idle: the instance report lacks 1 instance of the netlist, first rdbuf" in result.stdout
+
+
+def test_split_off_the_design_total_fails(split_case):
+    design = split_case / "workload" / "design.txt"
+    rows = [line.split() for line in design.read_text().splitlines()]
+    clock = next(row for row in rows if row[0] == "Clock")
+    total = next(row for row in rows if row[0] == "Total")
+    text = design.read_text()
+    for row in (clock, total):
+        moved = f"{float(row[1]) + 1e-4:.6e} {row[2]} {row[3]} {float(row[4]) + 1e-4:.6e}"
+        text = text.replace(" ".join(row[1:5]), moved)
+    design.write_text(text)
+    result = split(split_case, "--design", f"workload={design}")
+    assert result.returncode == 1
+    assert "full load: the standard cells' internal power adds up to" in result.stdout
+    assert "the timer's design report gives" in result.stdout
+
+
+def test_split_without_a_design_report_fails(split_case):
+    (split_case / "idle" / "design.txt").unlink()
+    result = split(split_case)
+    assert result.returncode == 1
+    assert "cannot read power report" in result.stdout
+
+
+def test_split_of_an_unparsed_netlist_line_fails(split_case):
+    netlist = SPLIT_NETLIST.replace(" wire [1:0] rd;", " wire [1:0] rd;\n assign bs_tdata[1] = run_q;")
+    (split_case / "small.v").write_text(netlist)
+    result = split(split_case)
+    assert result.returncode == 1
+    assert "small.v: unparsed line 14: 'assign bs_tdata[1] = run_q;'" in result.stdout
+    (split_case / "small.v").write_text(SPLIT_NETLIST.replace(".A(pix_tvalid), .X(bs_tdata[1])",
+                                                              ".A(pix_tvalid), X(bs_tdata[1])"))
+    result = split(split_case)
+    assert result.returncode == 1
+    assert "small.v: unparsed line 39: 'sg13g2_buf_1 pix_buf (.A(pix_tvalid), X(bs_tdata[1]));'" in result.stdout
+    (split_case / "small.v").write_text(SPLIT_NETLIST.replace(".A(scan_en), .Y(scan_n)", ".A(~scan_en), .Y(scan_n)"))
+    result = split(split_case)
+    assert result.returncode == 1
+    assert "small.v: unparsed line 37: 'sg13g2_inv_1 scan_inv (.A(~scan_en), .Y(scan_n));'" in result.stdout
+
+
+def test_split_of_a_clock_into_logic_fails(split_case):
+    (split_case / "small.v").write_text(SPLIT_NETLIST.replace(".A(sel_q), .B(run_q), .X(cross)",
+                                                              ".A(sel_q), .B(root_net), .X(cross)"))
+    result = split(split_case)
+    assert result.returncode == 1
+    assert "the clk network reaches pin B of u_crossing.flag (sg13g2_xor2_1), which is neither" in result.stdout
+
+
+def test_split_of_an_unknown_cell_fails(split_case):
+    (split_case / "small.v").write_text(SPLIT_NETLIST.replace("sg13g2_fill_2 FILLER_0_0", "other_fill_2 FILLER_0_0"))
+    result = split(split_case)
+    assert result.returncode == 1
+    assert "FILLER_0_0 is a other_fill_2, neither a standard cell of the kit nor a macro" in result.stdout
+
+
+def test_split_of_an_unclocked_register_fails(split_case):
+    (split_case / "small.v").write_text(SPLIT_NETLIST.replace(".CLK(clknet_1_1_clk), .D(pix_tvalid)",
+                                                              ".CLK(scan_n), .D(pix_tvalid)"))
+    result = split(split_case)
+    assert result.returncode == 1
+    assert "the clock pins of 1 instance take no clock from clk or hclk, first run_q_reg (sg13g2_dfrbpq_1)" \
+        in result.stdout
+
+
+BARRED_REPORT = STORED_REPORT.replace("\nResult:", """
+full load standard cells     13.7666 mW
+half load standard cells      8.0245 mW
+idle standard cells           1.9994 mW
+
+Result:""")
+
+
+def test_stored_verdict_within_the_bars_passes(tmp_path):
+    (tmp_path / "report.txt").write_text(BARRED_REPORT)
+    result = verdict(tmp_path / "report.txt", "--idle-max-mw", "2.0", "--full-max-mw", "14", "--half-max-pct", "60")
+    assert result.returncode == 0
+    assert "power: idle standard cells 1.9994 mW against the bar of 2 mW: PASS" in result.stdout
+    assert "power: full load standard cells 13.7666 mW against the bar of 14 mW: PASS" in result.stdout
+    assert "power: half load / full load 58.1% against the bar of 60%: PASS" in result.stdout
+
+
+def test_stored_verdict_over_a_bar_fails(tmp_path):
+    (tmp_path / "report.txt").write_text(BARRED_REPORT)
+    result = verdict(tmp_path / "report.txt", "--idle-max-mw", "1.99", "--half-max-pct", "60")
+    assert result.returncode == 1
+    assert "power: idle standard cells 1.9994 mW against the bar of 1.99 mW: FAIL" in result.stdout
+    assert "Result" not in result.stdout and "report.txt: FAIL" in result.stdout
+    result = verdict(tmp_path / "report.txt", "--half-max-pct", "58")
+    assert result.returncode == 1
+    assert "power: half load / full load 58.1% against the bar of 58%: FAIL" in result.stdout
+
+
+def test_stored_verdict_of_a_bar_without_its_line_fails(tmp_path):
+    (tmp_path / "report.txt").write_text(STORED_REPORT)
+    assert verdict(tmp_path / "report.txt").returncode == 0
+    result = verdict(tmp_path / "report.txt", "--full-max-mw", "14")
+    assert result.returncode == 1
+    assert "has no 'full load standard cells' line for the bar of 14 mW" in result.stdout
