@@ -46,6 +46,23 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# Find the core clock: the output of the root gate on clk
+set root_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $clock_gate_cells && [string match $core_clock_gate [$inst getName]]} {
+        lappend root_gates $inst
+    }
+}
+if {[llength $root_gates] != 1} {
+    error "cts: [llength $root_gates] instances match the root gate $core_clock_gate"
+}
+set root_gate [lindex $root_gates 0]
+if {[[[$root_gate findITerm CLK] getNet] getName] ne "clk"} {
+    error "cts: the root gate [$root_gate getName] is not on clk"
+}
+set core_net [[$root_gate findITerm GCLK] getNet]
+puts "cts: core clock [$core_net getName] from [$root_gate getName]"
+
 # Find each SRAM's clock pin on the tree: the CLK pin of its own gate, or A_CLK itself
 set sram_taps {}
 foreach inst [$block getInsts] {
@@ -54,11 +71,11 @@ foreach inst [$block getInsts] {
     }
     set tap [$inst findITerm A_CLK]
     set driver [driver_of [$tap getNet]]
-    if {$driver ne "" && [[[$driver getInst] getMaster] getName] in $clock_gate_cells} {
+    if {$driver ne "" && [$driver getInst] ne $root_gate && [[[$driver getInst] getMaster] getName] in $clock_gate_cells} {
         set tap [[$driver getInst] findITerm CLK]
     }
-    if {[[$tap getNet] getName] ne "clk"} {
-        error "cts: [pin_name $tap] is on [[$tap getNet] getName], not on clk"
+    if {[$tap getNet] ne $core_net} {
+        error "cts: [pin_name $tap] is on [[$tap getNet] getName], not on the core clock [$core_net getName]"
     }
 
     # Collect the channel registers, the first registers behind the read data
@@ -87,10 +104,9 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_b
     -max_skew $cts_max_skew
 estimate_parasitics -placement
 
-# List the ungated nets of the clk tree in the clock's own sense, with their latency
+# List the nets of the core clock's tree ahead of the unit gates, in the clock's own sense, with their latency
 set tree_nets {}
-set clock_port [$block findBTerm clk]
-set pending [list [$clock_port getNet] 0]
+set pending [list $core_net 0]
 while {[llength $pending] > 0} {
     set pending [lassign $pending net inverted]
     foreach term [$net getITerms] {
@@ -108,16 +124,9 @@ while {[llength $pending] > 0} {
         continue
     }
     set driver [driver_of $net]
-    if {$driver eq ""} {
-        set latency 0.0
-        set location [list [[$clock_port getBBox] xMin] [[$clock_port getBBox] yMin]]
-    } else {
-        set latency [rise_latency [pin_name $driver] clk]
-        set location [pin_location $driver]
-    }
-    lappend tree_nets [list $net $latency $location]
+    lappend tree_nets [list $net [rise_latency [pin_name $driver] clk] [pin_location $driver]]
 }
-puts "cts: [llength $tree_nets] ungated nets of the clk tree in the clock's sense"
+puts "cts: [llength $tree_nets] nets of the core clock's tree in the clock's sense"
 
 proc nearest_tap {tree_nets location target reach} {
     lassign $location x y

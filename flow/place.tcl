@@ -15,6 +15,21 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
+# Put the root gate beside the clk pin, so that the core clock's whole tree lies behind it
+set block [ord::get_db_block]
+set root_gates [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] $core_clock_gate]
+if {[llength $root_gates] != 1} {
+    error "place: [llength $root_gates] instances match the root gate $core_clock_gate"
+}
+set root_gate [$block findInst [lindex $root_gates 0]]
+set pin_box [[$block findBTerm clk] getBBox]
+set core_box [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+$root_gate setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[$core_box yMin] + round($root_gate_offset * $dbu)}]
+puts [format "place: root gate %s at (%.2f %.2f)" [$root_gate getName] \
+    [expr {[lindex [$root_gate getLocation] 0] / double($dbu)}] [expr {[lindex [$root_gate getLocation] 1] / double($dbu)}]]
+
 # Add the spare cells, once the logic has its places
 source [file join [file dirname [info script]] spares.tcl]
 

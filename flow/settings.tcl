@@ -82,6 +82,9 @@ set place_seed 1
 # Repair slew and load with room for sign-off's maximum RC, 1.12 times the nominal capacitance, and the detours of routing
 set place_slew_margin 20
 
+# Root gate of the core clock, this far into the core above the clk pin
+set root_gate_offset 10.0
+
 # Spare cells after placement: a cluster in each gap of the macro column, a grid over the logic strip, and one beside
 # each unit named, its cells and counts as pairs
 set spare_mix {
@@ -102,6 +105,7 @@ set cts_max_skew 0.15
 set cts_buffer_pattern sg13g2_buf_*
 set cts_inverter_pattern sg13g2_inv_*
 set clock_gate_cells {sg13g2_slgcp_1}
+set core_clock_gate u_core_gate.*
 set sram_clock_lead 0.7
 set sram_tap_reach 250.0
 set cts_setup_margin 0.1

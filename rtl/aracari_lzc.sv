@@ -49,6 +49,12 @@ module aracari_lzc #(
   logic core_alive;
   logic port_clear;
 
+  // Core clock, stopped while the core is idle
+  logic core_clk;
+  logic core_wake;
+  logic loader_active;
+  logic sequencer_active;
+
   // Sequencer
   logic run;
   logic busy;
@@ -149,11 +155,24 @@ module aracari_lzc #(
     .alive      (core_alive)
   );
 
+  // Stop the core clock while the core is idle. Every register behind the gate
+  // changes only while one of these terms is high. pix_tready runs on the free
+  // clock and raises loader_active with itself, so a beat's own edge passes.
+  assign core_wake = port_clear | loader_active | sequencer_active;
+
+  lzc_clock_gate u_core_gate (
+    .clk         (clk),
+    .enable      (core_wake),
+    .test_enable (scan_en),
+    .gated_clk   (core_clk)
+  );
+
   // Fill side
   lzc_loader #(
     .LANES(LANES)
   ) u_loader (
     .clk          (clk),
+    .core_clk     (core_clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .port_clear   (port_clear),
@@ -164,6 +183,7 @@ module aracari_lzc #(
     .load_enable  (load_enable),
     .load_done    (load_done),
     .framing_error(framing_error),
+    .active       (loader_active),
     .bank_wr_en   (loader_wr_en),
     .bank_wr_addr (loader_wr_addr),
     .bank_wr_data (loader_wr_data),
@@ -173,7 +193,7 @@ module aracari_lzc #(
   lzc_lifting #(
     .LANES(LANES)
   ) u_lifting (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .lift_start  (lift_start),
@@ -211,7 +231,7 @@ module aracari_lzc #(
   end
 
   lzc_bank u_bank0 (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bank_rd_en  (bank_rd_en[0]),
@@ -224,7 +244,7 @@ module aracari_lzc #(
   );
 
   lzc_bank u_bank1 (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .bank_rd_en  (bank_rd_en[1]),
@@ -244,7 +264,7 @@ module aracari_lzc #(
   lzc_dmax #(
     .LANES(LANES)
   ) u_dmax (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .dmax_start  (dmax_start),
@@ -266,7 +286,7 @@ module aracari_lzc #(
   lzc_coder #(
     .LANES(LANES)
   ) u_coder (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .code_start  (code_start),
@@ -295,7 +315,7 @@ module aracari_lzc #(
   lzc_packer #(
     .LANES(LANES)
   ) u_packer (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .port_clear (port_clear),
@@ -317,7 +337,7 @@ module aracari_lzc #(
 
   // Share the marker and maxima memories between the maxima pass and the coder
   lzc_sram_256x64 u_markers (
-    .clk   (clk),
+    .clk   (core_clk),
     .enable(dmax_mk_en | coder_mk_en),
     .write (dmax_mk_write | coder_mk_write),
     .addr  (dmax_mk_addr | coder_mk_addr),
@@ -327,7 +347,7 @@ module aracari_lzc #(
   );
 
   lzc_sram_256x32 u_maxima (
-    .clk   (clk),
+    .clk   (core_clk),
     .enable(dmax_mx_en | coder_mx_en),
     .write (dmax_mx_write | coder_mx_write),
     .addr  (dmax_mx_addr | coder_mx_addr),
@@ -339,6 +359,7 @@ module aracari_lzc #(
   // Tile sequencer
   lzc_sequencer u_sequencer (
     .clk        (clk),
+    .core_clk   (core_clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .run        (run),
@@ -355,7 +376,8 @@ module aracari_lzc #(
     .code_done  (code_done),
     .tile_sent  (tile_sent),
     .code_bank  (code_bank),
-    .busy       (busy)
+    .busy       (busy),
+    .active     (sequencer_active)
   );
 
   // Serve the registers on the fabric clock

@@ -47,6 +47,8 @@ module lzc_control
   logic        budget_write;
 
   // Data phase
+  logic        response_clk;
+  logic        data_held;
   logic        error_first;
   logic        write_ctrl;
   logic        write_budget;
@@ -97,12 +99,23 @@ module lzc_control
   assign budget_send = budget_done || resend_fire;
   assign budget_wait = budget_pending || budget_send;
 
+  // Clock the response registers for a transfer, and until each has returned
+  // to its idle value. data_held marks read data on ahb_hrdata.
+  lzc_clock_gate u_response_gate (
+    .clk        (hclk),
+    .enable     (transfer | error_first | !ahb_hreadyout | ahb_hresp | data_held | write_ctrl | write_budget
+                 | write_irq_status | write_irq_enable),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
   // Register the response and the data phase strobes
-  always_ff @(posedge hclk or negedge hresetn) begin
+  always_ff @(posedge response_clk or negedge hresetn) begin
     if (!hresetn) begin
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= 32'd0;
+      data_held <= 1'b0;
       error_first <= 1'b0;
       write_ctrl <= 1'b0;
       write_budget <= 1'b0;
@@ -117,6 +130,7 @@ module lzc_control
       ahb_hreadyout <= !(reject || (budget_write && budget_wait));
       ahb_hresp <= reject;
       ahb_hrdata <= (accept && !ahb_hwrite) ? read_value : 32'd0;
+      data_held <= accept && !ahb_hwrite;
       error_first <= reject;
       write_ctrl <= accept && ahb_hwrite && (index == REG_CTRL);
       write_budget <= budget_write;

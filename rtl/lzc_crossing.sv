@@ -63,6 +63,7 @@ module lzc_crossing (
   logic [2:0] framing_holdoff;
   logic [1:0] event_sync;
   logic [1:0] event_seen;
+  logic       event_clk;
 
   // Hold the fabric's reset state low for two hclk cycles, so that the core
   // samples even the shortest hresetn pulse
@@ -128,10 +129,8 @@ module lzc_crossing (
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       run_hold <= 1'b0;
-      budget_request <= 1'b0;
     end else begin
       run_hold <= ctrl_run;
-      budget_request <= budget_request ^ budget_send;
     end
   end
 
@@ -143,6 +142,15 @@ module lzc_crossing (
     .test_enable(scan_en),
     .gated_clk  (hold_clk)
   );
+
+  // Toggle the request once for each budget sent
+  always_ff @(posedge hold_clk or negedge hresetn) begin
+    if (!hresetn) begin
+      budget_request <= 1'b0;
+    end else begin
+      budget_request <= !budget_request;
+    end
+  end
 
   always_ff @(posedge hold_clk) begin
     budget_hold <= budget_value;
@@ -226,7 +234,16 @@ module lzc_crossing (
   // so that every toggle level lasts longer than three fabric cycles.
   assign framing_fire = framing_pending && (framing_holdoff == 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the event registers while an event is due or the hold-off counts.
+  // The gate sits on the free clock, because the hold-off can outlast the core clock.
+  lzc_clock_gate u_event_gate (
+    .clk        (clk),
+    .enable     (tile_sent | framing_error | framing_pending | (framing_holdoff != 3'd0)),
+    .test_enable(scan_en),
+    .gated_clk  (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       framing_pending <= 1'b0;
       framing_holdoff <= 3'd0;
@@ -240,7 +257,7 @@ module lzc_crossing (
     end
   end
 
-  always_ff @(posedge clk or negedge toggle_rst_n) begin
+  always_ff @(posedge event_clk or negedge toggle_rst_n) begin
     if (!toggle_rst_n) begin
       tile_toggle <= 1'b0;
       framing_toggle <= 1'b0;

@@ -3,6 +3,7 @@ module lzc_loader #(
   parameter int LANES = 4
 ) (
   input  logic        clk,
+  input  logic        core_clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        port_clear,
@@ -13,6 +14,7 @@ module lzc_loader #(
   input  logic        load_enable,
   output logic        load_done,
   output logic        framing_error,
+  output logic        active,
   output logic        bank_wr_en,
   output logic [9:0]  bank_wr_addr,
   output logic [63:0] bank_wr_data,
@@ -86,14 +88,14 @@ module lzc_loader #(
   logic clk_core;
 
   lzc_clock_gate u_gate_entry (
-    .clk         (clk),
+    .clk         (core_clk),
     .enable      (ready_q | port_clear),
     .test_enable (scan_en),
     .gated_clk   (clk_entry)
   );
 
   lzc_clock_gate u_gate_core (
-    .clk         (clk),
+    .clk         (core_clk),
     .enable      (ready_q | count[0] | count[1] | bank_wr_en | hold),
     .test_enable (scan_en),
     .gated_clk   (clk_core)
@@ -106,7 +108,8 @@ module lzc_loader #(
 
   // Take a new tile only while a bank is granted, and wait after a tile
   // until the grant has seen its load_done. Between tiles pix_tready waits
-  // for pix_tvalid, so that the loader's clocks stay stopped while idle.
+  // for pix_tvalid, so that the core clock stays stopped while idle. This
+  // register runs on the free clock, because it wakes the core.
   always_ff @(posedge clk) begin
     if (port_clear) ready_q <= 1'b0;
     else ready_q <= (count_next != 2'd2) & ~hold & ~closing & ((accepted != 10'd0) | accept | (load_enable & pix_tvalid));
@@ -204,7 +207,7 @@ module lzc_loader #(
   end
 
   // Report the tile end and the framing check
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_q <= 1'b0;
       error_q <= 1'b0;
@@ -216,5 +219,8 @@ module lzc_loader #(
 
   assign load_done = done_q;
   assign framing_error = error_q;
+
+  // Keep the core clock while a beat is due, buffered or being written
+  assign active = ready_q | count[0] | count[1] | bank_wr_en | hold | done_q | error_q;
 
 endmodule

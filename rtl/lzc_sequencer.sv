@@ -1,6 +1,7 @@
 // Tile sequencer
 module lzc_sequencer (
   input  logic clk,
+  input  logic core_clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic run,
@@ -17,7 +18,8 @@ module lzc_sequencer (
   input  logic code_done,
   input  logic tile_sent,
   output logic code_bank,
-  output logic busy
+  output logic busy,
+  output logic active
 );
 
   // Each bank steps through the states below on its own. The loader, the
@@ -93,7 +95,7 @@ module lzc_sequencer (
   // Keep the clock for one cycle after every change
   assign changed = (state_next[0] != state[0]) || (state_next[1] != state[1]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       wake <= 1'b0;
     end else begin
@@ -104,7 +106,8 @@ module lzc_sequencer (
   // Grant the loader its next bank while that bank is free and RUN is set.
   // The grant is withdrawn at the tile's first write, because a loader that
   // still saw it after its last beat could start the next tile in the same
-  // bank.
+  // bank. The grant runs on the free clock, because RUN can change while the
+  // core clock is stopped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_enable <= 1'b0;
@@ -114,7 +117,7 @@ module lzc_sequencer (
   end
 
   lzc_clock_gate u_gate (
-    .clk        (clk),
+    .clk        (core_clk),
     .enable     (wake | load_write | load_done | lift_done | dmax_done | code_done | tile_sent),
     .test_enable(scan_en),
     .gated_clk  (gated_clk)
@@ -148,5 +151,8 @@ module lzc_sequencer (
       busy <= (state_next[0] != BANK_FREE) || (state_next[1] != BANK_FREE);
     end
   end
+
+  // Keep the core clock while a bank holds a tile, and one cycle after
+  assign active = busy | wake;
 
 endmodule
