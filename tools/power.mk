@@ -37,7 +37,7 @@ POWER_TOOLS = $(shell poppy --version 2>/dev/null) $(shell openroad -version 2>/
 
 # Judge the stored report, whether or not the analysis ran again
 power: $(POWER_REPORT)
-	@$(PYTHON) scripts/power_ratios.py verdict $<
+	@$(PYTHON) scripts/power_ratios.py verdict $< $(POWER_BARS)
 
 # The sums file is rewritten only when the content of an input changes, so its date starts a rerun.
 $(POWER_BUILD)/inputs.sha256: FORCE
