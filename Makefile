@@ -7,6 +7,10 @@ BUILD := build
 CONFIG := signoff/aracari_lzc.toml
 HANDOFF_POWER := $(BUILD)/flow/handoff/aracari_lzc.power.rpt
 
+# Release bars of the power report beside the specification's ratios: idle and full-load standard-cell power in mW,
+# and the half-load ratio in percent
+POWER_BARS := --idle-max-mw 1.00 --full-max-mw 13.77 --half-max-pct 56
+
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/power.mk
