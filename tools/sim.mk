@@ -125,6 +125,21 @@ gate-activity:
 	if [ $$status -eq 0 ] && tail -n 1 $(TB_BUILD)/gate-activity.log | grep -qx "BENCH PASS"; then echo "gate-activity: PASS"; \
 	else echo "gate-activity: FAIL, see $(TB_BUILD)/gate-activity.log"; exit 1; fi
 
+# Clock gates of each unit while the unit has no tile and the others work on one: loading, lifting
+# and coding of one tile. UNIT_CLOCKS_RTL points the bench at another copy of the RTL.
+UNIT_CLOCKS_RTL ?= rtl
+
+.PHONY: unit-clocks
+unit-clocks:
+	@mkdir -p $(TB_BUILD)
+	@grep -v -e '_tb.sv$$' tb/bench.f | sed 's#^rtl/#$(UNIT_CLOCKS_RTL)/#' > $(TB_BUILD)/unit_clocks.f
+	@echo tests/gating/unit_clocks_tb.sv >> $(TB_BUILD)/unit_clocks.f
+	@poppy sim -f $(TB_BUILD)/unit_clocks.f --top unit_clocks_tb --threads 1 --build-threads 2 \
+	  --cache $(TB_BUILD)/poppy-cache 2>&1 | tee $(TB_BUILD)/unit-clocks.log | grep --line-buffered -E '^(\[|BENCH)'; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ] && tail -n 1 $(TB_BUILD)/unit-clocks.log | grep -qx "BENCH PASS"; then echo "unit-clocks: PASS"; \
+	else echo "unit-clocks: FAIL, see $(TB_BUILD)/unit-clocks.log"; exit 1; fi
+
 # Survivors of the mutation draw, each patched into a copy of the RTL under $(BUILD)/tb-mutants:
 # every check that tests/mutants/checks.txt lists must pass on the design and give its listed
 # result on the mutant
