@@ -37,6 +37,19 @@ model-test:
 cases:
 	$(PYTHON) scripts/make_cases.py
 
+# The workload run at BUDGET 16,484, bit 14 set, from vectors written beside the bench's logs. Every
+# workload tile is shorter, so the design sends each one whole, and a budget without bit 14 cuts it at
+# 100 bytes.
+BUDGET_CASES = $(TB_BUILD)/cases-budget
+
+.PHONY: bench-budget
+bench-budget:
+	@mkdir -p $(BUDGET_CASES)
+	@$(PYTHON) scripts/make_cases.py --budget 16484 --out $(BUDGET_CASES) > $(BUDGET_CASES)/make_cases.log \
+		|| { tail -n 20 $(BUDGET_CASES)/make_cases.log; exit 1; }
+	@echo "bench-budget: vectors at BUDGET 16484 in $(BUDGET_CASES)"
+	@$(MAKE) --no-print-directory bench-run BENCH_RUN=+test=workload:+cases=$(BUDGET_CASES)
+
 # Sign-off groups that need only the sources
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci

@@ -86,13 +86,18 @@ def write_case(case, directory):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the bitstream test vectors.")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--budget", type=int, help="byte budget of every case, in place of its own")
     arguments = parser.parse_args(argv)
+    if arguments.budget is not None and not 0 <= arguments.budget <= 0xFFFF:
+        parser.error(f"budget {arguments.budget} does not fit in 16 bits")
     arguments.out.mkdir(parents=True, exist_ok=True)
 
     summary = [("case", "tiles", "budget", "contents")]
     figures_rows = [("case", "tile", "contents", "coded bits", "bytes sent", "beats",
                      "largest")]
     for case in cases():
+        if arguments.budget is not None:
+            case.budget = arguments.budget
         print(f"writing {case.name}: {len(case.tiles)} tiles, budget {case.budget}")
         figures = write_case(case, arguments.out)
         budget = str(case.budget) if case.budget else "0 (no limit)"
