@@ -66,7 +66,8 @@ spares: $(SPARES_NETLIST)
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),--lef $(KIT_DIR)/sg13g2_sram/lef/$(master).lef)
 
 # Everything CI runs, in order
-test: model-test signoff-ci place equivalence early check-floorplan gating spares reset-check scan-shift reset-order gate-activity mutant-tests
+test: model-test signoff-ci place equivalence early check-floorplan gating spares reset-check scan-shift reset-order gate-activity unit-clocks \
+	bench-budget mutant-tests
 	@echo "test: all steps passed"
 
 # Sign-off of the finished layout at the release bars, the project's own checks of what it leaves out, and

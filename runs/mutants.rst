@@ -252,3 +252,138 @@ twelve runs take 14.3 s together, the longest being ``sustained`` at 2.7 s.
 The gate-level runs of sign-off (gatesim) were not run with the new bench.
 The limit at 2 lanes, 9,817 cycles, was not run either, because the bench is
 built with 4.
+
+mutants-5: the draw on the root clock gate
+------------------------------------------
+
+Commit db56206 stops the core clock at a root gate while the core is idle,
+and gates the AHB response, the budget request and the crossing's event
+registers. Run signoff-ci (``--only lock,design,bench,coverage,mutants``) on
+that commit drew a new set of 50 mutants::
+
+    all      pass  90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    control  pass  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The survivors are 0, 4 and 28 in the all draw and 94 and 105 in control
+logic. Mutants 0, 4 and 105 are the changes of mutants-3 under the same
+numbers. Mutant 28 is the change that mutants-3 drew as 27, the same line
+and bit, so ``28.patch`` is the same patch as ``27.patch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - check that fails
+   * - 0 (all)
+     - loader entry clock enable stuck at 1
+     - ``make unit-clocks``, new
+   * - 4 (all)
+     - ``scan_en`` stuck at 0 at the test enable of the budget hold gate
+     - ``make gate-activity``, as before
+   * - 28 (all)
+     - bit 14 of the budget stuck at 0 where the packer keeps a pending
+       budget
+     - none, the branch cannot be reached
+   * - 94 (control)
+     - enable of the AHB response gate stuck at 1
+     - ``make gate-activity``
+   * - 105 (control)
+     - the packer's ready update taken on a full beat instead of the last
+       beat
+     - none, as in mutants-4
+
+Mutant 0 no longer fails ``make gate-activity``. Its idle windows now find
+the core clock stopped at the root gate, so the loader's entry gate has no
+edge to pass whatever its enable. The mutant still clocks the entry
+registers on every core clock edge while the other units work, which the
+specification's power section rules out: a unit with no tile stops all of
+its clocks. ``make unit-clocks`` checks that rule with the probes of the
+gate activity testbench, bound to all 60 clock gates. It sends one workload
+tile and counts edges in three windows, each opened 64 cycles after the
+port event that starts it:
+
+==========================  ============================  ======  ==============================
+window                      from, to                      cycles  units that must pass no edge
+==========================  ============================  ======  ==============================
+the tile loads              first pixel beat, beat 1,008  2,459   lifting, maxima pass, coder,
+                                                                  packer, bank 1
+the tile is lifted          last pixel beat, 4,800 later  4,801   loader, maxima pass, coder,
+                                                                  packer, bank 1
+the tile is coded           first bitstream beat, last    14,267  loader, lifting, maxima pass,
+                                                                  bank 1
+==========================  ============================  ======  ==============================
+
+Lifting takes 5,659 cycles whatever the data, so the second window ends
+inside it. In every window the root gate must pass every ``clk`` edge, each
+silent gate must see edges at its input, and the gates of the working units
+must pass some, so that a window in the wrong place fails instead of passing
+with nothing to count. The run takes about 2 s. On mutant 0::
+
+    [65756.804 ns] ERROR unit_clocks_tb.dut.u_loader.u_gate_entry: 4801 edges
+    in 4801 clock cycles while the tile is lifted
+    [206858.100 ns] ERROR unit_clocks_tb.dut.u_loader.u_gate_entry: 14267 edges
+    in 14267 clock cycles while the tile is coded
+
+The enable of every other unit's main gate, forced to 1 one at a time in a
+copy of the RTL (loader core, lifting control, maxima pass, coder, packer
+port and bank request gates), fails the windows in which that unit has no
+tile in the same way.
+
+Mutant 94 fails the idle windows of ``make gate-activity``, since the
+response gate then passes every ``hclk`` edge::
+
+    [18702.748 ns] ERROR gate_activity_tb.dut.u_control.u_response_gate: 870
+    edges in 870 clock cycles while idle before the first tile
+
+Mutant 28 cannot change an output. The packer keeps a pending budget only
+when a tile starts while the last one is still leaving (``tile_start &&
+active && ended``), and that never happens: the sequencer releases the
+coding bank only after the tile's last beat has been taken, which is after
+the packer has cleared ``active``, and the next tile starts coding only after
+its maxima pass. A probe bound to the packer for this record (not kept)
+counted 51 tile starts over the twelve sign-off runs, none of them with
+``active`` high, and at least 1,080 cycles from ``active`` falling to the
+next start, with the committed vectors and with those of ``bench-budget``
+below. The coverage of signoff-ci lists ``lzc_packer.sv`` line 162 (elsif)
+and the pending operands of lines 170 and 171 as never taken.
+
+The twelve runs never write a budget with bit 14 set, so a budget that lost
+that bit on the path that is reached would pass them too. ``make
+bench-budget`` writes the vectors again under the build folder with every
+case at ``BUDGET`` 16,484 (``scripts/make_cases.py --budget``) and runs the
+workload run on them. Every workload tile is below 6,700 bytes and is sent
+whole. Bit 14 of the budget forced to 0 where a starting tile takes it
+(``lzc_packer.sv`` line 171, in a copy of the RTL) passes all twelve runs and
+fails this one, because every tile is then cut at 100 bytes::
+
+    [99477.9 ns] ERROR tile workload[0] beat 24 of 1664: got last 1 keep 1111
+    data d836601b, expected last 0 keep 1111 data d836601b
+
+On mutant 28 all twelve runs also pass with these vectors, as does the
+probe count above. The default output of the generator is unchanged, and
+``make cases`` leaves ``tests/cases`` as committed.
+
+``tests/mutants/checks.txt`` now lists 0 under ``unit-clocks`` and 94 under
+``gate-activity``, and 28 beside 27 and 105 as passing every check, which
+now includes ``bench-budget`` and ``unit-clocks``. The patches of 4 and 90
+applied only at an offset after db56206, and patch then left a backup file
+in the copy, on which ``make mutant-tests`` stopped. Both were written again
+at their new lines, and the script now refuses a patch that applies only at
+an offset or with fuzz.
+
+=============  ==========================  ==============================  ======================
+survivor       check                       on the mutant                   on the design
+=============  ==========================  ==============================  ======================
+0 (all)        ``make unit-clocks``        fail: 4,801 and 14,267 edges    pass
+4 (all)        ``make gate-activity``      fail: 0 of 11 edges passed      pass
+                                           with ``scan_en`` high
+28 (all)       none, see above             pass                            pass
+94 (control)   ``make gate-activity``      fail: 870 edges while idle      pass
+105 (control)  none, see mutants-4         pass                            pass
+=============  ==========================  ==============================  ======================
+
+``make mutant-tests`` passes with nine patches and 16 checks in about two
+minutes. The sign-off figures stay at 27 of 30 and 18 of 20, because the
+draw runs only the bench, and 0, 4 and 94 are caught by testbenches that
+reach inside the design. Sign-off was not run again for this record.

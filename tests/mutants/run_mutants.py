@@ -20,7 +20,7 @@ def bench_runs():
 
 
 def every_check():
-    return bench_runs() + ["reset-order", "gate-activity"]
+    return bench_runs() + ["bench-budget", "reset-order", "gate-activity", "unit-clocks"]
 
 
 def read_expectations(path):
@@ -43,7 +43,8 @@ def make_command(make, check, rtl, build):
     if check.startswith("bench-run:"):
         return [make, "--no-print-directory", "bench-run", f"BENCH_RUN={check.split(':', 1)[1]}",
                 f"BENCH_RTL={rtl}", f"TB_BUILD={build}"]
-    variable = {"gate-activity": "GATE_ACTIVITY_RTL", "reset-order": "RESET_ORDER_RTL"}.get(check)
+    variable = {"bench-budget": "BENCH_RTL", "gate-activity": "GATE_ACTIVITY_RTL",
+                "reset-order": "RESET_ORDER_RTL", "unit-clocks": "UNIT_CLOCKS_RTL"}.get(check)
     if variable is None:
         sys.exit(f"unknown check '{check}'")
     return [make, "--no-print-directory", check, f"{variable}={rtl}", f"TB_BUILD={build}"]
@@ -74,10 +75,14 @@ def make_copy(build, mutant):
     copy.mkdir(parents=True)
     shutil.copytree(ROOT / "rtl", copy / "rtl")
     patch = HERE / f"{mutant}.patch"
-    applied = subprocess.run(["patch", "--batch", "--forward", "-p1", "-d", str(copy), "-i", str(patch)],
-                             capture_output=True, text=True)
+    applied = subprocess.run(["patch", "--batch", "--forward", "--no-backup-if-mismatch", "-p1", "-d", str(copy),
+                              "-i", str(patch)], capture_output=True, text=True)
     if applied.returncode != 0:
         sys.exit(f"mutant {mutant}: {patch.name} does not apply:\n{applied.stdout}{applied.stderr}")
+
+    # A hunk placed at an offset or with fuzz means that the RTL moved under the patch
+    if "offset" in applied.stdout or "fuzz" in applied.stdout:
+        sys.exit(f"mutant {mutant}: {patch.name} no longer applies exactly, write it again:\n{applied.stdout}")
     changed = [p.name for p in sorted((copy / "rtl").iterdir())
                if p.read_bytes() != (ROOT / "rtl" / p.name).read_bytes()]
     if not changed:
