@@ -100,8 +100,8 @@ dict for {macro entry} $sram_taps {
 }
 
 # Build the trees
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-    -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_cells -sink_clustering_size $cts_cluster_size \
+    -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
 estimate_parasitics -placement
 
 # List the nets of the core clock's tree ahead of the unit gates, in the clock's own sense, with their latency

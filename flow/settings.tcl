@@ -100,7 +100,14 @@ set spare_tie_fanout 8
 # Clock tree, fan-out held to the library's limit of 8
 set clock_fanout_limit 8
 set cts_cluster_size $clock_fanout_limit
-set cts_buffer_distance 151.2
+
+# Name both families of tree cells, because the builder otherwise keeps to buffers alone on some placements, for a
+# third more clock power. 100 rows between buffers is the distance that the builder keeps over the logic strip.
+set cts_cells {
+    sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+}
+set cts_buffer_distance 378.0
 set cts_max_skew 0.15
 set cts_buffer_pattern sg13g2_buf_*
 set cts_inverter_pattern sg13g2_inv_*
