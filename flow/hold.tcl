@@ -9,7 +9,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # Time the extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_corner_parasitics $output_dir
 report_corners $output_dir hold routed
 set cells_before [llength [get_cells *]]
 
@@ -52,7 +52,7 @@ write_def $output_dir/aracari_lzc.def
 write_verilog $output_dir/aracari_lzc.v
 
 # Time the extracted wires again
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_corner_parasitics $output_dir
 report_corners $output_dir hold repaired
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area

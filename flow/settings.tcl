@@ -129,9 +129,11 @@ set route_end_iteration 64
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Hold repair on the routed layout
-# Sign-off's fast corner read hold 13 ps below the flow's nominal extraction in the release run release-2 (0.049
-# against 0.062 ns), so the repair aims 30 ps past the 0.1 ns target. It keeps 0.5 ns of setup at the slow corner
-# as the flow reads it, which sign-off reads about 0.7 ns better.
+# The stage extracts as sign-off does, with the kit LEF's resistance and the capacitance scaled to each corner. On
+# the binding hold path of the first layout with the root gate, that read 9 ps above sign-off, where the rules'
+# resistance and nominal capacitance had read 25 ps above. The repair aims 30 ps past the 0.1 ns target, and keeps
+# 0.5 ns of setup at the slow corner as the flow reads it.
+set corner_capacitance_scale {slow 1.12 fast 0.88}
 set routed_hold_margin 0.13
 set routed_setup_margin 0.5
 set routed_hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
