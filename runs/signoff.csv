@@ -8,17 +8,17 @@ aracari_lzc,bench_lanes,4
 aracari_lzc,bench_sustained_backlog,1
 aracari_lzc,bench_sustained_tile_cycles,33646
 aracari_lzc,bench_tile_cycles,15428
-aracari_lzc,cell_area_um2,373044
+aracari_lzc,cell_area_um2,368610
 aracari_lzc,core_area_um2,2.03399e+06
 aracari_lzc,die_area_um2,2.16e+06
 aracari_lzc,excepted_endpoints,108
 aracari_lzc,exceptions,12
-aracari_lzc,hold_slack_ns,0.114368
+aracari_lzc,hold_slack_ns,0.118352
 aracari_lzc,max_delays_ns,8.695
 aracari_lzc,period_ns,8.695
-aracari_lzc,power_mw,15.4243
-aracari_lzc,setup_slack_ns,1.17918
-aracari_lzc,synth_cells,13509
+aracari_lzc,power_mw,14.6933
+aracari_lzc,setup_slack_ns,1.67535
+aracari_lzc,synth_cells,13551
 aracari_lzc,tile_lane_cycles,61712
-aracari_lzc,timed_endpoints,19332
-aracari_lzc,wire_length_um,1.44514e+06
+aracari_lzc,timed_endpoints,19343
+aracari_lzc,wire_length_um,1.4379e+06
