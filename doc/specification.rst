@@ -358,7 +358,9 @@ Timing structures
   prefetched maxima. No SRAM output, operand isolation or clock-gate enable
   sits inside it.
 * Clock-gate enables come from registers computed a cycle ahead, because a
-  gate's clock pin arrives earlier than its registers' clock.
+  gate's clock pin arrives earlier than its registers' clock. The AHB-Lite
+  response gate is the one exception, described under power and clock
+  gating.
 * Paths that cross the macro column or run over about 600 um get a register
   at each end.
 
@@ -394,6 +396,21 @@ sampled as data, so a pulse shorter than two ``clk`` cycles may be missed.
 A fabric reset alone clears the registers of the control unit. The core goes
 on with the tiles that it holds, but takes no new tile until software sets
 ``RUN`` again, because the crossing's copy of ``RUN`` is cleared.
+
+The release of ``hresetn`` is timed as an AHB-Lite input, with a minimum
+input delay of 0 ns that counts from the mean ``hclk`` arrival over every
+``hclk`` register at each corner. The AHB-Lite port registers alone would
+move that mean by less than 2 ps. A fabric that releases ``hresetn`` from a
+register on ``hclk`` adds at least that register's clock-to-output delay,
+about 0.1 ns at the fast corner, so the 0 ns bound is conservative. The
+removal margin at the fast corner is set by the reset's buffer tree, which
+the timing repair of the placement and tree stages builds and which no step
+aims at. In release 1.1 that repair rebuilt the branch to
+``u_crossing.tile_event`` with two strong buffers where release 1.0 had six
+cells, and the branch's delay fell from 0.585 to 0.135 ns. Sign-off's
+removal slack there fell from 0.643 to 0.145 ns. The mean ``hclk`` arrival
+and the clock terms moved by 19 ps only. The margin therefore moves from
+layout to layout, and sign-off judges it at every release.
 
 Each domain's reset reaches the other domain only as data, through a
 two-flop synchronizer that the receiving domain's own reset does not clear,
@@ -434,13 +451,199 @@ framing error          to fabric   toggle, synchronizer, edge detect
 Power and clock gating
 ----------------------
 
-At least 90% of flops sit behind ``lzc_clock_gate`` (``sg13g2_slgcp_1``, its
-test enable from ``scan_en``). Gates are per unit and per pipeline stage, and
-a unit with no tile stops all of its clocks. The ungated flops are the gate
-enables themselves, the synchronizers and a few state bits of the sequencer
-and the control unit. Operand isolation holds the inputs of the lifting
-adders and the maxima comparators steady while they are idle, outside the
-coder's one-cycle loop.
+The core clock passes two levels of ``lzc_clock_gate`` (``sg13g2_slgcp_1``,
+its test enable from ``scan_en``). The root gate ``u_core_gate`` stands
+beside the ``clk`` pin and stops the core's whole tree while the core is
+idle. Behind it, gates per unit and per pipeline stage stop each unit
+between its own tiles, while the other units work. The fabric clock runs
+whenever the fabric does, so its registers sit behind gates of their own,
+which pass an edge only for a transfer or an event. Operand isolation holds
+the inputs of the lifting adders and the maxima comparators steady while
+they are idle, outside the coder's one-cycle loop.
+
+Root gate
+~~~~~~~~~
+
+The root gate's enable is the OR of three terms, each made of registers:
+
+=================  ==========================================  ================================================
+term               registers                                   high while
+=================  ==========================================  ================================================
+port clear         ``u_core_reset_sync.port_open``             a core reset clears the stream ports
+loader active      ``u_loader``: ``ready_q``, ``count``,       a beat is due, held or being written, or the
+                   ``bank_wr_en``, ``hold``, ``done_q``,       tile end or a framing error is being reported
+                   ``error_q``
+sequencer active   ``u_sequencer``: ``busy``, ``wake``         a bank holds a tile, and for one cycle after
+                                                               every change of the bank states
+=================  ==========================================  ================================================
+
+Every register behind the root gate changes only in a cycle in which one
+of these terms is high. The loader's registers follow its own term. The
+sequencer's bank states change on the loader's first write and its tile
+end, which the loader term covers, and on the done pulses of the lifting
+engine, the maxima pass, the coder and the packer. These units start only
+on a start pulse of the sequencer, which comes while a bank holds a tile,
+and each finishes before the sequencer frees its bank. The coder and the
+maxima pass clear their pipelines on the edge after their done pulse, and
+the packer drops ``tile_sent`` on the edge after the last beat. The
+sequencer's ``wake`` term holds the clock for exactly that edge. The budget
+and RUN reach the core through registers on the free clock, so software can
+write them at any time.
+
+A wake-up costs no cycle. Between tiles ``pix_tready`` waits for
+``pix_tvalid`` while the loader holds a bank grant. Its register,
+``ready_q``, runs on the free clock. It rises at edge n, and the loader term
+rises with it, so the root gate's latch is open in the low phase before edge
+n + 1, at which the first beat is taken. That is the same edge as with a
+free-running clock, and the same one-cycle wait for ``pix_tvalid`` that
+release 1.1 already had. Neither the sustained-rate run nor the first-tile
+latency bound of the testbench changed.
+
+The enable is timed at the root gate's clock pin, which the clock reaches
+about 1.5 ns before the registers that drive the enable. Its paths are
+short against the 8.695 ns period, and sign-off reads them in the gating
+checks. In scan shift ``scan_en`` opens the root gate and every gate behind
+it.
+
+Free-running registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Of 3,608 flops, 3,555 (98.5%) sit behind a gate. These 53 run on a free
+clock:
+
+================================================  =====  =====  ==============================================
+registers                                         clock  count  reason
+================================================  =====  =====  ==============================================
+``u_core_reset_sync``: ``sampled``, ``held``,      clk    7      reset synchronizer, which must see the reset
+``port_open``                                                    assert while the core clock is stopped
+``u_loader.ready_q``                              clk    1      ``pix_tready``, which wakes the core
+``u_sequencer.load_enable``                       clk    1      bank grant, which follows RUN at any time
+``u_crossing``: synchronizers of RUN, the budget  clk    8      two-flop synchronizers
+request, the fabric's reset state and its echo
+``u_crossing``: ``request_seen``,                 clk    2      edge detector of the budget request, which
+``budget_take``                                                  must see a request while the core is idle
+``u_crossing``: ``reset_seen``,                   clk    4      reset state of the crossing, sampled every
+``core_announce``, ``toggle_hold_n``,                            cycle
+``run_armed``
+``u_crossing``: synchronizers of the core's       hclk   10     two-flop synchronizers
+reset state, busy, the acknowledge and the two
+event toggles
+``u_crossing``: ``fabric_starting``,              hclk   8      reset state and event arming of the fabric
+``fabric_alive``, ``core_up_q``,                                 side, sampled every cycle
+``arm_delay``, ``events_armed``
+``u_crossing``: ``event_seen``, ``tile_event``,   hclk   4      edge detectors of the event toggles
+``framing_event``
+``u_crossing.run_hold``                           hclk   1      source register of the RUN synchronizer
+``u_control``: ``core_reset_q``,                  hclk   5      samples of the core's reset state and the
+``core_reset_seen``, ``core_reset_prev``,                        budget resend, taken every cycle
+``core_reset_event``, ``resend``
+``u_control``: ``ctrl_run``, ``irq``              hclk   2      RUN and the interrupt output, recomputed every
+                                                                 cycle from the reset state and the events
+================================================  =====  =====  ==============================================
+
+Three gates on the free clocks were added in release 1.2, each exactly
+equivalent to the registers it replaced. ``u_crossing.u_event_gate`` on
+``clk`` passes an edge to the tile and framing toggles while an event is due
+or the framing hold-off counts, because the hold-off can outlast the core
+clock. ``budget_request`` moved behind the existing budget hold gate on
+``hclk``. ``u_control.u_response_gate`` on ``hclk`` clocks the AHB-Lite
+response registers for a transfer and until each is back at its idle value,
+with a new flag, ``data_held``, for read data on ``ahb_hrdata``. Its enable
+contains the address-phase decode from the ports, which is an exception to
+the rule that gate enables come from registers. The slave must answer in the
+data phase, and the decode has more than 9 ns of the 20 ns period.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder is given both families of cells, the five buffers and the
+five inverters from drive 1 to 16, with clusters of 8 sinks (the library's
+fan-out limit) and 378 um (100 rows) between buffers. Release 1.0 had a
+tree of buffers alone and release 1.1 one of mostly inverters, with the same
+settings. The builder chooses between its buffer families alone and both
+families for the whole design, from the placement. The 21 spare flops of
+release 1.1, on gated clock nets, changed the placement enough to flip that
+choice. With only the spare flop taken out of the spare mix, or with the
+release 1.0 netlist at placement seeds 2 and 3, the choice flipped again.
+The buffers-only tree of release 1.0 drew a third more clock power. Naming
+both families makes the choice the design's and not the placement's.
+
+The buffer distance was 151.2 um, which the builder did not keep: it
+reported cells up to 356 um apart. At 378 um the tree keeps the distance
+and is shallower. On the release 1.2 placement, at the clock-tree stage:
+
+============================  =============  =============  ===========  ===========
+tree                          clk slow (ns)  clk fast (ns)  clock power  setup slack
+============================  =============  =============  ===========  ===========
+151.2 um, builder's choice    2.33 to 2.93   0.97 to 1.29   2.68 mW      0.31 ns
+151.2 um, buffers only        2.80 to 3.59   1.18 to 1.60   3.53 mW      -0.01 ns
+378 um, both families         1.78 to 2.11   0.76 to 0.96   2.15 mW      0.90 ns
+453.6 um, both families       1.67 to 2.13   0.70 to 0.96   2.06 mW      0.80 ns
+378 um, clusters of 6         1.75 to 2.08   0.74 to 1.03   2.19 mW      0.76 ns
+============================  =============  =============  ===========  ===========
+
+Clock arrival is given from the first to the last register, and the clock
+power at the typical corner with the timer's default activity, on the
+stage's placed wires. 378 um with clusters of 8 gives the smallest spread at
+both corners and the best setup, within 4% of the lowest clock power.
+
+Power by group
+~~~~~~~~~~~~~~
+
+Standard-cell power at the typical corner, from the routed netlist with its
+SPEF and the testbench's activity, split by clock domain and group
+(``make power``). Each figure is internal plus switching power, in mW,
+and leakage has its own row.
+Release 1.1 is the routed layout of commit a3dfa5a with the bench
+activity of its release run, and release 1.2 that of run release-4.
+
+==========================================  ======  ======  ======  ======  ======  ======
+group                                       1.1                     1.2
+------------------------------------------  ----------------------  ----------------------
+mW                                          full    half    idle    full    half    idle
+==========================================  ======  ======  ======  ======  ======  ======
+``clk`` tree ahead of every gate            1.394   1.394   1.394   0.136   0.136   0.136
+``clk`` gates on the free clock             0.169   0.133   0.093   0.009   0.008   0.005
+``clk`` tree from the root gate to the      --      --      --      0.781   0.598   0.000
+unit gates
+``clk`` unit and stage gates                --      --      --      0.166   0.107   0.000
+``clk`` branches behind the unit gates      2.186   1.128   0.000   2.106   1.058   0.000
+``clk`` registers behind a gate             7.446   3.807   0.000   7.482   3.833   0.000
+``clk`` registers on the free clock         0.172   0.171   0.172   0.120   0.118   0.117
+``clk`` combinational logic                 2.061   1.054   0.000   2.026   1.039   0.000
+``hclk`` tree ahead of every gate           0.180   0.180   0.180   0.097   0.097   0.097
+``hclk`` gates, branches and gated          0.003   0.003   0.003   0.004   0.004   0.004
+registers
+``hclk`` registers on the free clock        0.152   0.151   0.153   0.065   0.064   0.066
+``hclk`` combinational logic                0.000   0.000   0.000   0.000   0.000   0.000
+leakage, every cell                         0.005   0.005   0.005   0.005   0.005   0.005
+total                                       13.77   8.02    2.00    13.00   7.07    0.43
+==========================================  ======  ======  ======  ======  ======  ======
+
+In release 1.1 every ``clk`` gate stood on the free clock, so its row holds
+all 53 of them. The trees ahead of the gates run at the constraints' clock
+rates in every window, since no gate stops them.
+
+The ``clk`` tree ahead of every gate had 186 cells in 26 levels in release
+1.1. Levels 1 to 8 (9 cells) drew 0.068 mW, levels 9 to 17 (70 cells)
+0.397 mW and levels 18 to 26 (107 cells) 0.929 mW, in every window. In
+release 1.2 it has 20 cells in 15 levels, mostly a chain that brings the
+free-running registers to the latency of the gated ones: levels 1 to 5
+draw 0.047 mW, 6 to 10 0.015 mW and 11 to 15 0.074 mW. The ``hclk`` tree
+went from 48 cells in 17 levels to 25 in 9.
+
+At idle the whole clock network, gates included, drew 1.67 mW of the 2.00
+mW in release 1.1 and draws 0.24 mW of 0.43 mW in release 1.2. Every gate is
+closed then, so none of that is behind a gate. At full load 95.5% of the
+``clk`` network's power lies behind a gate in release 1.2, against 58.3% in
+release 1.1.
+
+Release 1.1 left the idle ratio 0.5 points under its limit. The split
+placed 1.57 mW of its 2.00 mW idle power in the trees ahead of the gates
+and 0.33 mW in the free-running registers, so the root gate stops the tree
+at its root, and the registers that had an enable moved behind gates. The
+figures of both releases are standard-cell power alone, by the method of
+release 1.1, with the same testbench runs and windows.
 
 Scan
 ----
@@ -586,6 +789,11 @@ density was lowered from 0.62 to 0.58, and the low-density strip along the
 macro column was extended 60 um into each channel, because the first global
 route of the changed design overflowed at the bank 0 channel's mouth and in
 the lifting engine's buffer.
+
+Release 1.2 changed the RTL once more, for the idle power that the power
+report of release 1.1 showed: the root gate of the core clock and three
+gates on the free clocks, with the power section's reasons. Synthesis then
+gives 13,551 cells, and the outline is unchanged.
 
 Pins on the west edge are on Metal3, in the hub's port order from south to
 north: the pixel stream, the bitstream, the AHB-Lite slave and the
