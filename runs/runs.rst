@@ -361,3 +361,73 @@ is in the file that the last column names.
      - 0
      - SIGNOFF PASS at the release bars, own checks pass; release 1.1
      - ``release_1_1.rst``
+   * - mutants-5
+     - db56206
+     - bench, coverage and mutants, with the root gate
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 27 of 30, 18 of 20
+     - ``mutants.rst``
+   * - signoff-timing-1
+     - db56206
+     - sign-off timing alone: root gate, release 1.1 tree settings
+     - +1.091
+     - 0
+     - +0.110
+     - 0
+     - --
+     - setup under the release floor of 1.10 ns
+     - ``release_1_2.rst``
+   * - cts-trials
+     - db56206 placement
+     - clock tree stage, nine trials of cells, distance and cluster size
+     - +0.311 to +0.904 (flow)
+     - 0
+     - +0.100 (flow)
+     - --
+     - --
+     - 378 um with both cell families chosen
+     - ``release_1_2.rst``
+   * - signoff-timing-2
+     - 137c5a5
+     - sign-off timing alone: both cell families, 378 um
+     - +1.676
+     - 0
+     - +0.110
+     - 0
+     - --
+     - passed
+     - ``release_1_2.rst``
+   * - signoff-timing-3
+     - 152bf07
+     - sign-off timing alone: routed hold with sign-off's extraction
+     - +1.675
+     - 0
+     - +0.118
+     - 0
+     - --
+     - passed
+     - ``release_1_2.rst``
+   * - signoff-record-3
+     - 152bf07
+     - whole sign-off, ``--record``
+     - +1.675
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - SIGNOFF PASS, record renewed
+     - ``release_1_2.rst``
+   * - release-4
+     - e183a11
+     - make signoff, clean checkout, ``--release``
+     - +1.675
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - SIGNOFF PASS at the release bars, own checks pass; release 1.2
+     - ``release_1_2.rst``
