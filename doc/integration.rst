@@ -5,8 +5,8 @@ Aracari-LZC is delivered as one hard macro, ``aracari_lzc``, for the camera
 SoC's top level in IHP SG13G2. This page tells you what the macro needs
 from the chip and what its views contain. The port behaviour is in the
 interface specification, and the floorplan and clocking in the
-specification. Every figure on this page comes from release 1.1 and its
-release run, release-3 (the run record of release 1.1 gives the commit, the
+specification. Every figure on this page comes from release 1.2 and its
+release run, release-4 (the run record of release 1.2 gives the commit, the
 reports and the SHA-256 of each view).
 
 Views
@@ -72,23 +72,23 @@ registers. Each file names the register whose clock pin lies nearest that
 mean at its corner (``-reference_pin``), as sign-off chooses it. The choice
 differs between the corners, and the clock path that the chosen register
 shares with a port register moves that port's hold by up to 45 ps, so use
-each file with its own corner's libraries only. At release 1.1 the means
+each file with its own corner's libraries only. At release 1.2 the means
 are:
 
 =======  ===============  =============  ===============
 clock    slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 =======  ===============  =============  ===============
-clk      2.828 ns         1.722 ns       1.105 ns
-hclk     1.168 ns         0.745 ns       0.511 ns
+clk      1.926 ns         1.209 ns       0.810 ns
+hclk     0.948 ns         0.597 ns       0.408 ns
 =======  ===============  =============  ===============
 
 These are the insertion delays from the clock pin, with sign-off's
 extraction (maximum RC at the slow corner, minimum at the fast one). The
 SDC files quote the same means with the hand-off SPEF, which has nominal RC
-(2.698 ns for ``clk`` at the slow corner). The block's port
-registers lie within 0.147 ns of the mean of ``clk`` and 0.029 ns of the
+(1.835 ns for ``clk`` at the slow corner). The block's port
+registers lie within 0.080 ns of the mean of ``clk`` and 0.021 ns of the
 mean of ``hclk`` at every corner. Your clock tree must therefore treat the
-block's ``clk`` pin as a sink with 2.828 ns (slow) and 1.105 ns (fast) of
+block's ``clk`` pin as a sink with 1.926 ns (slow) and 0.810 ns (fast) of
 insertion delay, and balance the image hub's stream registers against that
 arrival, not against the pin. The budgets leave nothing for skew between
 the hub and the block. Any difference comes out of the hub's share of the
@@ -132,7 +132,7 @@ therefore take their supply from the same TopMetal1 stripes, and need
 nothing of their own from the chip.
 
 The specification allows 3% of static drop a rail in all. Sign-off
-measured 0.099% on VDD and 0.106% on VSS (1.28 mV) inside the block, with
+measured 0.082% on VDD and 0.109% on VSS (1.31 mV) inside the block, with
 the TopMetal1 pins as ideal supplies. Nearly the whole budget is yours, but
 your strap pitch sets the real figure.
 
@@ -142,13 +142,16 @@ the testbench's activity (``aracari_lzc.power.rpt``):
 ==========  ==================  ===========
 window      standard cells      SRAMs
 ==========  ==================  ===========
-full load   13.77 mW            4.59 mW
-half load   8.02 mW (58.3%)     1.85 mW
-idle        2.00 mW (14.5%)     0.002 mW
+full load   13.00 mW            4.59 mW
+half load   7.07 mW (54.4%)     1.73 mW
+idle        0.43 mW (3.3%)      0.002 mW
 ==========  ==================  ===========
 
 The idle and half-load ratios count standard cells alone, against limits of
-15% and 60% of full load. The activity comes from simulation without cell
+15% and 60% of full load. While the core is idle a root gate inside the
+block stops its clock, and the first pixel beat starts it again at the edge
+that takes the beat, so nothing of this shows at the ports. The report
+also splits the power of each window by clock domain and group. The activity comes from simulation without cell
 delays, so glitch power is left out. The report lists the bench runs, their
 windows and what else the method leaves out.
 
@@ -158,15 +161,18 @@ Clocks and resets
 ========  ===========  ===================================================
 port      period       notes
 ========  ===========  ===================================================
-clk       8.695 ns     core; insertion delay 2.828 ns at the slow corner
-                       and 1.105 ns at the fast one
+clk       8.695 ns     core; insertion delay 1.926 ns at the slow corner
+                       and 0.810 ns at the fast one
 hclk      20 ns        fabric, asynchronous to clk; insertion delay
-                       1.168 ns slow and 0.511 ns fast
+                       0.948 ns slow and 0.408 ns fast
 rst_n     --           asserted at any time and sampled by the block's own
                        synchronizer, so it takes effect on clk edges; hold
                        it low for at least two clk cycles with clk running
 hresetn   --           must be released on an hclk edge, as AHB-Lite
-                       defines it; it is timed with a 10 ns input budget
+                       defines it; it is timed with the AHB-Lite input
+                       budget of 0 ns minimum and 10 ns maximum, from
+                       the mean hclk arrival, and its removal margin at
+                       the fast corner is 0.290 ns
 ========  ===========  ===================================================
 
 Scan
@@ -174,7 +180,7 @@ Scan
 
 Every flop is a scan flop on one of eight chains, ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 5 are on clk with 495 flops each, chain 6 on
-clk with 492, and chain 7 on hclk with 124. A full load or unload therefore
+clk with 492, and chain 7 on hclk with 125. A full load or unload therefore
 takes 495 shift cycles. For shift, hold ``scan_en`` and ``scan_mode`` at 1
 and both resets at 1, and give both clock ports a clock of at most 25 MHz.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight
@@ -186,7 +192,7 @@ chain.
 The scan inputs reach their first flop through one input buffer, and their
 budgets count from the mean clock arrival, so your scan driver should not
 launch its data earlier than that arrival. The thinnest hold margin of the
-block, 0.114 ns at the fast corner, lies inside it, between two chain
+block, 0.118 ns at the fast corner, lies inside it, between two chain
 neighbours.
 
 Spare cells

@@ -7,9 +7,10 @@ three levels of reversible 5/3 lifting in place, codes the coefficients bit
 plane by bit plane without lists, and sends each tile on a 32-bit AXI4-Stream
 port, truncated at a programmed byte budget. An AHB-Lite slave on the 50 MHz
 fabric clock holds the budget, start, status and interrupt. The core clock
-runs at 115 MHz. The block has six SRAM macros and, at four lanes, 13,509
-synthesized standard cells, with 252 spare cells for metal-only changes.
-Release 1.1 is signed off; the hand-off views are built by `make`.
+runs at 115 MHz, and a root clock gate stops it while the core is idle. The
+block has six SRAM macros and, at four lanes, 13,551 synthesized standard
+cells, with 252 spare cells for metal-only changes. Release 1.2 is signed
+off; the hand-off views are built by `make`.
 
 ![Routed layout](runs/route.png)
 
@@ -19,72 +20,77 @@ scan on the south edge.
 
 ## Targets and results
 
-Figures are from release 1.1 (commit a3dfa5a) and its release run,
-release-3, which is `make signoff` from a clean checkout: the sign-off
+Figures are from release 1.2 (commit e183a11) and its release run,
+release-4, which is `make signoff` from a clean checkout: the sign-off
 command at the release bars, then the project's own checks
-(`runs/release_1_1.rst`). Sign-off extracts its own parasitics, with maximum
-RC at the slow corner and minimum RC at the fast one, and 5% OCV. The run
-record also gives the margin of every judged class.
+(`runs/release_1_2.rst`). Sign-off extracts its own parasitics, with maximum
+RC at the slow corner and minimum RC at the fast one, and 5% OCV. Power
+figures come from `make power` at the typical corner with the bench's
+activity. The run record also gives the margin of every judged class.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock 115 MHz, setup, slow_1p08V_125C | slack >= 0 (at least +1.10 ns for release 1.1) | +1.179 ns |
-| Setup, fast_1p32V_m40C | slack >= 0 | +3.353 ns |
-| Hold, fast_1p32V_m40C (50 ps uncertainty), func and shift | slack >= 0 (at least +0.100 ns for release 1.1) | +0.114 ns |
+| Core clock 115 MHz, setup, slow_1p08V_125C | slack >= 0 (at least +1.10 ns for release 1.2) | +1.675 ns |
+| Setup, fast_1p32V_m40C | slack >= 0 | +3.432 ns |
+| Hold, fast_1p32V_m40C (50 ps uncertainty), func and shift | slack >= 0 (at least +0.100 ns for release 1.2) | +0.118 ns |
 | Hold, slow_1p08V_125C | slack >= 0 | +0.326 ns |
-| Scan shift mode, 25 MHz, worst setup | slack >= 0 | +7.726 ns |
+| Scan shift mode, 25 MHz, worst setup | slack >= 0 | +7.639 ns |
 | Fabric clock 50 MHz, crossings bounded | at most 8.695 ns | all bounded, none missed |
-| I/O budgets (3.5, 3.9 and 10 ns), port register skew | at most 0.5 ns | met, skew 0.147 ns |
+| I/O budgets (3.5, 3.9 and 10 ns), port register skew | at most 0.5 ns | met, skew 0.080 ns |
 | Throughput, 4 lanes | at most 16,384 cycles a tile | 15,428 cycles (bench `workload`) |
 | Imager rate, 14 Mpixel/s offered evenly | no stall of the hub | 1 beat queued at most, 33,646 cycles a tile (bench `sustained`) |
 | Lanes | 2 to 4 | 4 |
-| Cells | planned 31,000, corrected to the synthesized count | 13,509 synthesized |
+| Cells | planned 31,000, corrected to the synthesized count | 13,551 synthesized |
 | Outline | 3:2, long edge west, 54%, at most 2,160,000 um2 | 1,200 x 1,800 um, 53.7% at placement |
-| Flops behind clock gates | at least 90% | 97.1% |
-| Idle power, standard cells | at most 15% of full load | 14.5% (2.00 of 13.77 mW) |
-| Half-load power, standard cells | at most 60% of full load | 58.3% (8.02 of 13.77 mW) |
-| Static IR drop | 3% a rail | 0.099% VDD, 0.106% VSS (pins as ideal supplies) |
+| Flops behind clock gates | at least 90% | 98.5% (3,555 of 3,608) |
+| Idle power, standard cells | at most 15% of full load (at most 1.00 mW for release 1.2) | 3.3% (0.43 of 13.00 mW) |
+| Half-load power, standard cells | at most 60% of full load (at most 56% for release 1.2) | 54.4% (7.07 of 13.00 mW) |
+| Full-load power, standard cells | at most 13.77 mW for release 1.2 | 13.00 mW |
+| Static IR drop | 3% a rail | 0.082% VDD, 0.109% VSS (pins as ideal supplies) |
 | Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | as limited |
 | DRC, LVS, antennas, router rules | clean | 0, clean, 0, 0 |
 | Equivalence, netlist to RTL | proved | proved |
-| Coverage | 90% of lines and branches | 99.6% and 98.1% |
+| Coverage | 90% of lines and branches | 99.6% and 98.2% |
 | Mutants caught, own bench alone | 85% of 30, 70% of 20 in control | 90%, 90% |
-| Spare cells | 1 to 2% of the logic cells, for metal-only changes | 252 in 21 clusters (1.87%), 84 tie cells |
+| Spare cells | 1 to 2% of the logic cells, for metal-only changes | 252 in 21 clusters (1.86%), 84 tie cells |
 | Scan chains | 8, no clock mixed | 8 (7 on clk, 1 on hclk), all shift |
 
 ## Status
 
-Release 1.1 is commit a3dfa5a (tag v1.1). Its release run, release-3,
-rebuilt the layout and every hand-off view from a clean checkout in
-25 min 2 s and ended with SIGNOFF PASS at the release bars: 30 checks
-passed, nothing was open, and frozen, rebuilt, levels and faults had
-nothing to judge. Its figures lie within 2% of the record in
-`runs/signoff.csv`, which was renewed for this release. The project's own
-checks passed on the same final netlist: the floorplan and scan targets,
-the gating share, the spare cells, the four-state reset check, the scan
-shift through all eight chains, the reset-order testbench and the power
-ratios. `signoff/pending` is empty.
+Release 1.2 is commit e183a11. Its release run, release-4, rebuilt the
+layout and every hand-off view from a clean checkout in 27 min 19 s and
+ended with SIGNOFF PASS at the release bars: 30 checks passed, nothing was
+open, and frozen, rebuilt, levels and faults had nothing to judge. Its
+figures lie within 2% of the record in `runs/signoff.csv`, which was
+renewed for this release. The project's own checks passed on the same final
+netlist: the floorplan and scan targets, the gating share, the spare cells,
+the four-state reset check, the scan shift through all eight chains, the
+reset-order testbench and the power ratios with the release bars.
+`signoff/pending` is empty. Releases are named by their commits: release
+1.2 is e183a11, release 1.1 a3dfa5a and release 1.0 f166edd.
 
-Release 1.1 changes the layout, not the RTL:
+Release 1.2 lowers the idle power:
 
-- 252 spare cells in 21 clusters, inputs on tie cells and outputs open,
-  placed after global placement over the logic strip, in the macro
-  column's gaps and beside the control unit, packer, sequencer and coder.
-  The specification's floorplan section gives the plan and the integration
-  notes the count of each kind.
-- A hold repair on the routed layout, with extracted wires, as a stage of
-  its own (`flow/hold.tcl`). Hold at the fast corner went from 0.049 to
-  0.114 ns.
-- A Metal1 keep-out around each macro, because the router ran a wire too
-  close to the maxima macro's wide Metal1 edge, which only the kit's DRC
-  deck saw.
-- The hand-off constraints come one file a mode and corner, each with the
-  register that sign-off chooses for the mean clock arrival at that corner.
-- Better tests for the mutants that survived release 1.0: sign-off now
-  catches 18 of 20 in control logic, and the project's white-box benches
-  catch three more (`runs/mutants.rst`).
+- A root gate beside the `clk` pin stops the core's whole clock tree while
+  the core is idle, and wakes it with no lost cycle on the first pixel beat.
+  The AHB-Lite response registers, the crossing's event registers and the
+  budget request moved behind gates too. Idle standard-cell power fell from
+  2.00 to 0.43 mW. The specification's power section gives the argument,
+  the registers that stay on free clocks and the power of each group before
+  and after.
+- The clock tree builder is given both families of cells and a buffer
+  distance that it keeps. Release 1.1's change from buffers to inverters
+  came from the placement that the spare cells changed, not from a setting.
+  Setup at the slow corner rose from 1.179 to 1.675 ns.
+- The routed hold stage extracts the wires as sign-off does, with the kit
+  LEF's resistance and each corner's capacitance, so that it pads the scan
+  paths between gated branches that it used to read 25 ps high.
+- The testbench is unchanged. Two benches outside it hold each unit's
+  gates stopped while the unit has no tile (`make unit-clocks`) and run the
+  workload with a budget of bit 14 (`make bench-budget`).
 
-Release 1.0 was commit f166edd; `runs/release_1_0.rst` keeps its record.
+Release 1.1 is commit a3dfa5a and release 1.0 commit f166edd;
+`runs/release_1_1.rst` and `runs/release_1_0.rst` keep their records.
 The hand-off views are built by `make` into `build/flow/handoff/`: GDS,
 abstract LEF, Liberty for the slow and fast corners, netlist, SPEF,
 stand-alone SDC for the `func` and `shift` modes at each corner, and the
@@ -92,10 +98,9 @@ power report. `doc/integration.rst` describes them, and the run record gives
 the SHA-256 of each.
 
 The RTL was frozen at 52f9f76. Four changes followed, each for a case of the
-second review in the design review, and the outline stayed as it was:
-lifting columns before rows as JPEG 2000 does, a core reset sequenced on
-`clk` edges, a crossing in which no reset clears the other domain's
-registers, and banks that load while the other bank is lifted.
+second review in the design review, and the clock gating of release 1.2,
+reviewed as the design review's last section says. The outline stayed as it
+was.
 
 Left open or unchecked, as plain statements:
 
@@ -105,24 +110,22 @@ Left open or unchecked, as plain statements:
 - The Liberty models leave out the through- and to-exceptions of the
   constraints and the shift mode. In this block that touches no port arc,
   but `rst_n` appears with a plain setup check.
-- The power ratios rest on one workload of four noise tiles and on activity
+- The power figures rest on one workload of four noise tiles and on activity
   without cell delays, so glitch power is left out. The SRAM views are read
   without their read-data arcs, so that the read-data nets take the
   simulated activity, and those nets start with zero slew.
-- The idle ratio has 0.5 points of margin. The clock trunks ahead of the 57
-  clock gates and the flops that no gate serves run at full rate at idle.
-- Hold at the fast corner has 14 ps above the release target of 0.1 ns, on
-  a scan shift path between two lifting registers on different gated
-  branches, which sign-off reads 16 ps below the flow.
+- Hold at the fast corner has 18 ps above the release floor of 0.1 ns, on
+  a scan shift path between two lifting registers behind different gates,
+  which sign-off reads 12 ps below the flow. That gap was not traced.
 - Sign-off's DRC ran without the deck's extra rules, and does not check
   metal density.
 - No ECO has used the spare cells yet.
-- Five mutants survive sign-off's bench. Three of them (0, 4, 104) are
-  caught by the project's white-box benches, and two (27, 105) change no
+- Five mutants survive sign-off's bench. Three of them (0, 4, 94) are
+  caught by the project's own benches, and two (28, 105) change no
   reachable behaviour; `runs/mutants.rst` gives the reasons.
-- The clock tree builder now builds the trees mostly of inverters, which cut
-  the workload's clock power from 4.40 to 3.45 mW. The clock settings did
-  not change, and the cause was not traced.
+- The root gate rests on the argument in the specification and on the
+  benches; no formal proof that it changes nothing at the ports is part of
+  the release run.
 
 ## Building
 
@@ -132,7 +135,7 @@ pytest, and the machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | Everything CI runs: model and script tests, sign-off's source checks (lock, design, bench, coverage, mutants), synthesis and placement, equivalence, sign-off's early checks, the floorplan, gating, spare-cell, reset, scan, reset-order and clock-gate checks, and each surviving mutant against its check |
+| `make test` | Everything CI runs: model and script tests, sign-off's source checks (lock, design, bench, coverage, mutants), synthesis and placement, equivalence, sign-off's early checks, the floorplan, gating, spare-cell, reset, scan, reset-order, clock-gate, unit-clock and budget checks, and each surviving mutant against its check |
 | `make` | The layout to GDS, with the hold repair on the routed layout, and the hand-off views in `build/flow/handoff/`: GDS, abstract LEF, Liberty for the slow and fast corners, netlist, SPEF, stand-alone SDC for each mode and corner (read back in the timer), and the power report |
 | `make signoff` | The above, the sign-off command at the release bars on the finished layout, the project's own checks and the power ratios, then the margin table in `build/signoff/margins.rst` |
 | `make signoff-record` | The sign-off command without the release bars, renewing `runs/signoff.csv` |
@@ -140,6 +143,9 @@ pytest, and the machine's `signoff` command, which is the project's sign-off.
 | `make bench` | The bench runs in the simulator |
 | `make spares` | The spare cells of a netlist against their plan |
 | `make gate-activity` | Every clock gate of the RTL stopped at idle and open with `scan_en` high |
+| `make unit-clocks` | Each unit's clock gates stopped while that unit has no tile and the others work |
+| `make bench-budget` | The workload run with a budget that has bit 14 set |
+| `make power` | Standard-cell power of the three bench windows by clock domain and group, judged against the ratios and the release bars |
 | `make mutant-tests` | Each survivor of the mutation draw, patched into a copy of the RTL, against its check |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the model |
 
@@ -153,7 +159,7 @@ pytest, and the machine's `signoff` command, which is the project's sign-off.
 | `model/` | reference model and decoder |
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level testbench, reset, reset-order, clock-gate, scan shift and power benches |
-| `tests/` | model and script tests, bench vectors (`tests/cases/`), survivor patches (`tests/mutants/`) |
+| `tests/` | model and script tests, bench vectors (`tests/cases/`), the unit clock bench (`tests/gating/`), survivor patches (`tests/mutants/`) |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, scan, placement, spare cells, clock tree, routing, routed hold repair, finish and hand-off scripts, settings, pin order |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
