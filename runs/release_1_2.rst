@@ -163,8 +163,11 @@ engine, where the flow reads 0.131 ns::
     library hold time                                       -0.0986    0.8006
     slack                                                              0.1184
 
-The capture clock comes 124 ps after the launch clock. The remaining 12 ps
-between the two readings were not traced further.
+The capture clock comes 124 ps after the launch clock. Of the 12 ps
+between the two readings, sign-off puts 15 ps more on the launch clock and
+27 ps more on the capture clock, spread over the stages after the common
+trunk at 1 to 4 ps a stage. Their cause inside the two extractions was not
+traced further.
 
 Removal
 -------
@@ -362,4 +365,5 @@ Not checked here
 * No ECO has used the spare cells yet.
 * The Liberty models leave out the shift mode and the ``-to`` exceptions,
   as the integration notes say.
-* The 12 ps between the flow's and sign-off's hold readings were not traced.
+* The 12 ps between the flow's and sign-off's hold readings were traced to
+  the clock stages, not to a cause in the extractions.
