@@ -116,7 +116,9 @@ Left open or unchecked, as plain statements:
   simulated activity, and those nets start with zero slew.
 - Hold at the fast corner has 18 ps above the release floor of 0.1 ns, on
   a scan shift path between two lifting registers behind different gates,
-  which sign-off reads 12 ps below the flow. That gap was not traced.
+  which sign-off reads 12 ps below the flow. The gap lies in the clock
+  stages after the common trunk, and its cause in the two extractions was
+  not traced.
 - Sign-off's DRC ran without the deck's extra rules, and does not check
   metal density.
 - No ECO has used the spare cells yet.
