@@ -146,3 +146,32 @@ unit-clocks:
 .PHONY: mutant-tests
 mutant-tests:
 	$(PYTHON) tests/mutants/run_mutants.py --build $(BUILD)/tb-mutants --make "$(MAKE)"
+
+# Lockstep runs of the RTL against release 1.1's, with every output compared in every cycle: random
+# traffic, stalls, idle gaps, resets of either domain in mid-traffic and scan phases, and in the last
+# run core reset pulses shorter than a clk cycle in scan mode
+LOCKSTEP_COMMIT := a3dfa5a
+LOCKSTEP_BUILD := $(BUILD)/lockstep
+LOCKSTEP_CYCLES := 3000000
+LOCKSTEP_RUNS := 13:+scan_phases=1:+idle_every=2:+stall_rate=3:+reset_every=230000 \
+	14:+scan_phases=0:+idle_every=3:+stall_rate=5:+reset_every=240000 \
+	21:+short_pulse=1:+scan_phases=1:+idle_every=2:+stall_rate=3:+reset_every=230000
+
+.PHONY: lockstep
+lockstep:
+	@rm -rf $(LOCKSTEP_BUILD)
+	@mkdir -p $(LOCKSTEP_BUILD)
+	@$(PYTHON) tests/gating/make_reference.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP_BUILD)/reference
+	@grep -v -e '_tb.sv$$' tb/bench.f > $(LOCKSTEP_BUILD)/lockstep.f
+	@cat $(LOCKSTEP_BUILD)/reference/files.f >> $(LOCKSTEP_BUILD)/lockstep.f
+	@echo tests/gating/lockstep_tb.sv >> $(LOCKSTEP_BUILD)/lockstep.f
+	@echo $(LOCKSTEP_RUNS) | tr ' ' '\n' | xargs -P 3 -I {} sh -c ' \
+	  seed=$$(echo "{}" | cut -d: -f1); args=$$(echo "{}" | cut -d: -f2- | tr ":" " "); \
+	  log=$(LOCKSTEP_BUILD)/seed-$$seed.log; \
+	  poppy sim -f $(LOCKSTEP_BUILD)/lockstep.f --top lockstep_tb --threads 1 --build-threads 1 \
+	    --cache $(LOCKSTEP_BUILD)/cache-$$seed +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) $$args > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "lockstep: PASS, ports equal in every cycle" $$log; then result=PASS; else result=FAIL; fi; \
+	  echo "lockstep: seed $$seed $$result, see $$log" | tee -a $(LOCKSTEP_BUILD)/summary.txt'
+	@if grep -q FAIL $(LOCKSTEP_BUILD)/summary.txt || [ $$(grep -c PASS $(LOCKSTEP_BUILD)/summary.txt) -ne 3 ]; then \
+	  echo "lockstep: FAIL"; exit 1; else echo "lockstep: PASS"; fi
