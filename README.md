@@ -137,7 +137,7 @@ pytest, and the machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | Everything CI runs: model and script tests, sign-off's source checks (lock, design, bench, coverage, mutants), synthesis and placement, equivalence, sign-off's early checks, the floorplan, gating, spare-cell, reset, scan, reset-order, clock-gate, unit-clock and budget checks, and each surviving mutant against its check |
+| `make test` | Everything CI runs: model and script tests, sign-off's source checks (lock, design, bench, coverage, mutants), synthesis and placement, equivalence, sign-off's early checks, the floorplan, gating, spare-cell, reset, scan, reset-order, clock-gate, unit-clock, budget and lockstep checks, and each surviving mutant against its check |
 | `make` | The layout to GDS, with the hold repair on the routed layout, and the hand-off views in `build/flow/handoff/`: GDS, abstract LEF, Liberty for the slow and fast corners, netlist, SPEF, stand-alone SDC for each mode and corner (read back in the timer), and the power report |
 | `make signoff` | The above, the sign-off command at the release bars on the finished layout, the project's own checks and the power ratios, then the margin table in `build/signoff/margins.rst` |
 | `make signoff-record` | The sign-off command without the release bars, renewing `runs/signoff.csv` |
@@ -147,6 +147,7 @@ pytest, and the machine's `signoff` command, which is the project's sign-off.
 | `make gate-activity` | Every clock gate of the RTL stopped at idle and open with `scan_en` high |
 | `make unit-clocks` | Each unit's clock gates stopped while that unit has no tile and the others work |
 | `make bench-budget` | The workload run with a budget that has bit 14 set |
+| `make lockstep` | The RTL and release 1.1's RTL side by side on the same random traffic, every output compared in every cycle |
 | `make power` | Standard-cell power of the three bench windows by clock domain and group, judged against the ratios and the release bars |
 | `make mutant-tests` | Each survivor of the mutation draw, patched into a copy of the RTL, against its check |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the model |
@@ -161,7 +162,7 @@ pytest, and the machine's `signoff` command, which is the project's sign-off.
 | `model/` | reference model and decoder |
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level testbench, reset, reset-order, clock-gate, scan shift and power benches |
-| `tests/` | model and script tests, bench vectors (`tests/cases/`), the unit clock bench (`tests/gating/`), survivor patches (`tests/mutants/`) |
+| `tests/` | model and script tests, bench vectors (`tests/cases/`), the unit clock and lockstep benches (`tests/gating/`), survivor patches (`tests/mutants/`) |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, scan, placement, spare cells, clock tree, routing, routed hold repair, finish and hand-off scripts, settings, pin order |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
