@@ -217,3 +217,57 @@ again. The RTL changes came after the RTL freeze and keep the outline.
      - Bench ``sustained``: beats offered evenly at 14 Mpixel/s over six
        tiles, at most 2 beats queued at the hub (1 measured, 33,646
        cycles between tiles).
+
+Review of the clock gating
+--------------------------
+
+The clock gating of release 1.2 changes the clocking plan, so it was
+reviewed before the release by a reviewer who had no part in the change and
+worked from the requirements, the plan and the changed RTL. The review ran
+the changed RTL and release 1.1's side by side on the same random traffic,
+with every output compared in every cycle: tiles cut at the budget,
+bitstream stalls, framing errors, resets of either domain in mid-traffic,
+budget and RUN writes while the core clock is stopped, and scan phases. It
+also put each new gate to the equivalence checker against a copy with that
+gate's enable tied high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 6 26 26 24
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 15
+     - A beat left at the bitstream port after a short reset in scan mode
+       is never taken off
+     - low
+     - With ``scan_mode`` high the reset ports act directly. A core reset
+       pulse that covers no ``clk`` edge, while a beat waits with
+       ``bs_tready`` low, resets the sequencer and the packer's tile state
+       but clears no port register, because they are cleared only on an
+       edge. The root gate then stops with ``bs_tvalid`` high, and when the
+       hub raises ``bs_tready`` the beat stays on the port, where release
+       1.1 dropped ``bs_tvalid`` on the next edge. The lockstep run at seed
+       21 differs at ``clk`` cycle 2,974,898.
+     - ``bs_tvalid`` joins the root gate's enable, so a waiting beat keeps
+       the core clock until the hub takes it. The functional mode was not
+       affected, since its reset sequencer clears the port on an edge.
+     - ``make lockstep``: seeds 13, 14 and 21, 3,000,000 ``clk`` cycles
+       each, against the RTL of release 1.1; seed 21 gives core reset
+       pulses shorter than a ``clk`` cycle in scan mode.
+
+In the same review the equivalence checker proved the crossing's event gate
+and the budget request gate equal to the ungated registers. For the root
+gate and the AHB-Lite response gate it found no relation between the
+registers within budgets of 39 to 51 minutes, so neither is proved, and a
+bounded proof of the root gate had not finished when the release was made.
+Eight lockstep runs of 8,000,000 ``clk`` cycles on the changed RTL passed.
+With the root enable's ``busy`` term, its ``ready_q`` term or its port clear
+term removed, the ports differed in at least one run. With the loader's
+``done_q`` and ``error_q`` or the sequencer's ``wake`` removed, no run
+differed. Those terms are kept, because the argument of the specification
+needs them and the runs do not prove them redundant.
