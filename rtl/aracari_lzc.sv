@@ -156,9 +156,9 @@ module aracari_lzc #(
   );
 
   // Stop the core clock while the core is idle. Every register behind the gate
-  // changes only while a term is high, and bs_tvalid lets a waiting beat finish
-  // after a short reset in scan mode. pix_tready runs free, so a beat's edge passes.
-  assign core_wake = port_clear | loader_active | sequencer_active | bs_tvalid;
+  // changes only while one of these terms is high. pix_tready runs on the free
+  // clock and raises loader_active with itself, so a beat's own edge passes.
+  assign core_wake = port_clear | loader_active | sequencer_active;
 
   lzc_clock_gate u_core_gate (
     .clk         (clk),
