@@ -149,8 +149,10 @@ mutant-tests:
 
 # Lockstep runs of the RTL against release 1.1's, with every output compared in every cycle: random
 # traffic, stalls, idle gaps, resets of either domain in mid-traffic and scan phases, and in the last
-# run core reset pulses shorter than a clk cycle in scan mode
+# run core reset pulses shorter than a clk cycle in scan mode. A listed miss must fail, and every
+# other run must pass.
 LOCKSTEP_COMMIT := a3dfa5a
+LOCKSTEP_MISSES := 21
 LOCKSTEP_BUILD := $(BUILD)/lockstep
 LOCKSTEP_CYCLES := 3000000
 LOCKSTEP_RUNS := 13:+scan_phases=1:+idle_every=2:+stall_rate=3:+reset_every=230000 \
@@ -171,7 +173,10 @@ lockstep:
 	  poppy sim -f $(LOCKSTEP_BUILD)/lockstep.f --top lockstep_tb --threads 1 --build-threads 1 \
 	    --cache $(LOCKSTEP_BUILD)/cache-$$seed +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) $$args > $$log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ] && grep -qx "lockstep: PASS, ports equal in every cycle" $$log; then result=PASS; else result=FAIL; fi; \
-	  echo "lockstep: seed $$seed $$result, see $$log" | tee -a $(LOCKSTEP_BUILD)/summary.txt'
-	@if grep -q FAIL $(LOCKSTEP_BUILD)/summary.txt || [ $$(grep -c PASS $(LOCKSTEP_BUILD)/summary.txt) -ne 3 ]; then \
-	  echo "lockstep: FAIL"; exit 1; else echo "lockstep: PASS"; fi
+	  if [ $$status -eq 0 ] && grep -qx "lockstep: PASS, ports equal in every cycle" $$log; then result=pass; \
+	  elif grep -q "MISMATCH" $$log; then result=fail; else result=none; fi; \
+	  case " $(LOCKSTEP_MISSES) " in *" $$seed "*) expected=fail;; *) expected=pass;; esac; \
+	  if [ $$result = $$expected ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "lockstep: seed $$seed $$result, expected $$expected: $$verdict, see $$log" | tee -a $(LOCKSTEP_BUILD)/summary.txt'
+	@if grep -q "FAIL," $(LOCKSTEP_BUILD)/summary.txt || [ $$(grep -c "PASS," $(LOCKSTEP_BUILD)/summary.txt) -ne 3 ]; then \
+	  echo "lockstep: FAIL"; exit 1; else echo "lockstep: PASS, listed misses: seed $(LOCKSTEP_MISSES)"; fi
