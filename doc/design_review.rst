@@ -253,12 +253,17 @@ gate's enable tied high.
        hub raises ``bs_tready`` the beat stays on the port, where release
        1.1 dropped ``bs_tvalid`` on the next edge. The lockstep run at seed
        21 differs at ``clk`` cycle 2,974,898.
-     - ``bs_tvalid`` joins the root gate's enable, so a waiting beat keeps
-       the core clock until the hub takes it. The functional mode was not
-       affected, since its reset sequencer clears the port on an edge.
+     - Open in release 1.2. With ``bs_tvalid`` in the root gate's enable a
+       waiting beat keeps the core clock until the hub takes it, and seed
+       21 passed (commit bed1e06). The layout of that RTL read setup at the
+       slow corner at 0.973 ns in sign-off (run release-5), under the
+       release floor of 1.10 ns, so the term was taken out again. The
+       functional mode is not affected, since its reset sequencer clears
+       the port on an edge.
      - ``make lockstep``: seeds 13, 14 and 21, 3,000,000 ``clk`` cycles
-       each, against the RTL of release 1.1; seed 21 gives core reset
-       pulses shorter than a ``clk`` cycle in scan mode.
+       each, against the RTL of release 1.1. Seed 21 gives core reset
+       pulses shorter than a ``clk`` cycle in scan mode and is a listed
+       miss, which must fail until the fault is mended.
 
 In the same review the equivalence checker proved the crossing's event gate
 and the budget request gate equal to the ungated registers. For the root

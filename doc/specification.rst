@@ -464,7 +464,7 @@ they are idle, outside the coder's one-cycle loop.
 Root gate
 ~~~~~~~~~
 
-The root gate's enable is the OR of four terms, each made of registers:
+The root gate's enable is the OR of three terms, each made of registers:
 
 =================  ==========================================  ================================================
 term               registers                                   high while
@@ -475,7 +475,6 @@ loader active      ``u_loader``: ``ready_q``, ``count``,       a beat is due, he
                    ``error_q``
 sequencer active   ``u_sequencer``: ``busy``, ``wake``         a bank holds a tile, and for one cycle after
                                                                every change of the bank states
-bitstream beat     ``u_packer.bs_tvalid``                      a beat waits at the bitstream port
 =================  ==========================================  ================================================
 
 Every register behind the root gate changes only in a cycle in which one
@@ -491,14 +490,18 @@ sequencer's ``wake`` term holds the clock for exactly that edge. The budget
 and RUN reach the core through registers on the free clock, so software can
 write them at any time.
 
-In scan mode the reset ports act directly, and a core reset pulse shorter
-than a ``clk`` cycle resets the sequencer and the packer's tile state but
-clears no stream port register, which the reset sequencer clears only on an
-edge. A beat can then wait at the bitstream port with the sequencer idle.
-The ``bs_tvalid`` term keeps the clock until the hub takes that beat, as a
-free-running clock would. In the functional mode the reset sequencer clears
-the port registers on an edge before it resets the logic behind them, so
-the sequencer holds a tile whenever a beat waits.
+In the functional mode the reset sequencer clears the stream port
+registers on an edge before it resets the logic behind them, so the
+sequencer holds a tile whenever a beat waits at the bitstream port. In scan
+mode the reset ports act directly, and a core reset pulse shorter than a
+``clk`` cycle resets the sequencer and the packer's tile state but clears
+no port register. A beat can then wait at the bitstream port with the
+sequencer idle, and the root gate stops with ``bs_tvalid`` high, so the
+beat stays on the port after the hub takes it, where a free-running clock
+would drop ``bs_tvalid``. This is a known fault of release 1.2 in scan mode
+alone. Adding ``bs_tvalid`` to the enable mends it, but the layout of that
+RTL read setup at the slow corner at 0.973 ns, under the release floor, so
+the change was not taken into release 1.2.
 
 A wake-up costs no cycle. Between tiles ``pix_tready`` waits for
 ``pix_tvalid`` while the loader holds a bank grant. Its register,

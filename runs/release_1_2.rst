@@ -186,6 +186,34 @@ terms and the mean ``hclk`` arrival moved the slack by 19 ps only. The
 which bound removal then. The specification's crossing section gives the
 judgement on the ``hresetn`` budget and the mean arrival.
 
+Review and release-5
+--------------------
+
+The review of the clock gating (design review, last section) found one
+fault: in scan mode a core reset pulse shorter than a ``clk`` cycle, while
+a beat waits at the bitstream port, leaves the beat on the port after the
+hub takes it, because the sequencer is reset and the root gate stops. The
+lockstep bench, which runs the RTL beside release 1.1's and compares every
+output in every cycle, shows it at seed 21::
+
+    [25869713.0 ns, clk cycle 2974898, clk] MISMATCH
+
+Commit bed1e06 added ``bs_tvalid`` to the root enable, and seed 21 passed.
+Its release run, release-5, failed the record check and the release floor::
+
+    FAIL  record       24 of 25 items passed, 0 s
+    setup_slack_ns: 0.97293, recorded as 1.6753 (within 0.174)
+
+On that layout the clock tree's insertion delay at the slow corner was
+0.14 to 0.17 ns longer (1.911 to 2.285 ns against 1.776 to 2.111 ns), and
+the worst paths, from ``u_sequencer.load_bank`` to bank 1's address
+registers and inside the lifting engine, read 0.97 to 0.99 ns. The cause
+was not traced. There was no time left in this release to close that
+layout, so commit bd4d132 took the term out again,
+and the RTL is again that of e183a11, whose release run is release-4. The
+fault stays open in scan mode, and ``make lockstep`` lists seed 21 as a
+miss. Idle power on the release-5 layout was 0.447 mW and half load 54.5%.
+
 Mutants
 -------
 
@@ -367,3 +395,5 @@ Not checked here
   as the integration notes say.
 * The 12 ps between the flow's and sign-off's hold readings were traced to
   the clock stages, not to a cause in the extractions.
+* The scan-mode fault of a short core reset with a waiting bitstream beat
+  is open, as above.

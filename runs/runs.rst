@@ -431,3 +431,15 @@ is in the file that the last column names.
      - 0
      - SIGNOFF PASS at the release bars, own checks pass; release 1.2
      - ``release_1_2.rst``
+   * - release-5
+     - bed1e06
+     - make signoff, clean checkout, ``--release``, with ``bs_tvalid`` in
+       the root enable
+     - +0.973
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - SIGNOFF FAIL: record (setup 0.973 against 1.675 recorded); under the
+       release floor, change taken out again
+     - ``release_1_2.rst``

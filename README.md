@@ -128,6 +128,13 @@ Left open or unchecked, as plain statements:
 - The root gate rests on the argument in the specification and on the
   benches; no formal proof that it changes nothing at the ports is part of
   the release run.
+- In scan mode a core reset pulse shorter than a `clk` cycle, while a beat
+  waits at the bitstream port, leaves that beat on the port after the hub
+  takes it, because the root gate stops. The functional mode is not
+  affected. Adding `bs_tvalid` to the root enable mends it, but that layout
+  read setup at 0.973 ns (run release-5), under the release floor, so it is
+  not in release 1.2. `make lockstep` lists the case (seed 21) as a miss;
+  the design review's last section gives the details.
 
 ## Building
 
@@ -147,7 +154,7 @@ pytest, and the machine's `signoff` command, which is the project's sign-off.
 | `make gate-activity` | Every clock gate of the RTL stopped at idle and open with `scan_en` high |
 | `make unit-clocks` | Each unit's clock gates stopped while that unit has no tile and the others work |
 | `make bench-budget` | The workload run with a budget that has bit 14 set |
-| `make lockstep` | The RTL and release 1.1's RTL side by side on the same random traffic, every output compared in every cycle |
+| `make lockstep` | The RTL and release 1.1's RTL side by side on the same random traffic, every output compared in every cycle; seed 21 is a listed miss |
 | `make power` | Standard-cell power of the three bench windows by clock domain and group, judged against the ratios and the release bars |
 | `make mutant-tests` | Each survivor of the mutation draw, patched into a copy of the RTL, against its check |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the model |
