@@ -268,11 +268,22 @@ gate's enable tied high.
 In the same review the equivalence checker proved the crossing's event gate
 and the budget request gate equal to the ungated registers. For the root
 gate and the AHB-Lite response gate it found no relation between the
-registers within budgets of 39 to 51 minutes, so neither is proved, and a
-bounded proof of the root gate had not finished when the release was made.
+registers within budgets of 39 to 51 minutes. The response gate was then
+proved with SymbiYosys (PDR on a miter of the gated and ungated registers;
+a copy without ``data_held`` in the enable fails at step 5). For the root
+gate a k-induction of depth 8 with SymbiYosys proved, in the functional
+mode (``scan_en`` and ``scan_mode`` at 0) and outside a core reset, that no
+register behind the gate changes and no macro sees a clock edge at an edge
+that follows a low enable. It assumes the macros do nothing on an edge with
+``A_MEN`` low and a behavioural latch for the clock gate. With
+``scan_mode`` free the property is false, by finding 15. These proofs ran
+in the review's own folder and are not part of the repository or of the
+release run.
+
 Eight lockstep runs of 8,000,000 ``clk`` cycles on the changed RTL passed.
 With the root enable's ``busy`` term, its ``ready_q`` term or its port clear
-term removed, the ports differed in at least one run. With the loader's
-``done_q`` and ``error_q`` or the sequencer's ``wake`` removed, no run
-differed. Those terms are kept, because the argument of the specification
-needs them and the runs do not prove them redundant.
+term removed, the ports differed in at least one run. Without ``wake`` the
+ports agreed, but the induction failed: ``wake`` covers the bank read tail
+after a cut tile whose ``tile_sent`` follows the coder's abort at once.
+Without the loader's ``done_q`` and ``error_q`` nothing differed and the
+terms are redundant. They are kept, since they cost one OR input each.

@@ -387,9 +387,9 @@ Not checked here
   without cell delays (no glitch power), and on SRAM read-data nets that
   start at zero slew. The tree trials' clock power used the timer's
   default activity, not the bench's.
-* The root gate's argument in the specification is by reasoning and by the
-  benches. No formal proof that the root gate changes nothing at the ports
-  was part of the release run.
+* The review's proofs of the root gate (functional mode, k-induction) and
+  of the response gate ran outside the repository and are not part of the
+  release run.
 * No ECO has used the spare cells yet.
 * The Liberty models leave out the shift mode and the ``-to`` exceptions,
   as the integration notes say.

@@ -125,9 +125,10 @@ Left open or unchecked, as plain statements:
 - Five mutants survive sign-off's bench. Three of them (0, 4, 94) are
   caught by the project's own benches, and two (28, 105) change no
   reachable behaviour; `runs/mutants.rst` gives the reasons.
-- The root gate rests on the argument in the specification and on the
-  benches; no formal proof that it changes nothing at the ports is part of
-  the release run.
+- A k-induction of the review proved the root gate invisible in the
+  functional mode, and a SymbiYosys proof covers the response gate, but
+  neither proof is in the repository or the release run; the design
+  review's last section gives their assumptions.
 - In scan mode a core reset pulse shorter than a `clk` cycle, while a beat
   waits at the bitstream port, leaves that beat on the port after the hub
   takes it, because the root gate stops. The functional mode is not
