@@ -15,6 +15,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/power.mk
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: all test model-test cases signoff-ci gating spares signoff signoff-record margins final-checks clean
 
