@@ -150,24 +150,29 @@ mutant-tests:
 # Lockstep runs of the RTL against release 1.1's, with every output compared in every cycle: random
 # traffic, stalls, idle gaps, resets of either domain in mid-traffic and scan phases, and in the last
 # run core reset pulses shorter than a clk cycle in scan mode. A listed miss must fail, and every
-# other run must pass.
+# other run must pass. LOCKSTEP_RTL points the design side at another copy of the RTL, and
+# LOCKSTEP_SEEDS picks some of the runs.
 LOCKSTEP_COMMIT := a3dfa5a
+LOCKSTEP_RTL ?= rtl
 LOCKSTEP_MISSES := 21
+LOCKSTEP_SEEDS ?=
 LOCKSTEP_BUILD := $(BUILD)/lockstep
 LOCKSTEP_CYCLES := 3000000
 LOCKSTEP_RUNS := 13:+scan_phases=1:+idle_every=2:+stall_rate=3:+reset_every=230000 \
 	14:+scan_phases=0:+idle_every=3:+stall_rate=5:+reset_every=240000 \
 	21:+short_pulse=1:+scan_phases=1:+idle_every=2:+stall_rate=3:+reset_every=230000
+LOCKSTEP_CHOSEN = $(if $(strip $(LOCKSTEP_SEEDS)),$(filter $(addsuffix :%,$(LOCKSTEP_SEEDS)),$(LOCKSTEP_RUNS)),$(LOCKSTEP_RUNS))
 
 .PHONY: lockstep
 lockstep:
+	@test -n "$(LOCKSTEP_CHOSEN)" || { echo "lockstep: no run has seed $(LOCKSTEP_SEEDS)"; echo "lockstep: FAIL"; exit 1; }
 	@rm -rf $(LOCKSTEP_BUILD)
 	@mkdir -p $(LOCKSTEP_BUILD)
 	@$(PYTHON) tests/gating/make_reference.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP_BUILD)/reference
-	@grep -v -e '_tb.sv$$' tb/bench.f > $(LOCKSTEP_BUILD)/lockstep.f
+	@grep -v -e '_tb.sv$$' tb/bench.f | sed 's#^rtl/#$(LOCKSTEP_RTL)/#' > $(LOCKSTEP_BUILD)/lockstep.f
 	@cat $(LOCKSTEP_BUILD)/reference/files.f >> $(LOCKSTEP_BUILD)/lockstep.f
 	@echo tests/gating/lockstep_tb.sv >> $(LOCKSTEP_BUILD)/lockstep.f
-	@echo $(LOCKSTEP_RUNS) | tr ' ' '\n' | xargs -P 3 -I {} sh -c ' \
+	@echo $(LOCKSTEP_CHOSEN) | tr ' ' '\n' | xargs -P 3 -I {} sh -c ' \
 	  seed=$$(echo "{}" | cut -d: -f1); args=$$(echo "{}" | cut -d: -f2- | tr ":" " "); \
 	  log=$(LOCKSTEP_BUILD)/seed-$$seed.log; \
 	  poppy sim -f $(LOCKSTEP_BUILD)/lockstep.f --top lockstep_tb --threads 1 --build-threads 1 \
@@ -178,5 +183,76 @@ lockstep:
 	  case " $(LOCKSTEP_MISSES) " in *" $$seed "*) expected=fail;; *) expected=pass;; esac; \
 	  if [ $$result = $$expected ]; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "lockstep: seed $$seed $$result, expected $$expected: $$verdict, see $$log" | tee -a $(LOCKSTEP_BUILD)/summary.txt'
-	@if grep -q "FAIL," $(LOCKSTEP_BUILD)/summary.txt || [ $$(grep -c "PASS," $(LOCKSTEP_BUILD)/summary.txt) -ne 3 ]; then \
-	  echo "lockstep: FAIL"; exit 1; else echo "lockstep: PASS, listed misses: seed $(LOCKSTEP_MISSES)"; fi
+	@if grep -q "FAIL," $(LOCKSTEP_BUILD)/summary.txt || [ $$(grep -c "PASS," $(LOCKSTEP_BUILD)/summary.txt) -ne $(words $(LOCKSTEP_CHOSEN)) ]; then \
+	  echo "lockstep: FAIL"; exit 1; else echo "lockstep: PASS, $(if $(strip $(LOCKSTEP_MISSES)),listed misses: seed $(LOCKSTEP_MISSES),no listed miss)"; fi
+
+# The lockstep runs on the patched copy of the RTL, where no miss is listed: every seed, or seed 21
+# alone, the short core reset in scan mode
+.PHONY: eco-lockstep eco-lockstep-21
+eco-lockstep: eco-rtl
+	@$(MAKE) --no-print-directory lockstep LOCKSTEP_RTL=$(ECO_RTL) LOCKSTEP_MISSES= LOCKSTEP_BUILD=$(BUILD)/eco-lockstep
+
+eco-lockstep-21: eco-rtl
+	@$(MAKE) --no-print-directory lockstep LOCKSTEP_RTL=$(ECO_RTL) LOCKSTEP_MISSES= LOCKSTEP_SEEDS=21 \
+	  LOCKSTEP_BUILD=$(BUILD)/eco-lockstep-21
+
+# Short core reset in scan mode while a bitstream beat waits with bs_tready low, judged at the port
+# alone. A run gives pass, fail (the bench's own BENCH FAIL from its port check alone), fail-other
+# (BENCH FAIL with errors outside the port check, such as a wrong tile) or none (no verdict: a
+# compile error, a crash or a time-out, including the bench's own). Only fail counts as an expected
+# fail. The RTL of release 1.2 is a listed miss, and the patched copy that eco-rtl writes must pass.
+SHORT_RESET_BUILD := $(BUILD)/short-reset
+SHORT_RESET_BENCH := tests/eco/short_reset_tb.sv
+SHORT_RESET_SECONDS := 900
+SHORT_RESET_NETLIST ?= $(BUILD)/flow/finish/aracari_lzc.v
+SHORT_RESET_EXPECT ?= fail
+SHORT_RESET_MISS := , listed miss: the RTL of release 1.2
+
+# short_reset_run TARGET NAME FILE_LIST EXPECTED: one run, its line added to the target's summary
+define short_reset_run
+	log=$(SHORT_RESET_BUILD)/$(2).log; \
+	start=$$(date +%s%N); \
+	timeout $(SHORT_RESET_SECONDS) poppy sim -f $(3) --top short_reset_tb --threads 1 --build-threads 2 \
+	  --cache $(SHORT_RESET_BUILD)/cache-$(2) > $$log 2>&1; \
+	status=$$?; \
+	seconds=$$(awk -v s=$$start -v e=$$(date +%s%N) 'BEGIN {printf "%.1f", (e - s) / 1e9}'); \
+	last=$$(tail -n 1 $$log); \
+	summary=$$(grep -m 1 -o "[0-9]* of [0-9]* variants left the bitstream port wrong, [0-9]* port errors, [0-9]* other errors" $$log); \
+	if [ $$status -ne 0 ] || [ -z "$$summary" ] || grep -q "short reset: TIMEOUT" $$log; then result=none; \
+	elif [ "$$last" = "BENCH PASS" ]; then result=pass; \
+	elif [ "$$last" != "BENCH FAIL" ]; then result=none; \
+	elif echo "$$summary" | grep -q ", 0 other errors$$"; then result=fail; \
+	else result=fail-other; fi; \
+	if [ $$result = $(4) ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$(1): $(2) $$result, expected $(4): $$verdict, $$seconds s, $${summary:-no summary}, see $$log" \
+	  | tee -a $(SHORT_RESET_BUILD)/$(1).txt
+endef
+
+# short_reset_verdict TARGET RUNS TEXT: PASS when every one of RUNS gave its expected result
+define short_reset_verdict
+	if grep -q ": FAIL," $(SHORT_RESET_BUILD)/$(1).txt || [ $$(grep -c ": PASS," $(SHORT_RESET_BUILD)/$(1).txt) -ne $(2) ]; then \
+	  echo "$(1): FAIL"; exit 1; else echo "$(1): PASS$(3)"; fi
+endef
+
+.PHONY: short-reset short-reset-netlist
+short-reset: eco-rtl
+	@mkdir -p $(SHORT_RESET_BUILD)
+	@rm -f $(SHORT_RESET_BUILD)/short-reset.txt $(SHORT_RESET_BUILD)/rtl.log $(SHORT_RESET_BUILD)/eco.log
+	@grep -v -e '_tb.sv$$' tb/bench.f > $(SHORT_RESET_BUILD)/rtl.f
+	@echo $(SHORT_RESET_BENCH) >> $(SHORT_RESET_BUILD)/rtl.f
+	@sed 's#^rtl/#$(ECO_RTL)/#' $(SHORT_RESET_BUILD)/rtl.f > $(SHORT_RESET_BUILD)/eco.f
+	@$(call short_reset_run,short-reset,rtl,$(SHORT_RESET_BUILD)/rtl.f,fail)
+	@$(call short_reset_run,short-reset,eco,$(SHORT_RESET_BUILD)/eco.f,pass)
+	@$(call short_reset_verdict,short-reset,2,$(SHORT_RESET_MISS))
+
+# The same bench on a netlist with the cell models, expected to give SHORT_RESET_EXPECT
+short-reset-netlist: $(SHORT_RESET_NETLIST)
+	@case "$(SHORT_RESET_EXPECT)" in pass|fail) ;; *) echo "short-reset-netlist: SHORT_RESET_EXPECT is pass or fail"; exit 1;; esac
+	@mkdir -p $(SHORT_RESET_BUILD)
+	@rm -f $(SHORT_RESET_BUILD)/short-reset-netlist.txt $(SHORT_RESET_BUILD)/netlist.log
+	@grep -v -e '^rtl/' -e '_tb.sv$$' -e 'slgcp' tb/reset_check.f > $(SHORT_RESET_BUILD)/netlist.f
+	@printf '%s\n' -nospecify $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SHORT_RESET_NETLIST) \
+	  $(SHORT_RESET_BENCH) >> $(SHORT_RESET_BUILD)/netlist.f
+	@echo "short-reset-netlist: $(SHORT_RESET_NETLIST)"
+	@$(call short_reset_run,short-reset-netlist,netlist,$(SHORT_RESET_BUILD)/netlist.f,$(SHORT_RESET_EXPECT))
+	@$(call short_reset_verdict,short-reset-netlist,1,)
