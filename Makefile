@@ -62,8 +62,10 @@ gating: $(GATING_NETLIST)
 
 # Spare cells: each cluster's mix, inputs on its tie cells, outputs open
 SPARES_NETLIST ?= $(BUILD)/flow/place/aracari_lzc.v
+SPARES_USED ?=
 spares: $(SPARES_NETLIST)
 	$(PYTHON) scripts/check_spares.py $(SPARES_NETLIST) --settings flow/settings.tcl --synth $(BUILD)/flow/synth/aracari_lzc.v \
+		$(foreach spare,$(SPARES_USED),--used $(spare)) \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),--lef $(KIT_DIR)/sg13g2_sram/lef/$(master).lef)
 
 # Everything CI runs, in order

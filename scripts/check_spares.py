@@ -68,6 +68,7 @@ def main():
     parser.add_argument("--lef", required=True, action="append", help="LEF of the cells and macros, once a file")
     parser.add_argument("--synth", required=True, help="synthesized netlist, whose cells the spare share counts against")
     parser.add_argument("--share", type=float, nargs=2, default=(1.0, 2.0), help="least and most share in percent")
+    parser.add_argument("--used", action="append", default=[], help="spare cell that an ECO has wired into the design")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -117,8 +118,29 @@ def main():
         if gates != settings["spare_mix"]:
             faults.append(f"cluster {cluster}: {gates} instead of {settings['spare_mix']}")
 
+    # Check that each used spare drives the design, and list its pins
+    for name in args.used:
+        if name not in spares:
+            faults.append(f"{name}: no such spare cell")
+            continue
+        cell, connections = spares[name]
+        for pin, direction in sorted(pins.get(cell, {}).items()):
+            net = connections.get(pin, "")
+            if direction == "OUTPUT":
+                outside = [load for load in loads.get(net, []) if not load[0].startswith("spare_")]
+                if not outside:
+                    faults.append(f"{name}/{pin}: a used spare that drives no design pin")
+                print(f"check_spares: used {name}/{pin} drives {net}, {len(outside)} design pins")
+            else:
+                driver = drivers.get(net, ("", "a port"))
+                if not net:
+                    faults.append(f"{name}/{pin}: input left open")
+                print(f"check_spares: used {name}/{pin} on {net}, driven by {driver[1] or 'a port'} ({driver[0] or 'port'})")
+
     # Check the ties and the open outputs
     for name, (cell, connections) in sorted(spares.items()):
+        if name in args.used:
+            continue
         for pin, direction in pins.get(cell, {}).items():
             net = connections.get(pin, "")
             if direction == "OUTPUT":
