@@ -1,0 +1,15 @@
+// Clock gate cell model
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+  reg enable;
+
+  // Latch the enable while the clock is low
+  always @*
+    if (!CLK) enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule

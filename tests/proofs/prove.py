@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+"""Clock gate proofs"""
+import argparse
+import concurrent.futures
+import dataclasses
+import os
+import pathlib
+import re
+import shutil
+import signal
+import string
+import subprocess
+import sys
+import time
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+PYTHON = os.environ.get("PYTHON", sys.executable)
+
+
+@dataclasses.dataclass
+class Run:
+    name: str
+    title: str
+    expect: str
+    kind: str
+    rtl: str
+    mode: str
+    depth: int = 0
+    model_options: list = dataclasses.field(default_factory=list)
+    fault: str = None
+
+
+# The scan-mode check of release 1.2 starts from any state that has met every check for the eight steps of the
+# induction, because the fault needs a tile in the coder, thousands of cycles after reset. The same check passes
+# on the patched RTL.
+RUNS = [
+    Run("root_functional", "root gate, release 1.2, functional mode", "PASS", "root", "release", "prove", 8,
+        ["--scan-mode", "low"]),
+    Run("root_scan", "root gate, release 1.2, scan_mode free", "FAIL", "root", "release", "bmc", 16,
+        ["--scan-mode", "free", "--premise", "8"], fault=r"\\out\.u_packer\.(bs_t|skid_)"),
+    Run("root_scan_patched", "root gate, patched RTL, scan_mode free", "PASS", "root", "patched", "prove", 8,
+        ["--scan-mode", "free"]),
+    Run("response", "response gate, release 1.2", "PASS", "response", "release", "prove"),
+    Run("response_no_data_held", "response gate without data_held", "FAIL", "response", "release", "prove",
+        model_options=["--drop-term", "data_held"]),
+]
+
+# Cross-checks, run only when named with --only
+EXTRA_RUNS = [
+    Run("root_scan_window_patched", "root gate, patched RTL, scan_mode free, from the premise", "PASS", "root",
+        "patched", "bmc", 16, ["--scan-mode", "free", "--premise", "8"]),
+]
+
+
+def log(message):
+    print(f"proofs: {message}", flush=True)
+
+
+def minutes(seconds):
+    return f"{int(seconds) // 60} min {int(seconds) % 60:02d} s"
+
+
+def failed_assertions(text, model):
+    """Source lines of the assertions that a counterexample breaks."""
+    found = []
+    for match in re.finditer(r"failed assertion \S+ at (\S+?):(\d+)\.\S* step (\d+)", text):
+        path = model / pathlib.Path(match.group(1)).name
+        number = int(match.group(2))
+        lines = path.read_text().splitlines() if path.is_file() else []
+        source = lines[number - 1] if number <= len(lines) else ""
+        checked = re.findall(r"assert \((.*)\);", source)
+        found.append(f"step {match.group(3)}, {path.name}:{number} {checked[-1] if checked else source.strip()}")
+    return found
+
+
+def judge(run, work, log_text):
+    """Read the verdict of one sby run: PASS, FAIL, or what went wrong instead."""
+    status_file = work / "sby" / "status"
+    status = status_file.read_text().split()[0] if status_file.is_file() else "ERROR"
+    if status not in ("PASS", "FAIL"):
+        return status, ""
+    if status == "PASS":
+        if "DONE (PASS, rc=0)" not in log_text:
+            return "ERROR", "status PASS without its closing line"
+        return "PASS", ""
+    if "DONE (FAIL, rc=2)" not in log_text or not list((work / "sby").glob("engine_*/trace*.vcd")):
+        return "ERROR", "FAIL without a counterexample trace"
+    broken = failed_assertions(log_text, work / "model")
+    if not broken:
+        return "ERROR", "FAIL without a failed assertion"
+    note = f"{len(broken)} broken, first at {broken[0]}"
+    if run.fault and not any(re.search(run.fault, line) for line in broken):
+        return "FAIL-OTHER", note
+    return "FAIL", note
+
+
+def build_model(run, work, rtl):
+    model = work / "model"
+    if run.kind == "root":
+        command = [PYTHON, HERE / "root_gate_model.py", "--rtl", rtl, "--out", model] + run.model_options
+    else:
+        command = [PYTHON, HERE / "response_gate_model.py", "--rtl", rtl, "--out", model] + run.model_options
+    with open(work / "model.log", "w") as output:
+        return subprocess.run([str(part) for part in command], stdout=output, stderr=subprocess.STDOUT).returncode
+
+
+def prove(run, build, rtl_folders, timeout):
+    work = build / run.name
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    start = time.monotonic()
+
+    # Build the model from the RTL
+    if build_model(run, work, rtl_folders[run.rtl]) != 0:
+        tail = (work / "model.log").read_text().strip().splitlines()[-1:]
+        return run, "ERROR", f"model: {' '.join(tail)}", time.monotonic() - start
+
+    # Write the job from its template
+    template = string.Template((HERE / f"{run.kind}_gate.sby").read_text())
+    job = work / f"{run.name}.sby"
+    job.write_text(template.substitute(mode=run.mode, depth=run.depth, timeout=timeout, model="model/model.il"))
+
+    # Run the solver on one core. sby ends it at its own timeout, and the wait here catches a hang.
+    with open(work / "sby.log", "w") as output:
+        process = subprocess.Popen(["sby", "-f", "-j", "1", "-d", "sby", job.name], cwd=work, stdout=output,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            process.wait(timeout=timeout + 120)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGTERM)
+            process.wait()
+            return run, "TIMEOUT", "", time.monotonic() - start
+    result, note = judge(run, work, (work / "sby.log").read_text())
+    return run, result, note, time.monotonic() - start
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--patched-rtl", required=True, help="RTL with the patches of eco/ applied")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each solver run")
+    parser.add_argument("--only", nargs="*", help="names of the runs to make")
+    args = parser.parse_args()
+
+    build = pathlib.Path(args.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    rtl_folders = {"release": ROOT / "rtl", "patched": pathlib.Path(args.patched_rtl).resolve()}
+    if not (rtl_folders["patched"] / "aracari_lzc.sv").is_file():
+        log(f"no patched RTL in {rtl_folders['patched']}")
+        return 1
+    runs = RUNS
+    if args.only:
+        runs = [run for run in RUNS + EXTRA_RUNS if run.name in args.only]
+        unknown = set(args.only) - {run.name for run in runs}
+        if unknown:
+            log(f"no run named {', '.join(sorted(unknown))}")
+            return 1
+
+    # Run the proofs side by side, at most --jobs at once
+    for run in runs:
+        log(f"{run.name}: {run.title}, expected {run.expect}")
+    summary = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(prove, run, build, rtl_folders, args.timeout) for run in runs]
+        for future in concurrent.futures.as_completed(futures):
+            run, result, note, seconds = future.result()
+            good = result == run.expect
+            line = (f"{run.name:<22} {result:<8} expected {run.expect:<5} {minutes(seconds):>13}"
+                    f"  {'ok' if good else 'WRONG'}{'  ' + note if note else ''}")
+            log(line)
+            summary.append((run, good, line))
+
+    # Record the results in the order of the table
+    order = {run.name: index for index, run in enumerate(runs)}
+    summary.sort(key=lambda entry: order[entry[0].name])
+    (build / "results.txt").write_text("".join(line + "\n" for _, _, line in summary))
+    passed = sum(1 for _, good, _ in summary if good)
+    print(f"{passed} passed, {len(summary) - passed} failed")
+    return 0 if passed == len(summary) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
