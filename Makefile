@@ -119,7 +119,6 @@ final-checks: all
 
 # The project's own checks of the ECO's netlist and of the patched copy of the RTL
 ECO_NETLIST := $(ECO_BUILD)/finish/aracari_lzc.v
-ECO_SPARES := $(shell awk '$$1 == "set" && $$2 == "eco_mux" {print $$3}' eco/settings.tcl)
 eco-final-checks: eco
 	$(MAKE) gating GATING_NETLIST=$(ECO_NETLIST)
 	$(MAKE) spares SPARES_NETLIST=$(ECO_NETLIST) SPARES_USED="$(ECO_SPARES)"

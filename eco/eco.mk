@@ -4,6 +4,7 @@ ECO_BUILD := $(BUILD)/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(ECO_BUILD)/rtl
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES))
+ECO_SPARES := $(shell awk '$$1 == "set" && $$2 == "eco_mux" {print $$3}' eco/settings.tcl)
 
 .PHONY: eco-rtl
 
@@ -26,7 +27,7 @@ $(ECO_RTL)/applied: $(ECO_RTL)/inputs.sha256
 	rm -rf $(ECO_BUILD)/copy
 	touch $@
 
-.PHONY: eco eco-synth eco-route eco-finish eco-handoff eco-power eco-test
+.PHONY: eco eco-synth eco-route eco-finish eco-handoff eco-power eco-picture
 
 # Synthesis of the patched copy, the reference of sign-off's equivalence
 eco-synth: $(ECO_BUILD)/synth/aracari_lzc.v
@@ -117,7 +118,7 @@ $(ECO_POWER): $(ECO_HANDOFF)/sdc_check.txt
 	@echo "power: $@"
 
 # Everything of the ECO: the patched copy and its synthesis, the layout, its GDS and views
-eco: eco-rtl eco-synth eco-handoff eco-power
+eco: eco-rtl eco-synth eco-handoff eco-power eco-picture
 
 # Design description of the patched copy, for the ECO's sign-off
 ECO_DESIGN := $(ECO_BUILD)/design.json
@@ -127,3 +128,14 @@ $(ECO_DESIGN): $(ECO_RTL)/applied design.json
 	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
 		d["files"] = [f.replace("rtl/", "$(ECO_RTL)/", 1) if f.startswith("rtl/") else f for f in d["files"]]; \
 		json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
+
+# Picture of the ECO's nets beside the root gate
+ECO_PICTURE_AREA := 90 530 470 880
+ECO_PICTURE_CELLS = $(ECO_SPARES) u_core_gate.u_cell
+ECO_PICTURE := $(ECO_BUILD)/picture/aracari_lzc_eco.png
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_BUILD)/finish/wires.txt scripts/eco_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_picture.py $(ECO_BUILD)/finish/aracari_lzc.def $@ --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		--nets $(ECO_BUILD)/route/touched.txt --cells $(ECO_PICTURE_CELLS) --area $(ECO_PICTURE_AREA)
