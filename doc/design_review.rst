@@ -264,6 +264,37 @@ gate's enable tied high.
        each, against the RTL of release 1.1. Seed 21 gives core reset
        pulses shorter than a ``clk`` cycle in scan mode and is a listed
        miss, which must fail until the fault is mended.
+   * - 16
+     - Finding 15 is mended by a metal-only ECO on release 1.2's layout,
+       not by a new layout
+     - low
+     - As finding 15. The fix of bed1e06 cost no timing of its own: on
+       release-5's layout the ``bs_tvalid`` term's path to the root gate's
+       enable had 3.95 ns of setup slack. Its worst path, 0.973 ns, ran
+       from ``u_sequencer.load_bank`` to ``u_bank1.addr_q[0][7]``, the bank
+       address select, across about 600 um, with a weak buffer
+       (``sg13g2_buf_1``, 0.97 ns) on the crossing. Release 1.2's layout
+       reads the same path at 2.277 ns. Release-5 had 22 endpoints under
+       1.10 ns (both banks' address registers and the lifting datapath),
+       release 1.2 none. Any RTL change resynthesizes and places the block
+       anew, and the flow repairs setup only to 0.1 ns of margin, so the
+       1.10 ns floor holds or not by the draw of that rebuild.
+     - Release 1.3: ``scan_mode`` joins the root gate's test enable, which
+       becomes ``scan_en | scan_mode``, so the core clock runs throughout
+       scan mode as in release 1.1. The spare mux ``spare_19_mux2_1_0``,
+       with ``scan_mode`` on its select and the tie-high on the selected
+       input, makes the OR, wired in Metal1 to Metal3 on release 1.2's
+       routed layout. The test enable is held constant in both timed
+       modes, so the term adds no cell to a timed path, where the same term
+       on the enable pin would add the mux to the root enable path of the
+       functional mode. ``scan_en`` stays in the OR, so a shift opens the
+       gate with or without ``scan_mode``.
+     - ``make short-reset``: five short pulses in scan mode at a waiting
+       mid-tile and last beat, on the RTL of release 1.2 (fails, listed)
+       and on the patched copy (passes), and ``make short-reset-netlist`` on
+       both routed netlists. ``make eco-lockstep``: seeds 13, 14 and 21 on
+       the patched copy, all passing. ``make proofs``: the root gate with
+       ``scan_mode`` free.
 
 In the same review the equivalence checker proved the crossing's event gate
 and the budget request gate equal to the ungated registers. For the root
@@ -277,8 +308,9 @@ register behind the gate changes and no macro sees a clock edge at an edge
 that follows a low enable. It assumes the macros do nothing on an edge with
 ``A_MEN`` low and a behavioural latch for the clock gate. With
 ``scan_mode`` free the property is false, by finding 15. These proofs ran
-in the review's own folder and are not part of the repository or of the
-release run.
+in the review's own folder. Since release 1.3 they are made from the RTL by
+``make proofs``, outside CI, with the root gate also proved on the patched
+RTL with ``scan_mode`` free (the specification's clock gate proofs).
 
 Eight lockstep runs of 8,000,000 ``clk`` cycles on the changed RTL passed.
 With the root enable's ``busy`` term, its ``ready_q`` term or its port clear

@@ -393,6 +393,15 @@ edges. A tile cut by the reset is not finished: ``bs_tvalid`` falls without
 The sequence needs ``clk`` running while ``rst_n`` is low. The reset port is
 sampled as data, so a pulse shorter than two ``clk`` cycles may be missed.
 
+In scan mode (``scan_mode`` high) the synchronizers are bypassed and each
+reset port clears its registers directly, with no order. The stream port
+registers are then cleared only on the ``clk`` edges that follow, so the
+core clock must run through the reset and after it. From release 1.3 the
+root gate is held open throughout scan mode, and a core reset pulse that
+covers no ``clk`` edge leaves the bitstream port as a free-running clock
+would. In release 1.2 such a pulse, while a beat waited with ``bs_tready``
+low, left that beat on the port after the hub took it (see the root gate).
+
 A fabric reset alone clears the registers of the control unit. The core goes
 on with the tiles that it holds, but takes no new tile until software sets
 ``RUN`` again, because the crossing's copy of ``RUN`` is cleared.
@@ -452,9 +461,11 @@ Power and clock gating
 ----------------------
 
 The core clock passes two levels of ``lzc_clock_gate`` (``sg13g2_slgcp_1``,
-its test enable from ``scan_en``). The root gate ``u_core_gate`` stands
-beside the ``clk`` pin and stops the core's whole tree while the core is
-idle. Behind it, gates per unit and per pipeline stage stop each unit
+its test enable from ``scan_en``, and at the root gate in release 1.3 from
+``scan_en | scan_mode``). The root gate ``u_core_gate`` stops the core's
+whole tree while the core is idle. Placement puts it beside the ``clk``
+pin, and the clock tree stage moves it to the centre of its fan-out, at
+(449.8, 850.5) um, so the tree ahead of it runs up the logic strip. Behind it, gates per unit and per pipeline stage stop each unit
 between its own tiles, while the other units work. The fabric clock runs
 whenever the fabric does, so its registers sit behind gates of their own,
 which pass an edge only for a transfer or an event. Operand isolation holds
@@ -496,12 +507,20 @@ sequencer holds a tile whenever a beat waits at the bitstream port. In scan
 mode the reset ports act directly, and a core reset pulse shorter than a
 ``clk`` cycle resets the sequencer and the packer's tile state but clears
 no port register. A beat can then wait at the bitstream port with the
-sequencer idle, and the root gate stops with ``bs_tvalid`` high, so the
-beat stays on the port after the hub takes it, where a free-running clock
-would drop ``bs_tvalid``. This is a known fault of release 1.2 in scan mode
-alone. Adding ``bs_tvalid`` to the enable mends it, but the layout of that
-RTL read setup at the slow corner at 0.973 ns, under the release floor, so
-the change was not taken into release 1.2.
+sequencer idle. In release 1.2 the root gate then stops with ``bs_tvalid``
+high, so the beat stays on the port after the hub takes it, where a
+free-running clock would drop ``bs_tvalid``. This is a known fault of
+release 1.2, in scan mode alone.
+
+Release 1.3 mends it. The root gate's test enable is ``scan_en |
+scan_mode``, so the core clock runs throughout scan mode, as in release
+1.1, and the port registers behave as they did there: the hub takes the
+waiting beat, at most the beat staged behind it follows, and ``bs_tvalid``
+falls. The term is on the test enable and not on the enable, because the
+test enable is held constant in both timed modes (0 in ``func``, 1 in
+``shift``), so no timed path gains a cell. In the functional mode nothing
+changes. Release 1.3 is a metal-only change of release 1.2's layout, made
+from a spare cell (see the spare cells section).
 
 A wake-up costs no cycle. Between tiles ``pix_tready`` waits for
 ``pix_tvalid`` while the loader holds a bank grant. Its register,
@@ -516,7 +535,9 @@ The enable is timed at the root gate's clock pin, which the clock reaches
 about 1.5 ns before the registers that drive the enable. Its paths are
 short against the 8.695 ns period, and sign-off reads them in the gating
 checks. In scan shift ``scan_en`` opens the root gate and every gate behind
-it.
+it. In release 1.3 ``scan_mode`` also holds the root gate open, in shift and
+in capture, while the unit gates behind it still follow their enables in
+capture.
 
 Free-running registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -565,6 +586,84 @@ with a new flag, ``data_held``, for read data on ``ahb_hrdata``. Its enable
 contains the address-phase decode from the ports, which is an exception to
 the rule that gate enables come from registers. The slave must answer in the
 data phase, and the decode has more than 9 ns of the 20 ns period.
+
+Clock gate proofs
+~~~~~~~~~~~~~~~~~
+
+The root gate and the AHB-Lite response gate are proved with SymbiYosys by
+``make proofs``, which is not part of ``make test``. Each model is made from
+the RTL when the target runs, each solver runs on one core, and three runs
+go side by side. Every run prints its result, the result expected and its
+wall time, and the target fails unless every run gives the result expected.
+A time-out, an error or an undecided induction never counts as a pass or as
+an expected failure.
+
+For the root gate, the RTL is read with the gate's enable tied high, so that
+``core_clk`` follows ``clk``, and with the gate's enable and test enable
+brought out as ports. An edge of ``clk`` counts as stopped when the gate's
+effective enable (enable or test enable) was low in the low phase before it,
+and the core is in reset neither at that edge nor in the step before it. At
+every stopped edge, none of the 383 registers (3,522 bits) clocked from
+``core_clk`` or from a gate behind it may change, and no macro may see
+``A_CLK`` rise while ``A_MEN`` is high. Because the property reads the
+effective enable, it means the same on the RTL of release 1.2 and on the
+patched RTL of release 1.3, whose test enable is ``scan_en | scan_mode``. 45
+helper invariants on the bank states, the start and done handshakes, the
+lifting engine, the maxima pass, the coder, the packer and the loader are
+checked with the property in the functional mode.
+
+===================  ================================================================
+item                 assumption in the root gate model
+===================  ================================================================
+clocks               ``clk`` toggles at every step, ``hclk`` is free
+inputs               free at every step, with ``scan_en`` held at 0
+``scan_mode``        0, or either value held for the whole run
+resets               ``rst_n`` and ``hresetn`` free, no check at an edge in or just
+                     after a core reset
+macros               boxes whose read data is free at every step, and an edge with
+                     ``A_MEN`` low does nothing
+clock gate cell      a latch on enable or test enable, open while its clock is low,
+                     ANDed with the clock
+start state          every register at 0 in the base case
+===================  ================================================================
+
+For the response gate, ``lzc_control`` is compared with a copy of itself
+whose response gate enable is tied high. Both copies share every input and
+start in the fabric reset. ``scan_en`` is 0, ``hclk`` and every other input
+are free at every step, and the gate cells use the same latch model. After
+the reset the outputs and every register on ``hclk`` must be equal in both
+copies, and ``ahb_hrdata`` must be 0 unless ``data_held`` is set.
+
+=========================  ============  ============  ============================  ========
+run                        RTL           scan_mode     engine                        expected
+=========================  ============  ============  ============================  ========
+``root_functional``        release 1.2   0             k-induction, depth 8, Yices   pass
+``root_scan``              release 1.2   held, free    bounded, 16 steps, Yices      fail
+``root_scan_patched``      release 1.3   held, free    k-induction, depth 8, Yices   pass
+``response``               release 1.2   --            PDR (ABC)                     pass
+``response_no_data_held``  release 1.2   --            PDR (ABC)                     fail
+=========================  ============  ============  ============================  ========
+
+The scan-mode fault needs a tile in the coder, thousands of cycles after
+reset, which a bounded run from reset cannot reach. ``root_scan`` therefore
+starts from any state in which every check, the helper invariants included,
+held for the 8 steps of the induction. In the functional mode such a run
+cannot fail, because ``root_functional`` covers it. In scan mode it fails at
+step 11. A core reset pulse just after a ``clk`` edge clears the sequencer
+and the packer's tile state while a beat waits at the bitstream port and
+another in the skid buffer. The root enable falls, the hub raises
+``bs_tready``, and the skid register would move at the stopped edge. The
+target accepts only a counterexample that breaks a check on the packer's
+port or skid registers. The same check passes on the patched RTL.
+
+In scan mode a short core reset leaves the port registers set, which breaks
+helper invariants without breaking the property, so the invariants are
+checked in the functional mode only. On the patched RTL the root gate never
+stops in scan mode, so ``root_scan_patched`` proves the functional mode and
+finds the property met trivially in scan mode. ``response_no_data_held`` is
+the response proof with ``data_held`` taken out of the enable, and it must
+fail (at step 5). The run record of release 1.3 gives the wall time of each
+run.
 
 Clock tree
 ~~~~~~~~~~
@@ -664,7 +763,8 @@ Scan
 Every flop is a scan flop. There are eight chains from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain mixes ``clk`` and ``hclk``, so no lockup latch
 is needed. ``scan_mode`` bypasses the reset synchronizer, so that resets come
-from the ports during test. Flops are swapped after the floorplan, and the
+from the ports during test, and (from release 1.3) holds the root clock gate
+open. Flops are swapped after the floorplan, and the
 chains are stitched by placement after global placement. No chain ends on a
 synchronizer's first stage. The RTL declares the scan ports and ties
 ``scan_out`` low.
@@ -869,3 +969,89 @@ name with ``_net`` added. An ECO script finds every spare NAND2 by the
 pattern ``spare_*_nand2_1_*``. ``make spares`` checks the mix of every
 cluster, the ties and the open outputs on a netlist, and sign-off's
 structure, equivalence and LVS checks take the spares as they are.
+``SPARES_USED`` names the spares that an ECO has wired, which must then
+drive a pin of the design.
+
+Metal-only ECO of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2's routed layout with one change of function,
+``scan_mode`` in the root gate's test enable, made from spare cells in
+metal alone. The RTL, constraints and flow of release 1.2 stay as they are,
+and ``make`` still builds release 1.2's layout. The RTL change is the patch
+in ``eco/``, which ``make eco-rtl`` applies to a copy of the RTL in the
+build folder. That copy is synthesized as the reference of sign-off's
+equivalence, and it is the RTL of the ECO's sign-off configuration,
+``signoff/aracari_lzc_eco1.toml``.
+
+The spare mux is the OR gate: ``scan_mode`` on its select, the tie-high on
+the input that it selects, and ``scan_en`` (the net that drove the gate's
+test enable) on the other input. The mix has no OR2, and the mux makes one
+from one cell, where a NOR2 and an inverter take two cells and one more net.
+
+=======================  ===============================  ===================================
+item                     value                            note
+=======================  ===============================  ===================================
+spare cells used         ``spare_19_mux2_1_0``,           cluster 19, beside the sequencer,
+                         ``spare_19_tiehi_0``             at (275.0, 858.1) um
+tie pins freed           A0, A1 and S of the mux, from    the tie-low cell keeps five other
+                         ``spare_19_tielo_2``             spare pins, none of its cells is
+                                                          freed
+distance to root gate    182 um                           the gate stands at (449.8, 850.5)
+                                                          um, on the same row
+distance to ``scan_mode``  about 420 um                   the port's wires end at the reset
+                                                          synchronizer, at (150, 550) um
+new wire                 688 um (214 um removed)          455 um on ``scan_mode``'s new
+                                                          branch, 183 um from the mux to the
+                                                          gate
+=======================  ===============================  ===================================
+
+Cluster 19 lies on the gate's row, about 25 um from the buffer that drives the
+gate's test enable, so the test enable's own wires get shorter (193 um
+before, 25 um to the mux and 183 um on to the gate). Cluster 20, 138 um
+east of the gate, is nearer the gate but 300 um farther from both
+``scan_en`` and ``scan_mode``. Cluster 18, 66 um from the reset
+synchronizer, gives the shortest ``scan_mode`` branch but 630 um from the
+mux to the gate, driven by a mux of drive 1. No spare lies near
+``scan_mode``'s wires and the gate at once, because ``scan_mode`` feeds only
+the reset synchronizer, and the spare plan puts no cluster at the root gate,
+which the clock tree stage moved to the centre of the logic strip after the
+spares were placed.
+
+The ECO stage, ``eco/eco.tcl``, runs on release 1.2's routed and filled
+layout:
+
+#. It finds the spares and the gate by name, disconnects the mux's inputs
+   from the tie-low net, and joins them and the gate's test enable as
+   above, with a new net, ``eco_root_test_enable``, from the mux to the
+   gate.
+#. It takes the wires off the nets whose pins changed (the tie-low and
+   tie-high nets and the old test enable net), and keeps ``scan_mode``'s
+   wires, to which the router adds a branch.
+#. It writes that layout as the patched DEF.
+#. It turns every other net's wires into special wires, which the router
+   neither moves nor routes again. Left as they are, the router moved eight
+   neighbouring nets to make way, and restricting the layers of
+   ``scan_mode`` made it reroute that whole net.
+#. It blocks Metal4 and Metal5 except around ``scan_mode``'s own Metal4
+   wires, routes the five touched nets, and writes them.
+
+``scripts/splice_nets.py`` then puts the five routed nets into the patched
+DEF, and ``eco/finish.tcl`` reads the result and checks antennas and the
+router's rules on the whole layout. It then writes the layout, netlist
+and abstract. ``scripts/compare_wires.py`` compares the ECO's DEF with
+release 1.2's: every cell in place, the supplies unchanged, and only the
+five nets changed, on Metal1 to Metal3 and Via1 to Via2. It fails on any
+other net or on a held mask. Sign-off's frozen check judges the same from
+the other side. The whole ECO, from release 1.2's layout to the
+hand-off views and power, takes about seven minutes.
+
+===========================  ==========================================  ============
+net                          change                                      new wire
+===========================  ==========================================  ============
+``scan_mode``                branch from the port's wires to the mux     455 um
+``eco_root_test_enable``     new, mux to the root gate's test enable     183 um
+``net4603``                  ``scan_en`` branch, now ending at the mux   25 um
+``spare_19_tiehi_0_net``     gains the mux's selected input              18 um
+``spare_19_tielo_2_net``     loses the mux's three inputs                7 um
+===========================  ==========================================  ============
