@@ -117,9 +117,11 @@ final-checks: all
 	$(MAKE) reset-order
 	$(MAKE) power
 
-# The project's own checks of the ECO's netlist and of the patched copy of the RTL
+# The project's own checks of the ECO's netlist and of the patched copy of the RTL; the floorplan check reads
+# release 1.2's placement, which the ECO keeps
 ECO_NETLIST := $(ECO_BUILD)/finish/aracari_lzc.v
 eco-final-checks: eco
+	$(MAKE) check-floorplan
 	$(MAKE) gating GATING_NETLIST=$(ECO_NETLIST)
 	$(MAKE) spares SPARES_NETLIST=$(ECO_NETLIST) SPARES_USED="$(ECO_SPARES)"
 	$(MAKE) reset-check RESET_NETLIST=$(ECO_NETLIST)
