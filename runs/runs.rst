@@ -443,3 +443,50 @@ is in the file that the last column names.
      - SIGNOFF FAIL: record (setup 0.973 against 1.675 recorded); under the
        release floor, change taken out again
      - ``release_1_2.rst``
+   * - release-5-trace
+     - bed1e06 against e183a11
+     - sign-off layouts and parasitics of release-5 and release-4, read
+       again in the timer at slow_1p08V_125C
+     - +0.973 (release-5), +2.277 on the same path (release-4)
+     - 0
+     - --
+     - --
+     - --
+     - 22 endpoints under 1.10 ns in release-5, none in release-4; the
+       ``bs_tvalid`` term's own path +3.95
+     - ``release_1_3.rst``
+   * - eco-trials
+     - 92e531c and its drafts
+     - ECO stage on release 1.2's routed layout, seven trials
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - other wires free: 8 neighbours moved; layers to Metal3: ``scan_mode``
+       laid anew; held as special wires with Metal4 and Metal5 blocked: only
+       the 5 touched nets changed
+     - ``release_1_3.rst``
+   * - eco-record-1
+     - 1a1db99
+     - whole sign-off of the ECO, ``--record``
+     - +1.675
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - SIGNOFF PASS, frozen: 0 cells added, removed, resized or moved, 5 nets
+       rerouted; record of ``aracari_lzc_eco1`` written
+     - ``release_1_3.rst``
+   * - release-6
+     - 7b906d8
+     - make signoff, clean checkout, ``--release`` on release 1.2 and on
+       the ECO
+     - +1.675
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - SIGNOFF PASS at the release bars on both, own checks pass on both;
+       release 1.3
+     - ``release_1_3.rst``
