@@ -5,14 +5,23 @@ Aracari-LZC is delivered as one hard macro, ``aracari_lzc``, for the camera
 SoC's top level in IHP SG13G2. This page tells you what the macro needs
 from the chip and what its views contain. The port behaviour is in the
 interface specification, and the floorplan and clocking in the
-specification. Every figure on this page comes from release 1.2 and its
-release run, release-4 (the run record of release 1.2 gives the commit, the
-reports and the SHA-256 of each view).
+specification. Deliver release 1.3, a metal-only ECO on release 1.2's
+layout that mends a fault of scan mode. Every figure on this page comes
+from release 1.3 and its release run, release-6, and holds for release 1.2
+too unless the page says otherwise (the run records of both releases give
+the commits, the reports and the SHA-256 of each view).
 
 Views
 -----
 
-``make`` builds every view into ``build/flow/handoff/``.
+``make eco`` builds every view of release 1.3 into ``build/eco/handoff/``,
+and ``make`` those of release 1.2 into ``build/flow/handoff/``. The two sets
+have the same ports, pins, outline and abstract: the ECO changed wires on
+Metal1 to Metal3 inside the block. The netlist, GDS, SPEF, Liberty models, abstract (the ``scan_mode``
+pin's antenna data and the order of pins), fast-corner constraints (their
+reference register) and power report differ from release 1.2's; the
+slow-corner constraints are the same. The run record of release 1.3 gives
+the reasons.
 
 ===============================  ==================================================
 file                             contents
@@ -72,7 +81,7 @@ registers. Each file names the register whose clock pin lies nearest that
 mean at its corner (``-reference_pin``), as sign-off chooses it. The choice
 differs between the corners, and the clock path that the chosen register
 shares with a port register moves that port's hold by up to 45 ps, so use
-each file with its own corner's libraries only. At release 1.2 the means
+each file with its own corner's libraries only. At release 1.3, as at 1.2, the means
 are:
 
 =======  ===============  =============  ===============
@@ -186,8 +195,13 @@ and both resets at 1, and give both clock ports a clock of at most 25 MHz.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight
 through, so the resets come from the pins during test. The SRAMs' BIST
 ports are tied off inside the block. Clock gates open in shift through
-their test enable, which ``scan_en`` drives. The 21 spare flops are scan flops too, but stand on no
-chain.
+their test enable, which ``scan_en`` drives. In release 1.3 ``scan_mode``
+also holds the root gate open, so the core clock runs throughout scan mode.
+In release 1.2 a core reset pulse shorter than a ``clk`` cycle in scan
+mode, while a beat waits at the bitstream port, leaves that beat on the
+port: in scan mode, give ``rst_n`` pulses of at least one ``clk`` cycle
+with ``clk`` running, if you use release 1.2. The 21 spare flops are scan
+flops too, but stand on no chain.
 
 The scan inputs reach their first flop through one input buffer, and their
 budgets count from the mean clock arrival, so your scan driver should not
@@ -219,7 +233,9 @@ cell                        count  instance names
 ==========================  =====  ===========================
 
 Every spare input is tied low to a tie cell of its cluster, each flop's
-``RESET_B`` is tied high, and every output is open. Each spare flop is
+``RESET_B`` is tied high, and every output is open. Release 1.3 uses
+``spare_19_mux2_1_0`` and ``spare_19_tiehi_0``, so 251 spare cells are
+left, and cluster 19 has no mux. Each spare flop is
 clocked from the nearest gated clock of the logic, so it toggles only while
 that unit runs. To use a spare, disconnect its input from the tie net and
 join it to the new net, in metal alone.

@@ -989,22 +989,22 @@ the input that it selects, and ``scan_en`` (the net that drove the gate's
 test enable) on the other input. The mix has no OR2, and the mux makes one
 from one cell, where a NOR2 and an inverter take two cells and one more net.
 
-=======================  ===============================  ===================================
-item                     value                            note
-=======================  ===============================  ===================================
-spare cells used         ``spare_19_mux2_1_0``,           cluster 19, beside the sequencer,
-                         ``spare_19_tiehi_0``             at (275.0, 858.1) um
-tie pins freed           A0, A1 and S of the mux, from    the tie-low cell keeps five other
-                         ``spare_19_tielo_2``             spare pins, none of its cells is
-                                                          freed
-distance to root gate    182 um                           the gate stands at (449.8, 850.5)
-                                                          um, on the same row
-distance to ``scan_mode``  about 420 um                   the port's wires end at the reset
-                                                          synchronizer, at (150, 550) um
-new wire                 688 um (214 um removed)          455 um on ``scan_mode``'s new
-                                                          branch, 183 um from the mux to the
-                                                          gate
-=======================  ===============================  ===================================
+=========================  ===============================  ===================================
+item                       value                            note
+=========================  ===============================  ===================================
+spare cells used           ``spare_19_mux2_1_0``,           cluster 19, beside the sequencer,
+                           ``spare_19_tiehi_0``             at (275.0, 858.1) um
+tie pins freed             A0, A1 and S of the mux, from    the tie-low cell keeps five other
+                           ``spare_19_tielo_2``             spare pins, none of its cells is
+                                                            freed
+distance to root gate      182 um                           the gate stands at (449.8, 850.5)
+                                                            um, on the same row
+distance to ``scan_mode``  about 420 um                     the port's wires end at the reset
+                                                            synchronizer, at (150, 550) um
+new wire                   688 um (214 um removed)          455 um on ``scan_mode``'s new
+                                                            branch, 183 um from the mux to the
+                                                            gate
+=========================  ===============================  ===================================
 
 Cluster 19 lies on the gate's row, about 25 um from the buffer that drives the
 gate's test enable, so the test enable's own wires get shorter (193 um
