@@ -60,7 +60,7 @@ module lzc_crossing (
   logic       framing_toggle;
   logic       framing_pending;
   logic       framing_fire;
-  logic [2:0] framing_holdoff;
+  logic [3:0] framing_holdoff;
   logic [1:0] event_sync;
   logic [1:0] event_seen;
   logic       event_clk;
@@ -230,15 +230,17 @@ module lzc_crossing (
     .q    (ack_sync)
   );
 
-  // Framing errors closer than eight cycles are merged into one toggle,
-  // so that every toggle level lasts longer than three fabric cycles.
-  assign framing_fire = framing_pending && (framing_holdoff == 3'd0);
+  // Framing errors closer than ten cycles are merged into one toggle, so that
+  // every toggle level lasts longer than three fabric cycles. Ten cycles are
+  // 71.4 ns at 140 MHz, where the eight of the 115 MHz clock would give only
+  // 57.1 ns (design review, finding 18).
+  assign framing_fire = framing_pending && (framing_holdoff == 4'd0);
 
   // Clock the event registers while an event is due or the hold-off counts.
   // The gate sits on the free clock, because the hold-off can outlast the core clock.
   lzc_clock_gate u_event_gate (
     .clk        (clk),
-    .enable     (tile_sent | framing_error | framing_pending | (framing_holdoff != 3'd0)),
+    .enable     (tile_sent | framing_error | framing_pending | (framing_holdoff != 4'd0)),
     .test_enable(scan_en),
     .gated_clk  (event_clk)
   );
@@ -246,13 +248,13 @@ module lzc_crossing (
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       framing_pending <= 1'b0;
-      framing_holdoff <= 3'd0;
+      framing_holdoff <= 4'd0;
     end else begin
       framing_pending <= (framing_pending && !framing_fire) || framing_error;
       if (framing_fire) begin
-        framing_holdoff <= 3'd7;
-      end else if (framing_holdoff != 3'd0) begin
-        framing_holdoff <= framing_holdoff - 3'd1;
+        framing_holdoff <= 4'd9;
+      end else if (framing_holdoff != 4'd0) begin
+        framing_holdoff <= framing_holdoff - 4'd1;
       end
     end
   end
