@@ -12,13 +12,13 @@ if {$sdc_mode eq "shift"} {
     set clk_setup_uncertainty 1.2
     set hclk_setup_uncertainty 1.2
 } else {
-    set clk_period 8.695
+    set clk_period 7.142
     set hclk_period 20.0
     set clk_setup_uncertainty 0.261
     set hclk_setup_uncertainty 0.6
 }
 set hold_uncertainty 0.05
-set crossing_limit 8.695
+set crossing_limit 7.142
 
 # Scan chains on hclk; the others run on clk
 set hclk_chains {7}

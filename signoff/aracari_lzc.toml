@@ -12,6 +12,11 @@ gds = "build/flow/finish/aracari_lzc.gds"
 [decks]
 extra_rules = false
 
+# Speed grade of release 1.4, 140 MHz on the core clock; a slower constraint file fails here
+[[goal]]
+figure = "period_clk_ns"
+max = 7.142
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
