@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reference copy of an earlier release's RTL for the lockstep bench."""
+"""Copy of an earlier release's RTL, taken from its commit."""
 
 import argparse
 import json
@@ -22,15 +22,17 @@ def git_show(commit, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--commit", required=True, help="commit of the reference RTL")
-    parser.add_argument("--out", required=True, help="folder for the renamed copy")
+    parser.add_argument("--out", required=True, help="folder for the copy")
+    parser.add_argument("--keep-names", action="store_true",
+                        help="keep the module names and the package, for a copy that stands in for rtl/")
     args = parser.parse_args()
 
-    # Take the file list of that commit, without the package, which both copies share
+    # Take the file list of that commit. A renamed copy leaves out the package, which both copies share.
     files = json.loads(git_show(args.commit, "design.json"))["files"]
     modules = set()
     sources = {}
     for path in files:
-        if path.endswith("lzc_pkg.sv"):
+        if path.endswith("lzc_pkg.sv") and not args.keep_names:
             continue
         text = git_show(args.commit, path)
         sources[path] = text
@@ -43,13 +45,15 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     listed = []
     for path, text in sources.items():
-        renamed = MODULE.sub(lambda match: "ref_" + match.group(1) if match.group(1) in modules else match.group(1),
-                             text)
+        if not args.keep_names:
+            text = MODULE.sub(lambda match: "ref_" + match.group(1) if match.group(1) in modules else match.group(1),
+                              text)
         target = out / Path(path).name
-        target.write_text(renamed)
+        target.write_text(text)
         listed.append(str(target))
     (out / "files.f").write_text("\n".join(listed) + "\n")
-    print(f"make_reference: {len(listed)} files of {args.commit}, {len(modules)} modules renamed ref_*, in {out}")
+    names = "kept" if args.keep_names else "renamed ref_*"
+    print(f"make_reference: {len(listed)} files of {args.commit}, {len(modules)} modules {names}, in {out}")
     return 0
 
 
