@@ -194,3 +194,18 @@ $(FLOW_BUILD)/early/pass: $(FLOW_BUILD)/early/inputs.sha256 $(FLOW_BUILD)/place/
 check-floorplan: $(FLOW_BUILD)/place/aracari_lzc.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/place/aracari_lzc.def \
 		--chains $(FLOW_BUILD)/place/scan_chains.txt --settings flow/settings.tcl --pins flow/pin_order.txt
+
+# Setup slack at the slow corner by path class, at placement and on the routed layout
+.PHONY: slack-classes
+SLACK_CLASSES := $(FLOW_BUILD)/classes
+slack-classes: $(FLOW_BUILD)/place/aracari_lzc.odb $(FLOW_BUILD)/hold/aracari_lzc.odb
+	@mkdir -p $(SLACK_CLASSES)
+	STAGE_INPUT_DB=$(FLOW_BUILD)/place/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(SLACK_CLASSES) \
+		CLASS_STAGE=place $(call router,flow/slack_classes.tcl,$(SLACK_CLASSES)/place.log)
+	STAGE_INPUT_DB=$(FLOW_BUILD)/hold/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(SLACK_CLASSES) \
+		STAGE_CLOCK_TREE=1 CLASS_STAGE=routed CLASS_SPEF=$(FLOW_BUILD)/hold/slow.spef \
+		$(call router,flow/slack_classes.tcl,$(SLACK_CLASSES)/routed.log)
+	for stage in place routed; do \
+		$(PYTHON) scripts/slack_classes.py --all $(SLACK_CLASSES)/$${stage}_all.txt --title "$$stage, slow corner" \
+			--crossing $(SLACK_CLASSES)/$${stage}_clk_hclk.txt --crossing $(SLACK_CLASSES)/$${stage}_hclk_clk.txt \
+			> $(SLACK_CLASSES)/$${stage}.rst || exit 1; cat $(SLACK_CLASSES)/$${stage}.rst; done
