@@ -177,6 +177,87 @@ for {set round 1} {$round <= 2} {incr round} {
     }
 }
 
+# Find the clock gate, or the core clock net, ahead of a register's clock pin
+proc clock_source {pin} {
+    set net [[[ord::get_db_block] findITerm $pin] getNet]
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$master in $::clock_gate_cells} {
+            return $inst
+        }
+        if {![string match $::cts_buffer_pattern $master] && ![string match $::cts_inverter_pattern $master]} {
+            return $net
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Registers that load a macro's inputs, by their clock pins
+proc input_registers {macro} {
+    set registers {}
+    foreach pin [get_fanin -to [get_pins $macro/A_*] -startpoints_only -levels 3] {
+        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+        if {$clock_pin ne ""} {
+            lappend registers [get_full_name $clock_pin]
+        }
+    }
+    lsort -unique $registers
+}
+
+proc sram_limits {macro} {
+    set master [[[[ord::get_db_block] findInst $macro] getMaster] getName]
+    if {![dict exists $::sram_lead_limits $master]} {
+        error "cts: no lead limits for $master"
+    }
+    dict get $::sram_lead_limits $master
+}
+
+# Delay the clock of the read registers where their macro leads them by less than its least lead and the margin
+# The tap alone can't lead by more than about 0.6 ns, because the tree nets near the column are as late as
+# that. Buffers at the read registers' own clock gate give the rest, since the paths that leave those
+# registers have over a nanosecond to spare.
+set read_gates {}
+dict for {macro entry} $sram_taps {
+    foreach pin [lindex $entry 1] {
+        dict lappend read_gates [clock_source $pin] $macro
+    }
+}
+set delay_count 0
+dict for {source macros} $read_gates {
+    set macros [lsort -unique $macros]
+    if {[catch {$source getMaster}]} {
+        puts "cts: read registers of $macros hang on [$source getName] without a gate of their own, left as they are"
+        continue
+    }
+    set gate_clock [$source findITerm CLK]
+    for {set step 0} {1} {incr step} {
+        set shortfall 0.0
+        foreach macro $macros {
+            set registers [lindex [dict get $sram_taps $macro] 1]
+            set lead [expr {[mean [lmap pin $registers {rise_latency $pin clk}]] - [rise_latency $macro/A_CLK clk]}]
+            set shortfall [expr {max($shortfall, [lindex [sram_limits $macro] 0] + $sram_lead_margin - $lead)}]
+        }
+        if {$shortfall <= 0.0 || $step == $sram_delay_steps} {
+            break
+        }
+        insert_buffer -buffer_cell $sram_delay_cell -load_pins [pin_name $gate_clock] \
+            -buffer_name sram_read_delay -net_name sram_read_delay
+        incr delay_count
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %d buffers ahead of %s, for the read registers of %s" $step [$source getName] $macros]
+    if {$shortfall > 0.0} {
+        error [format "cts: the read registers of %s still lead by %.3f ns too little after %d buffers" \
+            $macros $shortfall $sram_delay_steps]
+    }
+}
+puts "cts: $delay_count buffers ahead of the read registers' clock gates"
+
 # Count port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
@@ -238,6 +319,30 @@ dict for {macro entry} $sram_taps {
         puts [format "cts: %-26s A_CLK at %s from %.3f to %.3f ns, %.3f ns ahead of its channel registers" \
             $macro $corner $early $late [expr {$register_latency - ($early + $late) / 2}]]
     }
+}
+
+# Hold each macro's leads at the slow corner to its range: the read registers' lead to the least, the input
+# registers' lead to the most
+set lead_faults 0
+dict for {macro entry} $sram_taps {
+    lassign [sram_limits $macro] least most
+    set macro_latency [rise_latency $macro/A_CLK clk]
+    set read_lead [expr {[mean [lmap pin [lindex $entry 1] {rise_latency $pin clk}]] - $macro_latency}]
+    set inputs [input_registers $macro]
+    if {[llength $inputs] == 0} {
+        error "cts: no registers ahead of $macro's inputs"
+    }
+    set input_lead [expr {[mean [lmap pin $inputs {rise_latency $pin clk}]] - $macro_latency}]
+    set verdict ok
+    if {$read_lead < $least || $input_lead > $most} {
+        set verdict "OUT OF RANGE"
+        incr lead_faults
+    }
+    puts [format "cts: lead of %-26s read %.3f ns (at least %.3f), input %.3f ns (at most %.3f) from %d registers: %s" \
+        $macro $read_lead $least $input_lead $most [llength $inputs] $verdict]
+}
+if {$lead_faults > 0} {
+    error "cts: $lead_faults SRAM clock leads out of range at the slow corner"
 }
 report_design_area
 

@@ -26,7 +26,7 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 report_corners $output_dir route global_route
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin $hold_margin
+repair_timing -setup_margin $route_setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 file delete -force $output_dir/congestion_repair.rpt

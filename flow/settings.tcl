@@ -82,20 +82,21 @@ set place_seed 1
 # Repair slew and load with room for sign-off's maximum RC, 1.12 times the nominal capacitance, and the detours of routing
 set place_slew_margin 20
 
-# Root gate of the core clock, this far into the core above the clk pin
-set root_gate_offset 10.0
+# Setup repair margins at placement, after the tree and on the global routes, as the specification derives them
+set place_setup_margin 0.3
 
 # Spare cells after placement: a cluster in each gap of the macro column, a grid over the logic strip, and one beside
 # each unit named, its cells and counts as pairs
 set spare_mix {
     sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
-    sg13g2_buf_2 1 sg13g2_buf_8 1 sg13g2_sdfrbpq_1 1
+    sg13g2_or2_1 1 sg13g2_buf_2 1 sg13g2_buf_8 1 sg13g2_sdfrbpq_1 1
 }
 set spare_gap_min 60.0
 set spare_strip_columns 2
 set spare_strip_rows 6
 set spare_units {u_control u_packer u_sequencer u_coder}
 set spare_tie_fanout 8
+set spare_root_offset 12.0
 
 # Clock tree, fan-out held to the library's limit of 8
 set clock_fanout_limit 8
@@ -115,12 +116,26 @@ set clock_gate_cells {sg13g2_slgcp_1}
 set core_clock_gate u_core_gate.*
 set sram_clock_lead 0.7
 set sram_tap_reach 250.0
-set cts_setup_margin 0.1
+
+# SRAM clock leads at the slow corner, as the specification derives them: for each macro the least lead of its
+# read registers, from the read path, and the most lead of its input registers, from the input paths and the
+# bank gates' enables. The tree aims the margin above the least lead, with buffers ahead of the read
+# registers' clock gate, a step at a time.
+set sram_lead_limits {
+    RM_IHPSG13_1P_512x64_c2_bm_bist {0.45 3.5}
+    RM_IHPSG13_1P_256x64_c2_bm_bist {0.0 3.5}
+    RM_IHPSG13_1P_256x32_c2_bm_bist {0.0 3.5}
+}
+set sram_lead_margin 0.45
+set sram_delay_cell sg13g2_buf_2
+set sram_delay_steps 8
+set cts_setup_margin 0.3
 set hold_margin 0.1
 set sram_hold_extra 0.08
 
 # Global routing
 set layer_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.15}
+set route_setup_margin 0.1
 
 # Antennas, detailed routing and extraction
 set antenna_diode sg13g2_antennanp

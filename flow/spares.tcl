@@ -70,6 +70,10 @@ foreach unit $spare_units {
     lappend points [list {*}$best $unit]
 }
 
+# Add one beside the root gate, whose enable and test enable a later change may extend
+lassign [$root_gate getLocation] root_x root_y
+lappend points [list [expr {$root_x + round($spare_root_offset * $dbu)}] $root_y root]
+
 # Collect the gated clock nets, with a register on each, so that a spare flop can join the nearest
 set gated_clocks {}
 foreach inst [$block getInsts] {
