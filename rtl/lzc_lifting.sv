@@ -129,6 +129,8 @@ module lzc_lifting #(
   // Read tags in flight, tag 3 meets bank_rd_data
   read_tag_t        tag [4];
   read_tag_t        arrived;
+  logic [15:0]      pick2;
+  logic [15:0]      pick4;
   logic             arrived_valid;
   logic [63:0]      capture_q;
   logic [PATHS-1:0] arrived_high;
@@ -413,6 +415,8 @@ module lzc_lifting #(
       spacing <= '0;
       for (int i = 0; i < 4; i++) tag[i] <= '0;
       arrived <= '0;
+      pick2 <= 16'd1;
+      pick4 <= 16'd1;
       arrived_valid <= 1'b0;
       arrived_high <= '0;
       fill_slot <= '0;
@@ -435,6 +439,11 @@ module lzc_lifting #(
       for (int i = 1; i < 4; i++) tag[i] <= tag[i - 1];
       arrived_valid <= tag[3].valid;
       if (tag[3].valid) arrived <= tag[3];
+
+      // Decode the buffer entries of stage 1 with the tag, so that the entry
+      // muxes take one-hot selects straight from registers
+      if (tag[3].valid) pick2 <= 16'd1 << {tag[3].half2, tag[3].slot2};
+      if (tag[3].valid) pick4 <= 16'd1 << {tag[3].half4, tag[3].slot4};
       for (int p = 0; p < PATHS; p++) arrived_high[p] <= tag[3].valid & tag[3].high & ((p == 0) | tag[3].pair);
       fill_slot <= (tag[3].valid & ~tag[3].high) ? (8'd1 << fill_ptr) : 8'd0;
       fill_first <= tag[3].valid & ~tag[3].high & tag[3].first;
@@ -475,6 +484,7 @@ module lzc_lifting #(
     logic [15:0] even0;
     logic [15:0] even2;
     logic [15:0] even4;
+    logic [15:0] picked4;
     logic [15:0] odd1_q;
     logic [15:0] odd3_q;
     logic [15:0] even0_q;
@@ -551,8 +561,15 @@ module lzc_lifting #(
     // Stage 1, predict sums. x[4k] is x[4k+4] of the word before, and the
     // last word of a line mirrors x[N] to x[N-2].
     assign even0 = arrived.first ? start_q : next_q;
-    assign even2 = arrived.half2 ? entry_high[arrived.slot2] : entry_low[arrived.slot2];
-    assign even4 = arrived.last ? even2 : (arrived.half4 ? entry_high[arrived.slot4] : entry_low[arrived.slot4]);
+    always_comb begin
+      even2 = '0;
+      picked4 = '0;
+      for (int e = 0; e < 8; e++) begin
+        even2 = even2 | ({16{pick2[e]}} & entry_low[e]) | ({16{pick2[8 + e]}} & entry_high[e]);
+        picked4 = picked4 | ({16{pick4[e]}} & entry_low[e]) | ({16{pick4[8 + e]}} & entry_high[e]);
+      end
+    end
+    assign even4 = arrived.last ? even2 : picked4;
     assign sum02 = {even0[15], even0} + {even2[15], even2};
     assign sum24 = {even2[15], even2} + {even4[15], even4};
 
