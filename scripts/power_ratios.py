@@ -1332,6 +1332,7 @@ def verdict(args):
     # hold the report to the release bars given
     bars = [(args.full_max_mw, "full load standard cells", totals.get("full load"), " mW"),
             (args.idle_max_mw, "idle standard cells", totals.get("idle"), " mW"),
+            (args.idle_max_pct, "idle / full load", ratios["idle"][0], "%"),
             (args.half_max_pct, "half load / full load", ratios["half load"][0], "%")]
     for bar, label, measured, unit in bars:
         if bar is None:
@@ -1399,6 +1400,7 @@ def main():
     verdict_parser.add_argument("report")
     verdict_parser.add_argument("--full-max-mw", type=float, help="bar for the full-load standard-cell power")
     verdict_parser.add_argument("--idle-max-mw", type=float, help="bar for the idle standard-cell power")
+    verdict_parser.add_argument("--idle-max-pct", type=float, help="bar for the idle ratio")
     verdict_parser.add_argument("--half-max-pct", type=float, help="bar for the half-load ratio")
     args = parser.parse_args()
     if args.command in ("report", "split"):

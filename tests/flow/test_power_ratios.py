@@ -612,6 +612,14 @@ def test_stored_verdict_of_a_failed_ratio_fails(tmp_path):
     assert "power: idle / full load 15.2% against 15%: FAIL" in result.stdout
 
 
+def test_stored_verdict_against_an_idle_bar(tmp_path):
+    (tmp_path / "report.txt").write_text(STORED_REPORT)
+    assert verdict(tmp_path / "report.txt", "--idle-max-pct", "15").returncode == 0
+    result = verdict(tmp_path / "report.txt", "--idle-max-pct", "4")
+    assert result.returncode == 1
+    assert "idle / full load 14.6% against the bar of 4%: FAIL" in result.stdout
+
+
 def test_stored_verdict_of_a_cut_report_fails(tmp_path):
     (tmp_path / "report.txt").write_text(STORED_REPORT.replace("Result: PASS\n", ""))
     result = verdict(tmp_path / "report.txt")
