@@ -61,6 +61,20 @@ def read_pins(paths):
     return pins
 
 
+def read_places(path):
+    """Place of each component of a DEF, in microns."""
+    text = Path(path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not units or not section:
+        raise SystemExit(f"check_spares: FAIL {path} has no units or components")
+    places = {}
+    for match in re.finditer(r"^- (\S+) \S+.*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", section.group(1), re.M | re.S):
+        places[match.group(1).replace("\\", "")] = (int(match.group(2)) / int(units.group(1)),
+                                                     int(match.group(3)) / int(units.group(1)))
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -69,6 +83,9 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist, whose cells the spare share counts against")
     parser.add_argument("--share", type=float, nargs=2, default=(1.0, 2.0), help="least and most share in percent")
     parser.add_argument("--used", action="append", default=[], help="spare cell that an ECO has wired into the design")
+    parser.add_argument("--def", dest="def_file", help="placed DEF, for the cluster beside the root gate")
+    parser.add_argument("--root-gate", default="u_core_gate.u_cell", help="instance of the root clock gate")
+    parser.add_argument("--root-reach", type=float, default=30.0, help="farthest cluster centre from the root gate, um")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -163,6 +180,30 @@ def main():
             cluster = name.split("_")[1]
             if driver[0] != wanted or not driver[1].startswith(f"spare_{cluster}_"):
                 faults.append(f"{name}/{pin}: on {net}, not on a {wanted} of its cluster")
+
+    # Check that a cluster stands beside the root gate
+    if args.def_file:
+        places = read_places(args.def_file)
+        if args.root_gate not in places:
+            faults.append(f"{args.root_gate}: not placed in {args.def_file}")
+        else:
+            root_x, root_y = places[args.root_gate]
+            centres = defaultdict(list)
+            for name in spares:
+                match = SPARE.match(name)
+                if match and name in places:
+                    centres[int(match.group(1))].append(places[name])
+            distances = sorted((abs(sum(x for x, _ in cells) / len(cells) - root_x)
+                                + abs(sum(y for _, y in cells) / len(cells) - root_y), cluster)
+                               for cluster, cells in centres.items())
+            if not distances:
+                faults.append(f"no spare cell is placed in {args.def_file}")
+            else:
+                distance, cluster = distances[0]
+                print(f"check_spares: cluster {cluster:02d} stands {distance:.1f} um from the root gate {args.root_gate}"
+                      f" at ({root_x:.1f}, {root_y:.1f}) um")
+                if distance > args.root_reach:
+                    faults.append(f"no cluster within {args.root_reach:g} um of the root gate, the nearest is {distance:.1f} um")
 
     # Report the count by kind
     kinds = Counter(cell for cell, _ in spares.values())

@@ -68,14 +68,26 @@ def netlist(clusters):
     return "\n".join(lines) + "\n"
 
 
-def run(tmp_path, clusters, synth_cells=400):
+def placed(clusters, root, spread=0):
+    lines = ["VERSION 5.8 ;", "UNITS DISTANCE MICRONS 1000 ;", f"COMPONENTS {sum(len(entry) for entry in clusters) + 1} ;",
+             f"- u_core_gate.u_cell sg13g2_slgcp_1 + FIRM ( {root[0] * 1000} {root[1] * 1000} ) N ;"]
+    for index, entry in enumerate(clusters):
+        for slot, line in enumerate(entry):
+            name = line.split()[1]
+            x = (index * spread + slot * 6) * 1000
+            lines.append(f"- {name} {line.split()[0]} + PLACED ( {x} {index * spread * 1000} ) N ;")
+    lines.append("END COMPONENTS")
+    return "\n".join(lines) + "\n"
+
+
+def run(tmp_path, clusters, synth_cells=400, extra=()):
     (tmp_path / "cells.lef").write_text(LEF)
     (tmp_path / "settings.tcl").write_text(SETTINGS)
     (tmp_path / "net.v").write_text(netlist(clusters))
     synth = ["module top (a);"] + [f"  sg13g2_inv_1 g{index} (.A(a), .Y(n{index}));" for index in range(synth_cells)]
     (tmp_path / "synth.v").write_text("\n".join(synth + ["endmodule"]) + "\n")
     result = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / "net.v"), "--settings", str(tmp_path / "settings.tcl"),
-                             "--lef", str(tmp_path / "cells.lef"), "--synth", str(tmp_path / "synth.v")],
+                             "--lef", str(tmp_path / "cells.lef"), "--synth", str(tmp_path / "synth.v"), *extra],
                             capture_output=True, text=True)
     print(result.stdout)
     return result
@@ -122,3 +134,17 @@ def test_share_outside_fails(tmp_path):
     result = run(tmp_path, [cluster(0), cluster(1)], synth_cells=1000)
     assert result.returncode == 1
     assert "spare share 0.60%" in result.stdout
+
+
+def test_cluster_beside_the_root_gate_passes(tmp_path):
+    (tmp_path / "placed.def").write_text(placed([cluster(0), cluster(1)], root=(10, 2), spread=200))
+    result = run(tmp_path, [cluster(0), cluster(1)], extra=("--def", str(tmp_path / "placed.def")))
+    assert result.returncode == 0
+    assert "cluster 00 stands 4.0 um from the root gate" in result.stdout
+
+
+def test_no_cluster_beside_the_root_gate_fails(tmp_path):
+    (tmp_path / "placed.def").write_text(placed([cluster(0), cluster(1)], root=(100, 100), spread=200))
+    result = run(tmp_path, [cluster(0), cluster(1)], extra=("--def", str(tmp_path / "placed.def")))
+    assert result.returncode == 1
+    assert "no cluster within 30 um of the root gate" in result.stdout
