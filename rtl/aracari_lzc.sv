@@ -68,9 +68,11 @@ module aracari_lzc #(
   logic code_done;
   logic tile_sent;
   logic framing_error;
-  logic load_bank;
   logic lift_bank;
   logic code_bank;
+  logic [1:0] load_select;
+  logic [1:0] lift_select;
+  logic [1:0] code_select;
 
   // Control and crossing
   logic        ctrl_run;
@@ -223,9 +225,9 @@ module aracari_lzc #(
     logic lifts;
     logic codes;
 
-    assign loads = (load_bank == 1'(b));
-    assign lifts = (lift_bank == 1'(b));
-    assign codes = (code_bank == 1'(b));
+    assign loads = load_select[b];
+    assign lifts = lift_select[b];
+    assign codes = code_select[b];
     assign bank_rd_en[b] = (lifts & lift_rd_en) | (codes & code_rd_en);
     assign bank_rd_addr[b] = (lifts ? lift_rd_addr : 10'd0) | (codes ? code_rd_addr : 10'd0);
     assign bank_wr_en[b] = (loads & loader_wr_en) | (lifts & lift_wr_en);
@@ -372,7 +374,6 @@ module aracari_lzc #(
     .load_done  (load_done),
     .lift_start (lift_start),
     .lift_done  (lift_done),
-    .load_bank  (load_bank),
     .lift_bank  (lift_bank),
     .dmax_start (dmax_start),
     .dmax_done  (dmax_done),
@@ -380,6 +381,9 @@ module aracari_lzc #(
     .code_done  (code_done),
     .tile_sent  (tile_sent),
     .code_bank  (code_bank),
+    .load_select(load_select),
+    .lift_select(lift_select),
+    .code_select(code_select),
     .busy       (busy),
     .active     (sequencer_active)
   );

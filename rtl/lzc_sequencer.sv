@@ -10,7 +10,6 @@ module lzc_sequencer (
   input  logic load_done,
   output logic lift_start,
   input  logic lift_done,
-  output logic load_bank,
   output logic lift_bank,
   output logic dmax_start,
   input  logic dmax_done,
@@ -18,9 +17,15 @@ module lzc_sequencer (
   input  logic code_done,
   input  logic tile_sent,
   output logic code_bank,
+  output logic [1:0] load_select,
+  output logic [1:0] lift_select,
+  output logic [1:0] code_select,
   output logic busy,
   output logic active
 );
+
+  // Bank turns
+  logic load_bank;
 
   // Each bank steps through the states below on its own. The loader, the
   // lifting engine and the coding side each take the banks in turn, so a
@@ -133,6 +138,9 @@ module lzc_sequencer (
       load_bank <= 1'b0;
       lift_bank <= 1'b0;
       code_bank <= 1'b0;
+      load_select <= 2'b01;
+      lift_select <= 2'b01;
+      code_select <= 2'b01;
       lift_start <= 1'b0;
       dmax_start <= 1'b0;
       code_start <= 1'b0;
@@ -145,6 +153,14 @@ module lzc_sequencer (
       load_bank <= load_bank ^ load_done;
       lift_bank <= lift_bank ^ lift_done;
       code_bank <= code_bank ^ release_bank;
+
+      // Give each bank its own copy of the three bank turns, so that the
+      // request select in front of each bank port has a driver of its own
+      // instead of one register across the logic strip
+      load_select <= (load_bank ^ load_done) ? 2'b10 : 2'b01;
+      lift_select <= (lift_bank ^ lift_done) ? 2'b10 : 2'b01;
+      code_select <= (code_bank ^ release_bank) ? 2'b10 : 2'b01;
+
       lift_start <= lift_go;
       dmax_start <= code_go;
       code_start <= (state[code_bank] == BANK_MAXIMA) && dmax_done;
