@@ -99,10 +99,14 @@ dict for {macro entry} $sram_taps {
     [lindex $entry 0] disconnect
 }
 
-# Build the trees
+# Build the trees, and stop if the root gate, fixed at placement, has moved
+set root_place [$root_gate getLocation]
 clock_tree_synthesis -buf_list $cts_cells -sink_clustering_size $cts_cluster_size \
     -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
 estimate_parasitics -placement
+if {[$root_gate getLocation] ne $root_place} {
+    error "cts: the tree builder moved the root gate from $root_place to [$root_gate getLocation]"
+}
 
 # List the nets of the core clock's tree ahead of the unit gates, in the clock's own sense, with their latency
 set tree_nets {}

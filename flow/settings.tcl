@@ -122,11 +122,11 @@ set sram_tap_reach 250.0
 # bank gates' enables. The tree aims the margin above the least lead, with buffers ahead of the read
 # registers' clock gate, a step at a time.
 set sram_lead_limits {
-    RM_IHPSG13_1P_512x64_c2_bm_bist {0.45 3.5}
-    RM_IHPSG13_1P_256x64_c2_bm_bist {0.0 3.5}
-    RM_IHPSG13_1P_256x32_c2_bm_bist {0.0 3.5}
+    RM_IHPSG13_1P_512x64_c2_bm_bist {0.32 4.0}
+    RM_IHPSG13_1P_256x64_c2_bm_bist {0.0 4.0}
+    RM_IHPSG13_1P_256x32_c2_bm_bist {0.0 4.0}
 }
-set sram_lead_margin 0.45
+set sram_lead_margin 0.5
 set sram_delay_cell sg13g2_buf_2
 set sram_delay_steps 8
 set cts_setup_margin 0.3
