@@ -83,7 +83,7 @@ set place_seed 1
 set place_slew_margin 20
 
 # Setup repair margins at placement, after the tree and on the global routes, as the specification derives them
-set place_setup_margin 0.3
+set place_setup_margin 0.4
 
 # Spare cells after placement: a cluster in each gap of the macro column, a grid over the logic strip, and one beside
 # each unit named, its cells and counts as pairs
