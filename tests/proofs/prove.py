@@ -31,25 +31,30 @@ class Run:
     fault: str = None
 
 
-# The scan-mode check of release 1.2 starts from any state that has met every check for the eight steps of the
-# induction, because the fault needs a tile in the coder, thousands of cycles after reset. The same check passes
-# on the patched RTL.
+# The expected failures start from any state that has met every check for the eight steps of the induction,
+# because both faults need a state far from reset. The scan-mode fault of release 1.2 needs a tile in the
+# coder. The copy without port_clear fails at a core reset with the core idle, where the edge that clears the
+# stream port registers ahead of the logic reset is opened by no other term. Without wake the induction is
+# only undecided, so that term cannot serve as the functional mode's failing copy.
 RUNS = [
-    Run("root_functional", "root gate, release 1.2, functional mode", "PASS", "root", "release", "prove", 8,
+    Run("root_functional", "root gate, RTL, functional mode", "PASS", "root", "rtl", "prove", 8,
         ["--scan-mode", "low"]),
-    Run("root_scan", "root gate, release 1.2, scan_mode free", "FAIL", "root", "release", "bmc", 16,
-        ["--scan-mode", "free", "--premise", "8"], fault=r"\\out\.u_packer\.(bs_t|skid_)"),
-    Run("root_scan_patched", "root gate, patched RTL, scan_mode free", "PASS", "root", "patched", "prove", 8,
+    Run("root_no_port_clear", "root gate, RTL without port_clear in the enable, functional mode", "FAIL", "root",
+        "rtl", "bmc", 16, ["--scan-mode", "low", "--premise", "8", "--drop-term", "port_clear"],
+        fault=r"\\out\.u_(loader\.entry_|packer\.)"),
+    Run("root_scan", "root gate, RTL, scan_mode free", "PASS", "root", "rtl", "prove", 8,
         ["--scan-mode", "free"]),
-    Run("response", "response gate, release 1.2", "PASS", "response", "release", "prove"),
-    Run("response_no_data_held", "response gate without data_held", "FAIL", "response", "release", "prove",
+    Run("root_scan_release_1_2", "root gate, release 1.2, scan_mode free", "FAIL", "root", "release_1_2", "bmc", 16,
+        ["--scan-mode", "free", "--premise", "8"], fault=r"\\out\.u_packer\.(bs_t|skid_)"),
+    Run("response", "response gate, RTL", "PASS", "response", "rtl", "prove"),
+    Run("response_no_data_held", "response gate without data_held", "FAIL", "response", "rtl", "prove",
         model_options=["--drop-term", "data_held"]),
 ]
 
 # Cross-checks, run only when named with --only
 EXTRA_RUNS = [
-    Run("root_scan_window_patched", "root gate, patched RTL, scan_mode free, from the premise", "PASS", "root",
-        "patched", "bmc", 16, ["--scan-mode", "free", "--premise", "8"]),
+    Run("root_scan_window", "root gate, RTL, scan_mode free, from the premise", "PASS", "root", "rtl", "bmc", 16,
+        ["--scan-mode", "free", "--premise", "8"]),
 ]
 
 
@@ -138,7 +143,7 @@ def prove(run, build, rtl_folders, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
-    parser.add_argument("--patched-rtl", required=True, help="RTL with the patches of eco/ applied")
+    parser.add_argument("--release-rtl", required=True, help="RTL of release 1.2, which has the scan-mode fault")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each solver run")
     parser.add_argument("--only", nargs="*", help="names of the runs to make")
@@ -146,9 +151,9 @@ def main():
 
     build = pathlib.Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
-    rtl_folders = {"release": ROOT / "rtl", "patched": pathlib.Path(args.patched_rtl).resolve()}
-    if not (rtl_folders["patched"] / "aracari_lzc.sv").is_file():
-        log(f"no patched RTL in {rtl_folders['patched']}")
+    rtl_folders = {"rtl": ROOT / "rtl", "release_1_2": pathlib.Path(args.release_rtl).resolve()}
+    if not (rtl_folders["release_1_2"] / "aracari_lzc.sv").is_file():
+        log(f"no RTL of release 1.2 in {rtl_folders['release_1_2']}")
         return 1
     runs = RUNS
     if args.only:

@@ -58,6 +58,18 @@ def open_root_gate(source):
     return source, terms
 
 
+def drop_term(source, enable, term):
+    """Take one term out of the OR that drives the root gate's enable."""
+    found = list(re.finditer(rf"\bassign\s+{re.escape(enable)}\s*=\s*([^;]*);", source))
+    if len(found) != 1:
+        fail(f"expected one assignment of {enable} to take {term} out of")
+    terms = [part.strip() for part in found[0].group(1).split("|")]
+    if term not in terms or len(terms) < 2:
+        fail(f"{term} is not a term of {enable} = {' | '.join(terms)}")
+    kept = " | ".join(part for part in terms if part != term)
+    return source[:found[0].start(1)] + kept + source[found[0].end(1):], kept
+
+
 def yosys(script, work, name):
     path = work / f"{name}.ys"
     path.write_text(script)
@@ -96,6 +108,7 @@ def main():
     parser.add_argument("--premise", type=int, default=0,
                         help="steps from a free start state over which every check is assumed")
     parser.add_argument("--invariants", default=str(HERE / "root_gate_invariants.vh"))
+    parser.add_argument("--drop-term", help="take this term out of the root gate's enable")
     args = parser.parse_args()
 
     work = pathlib.Path(args.out).resolve()
@@ -113,6 +126,9 @@ def main():
         if path.name == "aracari_lzc.sv":
             text, terms = open_root_gate(text)
             print(f"root gate model: enable ({terms['enable']}), test enable ({terms['test_enable']})")
+            if args.drop_term:
+                text, kept = drop_term(text, terms["enable"], args.drop_term)
+                print(f"root gate model: {args.drop_term} taken out, {terms['enable']} = {kept}")
         (work / "rtl" / path.name).write_text(text)
         sources.append(f"rtl/{path.name}")
     for model in ("cells.v", "sram_boxes.v"):
