@@ -169,7 +169,9 @@ core leaves reset at edge 5 and ``pix_tready`` may rise from edge 7.
 ``STATUS.CORE_RESET`` stays 1 until the fabric has seen it and the core has
 left reset, so even the shortest core reset clears ``CTRL.RUN`` and sets
 ``IRQ_STATUS.CORE_RESET``. It falls within four ``hclk`` cycles after edge 7
-of the release.
+of the release if ``rst_n`` was low for at least 13 ``clk`` cycles. After a
+shorter reset the core waits until the fabric has seen the reset, and
+``STATUS.CORE_RESET`` falls within eight ``hclk`` cycles after edge 7.
 
 The core then takes no tile until ``RUN`` is set again, because the core
 reset clears ``CTRL.RUN`` (the fabric sees ``STATUS.CORE_RESET`` rise and sets

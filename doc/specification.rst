@@ -370,7 +370,7 @@ Clocks, resets and crossings
 =============  ============  =====================================================
 port           period        use
 =============  ============  =====================================================
-``clk``        8.695 ns      core: every datapath and SRAM
+``clk``        7.142 ns      core: every datapath and SRAM
 ``hclk``       20 ns         fabric: AHB-Lite slave, asynchronous to ``clk``
 ``rst_n``      --            core reset, sampled on ``clk`` by a two-flop
                              synchronizer, so that it asserts and releases on
@@ -434,8 +434,7 @@ no event until it has seen both sides out of reset for several ``hclk``
 cycles, and until then its copy of each toggle follows the toggle. Events
 that happen while the fabric is in reset are lost, which the interface
 specification states. The arming delay of seven ``hclk`` cycles covers a
-toggle cleared in the overlap of both resets, because ``clk`` is the faster
-clock.
+toggle cleared in the overlap of both resets, with the margin given below.
 
 Crossing signals:
 
@@ -456,6 +455,52 @@ busy                   to fabric   level, two-flop synchronizer
 tile done              to fabric   toggle, synchronizer, edge detect
 framing error          to fabric   toggle, synchronizer, edge detect
 =====================  ==========  ==========================================
+
+Every path between the clocks is bounded at 7.142 ns, one ``clk`` period,
+from the launching register to the synchronizer's first stage, with setup
+included and clock latency left out. The first stage takes a change at the
+first or second receiving edge after it, the second when the change falls in
+the setup window of the first, and always by the first edge that comes at
+least 7.142 ns after the change. The synchronizer's output follows one edge
+later. Worked with that uncertainty at 7.142 ns and 20 ns, the rules that
+depend on the two periods are:
+
+==========================  ==============================================  ==============================
+rule                        condition                                       at 7.142 ns and 20 ns
+==========================  ==============================================  ==============================
+path bound                  at most one ``clk`` period, so that the core    7.142 ns
+                            takes a fabric change by the second ``clk``
+                            edge after it
+framing hold-off            framing errors closer than 10 ``clk`` cycles    71.4 ns a level, 64.3 ns after
+                            give one toggle, and every level lasts over     the bound
+                            three ``hclk`` cycles (60 ns), even when
+                            shortened by the bound
+tile-done toggle            every level over three ``hclk`` cycles, with    tiles end over 1,000 ``clk``
+                            no hold-off                                     cycles (7.1 us) apart
+fabric reset state          held low for two ``hclk`` cycles, longer than   at least 40 ns, against 14.3 ns
+                            one ``clk`` period and the bound
+budget value                taken three ``clk`` edges after its request     taken at least 21.4 ns after
+                            reaches the first stage, once the held value    it is sent, against 7.142 ns
+                            has settled within the bound
+held ``BUDGET`` write       at most eight wait states, with the request     42.9 ns, so the acknowledge is
+                            and the acknowledge (two bounds and four        taken by the third ``hclk``
+                            ``clk`` periods) within six ``hclk`` periods    edge and the write waits at
+                                                                            most five cycles
+event arming                events armed seven ``hclk`` cycles after        28.6 ns of 40 ns
+                            ``hresetn`` rises, and the last toggle clear
+                            of overlapping resets, within two bounds and
+                            two ``clk`` periods after ``hclk`` edge 2,
+                            taken by edge 4 and in the seen copy by edge 6
+``STATUS.CORE_RESET`` fall  on the third or fourth ``hclk`` edge after      ``rst_n`` low for at least 13
+                            edge 7 of the release, if the fabric's view of  ``clk`` cycles, otherwise by
+                            the reset is back in the core by ``clk`` edge   the eighth ``hclk`` edge
+                            5 of the release, two bounds, two ``clk`` and
+                            three ``hclk`` periods (88.6 ns) after the
+                            reset reaches the crossing
+==========================  ==============================================  ==============================
+
+The framing hold-off was 8 ``clk`` cycles at 115 MHz (69.6 ns), which would
+give only 57.1 ns at 140 MHz.
 
 Power and clock gating
 ----------------------
