@@ -12,7 +12,7 @@ Ports
 =====================  ====  =====  ======  ====================================================
 port                   dir   width  clock   function
 =====================  ====  =====  ======  ====================================================
-``clk``                in    1      --      core clock, 115 MHz
+``clk``                in    1      --      core clock, 140 MHz
 ``hclk``               in    1      --      fabric clock, 50 MHz, asynchronous to ``clk``
 ``rst_n``              in    1      --      core reset, active low
 ``hresetn``            in    1      hclk    fabric reset, active low, released on an ``hclk`` edge
@@ -138,7 +138,11 @@ A ``BUDGET`` write sends the value into the core with a request toggle, and
 the core acknowledges it. A second ``BUDGET`` write that arrives before that
 acknowledgement is held with wait states (``ahb_hreadyout`` low, ``ahb_hresp``
 low) until the acknowledgement arrives, at most 8 ``hclk`` cycles, and then
-completes. Writes to other registers are never held.
+completes. Writes to other registers are never held. If a core reset begins
+before the core has taken the first value, the acknowledgement comes only
+after the core leaves reset and takes it, so the held write, and the bus
+with it, waits for the whole core reset (77 ``hclk`` cycles after a reset
+of 200 ``clk`` cycles in simulation).
 
 Resets
 ------

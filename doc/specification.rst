@@ -5,8 +5,9 @@ Aracari-LZC codes 64 x 64 tiles of 12-bit pixels with three levels of
 reversible 5/3 lifting and a listless zerotree bit-plane coder. Each tile
 leaves as a byte stream on a 32-bit AXI4-Stream port, truncated at a
 programmed byte budget. The block is one hard macro, ``aracari_lzc``, in IHP
-SG13G2, closed at 115 MHz on the core clock, with six single-port SRAMs and
-13,509 standard cells at ``LANES`` = 4 (synthesis of commit b173758). What is
+SG13G2, closed at 140 MHz on the core clock (release 1.4; up to release 1.3
+it was closed at 115 MHz), with six single-port SRAMs and 13,753 standard
+cells at ``LANES`` = 4 (synthesis of commit d5259e7). What is
 seen at the ports and registers is given in the interface specification.
 This document gives the coding algorithm, the units, the memories, the
 schedules and the physical plan, with the derivation of the main sizes and
@@ -345,14 +346,26 @@ Timing structures
 
 * Each SRAM's ``A_DOUT`` goes straight into a register in its channel. The
   512 x 64 macros give read data 6.42 ns after the clock at the slow corner,
-  6.8 ns with the 5% derate, which leaves about 1.3 ns of the 8.695 ns
-  period, less the 0.261 ns uncertainty, for the wire.
+  6.8 ns with the 5% derate. With the uncertainty, the register's setup and
+  the derate on the clock paths, the read path needs 0.31 ns more than the
+  7.142 ns period. The macro is therefore clocked ahead of its read
+  registers, by a lead that the clock tree section derives (at least
+  0.32 ns, aimed at 0.82 ns).
 * SRAM inputs need up to 1.1 ns of hold at the slow corner (``A_DIN``,
-  ``A_BM``) and 0.85 ns (``A_ADDR``), about 0.45 ns at the fast one. The SRAM
-  clock pins are clocked about 0.7 ns ahead of the channel registers, from an
-  earlier point of the tree. That covers most of the hold and widens the read
-  path by the same amount. The rest is repaired with delay cells at both
-  corners, and the channels have room for up to 1,500 of them.
+  ``A_BM``) and 0.85 ns (``A_ADDR``), about 0.45 ns at the fast one. The same
+  lead, about 0.6 ns over the input registers, covers most of it. The rest
+  is repaired with delay cells at both corners, and the channels have room
+  for up to 1,500 of them.
+* Each bank port's request select has its own registered copy of the load,
+  lift and code turns (``load_select``, ``lift_select`` and
+  ``code_select`` of the sequencer), so that the select in front of each
+  bank has a driver beside it and not one register 600 um away. The copies
+  take the same value as the turns at the same edge, so no cycle is added.
+* The lifting engine decodes the buffer entries of its stage 1 with the
+  read tag, one cycle ahead, into one-hot selects (``pick2`` and
+  ``pick4``), which the entry muxes take straight from registers. The entry
+  read and the sums then start at the register outputs, with no decode in
+  front, and no cycle is added.
 * The coder's group decision is a one-cycle loop whose inputs are registers
   only: the current group, the plane, the prefetched parent flags and the
   prefetched maxima. No SRAM output, operand isolation or clock-gate enable
@@ -552,20 +565,19 @@ sequencer holds a tile whenever a beat waits at the bitstream port. In scan
 mode the reset ports act directly, and a core reset pulse shorter than a
 ``clk`` cycle resets the sequencer and the packer's tile state but clears
 no port register. A beat can then wait at the bitstream port with the
-sequencer idle. In release 1.2 the root gate then stops with ``bs_tvalid``
-high, so the beat stays on the port after the hub takes it, where a
-free-running clock would drop ``bs_tvalid``. This is a known fault of
-release 1.2, in scan mode alone.
+sequencer idle. If the root gate then stopped, the beat would stay on the
+port after the hub takes it, where a free-running clock drops
+``bs_tvalid``. Release 1.2 had this fault, in scan mode alone.
 
-Release 1.3 mends it. The root gate's test enable is ``scan_en |
-scan_mode``, so the core clock runs throughout scan mode, as in release
-1.1, and the port registers behave as they did there: the hub takes the
-waiting beat, at most the beat staged behind it follows, and ``bs_tvalid``
-falls. The term is on the test enable and not on the enable, because the
-test enable is held constant in both timed modes (0 in ``func``, 1 in
-``shift``), so no timed path gains a cell. In the functional mode nothing
-changes. Release 1.3 is a metal-only change of release 1.2's layout, made
-from a spare cell (see the spare cells section).
+The root gate's test enable is therefore ``scan_en | scan_mode``, so the
+core clock runs throughout scan mode and the port registers behave as with
+a free-running clock: the hub takes the waiting beat, at most the beat
+staged behind it follows, and ``bs_tvalid`` falls. The term is on the test
+enable and not on the enable, because the test enable is held constant in
+both timed modes (0 in ``func``, 1 in ``shift``), so no timed path gains a
+cell. In the functional mode nothing changes. Release 1.3 made this change
+in metal alone on release 1.2's layout, and from release 1.4 it is in the
+RTL.
 
 A wake-up costs no cycle. Between tiles ``pix_tready`` waits for
 ``pix_tvalid`` while the loader holds a bank grant. Its register,
@@ -578,11 +590,17 @@ latency bound of the testbench changed.
 
 The enable is timed at the root gate's clock pin, which the clock reaches
 about 1.5 ns before the registers that drive the enable. Its paths are
-short against the 8.695 ns period, and sign-off reads them in the gating
+short against the 7.142 ns period, and sign-off reads them in the gating
 checks. In scan shift ``scan_en`` opens the root gate and every gate behind
-it. In release 1.3 ``scan_mode`` also holds the root gate open, in shift and
-in capture, while the unit gates behind it still follow their enables in
-capture.
+it. ``scan_mode`` also holds the root gate open, in shift and in capture,
+while the unit gates behind it still follow their enables in capture.
+
+Placement puts the root gate at the centre of the clock pins behind it
+(3,455 of them, at (301.0, 933.7) um after a step west clear of the macro
+column's keep-out) and fixes it there before the spare cells are placed.
+The tree builder would otherwise move it to about that place after the
+spares stand, as it did in release 1.2, and the tree stage stops if the
+gate has moved.
 
 Free-running registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -743,6 +761,111 @@ Clock arrival is given from the first to the last register, and the clock
 power at the typical corner with the timer's default activity, on the
 stage's placed wires. 378 um with clusters of 8 gives the smallest spread at
 both corners and the best setup, within 4% of the lowest clock power.
+
+SRAM clock leads
+~~~~~~~~~~~~~~~~
+
+Each macro is clocked ahead of the registers around it. Its lead is the mean
+clock arrival of a group of registers less the arrival at its ``A_CLK``, at
+the slow corner. The read lead counts from the registers that take
+``A_DOUT``, and the input lead from the registers that drive its inputs. The
+read lead must be large enough for the read path, and the input lead small
+enough for the input paths and the bank gates' enables.
+
+For a read path to meet setup at the core period T, the read lead must be
+at least
+
+  1.05 t_access + t_wire + t_setup + t_uncertainty + t_ocv - T
+
+where t_access is the macro's clock-to-output delay at its real ``A_CLK``
+slew and ``A_DOUT`` load, and t_ocv is the 5% derate on both clock paths
+less the common path's reconvergence credit. The worst read path of the
+layout before the tree changes, at 7.142 ns, gives these figures with
+sign-off's parasitics:
+
+=====================  ===================  ==========================================
+term                   512 x 64 (bank 1)    reading
+=====================  ===================  ==========================================
+t_access               6.49 ns              ``A_CLK`` slew 0.146 ns, ``A_DOUT`` load 11 fF
+1.05 t_access          6.814 ns
+t_wire                 0.001 ns             register beside the macro's pin
+t_setup                0.324 ns             ``sg13g2_sdfrbpq_1``, rising data
+t_uncertainty          0.261 ns
+t_ocv                  0.053 ns             0.066 + 0.090 derate, less 0.103 credit
+least read lead        0.311 ns
+=====================  ===================  ==========================================
+
+The 256 x 64 and 256 x 32 macros are 1.3 ns faster. Their read paths met
+setup with 1.14 and 1.01 ns to spare at leads of 0.57 and 0.38 ns, so they
+would meet it with a lead below zero. They must still be clocked no later
+than their registers, because the input hold of up to 1.1 ns at the slow
+corner rests on the lead.
+
+An input path loses what the lead gains, so the input lead can grow until
+the input path or the bank gate's enable runs out of slack. On the same
+layout the input paths had 4.28 to 5.11 ns to spare and the bank gates'
+enables 5.04 to 5.49 ns, at input leads of 0.30 to 0.71 ns. The smallest
+sum, 4.78 ns at bank 1's second macro, bounds every input lead.
+
+==========  =================  ========================  ===============  ====================
+macro       least read lead    read path at least lead   most input lead  input path at most
+==========  =================  ========================  ===============  ====================
+512 x 64    0.32 ns            0.311 ns gives 0 slack    4.0 ns           4.78 ns gives 0 slack
+256 x 64    0.0 ns             -0.58 ns gives 0 slack    4.0 ns           5.82 ns gives 0 slack
+256 x 32    0.0 ns             -0.63 ns gives 0 slack    4.0 ns           5.07 ns gives 0 slack
+==========  =================  ========================  ===============  ====================
+
+The tree stage aims each read lead 0.5 ns above its least, the routed setup
+margin of the repair plan. It hangs each ``A_CLK`` on the tree net nearest
+the wanted time within 250 um, as before. The nets near the macro column are
+as late as 1.1 ns, so that alone gives leads of only 0.35 to 0.65 ns. The
+rest comes from ``sg13g2_buf_2`` cells, added one at a time ahead of the
+clock gate of the macro's read registers (``u_gate_data0`` and
+``u_gate_data1`` in each bank), until the read lead reaches its aim. The
+paths that leave those registers have over 2 ns to spare, so the later clock
+costs nothing there. The stage then checks every macro against the table
+above and stops if a read lead is under its least or an input lead over its
+most.
+
+Repair plan
+~~~~~~~~~~~
+
+Synthesis targets the 7.142 ns period. Each later stage repairs setup to a
+margin above zero, because the stage's own timer reads some paths better
+than sign-off will. The margins come from the layout before the tree changes
+(run before-1), in which every endpoint under 0.5 ns at sign-off (268 of
+them) was timed at each stage and compared with sign-off's reading:
+
+=================================  =====================  ===================  ======
+stage and its wires                worst optimism         mean difference      margin
+=================================  =====================  ===================  ======
+placement, estimated wires         +0.355 ns (lifting)    -0.450 ns            0.4 ns
+after the tree, estimated wires    +0.178 ns (lifting)    -0.029 ns            0.3 ns
+global routes                      about 0.27 ns worse    not compared         0.1 ns
+                                   than after the tree
+routed, the flow's extraction      +0.007 ns              -0.005 ns            0.5 ns
+=================================  =====================  ===================  ======
+
+A positive difference means that the stage reads a path better than
+sign-off. Placement reads the lifting paths up to 0.355 ns too well, since
+their clock skew is not yet known, and the SRAM read paths 0.40 ns too
+badly, since it has no lead yet. Its margin of 0.4 ns covers the first. The
+tree's margin of 0.3 ns covers its 0.178 ns and the further loss of the
+global routes. On the global routes the timer reads every path about
+0.27 ns worse than after the tree, and better again once the wires are
+extracted, so repair there aims only 0.1 ns above zero and does not spend
+cells on a reading that passes. The routed layout's own extraction is within
+7 ps of sign-off. There the margin of 0.5 ns only bounds hold repair, which
+may add no delay to a path with less setup slack than that.
+
+Hold is repaired to 0.1 ns after the tree and on the global routes, and to
+0.15 ns on the routed layout. The routed reading at the fast corner was
+5 ps above sign-off's on the layout before the tree changes (0.131 against
+0.126 ns) and 25 ps above it on the first layout with them (run grade-1,
+0.130 against 0.105 ns, a scan input whose launch and capture clocks part
+at the tree's first leaf). A margin of 0.15 ns keeps the floor of 0.1 ns
+with 25 ps in hand after the larger of the two. The SRAM inputs get 0.08 ns more hold margin on placed
+and global-routed wires, which read their hold better than extraction does.
 
 Power by group
 ~~~~~~~~~~~~~~
@@ -971,7 +1094,7 @@ Spare cells
 
 The layout carries spare cells, so that a later change of function can be
 made in metal alone. A usual budget is 1 to 2% of the logic cells. At 12
-cells a cluster, 21 clusters give 252 cells, 1.9% of the 13,509 synthesized
+cells a cluster, 22 clusters give 264 cells, 1.92% of the 13,753 synthesized
 cells. The clusters are placed after global placement:
 
 * one in each gap of the macro column that holds logic: the south and north
@@ -981,26 +1104,36 @@ cells. The clusters are placed after global placement:
 * one beside each of the control unit, the packer, the sequencer and the
   coder, at the register nearest the centre of the unit's registers. These
   units hold the register map, the budget and framing rules, the tile
-  schedule and the plane passes, which a later fix is most likely to touch.
+  schedule and the plane passes, which a later fix is most likely to touch;
+* one 12 um east of the root gate, whose enable and test enable a later fix
+  may extend. The gate is fixed before the spares are placed, so the cluster
+  stays beside it, and ``make spares`` fails if no cluster centre lies within
+  30 um of the gate.
 
 ==========================  ===========  =======
 cell                        per cluster  total
 ==========================  ===========  =======
-``sg13g2_inv_1``            2            42
-``sg13g2_nand2_1``          2            42
-``sg13g2_nor2_1``           2            42
-``sg13g2_a21oi_1``          1            21
-``sg13g2_o21ai_1``          1            21
-``sg13g2_mux2_1``           1            21
-``sg13g2_buf_2``            1            21
-``sg13g2_buf_8``            1            21
-``sg13g2_sdfrbpq_1``        1            21
+``sg13g2_inv_1``            1            22
+``sg13g2_nand2_1``          2            44
+``sg13g2_nor2_1``           2            44
+``sg13g2_a21oi_1``          1            22
+``sg13g2_o21ai_1``          1            22
+``sg13g2_mux2_1``           1            22
+``sg13g2_or2_1``            1            22
+``sg13g2_buf_2``            1            22
+``sg13g2_buf_8``            1            22
+``sg13g2_sdfrbpq_1``        1            22
 ==========================  ===========  =======
+
+The OR2 joined the mix in release 1.4, because release 1.3's fix needed an
+OR and had to make it from a mux. One of the two inverters made room for
+it, to keep the share under 2%, since a NAND2 or NOR2 with a tied input
+serves as an inverter.
 
 Every input is tied low through a tie cell of its own cluster, with at most
 eight pins on one tie cell because of the kit's fan-out limit, and the
-flop's ``RESET_B`` is tied high. That takes three ``sg13g2_tielo`` and one
-``sg13g2_tiehi`` a cluster, 84 in all. Outputs are left open. The flop's
+flop's ``RESET_B`` is tied high. That takes four ``sg13g2_tielo`` and one
+``sg13g2_tiehi`` a cluster, 110 in all. Outputs are left open. The flop's
 clock is joined to the nearest gated clock net, because a flop with a tied
 clock would stand in timing as an unclocked register, and a gated branch
 keeps the idle power as it was. The gates, the tie cells and their nets are
@@ -1017,86 +1150,16 @@ structure, equivalence and LVS checks take the spares as they are.
 ``SPARES_USED`` names the spares that an ECO has wired, which must then
 drive a pin of the design.
 
-Metal-only ECO of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is release 1.2's routed layout with one change of function,
-``scan_mode`` in the root gate's test enable, made from spare cells in
-metal alone. The RTL, constraints and flow of release 1.2 stay as they are,
-and ``make`` still builds release 1.2's layout. The RTL change is the patch
-in ``eco/``, which ``make eco-rtl`` applies to a copy of the RTL in the
-build folder. That copy is synthesized as the reference of sign-off's
-equivalence, and it is the RTL of the ECO's sign-off configuration,
-``signoff/aracari_lzc_eco1.toml``.
-
-The spare mux is the OR gate: ``scan_mode`` on its select, the tie-high on
-the input that it selects, and ``scan_en`` (the net that drove the gate's
-test enable) on the other input. The mix has no OR2, and the mux makes one
-from one cell, where a NOR2 and an inverter take two cells and one more net.
-
-=========================  ===============================  ===================================
-item                       value                            note
-=========================  ===============================  ===================================
-spare cells used           ``spare_19_mux2_1_0``,           cluster 19, beside the sequencer,
-                           ``spare_19_tiehi_0``             at (275.0, 858.1) um
-tie pins freed             A0, A1 and S of the mux, from    the tie-low cell keeps five other
-                           ``spare_19_tielo_2``             spare pins, none of its cells is
-                                                            freed
-distance to root gate      182 um                           the gate stands at (449.8, 850.5)
-                                                            um, on the same row
-distance to ``scan_mode``  about 420 um                     the port's wires end at the reset
-                                                            synchronizer, at (150, 550) um
-new wire                   688 um (214 um removed)          455 um on ``scan_mode``'s new
-                                                            branch, 183 um from the mux to the
-                                                            gate
-=========================  ===============================  ===================================
-
-Cluster 19 lies on the gate's row, about 25 um from the buffer that drives the
-gate's test enable, so the test enable's own wires get shorter (193 um
-before, 25 um to the mux and 183 um on to the gate). Cluster 20, 138 um
-east of the gate, is nearer the gate but 300 um farther from both
-``scan_en`` and ``scan_mode``. Cluster 18, 66 um from the reset
-synchronizer, gives the shortest ``scan_mode`` branch but 630 um from the
-mux to the gate, driven by a mux of drive 1. No spare lies near
-``scan_mode``'s wires and the gate at once, because ``scan_mode`` feeds only
-the reset synchronizer, and the spare plan puts no cluster at the root gate,
-which the clock tree stage moved to the centre of the logic strip after the
-spares were placed.
-
-The ECO stage, ``eco/eco.tcl``, runs on release 1.2's routed and filled
-layout:
-
-#. It finds the spares and the gate by name, disconnects the mux's inputs
-   from the tie-low net, and joins them and the gate's test enable as
-   above, with a new net, ``eco_root_test_enable``, from the mux to the
-   gate.
-#. It takes the wires off the nets whose pins changed (the tie-low and
-   tie-high nets and the old test enable net), and keeps ``scan_mode``'s
-   wires, to which the router adds a branch.
-#. It writes that layout as the patched DEF.
-#. It turns every other net's wires into special wires, which the router
-   neither moves nor routes again. Left as they are, the router moved eight
-   neighbouring nets to make way, and restricting the layers of
-   ``scan_mode`` made it reroute that whole net.
-#. It blocks Metal4 and Metal5 except around ``scan_mode``'s own Metal4
-   wires, routes the five touched nets, and writes them.
-
-``scripts/splice_nets.py`` then puts the five routed nets into the patched
-DEF, and ``eco/finish.tcl`` reads the result and checks antennas and the
-router's rules on the whole layout. It then writes the layout, netlist
-and abstract. ``scripts/compare_wires.py`` compares the ECO's DEF with
-release 1.2's: every cell in place, the supplies unchanged, and only the
-five nets changed, on Metal1 to Metal3 and Via1 to Via2. It fails on any
-other net or on a held mask. Sign-off's frozen check judges the same from
-the other side. The whole ECO, from release 1.2's layout to the
-hand-off views and power, takes about seven minutes.
-
-===========================  ==========================================  ============
-net                          change                                      new wire
-===========================  ==========================================  ============
-``scan_mode``                branch from the port's wires to the mux     455 um
-``eco_root_test_enable``     new, mux to the root gate's test enable     183 um
-``net4603``                  ``scan_en`` branch, now ending at the mux   25 um
-``spare_19_tiehi_0_net``     gains the mux's selected input              18 um
-``spare_19_tielo_2_net``     loses the mux's three inputs                7 um
-===========================  ==========================================  ============
+Release 1.3 (commit 7b906d8) was a metal-only change of release 1.2's routed
+layout (commit e183a11). The spare mux ``spare_19_mux2_1_0`` became the OR
+of ``scan_en`` and ``scan_mode`` on the root gate's test enable, wired on
+Metal1 to Metal3, with no cell added, moved or resized and every mask from
+Via3 up kept. Its patch, scripts and sign-off configuration stay in that
+commit, and its run record gives the method and the figures. From release
+1.4 the change is in the RTL, so ``make`` builds it and the ECO's files are
+no longer part of the project. The spare plan takes up the two gaps that
+the change found: no cluster stood beside the root gate, which the tree
+builder had moved after the spares were placed, and the mix had no OR2.
