@@ -88,7 +88,7 @@ set place_setup_margin 0.4
 # Spare cells after placement: a cluster in each gap of the macro column, a grid over the logic strip, and one beside
 # each unit named, its cells and counts as pairs
 set spare_mix {
-    sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
+    sg13g2_inv_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
     sg13g2_or2_1 1 sg13g2_buf_2 1 sg13g2_buf_8 1 sg13g2_sdfrbpq_1 1
 }
 set spare_gap_min 60.0
@@ -146,10 +146,11 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # Hold repair on the routed layout
 # The stage extracts as sign-off does, with the kit LEF's resistance and the capacitance scaled to each corner. On
 # the binding hold path of the first layout with the root gate, that read 9 ps above sign-off, where the rules'
-# resistance and nominal capacitance had read 25 ps above. The repair aims 30 ps past the 0.1 ns target, and keeps
-# 0.5 ns of setup at the slow corner as the flow reads it.
+# resistance and nominal capacitance had read 25 ps above. At 7.142 ns the routed reading was 5 and 25 ps above
+# sign-off's on two layouts, so the repair aims 50 ps past the 0.1 ns target, and keeps 0.5 ns of setup at the slow
+# corner as the flow reads it.
 set corner_capacitance_scale {slow 1.12 fast 0.88}
-set routed_hold_margin 0.13
+set routed_hold_margin 0.15
 set routed_setup_margin 0.5
 set routed_hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
