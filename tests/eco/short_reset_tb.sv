@@ -3,7 +3,6 @@
 
 module short_reset_tb;
 
-  localparam real CLK_PERIOD = 8.695;
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_OFFSET = 3.141;
   localparam real DRIVE = 1.0;
@@ -60,7 +59,12 @@ module short_reset_tb;
   aracari_lzc dut (.*);
 
   // Clocks
-  initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
+  real clk_period = 7.142;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #(HCLK_OFFSET);
@@ -171,7 +175,7 @@ module short_reset_tb;
   bit          sampled = 1'b0;
 
   always @(negedge clk) begin
-    #(CLK_PERIOD / 2.0 - SAMPLE_AHEAD);
+    #(clk_period / 2.0 - SAMPLE_AHEAD);
     s_pix_tvalid = pix_tvalid;
     s_pix_tready = pix_tready;
     s_bs_tvalid = bs_tvalid;
@@ -313,7 +317,7 @@ module short_reset_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (4) @(posedge hclk);
-    #(CLK_PERIOD * 0.3) rst_n = 1'b1;
+    #(clk_period * 0.3) rst_n = 1'b1;
     repeat (3) @(posedge hclk);
     hresetn <= #DRIVE 1'b1;
     repeat (6) @(posedge hclk);
@@ -330,12 +334,12 @@ module short_reset_tb;
     @(posedge clk);
     #(DRIVE) scan_mode = 1'b0;
     @(posedge clk);
-    #(CLK_PERIOD * 0.37) rst_n = 1'b0;
+    #(clk_period * 0.37) rst_n = 1'b0;
     cycles(RESET_CYCLES);
     if (s_bs_tvalid !== 1'b0 || s_bs_tlast !== 1'b0 || s_pix_tready !== 1'b0)
       other_error($sformatf("bs_tvalid %b, bs_tlast %b or pix_tready %b high late in a core reset",
                             s_bs_tvalid, s_bs_tlast, s_pix_tready));
-    #(CLK_PERIOD * 0.61) rst_n = 1'b1;
+    #(clk_period * 0.61) rst_n = 1'b1;
     up = 1'b0;
     for (int i = 0; i < 20 && !up; i++) begin
       reg_read(STATUS, status);
@@ -354,10 +358,10 @@ module short_reset_tb;
 
   task automatic short_pulse(real fall, real width);
     @(posedge clk);
-    #(CLK_PERIOD * fall);
+    #(clk_period * fall);
     pulse_low = 1'b1;
     rst_n = 1'b0;
-    #(CLK_PERIOD * width);
+    #(clk_period * width);
     rst_n = 1'b1;
     pulse_low = 1'b0;
   endtask

@@ -3,7 +3,6 @@
 
 module lockstep_tb;
 
-  localparam real CLK_PERIOD = 8.695;
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_OFFSET = 3.141;
   localparam real DRIVE = 1.0;
@@ -119,7 +118,12 @@ module lockstep_tb;
   endfunction
 
   // Clocks
-  initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
+  real clk_period = 7.142;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #(HCLK_OFFSET);
@@ -384,11 +388,11 @@ module lockstep_tb;
 
   // Resets of each domain alone and together, in mid-traffic
   task automatic core_reset();
-    #(CLK_PERIOD * (below(100) / 100.0));
+    #(clk_period * (below(100) / 100.0));
     core_resets++;
     if (dut.u_sequencer.busy === 1'b1 || dut.u_loader.ready_q === 1'b1) core_resets_busy++;
     rst_n = 1'b0;
-    #(CLK_PERIOD * (1 + below(40)) + 0.37 * below(20));
+    #(clk_period * (1 + below(40)) + 0.37 * below(20));
     rst_n = 1'b1;
   endtask
 
@@ -437,13 +441,13 @@ module lockstep_tb;
         @(posedge clk);
         // Pulse the core reset between two edges while a beat waits at the bitstream port
         if (short_pulse && out_dut.bs_tvalid === 1'b1 && dut.u_loader.ready_q === 1'b0 && chance(2)) begin
-          #(CLK_PERIOD * 0.3);
+          #(clk_period * 0.3);
           rst_n = 1'b0;
           short_pulses++;
           if (verbose) $display("[%0.1f ns, clk cycle %0d] short core reset pulse: bs_tvalid %b bs_tlast %b bs_tready %b busy %b ready_q %b",
                                 $realtime, clk_cycle, out_dut.bs_tvalid, out_dut.bs_tlast, bs_tready, dut.u_sequencer.busy,
                                 dut.u_loader.ready_q);
-          #(CLK_PERIOD * 0.4);
+          #(clk_period * 0.4);
           rst_n = 1'b1;
         end
       end

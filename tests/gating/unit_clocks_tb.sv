@@ -35,7 +35,6 @@ bind lzc_clock_gate unit_clock_probe u_probe (
 
 module unit_clocks_tb;
 
-  localparam realtime CLK_PERIOD = 8.695;
   localparam realtime HCLK_PERIOD = 20.0;
   localparam realtime HCLK_OFFSET = 3.141;
   localparam realtime DRIVE = 1.0;
@@ -113,7 +112,12 @@ module unit_clocks_tb;
   endtask
 
   // clocks
-  initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
+  realtime clk_period = 7.142;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #(HCLK_OFFSET);
@@ -306,7 +310,7 @@ module unit_clocks_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     repeat (5) @(posedge hclk);
-    #(CLK_PERIOD * 0.3) rst_n = 1'b1;
+    #(clk_period * 0.3) rst_n = 1'b1;
     repeat (3) @(posedge hclk);
     hresetn <= #DRIVE 1'b1;
     repeat (8) @(posedge hclk);
