@@ -135,7 +135,7 @@ unit-clocks:
 	@grep -v -e '_tb.sv$$' tb/bench.f | sed 's#^rtl/#$(UNIT_CLOCKS_RTL)/#' > $(TB_BUILD)/unit_clocks.f
 	@echo tests/gating/unit_clocks_tb.sv >> $(TB_BUILD)/unit_clocks.f
 	@poppy sim -f $(TB_BUILD)/unit_clocks.f --top unit_clocks_tb --threads 1 --build-threads 2 \
-	  --cache $(TB_BUILD)/poppy-cache 2>&1 | tee $(TB_BUILD)/unit-clocks.log | grep --line-buffered -E '^(\[|BENCH)'; \
+	  --cache $(TB_BUILD)/poppy-cache +period_ns=$(TB_PERIOD) 2>&1 | tee $(TB_BUILD)/unit-clocks.log | grep --line-buffered -E '^(\[|BENCH)'; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 0 ] && tail -n 1 $(TB_BUILD)/unit-clocks.log | grep -qx "BENCH PASS"; then echo "unit-clocks: PASS"; \
 	else echo "unit-clocks: FAIL, see $(TB_BUILD)/unit-clocks.log"; exit 1; fi
@@ -152,6 +152,9 @@ mutant-tests:
 # run core reset pulses shorter than a clk cycle in scan mode. A listed miss must fail, and every
 # other run must pass. LOCKSTEP_RTL points the design side at another copy of the RTL, and
 # LOCKSTEP_SEEDS picks some of the runs.
+# Seed 21 is a listed miss at the 7.142 ns period. A short pulse in scan mode leaves a beat waiting
+# with the sequencer idle, the scan spell ends before the hub takes it, and in the functional mode
+# the root gate then stops with bs_tvalid high, so the beat is offered again (clk cycle 663,040).
 LOCKSTEP_COMMIT := a3dfa5a
 LOCKSTEP_RTL ?= rtl
 LOCKSTEP_MISSES := 21
@@ -176,7 +179,8 @@ lockstep:
 	  seed=$$(echo "{}" | cut -d: -f1); args=$$(echo "{}" | cut -d: -f2- | tr ":" " "); \
 	  log=$(LOCKSTEP_BUILD)/seed-$$seed.log; \
 	  poppy sim -f $(LOCKSTEP_BUILD)/lockstep.f --top lockstep_tb --threads 1 --build-threads 1 \
-	    --cache $(LOCKSTEP_BUILD)/cache-$$seed +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) $$args > $$log 2>&1; \
+	    --cache $(LOCKSTEP_BUILD)/cache-$$seed +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) +period_ns=$(TB_PERIOD) $$args \
+	    > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && grep -qx "lockstep: PASS, ports equal in every cycle" $$log; then result=pass; \
 	  elif grep -q "MISMATCH" $$log; then result=fail; else result=none; fi; \
@@ -186,34 +190,25 @@ lockstep:
 	@if grep -q "FAIL," $(LOCKSTEP_BUILD)/summary.txt || [ $$(grep -c "PASS," $(LOCKSTEP_BUILD)/summary.txt) -ne $(words $(LOCKSTEP_CHOSEN)) ]; then \
 	  echo "lockstep: FAIL"; exit 1; else echo "lockstep: PASS, $(if $(strip $(LOCKSTEP_MISSES)),listed misses: seed $(LOCKSTEP_MISSES),no listed miss)"; fi
 
-# The lockstep runs on the patched copy of the RTL, where no miss is listed: every seed, or seed 21
-# alone, the short core reset in scan mode
-.PHONY: eco-lockstep eco-lockstep-21
-eco-lockstep: eco-rtl
-	@$(MAKE) --no-print-directory lockstep LOCKSTEP_RTL=$(ECO_RTL) LOCKSTEP_MISSES= LOCKSTEP_BUILD=$(BUILD)/eco-lockstep
-
-eco-lockstep-21: eco-rtl
-	@$(MAKE) --no-print-directory lockstep LOCKSTEP_RTL=$(ECO_RTL) LOCKSTEP_MISSES= LOCKSTEP_SEEDS=21 \
-	  LOCKSTEP_BUILD=$(BUILD)/eco-lockstep-21
-
 # Short core reset in scan mode while a bitstream beat waits with bs_tready low, judged at the port
 # alone. A run gives pass, fail (the bench's own BENCH FAIL from its port check alone), fail-other
 # (BENCH FAIL with errors outside the port check, such as a wrong tile) or none (no verdict: a
 # compile error, a crash or a time-out, including the bench's own). Only fail counts as an expected
-# fail. The RTL of release 1.2 is a listed miss, and the patched copy that eco-rtl writes must pass.
+# fail. The RTL must pass, and release 1.2's, taken from its commit, is a listed miss.
 SHORT_RESET_BUILD := $(BUILD)/short-reset
 SHORT_RESET_BENCH := tests/eco/short_reset_tb.sv
 SHORT_RESET_SECONDS := 900
 SHORT_RESET_NETLIST ?= $(BUILD)/flow/finish/aracari_lzc.v
-SHORT_RESET_EXPECT ?= fail
-SHORT_RESET_MISS := , listed miss: the RTL of release 1.2
+SHORT_RESET_EXPECT ?= pass
+SHORT_RESET_COMMIT := e183a11
+SHORT_RESET_MISS := , listed miss: the RTL of release 1.2 ($(SHORT_RESET_COMMIT))
 
 # short_reset_run TARGET NAME FILE_LIST EXPECTED: one run, its line added to the target's summary
 define short_reset_run
 	log=$(SHORT_RESET_BUILD)/$(2).log; \
 	start=$$(date +%s%N); \
 	timeout $(SHORT_RESET_SECONDS) poppy sim -f $(3) --top short_reset_tb --threads 1 --build-threads 2 \
-	  --cache $(SHORT_RESET_BUILD)/cache-$(2) > $$log 2>&1; \
+	  --cache $(SHORT_RESET_BUILD)/cache-$(2) +period_ns=$(TB_PERIOD) > $$log 2>&1; \
 	status=$$?; \
 	seconds=$$(awk -v s=$$start -v e=$$(date +%s%N) 'BEGIN {printf "%.1f", (e - s) / 1e9}'); \
 	last=$$(tail -n 1 $$log); \
@@ -235,14 +230,16 @@ define short_reset_verdict
 endef
 
 .PHONY: short-reset short-reset-netlist
-short-reset: eco-rtl
+short-reset:
 	@mkdir -p $(SHORT_RESET_BUILD)
-	@rm -f $(SHORT_RESET_BUILD)/short-reset.txt $(SHORT_RESET_BUILD)/rtl.log $(SHORT_RESET_BUILD)/eco.log
+	@rm -rf $(SHORT_RESET_BUILD)/short-reset.txt $(SHORT_RESET_BUILD)/rtl.log $(SHORT_RESET_BUILD)/release-1.2.log \
+	  $(SHORT_RESET_BUILD)/release-1.2
+	@$(PYTHON) tests/gating/make_reference.py --commit $(SHORT_RESET_COMMIT) --keep-names --out $(SHORT_RESET_BUILD)/release-1.2
 	@grep -v -e '_tb.sv$$' tb/bench.f > $(SHORT_RESET_BUILD)/rtl.f
 	@echo $(SHORT_RESET_BENCH) >> $(SHORT_RESET_BUILD)/rtl.f
-	@sed 's#^rtl/#$(ECO_RTL)/#' $(SHORT_RESET_BUILD)/rtl.f > $(SHORT_RESET_BUILD)/eco.f
-	@$(call short_reset_run,short-reset,rtl,$(SHORT_RESET_BUILD)/rtl.f,fail)
-	@$(call short_reset_run,short-reset,eco,$(SHORT_RESET_BUILD)/eco.f,pass)
+	@sed 's#^rtl/#$(SHORT_RESET_BUILD)/release-1.2/#' $(SHORT_RESET_BUILD)/rtl.f > $(SHORT_RESET_BUILD)/release-1.2.f
+	@$(call short_reset_run,short-reset,rtl,$(SHORT_RESET_BUILD)/rtl.f,pass)
+	@$(call short_reset_run,short-reset,release-1.2,$(SHORT_RESET_BUILD)/release-1.2.f,fail)
 	@$(call short_reset_verdict,short-reset,2,$(SHORT_RESET_MISS))
 
 # The same bench on a netlist with the cell models, expected to give SHORT_RESET_EXPECT
@@ -256,3 +253,49 @@ short-reset-netlist: $(SHORT_RESET_NETLIST)
 	@echo "short-reset-netlist: $(SHORT_RESET_NETLIST)"
 	@$(call short_reset_run,short-reset-netlist,netlist,$(SHORT_RESET_BUILD)/netlist.f,$(SHORT_RESET_EXPECT))
 	@$(call short_reset_verdict,short-reset-netlist,1,)
+
+# Framing hold-off of the crossing alone: pairs and trains of framing errors at every spacing from one
+# clk cycle to one past the hold-off, in eight phase bins of hclk, every level of the framing toggle held
+# for at least three hclk periods and every toggle seen as a fabric event. A run gives pass, fail (the
+# bench's own BENCH FAIL from its level check alone), fail-other or none, as in short-reset. The RTL must
+# pass, and release 1.3's crossing, taken from its commit with its eight-cycle hold-off, is a listed miss.
+FRAMING_BUILD := $(BUILD)/framing-holdoff
+FRAMING_BENCH := tests/crossing/framing_holdoff_tb.sv
+FRAMING_SECONDS := 300
+FRAMING_COMMIT := 7b906d8
+FRAMING_MISS := , listed miss: the crossing of release 1.3 ($(FRAMING_COMMIT))
+
+# framing_run NAME FILE_LIST EXPECTED: one run, its line added to the summary
+define framing_run
+	log=$(FRAMING_BUILD)/$(1).log; \
+	start=$$(date +%s%N); \
+	timeout $(FRAMING_SECONDS) poppy sim -f $(2) --top framing_holdoff_tb --threads 1 --build-threads 2 \
+	  --cache $(FRAMING_BUILD)/cache-$(1) +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	status=$$?; \
+	seconds=$$(awk -v s=$$start -v e=$$(date +%s%N) 'BEGIN {printf "%.1f", (e - s) / 1e9}'); \
+	last=$$(tail -n 1 $$log); \
+	summary=$$(grep -m 1 -o "[0-9]* trains, .*, [0-9]* level errors, [0-9]* other errors" $$log); \
+	if [ $$status -ne 0 ] || [ -z "$$summary" ] || grep -q "framing hold-off: TIMEOUT" $$log; then result=none; \
+	elif [ "$$last" = "BENCH PASS" ]; then result=pass; \
+	elif [ "$$last" != "BENCH FAIL" ]; then result=none; \
+	elif echo "$$summary" | grep -q " [1-9][0-9]* level errors, 0 other errors$$"; then result=fail; \
+	else result=fail-other; fi; \
+	if [ $$result = $(3) ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "framing-holdoff: $(1) $$result, expected $(3): $$verdict, $$seconds s, $${summary:-no summary}, see $$log" \
+	  | tee -a $(FRAMING_BUILD)/summary.txt
+endef
+
+.PHONY: framing-holdoff
+framing-holdoff:
+	@rm -rf $(FRAMING_BUILD)/summary.txt $(FRAMING_BUILD)/*.log $(FRAMING_BUILD)/release-1.3
+	@mkdir -p $(FRAMING_BUILD)/release-1.3
+	@git show $(FRAMING_COMMIT):rtl/lzc_crossing.sv > $(FRAMING_BUILD)/release-1.3/lzc_crossing.sv \
+	  || { echo "framing-holdoff: no rtl/lzc_crossing.sv at $(FRAMING_COMMIT)"; echo "framing-holdoff: FAIL"; exit 1; }
+	@printf '%s\n' tb/models/sg13g2_slgcp_1.v rtl/lzc_clock_gate.sv rtl/lzc_sync.sv rtl/lzc_crossing.sv \
+	  $(FRAMING_BENCH) > $(FRAMING_BUILD)/rtl.f
+	@sed 's#^rtl/lzc_crossing.sv$$#$(FRAMING_BUILD)/release-1.3/lzc_crossing.sv#' $(FRAMING_BUILD)/rtl.f \
+	  > $(FRAMING_BUILD)/release-1.3.f
+	@$(call framing_run,rtl,$(FRAMING_BUILD)/rtl.f,pass)
+	@$(call framing_run,release-1.3,$(FRAMING_BUILD)/release-1.3.f,fail)
+	@if grep -q ": FAIL," $(FRAMING_BUILD)/summary.txt || [ $$(grep -c ": PASS," $(FRAMING_BUILD)/summary.txt) -ne 2 ]; then \
+	  echo "framing-holdoff: FAIL"; exit 1; else echo "framing-holdoff: PASS$(FRAMING_MISS)"; fi
