@@ -15,10 +15,9 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/power.mk
 include flow/flow.mk
-include eco/eco.mk
 include tests/proofs/proofs.mk
 
-.PHONY: all test model-test cases signoff-ci gating spares signoff signoff-record signoff-record-eco margins eco-margins final-checks eco-final-checks clean
+.PHONY: all test model-test cases signoff-ci gating spares signoff signoff-record margins final-checks clean
 
 all: handoff route-picture $(HANDOFF_POWER)
 
@@ -71,41 +70,28 @@ spares: $(SPARES_NETLIST)
 
 # Everything CI runs, in order
 test: model-test signoff-ci place equivalence early check-floorplan gating spares reset-check scan-shift reset-order gate-activity unit-clocks \
-	bench-budget lockstep mutant-tests eco-rtl short-reset eco-lockstep-21
+	bench-budget lockstep mutant-tests short-reset framing-holdoff
 	@echo "test: all steps passed"
 
 # Sign-off of the finished layout at the release bars, the project's own checks of what it leaves out, and
 # the margin of every judged class
-# Both releases are signed off: release 1.2's layout, and release 1.3, the ECO on it.
 SIGNOFF_OUT := $(BUILD)/signoff/aracari_lzc
-ECO_CONFIG := signoff/aracari_lzc_eco1.toml
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/aracari_lzc_eco1
-signoff: all eco
+signoff: all
 	signoff run $(CONFIG) --release --out $(SIGNOFF_OUT); status=$$?; \
-	signoff run $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT); eco_status=$$?; \
 	$(MAKE) final-checks 2>&1 | tee $(BUILD)/signoff/final-checks.log; checks=$${PIPESTATUS[0]}; \
-	$(MAKE) eco-final-checks 2>&1 | tee $(BUILD)/signoff/eco-final-checks.log; eco_checks=$${PIPESTATUS[0]}; \
-	echo "signoff: release 1.2 $$status, release 1.3 $$eco_status, own checks $$checks and $$eco_checks (0 passes)"; \
-	test $$status -eq 0 -a $$eco_status -eq 0 -a $$checks -eq 0 -a $$eco_checks -eq 0 && $(MAKE) margins eco-margins
+	$(MAKE) margins; margins=$$?; \
+	echo "signoff: sign-off $$status, own checks $$checks, margins $$margins (0 passes)"; \
+	test $$status -eq 0 -a $$checks -eq 0 -a $$margins -eq 0
 
 # Figures of a sign-off run without the release bars, written to runs/signoff.csv for the record check
 signoff-record: all
 	signoff run $(CONFIG) --record --out $(BUILD)/signoff/record
-
-signoff-record-eco: eco
-	signoff run $(ECO_CONFIG) --record --out $(BUILD)/signoff/record-eco1
 
 SETTING = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' flow/settings.tcl)
 margins:
 	$(PYTHON) scripts/margin_table.py --report $(SIGNOFF_OUT)/report.json --checks $(BUILD)/signoff/final-checks.log \
 		--power $(HANDOFF_POWER) --target-utilization $(call SETTING,target_utilization) \
 		--utilization-tolerance $(call SETTING,utilization_tolerance) --out $(BUILD)/signoff/margins.rst
-
-ECO_MARGINS_OUT := $(BUILD)/signoff/margins_eco1.rst
-eco-margins:
-	$(PYTHON) scripts/margin_table.py --report $(ECO_SIGNOFF_OUT)/report.json --checks $(BUILD)/signoff/eco-final-checks.log \
-		--power $(ECO_POWER) --target-utilization $(call SETTING,target_utilization) \
-		--utilization-tolerance $(call SETTING,utilization_tolerance) --out $(ECO_MARGINS_OUT)
 
 FINAL_NETLIST := $(BUILD)/flow/finish/aracari_lzc.v
 final-checks: all
@@ -115,24 +101,9 @@ final-checks: all
 	$(MAKE) reset-check RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-order
+	$(MAKE) short-reset-netlist SHORT_RESET_NETLIST=$(FINAL_NETLIST) SHORT_RESET_EXPECT=pass
+	$(MAKE) framing-holdoff
 	$(MAKE) power
-
-# The project's own checks of the ECO's netlist and of the patched copy of the RTL; the floorplan check reads
-# release 1.2's placement, which the ECO keeps
-ECO_NETLIST := $(ECO_BUILD)/finish/aracari_lzc.v
-eco-final-checks: eco
-	$(MAKE) check-floorplan
-	$(MAKE) gating GATING_NETLIST=$(ECO_NETLIST)
-	$(MAKE) spares SPARES_NETLIST=$(ECO_NETLIST) SPARES_USED="$(ECO_SPARES)"
-	$(MAKE) reset-check RESET_NETLIST=$(ECO_NETLIST)
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST)
-	$(MAKE) reset-order RESET_ORDER_RTL=$(ECO_RTL)
-	$(MAKE) short-reset
-	$(MAKE) short-reset-netlist SHORT_RESET_NETLIST=$(ECO_NETLIST) SHORT_RESET_EXPECT=pass
-	$(MAKE) short-reset-netlist SHORT_RESET_NETLIST=$(FINAL_NETLIST) SHORT_RESET_EXPECT=fail
-	$(MAKE) eco-lockstep
-	$(MAKE) power POWER_BUILD=$(ECO_BUILD)/power POWER_NETLIST=$(ECO_HANDOFF)/aracari_lzc.v POWER_SPEF=$(ECO_HANDOFF)/aracari_lzc.spef
-	cat $(ECO_BUILD)/finish/wires.txt
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,141 +1,0 @@
-# Metal-only ECO on the routed layout of release 1.2
-
-ECO_BUILD := $(BUILD)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(ECO_BUILD)/rtl
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES))
-ECO_SPARES := $(shell awk '$$1 == "set" && $$2 == "eco_mux" {print $$3}' eco/settings.tcl)
-
-.PHONY: eco-rtl
-
-# Patched copy of the RTL, redone when the RTL or a patch changes in content
-eco-rtl: $(ECO_RTL)/applied
-
-$(ECO_RTL)/inputs.sha256: FORCE
-	$(call update_sums,$(RTL_FILES) $(ECO_PATCHES),)
-
-$(ECO_RTL)/applied: $(ECO_RTL)/inputs.sha256
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
-	rm -rf $(ECO_BUILD)/copy && mkdir -p $(ECO_BUILD)/copy/rtl
-	cp $(RTL_FILES) $(ECO_BUILD)/copy/rtl/
-	for patch in $(ECO_PATCHES); do \
-		patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO_BUILD)/copy < $$patch > $(ECO_BUILD)/copy/patch.log 2>&1 \
-			|| { cat $(ECO_BUILD)/copy/patch.log; echo "eco: $$patch does not apply"; exit 1; }; \
-		echo "eco: applied $$patch"; \
-	done
-	cp $(ECO_BUILD)/copy/rtl/*.sv $(@D)/
-	rm -rf $(ECO_BUILD)/copy
-	touch $@
-
-.PHONY: eco eco-synth eco-route eco-finish eco-handoff eco-power eco-picture
-
-# Synthesis of the patched copy, the reference of sign-off's equivalence
-eco-synth: $(ECO_BUILD)/synth/aracari_lzc.v
-
-$(ECO_BUILD)/synth/inputs.sha256: FORCE
-	$(call update_sums,$(ECO_RTL)/applied $(ECO_RTL_FILES) design.json $(SYNTHESIS_SCRIPT) $(SDC_FILES),$(SYNTHESIS_VERSION))
-
-$(ECO_BUILD)/synth/aracari_lzc.v: $(ECO_BUILD)/synth/inputs.sha256 $(ECO_RTL)/applied
-	rm -rf $(@D)/stages
-	$(call synthesis,$(@D),$(ECO_RTL_FILES))
-
-# Spare cells rewired on release 1.2's routed layout, and only the touched nets routed
-eco-route: $(ECO_BUILD)/route/spliced.def
-
-$(ECO_BUILD)/route/inputs.sha256: FORCE
-	$(call update_sums,$(FLOW_BUILD)/finish/aracari_lzc.odb $(FLOW_BUILD)/finish/aracari_lzc.def eco/eco.tcl eco/settings.tcl \
-		flow/reports.tcl scripts/splice_nets.py $(FLOW_COMMON),$(ROUTER_VERSION))
-
-$(ECO_BUILD)/route/spliced.def: $(ECO_BUILD)/route/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds
-	rm -f $(@D)/*.def $(@D)/touched.txt
-	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
-		$(call router,eco/eco.tcl,$(@D)/eco.log)
-	$(PYTHON) scripts/splice_nets.py $(@D)/patched.def $(@D)/routed.def $@ --nets $$(cat $(@D)/touched.txt)
-
-# Checks of the spliced layout, its views and GDS, and its wires against release 1.2's
-ECO_HELD_MASKS := Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
-eco-finish: $(ECO_BUILD)/finish/wires.txt
-
-$(ECO_BUILD)/finish/inputs.sha256: FORCE
-	$(call update_sums,eco/finish.tcl flow/stream.py scripts/compare_wires.py $(FLOW_COMMON),$(ROUTER_VERSION) $(STREAM_VERSION))
-
-$(ECO_BUILD)/finish/aracari_lzc.gds: $(ECO_BUILD)/finish/inputs.sha256 $(ECO_BUILD)/route/spliced.def
-	STAGE_OUTPUT_DIR=$(@D) ECO_DEF=$(ECO_BUILD)/route/spliced.def $(call router,eco/finish.tcl,$(@D)/finish.log)
-	$(STREAM) flow/stream.py $(@D)/aracari_lzc.def $@ $(STREAM_ARGS) > $(@D)/stream.log 2>&1 || { tail -n 20 $(@D)/stream.log; exit 1; }
-	grep -E '^[a-z ]+: ' $(@D)/stream.log || true
-
-$(ECO_BUILD)/finish/wires.txt: $(ECO_BUILD)/finish/aracari_lzc.gds
-	$(PYTHON) scripts/compare_wires.py $(FLOW_BUILD)/finish/aracari_lzc.def $(@D)/aracari_lzc.def \
-		--expect-nets $$(cat $(ECO_BUILD)/route/touched.txt) --held-masks $(ECO_HELD_MASKS) > $@.new \
-		|| { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@
-	tail -n 3 $@
-
-# Parasitics, constraints and timing views of the ECO's layout, made as for release 1.2
-$(ECO_BUILD)/extract/inputs.sha256: FORCE
-	$(call update_sums,flow/extract.tcl flow/handoff_sdc.tcl $(FLOW_COMMON),$(ROUTER_VERSION))
-
-$(ECO_BUILD)/extract/aracari_lzc.spef: $(ECO_BUILD)/extract/inputs.sha256 $(ECO_BUILD)/finish/wires.txt
-	STAGE_INPUT_DB=$(ECO_BUILD)/finish/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
-		$(call router,flow/extract.tcl,$(@D)/extract.log)
-	for mode in func shift; do for corner in slow fast; do \
-		STAGE_INPUT_DB=$(ECO_BUILD)/finish/aracari_lzc.odb HANDOFF_SPEF=$@ HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-			STAGE_OUTPUT_DIR=$(@D) $(call router,flow/handoff_sdc.tcl,$(@D)/handoff_sdc_$${mode}_$${corner}.log); \
-	done; done
-
-$(ECO_BUILD)/views/inputs.sha256: FORCE
-	$(call update_sums,flow/views.tcl $(FLOW_COMMON),$(ROUTER_VERSION))
-
-$(ECO_BUILD)/views/aracari_lzc_%.lib: $(ECO_BUILD)/views/inputs.sha256 $(ECO_BUILD)/extract/aracari_lzc.spef
-	STAGE_INPUT_DB=$(ECO_BUILD)/finish/aracari_lzc.odb STAGE_SDC=$(ECO_BUILD)/extract/aracari_lzc.func.$*.sdc STAGE_OUTPUT_DIR=$(@D) VIEW_CORNER=$* \
-		$(call router,flow/views.tcl,$(@D)/views_$*.log)
-
-# The ECO's hand-off views in one folder, their constraints read in fresh sessions of the timer
-ECO_HANDOFF := $(ECO_BUILD)/handoff
-eco-handoff: $(ECO_HANDOFF)/sdc_check.txt
-
-$(ECO_HANDOFF)/inputs.sha256: FORCE
-	$(call update_sums,flow/handoff_check.tcl scripts/check_handoff_sdc.py $(FLOW_COMMON),$(ROUTER_VERSION))
-
-$(ECO_HANDOFF)/sdc_check.txt: $(ECO_HANDOFF)/inputs.sha256 $(ECO_BUILD)/finish/wires.txt $(ECO_BUILD)/extract/aracari_lzc.spef \
-		$(ECO_BUILD)/views/aracari_lzc_slow.lib $(ECO_BUILD)/views/aracari_lzc_fast.lib
-	rm -f $(@D)/*.sdc $(@D)/*.lib $(@D)/*.spef $@
-	cp $(ECO_BUILD)/finish/aracari_lzc.gds $(ECO_BUILD)/finish/aracari_lzc.lef $(ECO_BUILD)/finish/aracari_lzc.v $(@D)/
-	cp $(ECO_BUILD)/views/aracari_lzc_slow.lib $(ECO_BUILD)/views/aracari_lzc_fast.lib $(@D)/
-	cp $(ECO_BUILD)/extract/aracari_lzc.spef $(foreach mode,func shift,$(foreach corner,slow fast,\
-		$(ECO_BUILD)/extract/aracari_lzc.$(mode).$(corner).sdc)) $(@D)/
-	$(HANDOFF_CHECK)
-	@ls $(@D)
-
-# Power of the ECO's hand-off netlist and SPEF, in a folder of its own
-ECO_POWER := $(ECO_HANDOFF)/aracari_lzc.power.rpt
-eco-power: $(ECO_POWER)
-
-$(ECO_POWER): $(ECO_HANDOFF)/sdc_check.txt
-	$(MAKE) --no-print-directory $(ECO_BUILD)/power/report.txt POWER_BUILD=$(ECO_BUILD)/power \
-		POWER_NETLIST=$(ECO_HANDOFF)/aracari_lzc.v POWER_SPEF=$(ECO_HANDOFF)/aracari_lzc.spef
-	cmp -s $(ECO_BUILD)/power/report.txt $@ || cp $(ECO_BUILD)/power/report.txt $@
-	@echo "power: $@"
-
-# Everything of the ECO: the patched copy and its synthesis, the layout, its GDS and views
-eco: eco-rtl eco-synth eco-handoff eco-power eco-picture
-
-# Design description of the patched copy, for the ECO's sign-off
-ECO_DESIGN := $(ECO_BUILD)/design.json
-eco-rtl: $(ECO_DESIGN)
-
-$(ECO_DESIGN): $(ECO_RTL)/applied design.json
-	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
-		d["files"] = [f.replace("rtl/", "$(ECO_RTL)/", 1) if f.startswith("rtl/") else f for f in d["files"]]; \
-		json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
-
-# Picture of the ECO's nets beside the root gate
-ECO_PICTURE_AREA := 90 530 470 880
-ECO_PICTURE_CELLS = $(ECO_SPARES) u_core_gate.u_cell
-ECO_PICTURE := $(ECO_BUILD)/picture/aracari_lzc_eco.png
-eco-picture: $(ECO_PICTURE)
-
-$(ECO_PICTURE): $(ECO_BUILD)/finish/wires.txt scripts/eco_picture.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_picture.py $(ECO_BUILD)/finish/aracari_lzc.def $@ --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		--nets $(ECO_BUILD)/route/touched.txt --cells $(ECO_PICTURE_CELLS) --area $(ECO_PICTURE_AREA)
