@@ -5,6 +5,10 @@ PROOF_JOBS ?= 3
 PROOF_TIMEOUT ?= 3600
 PROOFS_RELEASE_COMMIT := e183a11
 
+# Release 1.2's commit has no proofs, so its helper invariants come from release 1.3's commit, where they
+# were written for the same registers
+PROOFS_INVARIANTS_COMMIT := 7b906d8
+
 .PHONY: proofs
 
 # Root gate and AHB-Lite response gate by SymbiYosys on the RTL, and the root gate on release 1.2's RTL,
@@ -13,5 +17,6 @@ proofs:
 	@mkdir -p $(PROOFS_BUILD)
 	rm -rf $(PROOFS_BUILD)/release-1.2
 	$(PYTHON) tests/gating/make_reference.py --commit $(PROOFS_RELEASE_COMMIT) --keep-names --out $(PROOFS_BUILD)/release-1.2
+	git show $(PROOFS_INVARIANTS_COMMIT):tests/proofs/root_gate_invariants.vh > $(PROOFS_BUILD)/release-1.2/root_gate_invariants.vh
 	$(PYTHON) tests/proofs/prove.py --build $(PROOFS_BUILD) --release-rtl $(PROOFS_BUILD)/release-1.2 \
-		--jobs $(PROOF_JOBS) --timeout $(PROOF_TIMEOUT)
+		--release-invariants $(PROOFS_BUILD)/release-1.2/root_gate_invariants.vh --jobs $(PROOF_JOBS) --timeout $(PROOF_TIMEOUT)

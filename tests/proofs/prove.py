@@ -100,24 +100,25 @@ def judge(run, work, log_text):
     return "FAIL", note
 
 
-def build_model(run, work, rtl):
+def build_model(run, work, rtl, invariants):
     model = work / "model"
     if run.kind == "root":
-        command = [PYTHON, HERE / "root_gate_model.py", "--rtl", rtl, "--out", model] + run.model_options
+        command = [PYTHON, HERE / "root_gate_model.py", "--rtl", rtl, "--invariants", invariants, "--out", model]
+        command += run.model_options
     else:
         command = [PYTHON, HERE / "response_gate_model.py", "--rtl", rtl, "--out", model] + run.model_options
     with open(work / "model.log", "w") as output:
         return subprocess.run([str(part) for part in command], stdout=output, stderr=subprocess.STDOUT).returncode
 
 
-def prove(run, build, rtl_folders, timeout):
+def prove(run, build, sources, timeout):
     work = build / run.name
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     start = time.monotonic()
 
     # Build the model from the RTL
-    if build_model(run, work, rtl_folders[run.rtl]) != 0:
+    if build_model(run, work, *sources[run.rtl]) != 0:
         tail = (work / "model.log").read_text().strip().splitlines()[-1:]
         return run, "ERROR", f"model: {' '.join(tail)}", time.monotonic() - start
 
@@ -144,6 +145,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--release-rtl", required=True, help="RTL of release 1.2, which has the scan-mode fault")
+    parser.add_argument("--release-invariants", required=True,
+                        help="root gate helper invariants written for release 1.2's RTL")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each solver run")
     parser.add_argument("--only", nargs="*", help="names of the runs to make")
@@ -151,10 +154,13 @@ def main():
 
     build = pathlib.Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
-    rtl_folders = {"rtl": ROOT / "rtl", "release_1_2": pathlib.Path(args.release_rtl).resolve()}
-    if not (rtl_folders["release_1_2"] / "aracari_lzc.sv").is_file():
-        log(f"no RTL of release 1.2 in {rtl_folders['release_1_2']}")
-        return 1
+    sources = {"rtl": (ROOT / "rtl", HERE / "root_gate_invariants.vh"),
+               "release_1_2": (pathlib.Path(args.release_rtl).resolve(),
+                               pathlib.Path(args.release_invariants).resolve())}
+    for rtl, invariants in sources.values():
+        if not (rtl / "aracari_lzc.sv").is_file() or not invariants.is_file():
+            log(f"no RTL in {rtl} or no invariants in {invariants}")
+            return 1
     runs = RUNS
     if args.only:
         runs = [run for run in RUNS + EXTRA_RUNS if run.name in args.only]
@@ -168,7 +174,7 @@ def main():
         log(f"{run.name}: {run.title}, expected {run.expect}")
     summary = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(prove, run, build, rtl_folders, args.timeout) for run in runs]
+        futures = [pool.submit(prove, run, build, sources, args.timeout) for run in runs]
         for future in concurrent.futures.as_completed(futures):
             run, result, note, seconds = future.result()
             good = result == run.expect

@@ -20,6 +20,12 @@ always @* begin
   assert (!(bank0_state == 3'd5 || bank0_state == 3'd6) || !\out.u_sequencer.code_bank );
   assert (!(bank1_state == 3'd5 || bank1_state == 3'd6) || \out.u_sequencer.code_bank );
 
+  // Bank selects, one register a bank for each turn. Both low is allowed, because the model starts
+  // with every register at zero, not at its reset value.
+  assert (\out.u_sequencer.load_select  == (\out.u_sequencer.load_bank  ? 2'b10 : 2'b01) || \out.u_sequencer.load_select  == 2'b00);
+  assert (\out.u_sequencer.lift_select  == (\out.u_sequencer.lift_bank  ? 2'b10 : 2'b01) || \out.u_sequencer.lift_select  == 2'b00);
+  assert (\out.u_sequencer.code_select  == (\out.u_sequencer.code_bank  ? 2'b10 : 2'b01) || \out.u_sequencer.code_select  == 2'b00);
+
   // Start pulses and done handshakes
   assert (!\out.u_sequencer.lift_start  || (\out.u_sequencer.wake  && !\out.u_lifting.running_q  && !\out.u_lifting.done_q ));
   assert (!\out.u_sequencer.dmax_start  || (\out.u_sequencer.wake  && !\out.u_dmax.busy  && !\out.u_dmax.finishing ));
