@@ -102,14 +102,17 @@ module framing_holdoff_tb;
   realtime level_start = 0.0;
   int      level_hclk_edges = 0;
 
+  // The crossing's path bound of one clk period may delay a toggle's arrival at the fabric, so the
+  // level is judged less one period, as the fabric may see it.
   function automatic void close_level(string ending);
     real length;
     length = $realtime - level_start;
     if (length < shortest_level) shortest_level = length;
     if (level_hclk_edges < fewest_hclk_edges) fewest_hclk_edges = level_hclk_edges;
-    if (length < LEVEL_HCLK_CYCLES * HCLK_PERIOD)
-      level_error($sformatf("framing_toggle level of %0.3f ns (%0.2f fabric cycles, %0d hclk edges) ended by %s, at least %0.1f ns",
-                            length, length / HCLK_PERIOD, level_hclk_edges, ending, LEVEL_HCLK_CYCLES * HCLK_PERIOD));
+    if (length - clk_period < LEVEL_HCLK_CYCLES * HCLK_PERIOD)
+      level_error($sformatf("framing_toggle level of %0.3f ns (%0.2f fabric cycles, %0d hclk edges) ended by %s, %0.3f ns after the bound, at least %0.1f ns",
+                            length, length / HCLK_PERIOD, level_hclk_edges, ending, length - clk_period,
+                            LEVEL_HCLK_CYCLES * HCLK_PERIOD));
   endfunction
 
   task automatic finish_bench();
@@ -117,8 +120,9 @@ module framing_holdoff_tb;
     if (measuring) close_level("the end of the run");
     closing = 1'b1;
     if (toggles == 0) shortest = "no level";
-    else shortest = $sformatf("shortest level %0.3f ns (%0.2f fabric cycles, %0d hclk edges)", shortest_level,
-                              shortest_level / HCLK_PERIOD, fewest_hclk_edges);
+    else shortest = $sformatf("shortest level %0.3f ns (%0.2f fabric cycles, %0.3f ns after the bound, %0d hclk edges)",
+                              shortest_level, shortest_level / HCLK_PERIOD, shortest_level - clk_period,
+                              fewest_hclk_edges);
     $display("framing hold-off: %0d trains, %0d errors, %0d toggles, %0d events, %s, %0d level errors, %0d other errors",
              trains, errors_sent, toggles, events, shortest, level_errors, other_errors);
     if (level_errors == 0 && other_errors == 0 && !timed_out && trains > 0) $display("BENCH PASS");
