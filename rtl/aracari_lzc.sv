@@ -160,7 +160,9 @@ module aracari_lzc #(
   // Stop the core clock while the core is idle. Every register behind the gate
   // changes only while one of these terms is high. pix_tready runs on the free
   // clock and raises loader_active with itself, so a beat's own edge passes.
-  assign core_wake = port_clear | loader_active | sequencer_active;
+  // bs_tvalid holds the clock for a beat that a short reset in scan mode left
+  // at the port, until the hub takes it, also once scan mode has ended.
+  assign core_wake = port_clear | loader_active | sequencer_active | bs_tvalid;
 
   // Keep the core clock running in scan mode (design review, finding 15). There
   // the reset ports act directly, and a core reset that covers no clk edge leaves
