@@ -151,13 +151,10 @@ mutant-tests:
 # traffic, stalls, idle gaps, resets of either domain in mid-traffic and scan phases, and in the last
 # run core reset pulses shorter than a clk cycle in scan mode. A listed miss must fail, and every
 # other run must pass. LOCKSTEP_RTL points the design side at another copy of the RTL, and
-# LOCKSTEP_SEEDS picks some of the runs.
-# Seed 21 is a listed miss at the 7.142 ns period. A short pulse in scan mode leaves a beat waiting
-# with the sequencer idle, the scan spell ends before the hub takes it, and in the functional mode
-# the root gate then stops with bs_tvalid high, so the beat is offered again (clk cycle 663,040).
+# LOCKSTEP_SEEDS picks some of the runs. LOCKSTEP_MISSES lists the seeds that must fail.
 LOCKSTEP_COMMIT := a3dfa5a
 LOCKSTEP_RTL ?= rtl
-LOCKSTEP_MISSES := 21
+LOCKSTEP_MISSES :=
 LOCKSTEP_SEEDS ?=
 LOCKSTEP_BUILD := $(BUILD)/lockstep
 LOCKSTEP_CYCLES := 3000000
