@@ -7,14 +7,15 @@ BUILD := build
 CONFIG := signoff/aracari_lzc.toml
 HANDOFF_POWER := $(BUILD)/flow/handoff/aracari_lzc.power.rpt
 
-# Release bars of the power report beside the specification's ratios: idle and full-load standard-cell power in mW,
-# and the half-load ratio in percent
-POWER_BARS := --idle-max-mw 1.00 --full-max-mw 13.77 --half-max-pct 56
+# Bars of the power report beside the specification's ratios, from the 140 MHz grade: the idle and half-load
+# ratios in percent, and the full-load standard-cell power in mW (113.0 pJ a core cycle of release 1.3, plus 10%)
+POWER_BARS := --idle-max-pct 4 --half-max-pct 56 --full-max-mw 17.40
 
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/power.mk
 include flow/flow.mk
+include flow/abstract.mk
 include tests/proofs/proofs.mk
 
 .PHONY: all test model-test cases signoff-ci gating spares signoff signoff-record margins final-checks clean
@@ -62,9 +63,11 @@ gating: $(GATING_NETLIST)
 
 # Spare cells: each cluster's mix, inputs on its tie cells, outputs open
 SPARES_NETLIST ?= $(BUILD)/flow/place/aracari_lzc.v
+SPARES_DEF ?= $(BUILD)/flow/place/aracari_lzc.def
 SPARES_USED ?=
-spares: $(SPARES_NETLIST)
+spares: $(SPARES_NETLIST) $(SPARES_DEF)
 	$(PYTHON) scripts/check_spares.py $(SPARES_NETLIST) --settings flow/settings.tcl --synth $(BUILD)/flow/synth/aracari_lzc.v \
+		--def $(SPARES_DEF) \
 		$(foreach spare,$(SPARES_USED),--used $(spare)) \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),--lef $(KIT_DIR)/sg13g2_sram/lef/$(master).lef)
 
@@ -97,7 +100,8 @@ FINAL_NETLIST := $(BUILD)/flow/finish/aracari_lzc.v
 final-checks: all
 	$(MAKE) check-floorplan
 	$(MAKE) gating GATING_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) spares SPARES_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) spares SPARES_NETLIST=$(FINAL_NETLIST) SPARES_DEF=$(BUILD)/flow/finish/aracari_lzc.def
+	$(MAKE) compare-abstract
 	$(MAKE) reset-check RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-order
