@@ -262,8 +262,8 @@ gate's enable tied high.
        the port on an edge.
      - ``make lockstep``: seeds 13, 14 and 21, 3,000,000 ``clk`` cycles
        each, against the RTL of release 1.1. Seed 21 gives core reset
-       pulses shorter than a ``clk`` cycle in scan mode and is a listed
-       miss, which must fail until the fault is mended.
+       pulses shorter than a ``clk`` cycle in scan mode. It failed on
+       release 1.2's RTL and passes from release 1.4's.
    * - 16
      - Finding 15 is mended by a metal-only ECO on release 1.2's layout,
        not by a new layout
@@ -290,11 +290,16 @@ gate's enable tied high.
        functional mode. ``scan_en`` stays in the OR, so a shift opens the
        gate with or without ``scan_mode``.
      - ``make short-reset``: five short pulses in scan mode at a waiting
-       mid-tile and last beat, on the RTL of release 1.2 (fails, listed)
-       and on the patched copy (passes), and ``make short-reset-netlist`` on
-       both routed netlists. ``make eco-lockstep``: seeds 13, 14 and 21 on
-       the patched copy, all passing. ``make proofs``: the root gate with
-       ``scan_mode`` free.
+       mid-tile and last beat, on the RTL (passes) and on release 1.2's RTL
+       from its commit (fails, listed), and ``make short-reset-netlist`` on
+       the routed netlist. ``make lockstep``: seeds 13, 14 and 21, all
+       passing. ``make proofs``: the root gate on the RTL with
+       ``scan_mode`` free, and on release 1.2's RTL as the expected
+       counterexample. Release 1.4 carries the term in its RTL, and also
+       ``bs_tvalid`` in the root gate's enable: at 7.142 ns lockstep seed
+       21 ended a scan spell with such a beat still waiting, and with the
+       test enable alone the gate then stopped with ``bs_tvalid`` high
+       (22,951 mismatches from ``clk`` cycle 663,040).
 
 In the same review the equivalence checker proved the crossing's event gate
 and the budget request gate equal to the ungated registers. For the root
@@ -319,3 +324,100 @@ ports agreed, but the induction failed: ``wake`` covers the bank read tail
 after a cut tile whose ``tile_sent`` follows the coder's abort at once.
 Without the loader's ``done_q`` and ``error_q`` nothing differed and the
 terms are redundant. They are kept, since they cost one OR input each.
+
+Review of the 140 MHz grade
+---------------------------
+
+The plan of release 1.4, a 140 MHz core clock on release 1.3's outline and
+pins, was reviewed before the work by a reviewer who had no part in it and
+worked from the requirements, the locked limits and the project as it stood
+at release 1.3. The plan was corrected for each finding below. No
+requirement was eased. The fixes of structure that the work then made (the
+read registers' later clock, the bank turn copies and the lifting engine's
+one-hot entry selects) add no cycle inside a unit and change no port's
+behaviour, so they did not change the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 6 26 26 24
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 17
+     - The grade is decided by the SRAM clock lead, which nothing holds
+     - high
+     - Release 1.2's worst setup endpoint is ``u_bank1.rdata1_q[47]``,
+       loaded straight from a 512 x 64 macro (6.42 ns access at slow). At
+       7.142 ns it keeps about 0.12 ns, and the tree stage gave leads of
+       only 0.50 to 0.72 ns, so the read path can go negative at a rebuild
+       whatever the repair does. The layout before the tree changes read
+       it at 0.173 ns in sign-off, with leads of 0.46 to 0.57 ns.
+     - Each macro has a least read lead (0.32 ns for the 512 x 64 macros,
+       from the read path) and a most input lead (4.0 ns, from the input
+       paths and the bank gates' enables), derived in the specification.
+       The tree stage aims 0.5 ns over the least, with buffers ahead of
+       the read registers' clock gate, and stops if a lead at the slow
+       corner falls outside its range.
+     - The tree stage's lead lines in every build (``cts.log``); sign-off
+       setup at the slow corner on the read registers (run grade-1:
+       0.522 ns at ``u_bank1.rdata1_q[0]``).
+   * - 18
+     - The framing hold-off is sized for 115 MHz
+     - high
+     - The crossing merges framing errors closer than 8 core cycles so
+       that each toggle level lasts over three fabric cycles: 8 x 8.695 =
+       69.6 ns, but 8 x 7.142 = 57.1 ns, under 60 ns.
+     - The hold-off is 10 core cycles, 71.4 ns, and every crossing rule
+       that depends on the clock ratio is given again at 140 MHz in the
+       specification.
+     - ``make framing-holdoff``: framing errors at every spacing up to one
+       past the hold-off, each toggle level measured, on the RTL (shortest
+       level 71.4 ns) and on release 1.3's crossing (57.1 ns, fails as it
+       must).
+   * - 19
+     - The fallback cannot pass sign-off
+     - medium
+     - After three missed attempts, an SDC at 7.5 ns fails the 7.142 ns
+       goal, which then needs a pending row, and ``--release`` allows
+       nothing open.
+     - A grade that ships below 140 MHz sets both its SDC and its goal to
+       the shortest period that passes, and the record and README give the
+       best figure at 7.142 ns and what limits it.
+     - Not needed: release 1.4 passes at 7.142 ns (release run release-7).
+   * - 20
+     - A spare cluster at the root gate's final site can't be placed
+     - medium
+     - Placement put the root gate beside the clk pin and then the spares;
+       the tree stage moved the gate about 800 um north to (449.8, 850.5)
+       um. An added cluster also changes the count of 252.
+     - The root gate is placed at the centre of its clock pins and fixed
+       before the spares, with a cluster 12 um east of it, and the tree
+       stage stops if the gate moves. The mix gains an OR2 and gives up one
+       inverter: 264 cells in 22 clusters.
+     - ``make spares``: the cluster nearest the root gate and its distance,
+       failing over 30 um.
+   * - 21
+     - The abstract comparison has no reference and fails as a plain diff
+     - medium
+     - Release 1.3's LEF is built only by the ECO, which leaves HEAD; it
+       lists supply pins first, and pin antenna data changes with any new
+       layout.
+     - Release 1.3's LEF was rebuilt once from its commit and matched its
+       recorded SHA-256. ``scripts/compare_abstract.py`` compares outline,
+       pin names, layers, rectangles, edge order and supply shapes against
+       a reference generated from it, lists antenna changes without judging
+       them, and fails on an altered LEF.
+     - ``make compare-abstract`` in the final checks; its tests in
+       ``tests/flow``.
+
+Smaller points taken into the plan: the sustained bench is paced in core
+cycles, so it offers 17.05 Mpixel/s at 140 MHz; design.json's clock period
+feeds the bench's ``+period_ns`` and the power runs; the routed setup margin
+of 0.5 ns exceeds the slack expected at 140 MHz and keeps hold repair off
+paths near the setup limit; the mutant floor is the specification's bars,
+since the locked bench can't gain tests; and ``make short-reset`` no longer
+depends on the ECO's copy of the RTL.

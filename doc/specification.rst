@@ -533,7 +533,7 @@ they are idle, outside the coder's one-cycle loop.
 Root gate
 ~~~~~~~~~
 
-The root gate's enable is the OR of three terms, each made of registers:
+The root gate's enable is the OR of four terms, each made of registers:
 
 =================  ==========================================  ================================================
 term               registers                                   high while
@@ -544,6 +544,7 @@ loader active      ``u_loader``: ``ready_q``, ``count``,       a beat is due, he
                    ``error_q``
 sequencer active   ``u_sequencer``: ``busy``, ``wake``         a bank holds a tile, and for one cycle after
                                                                every change of the bank states
+beat waiting       ``u_packer``: the ``bs_tvalid`` register    a beat waits at the bitstream port
 =================  ==========================================  ================================================
 
 Every register behind the root gate changes only in a cycle in which one
@@ -575,9 +576,13 @@ a free-running clock: the hub takes the waiting beat, at most the beat
 staged behind it follows, and ``bs_tvalid`` falls. The term is on the test
 enable and not on the enable, because the test enable is held constant in
 both timed modes (0 in ``func``, 1 in ``shift``), so no timed path gains a
-cell. In the functional mode nothing changes. Release 1.3 made this change
-in metal alone on release 1.2's layout, and from release 1.4 it is in the
-RTL.
+cell. Release 1.3 made this change in metal alone on release 1.2's layout,
+and from release 1.4 it is in the RTL. A beat can also outlast the scan
+spell, when scan mode ends before the hub takes it, and the test enable
+then no longer holds the clock. The beat-waiting term holds it until the
+beat leaves, as a free-running clock would. In the functional mode that
+term adds nothing, because the sequencer holds a tile whenever a beat
+waits.
 
 A wake-up costs no cycle. Between tiles ``pix_tready`` waits for
 ``pix_tvalid`` while the loader holds a bank grant. Its register,
@@ -669,8 +674,9 @@ and the core is in reset neither at that edge nor in the step before it. At
 every stopped edge, none of the 383 registers (3,522 bits) clocked from
 ``core_clk`` or from a gate behind it may change, and no macro may see
 ``A_CLK`` rise while ``A_MEN`` is high. Because the property reads the
-effective enable, it means the same on the RTL of release 1.2 and on the
-patched RTL of release 1.3, whose test enable is ``scan_en | scan_mode``. 45
+effective enable, it means the same on the RTL of release 1.2, whose test
+enable is ``scan_en`` alone, and on the RTL, whose test enable is ``scan_en |
+scan_mode``. 48
 helper invariants on the bank states, the start and done handshakes, the
 lifting engine, the maxima pass, the coder, the packer and the loader are
 checked with the property in the functional mode.
@@ -697,19 +703,25 @@ are free at every step, and the gate cells use the same latch model. After
 the reset the outputs and every register on ``hclk`` must be equal in both
 copies, and ``ahb_hrdata`` must be 0 unless ``data_held`` is set.
 
-=========================  ============  ============  ============================  ========
-run                        RTL           scan_mode     engine                        expected
-=========================  ============  ============  ============================  ========
-``root_functional``        release 1.2   0             k-induction, depth 8, Yices   pass
-``root_scan``              release 1.2   held, free    bounded, 16 steps, Yices      fail
-``root_scan_patched``      release 1.3   held, free    k-induction, depth 8, Yices   pass
-``response``               release 1.2   --            PDR (ABC)                     pass
-``response_no_data_held``  release 1.2   --            PDR (ABC)                     fail
-=========================  ============  ============  ============================  ========
+==========================  ============  ============  ============================  ========
+run                         RTL           scan_mode     engine                        expected
+==========================  ============  ============  ============================  ========
+``root_functional``         RTL           0             k-induction, depth 8, Yices   pass
+``root_no_port_clear``      RTL without   0             k-induction, depth 8, Yices   fail
+                            port clear
+``root_scan``               RTL           held, free    k-induction, depth 8, Yices   pass
+``root_scan_release_1_2``   release 1.2   held, free    bounded, 16 steps, Yices      fail
+``response``                RTL           --            PDR (ABC)                     pass
+``response_no_data_held``   RTL           --            PDR (ABC)                     fail
+==========================  ============  ============  ============================  ========
+
+Release 1.2's RTL is taken from its commit (e183a11) when the target runs,
+with the helper invariants of release 1.3's commit, which name only its
+registers.
 
 The scan-mode fault needs a tile in the coder, thousands of cycles after
-reset, which a bounded run from reset cannot reach. ``root_scan`` therefore
-starts from any state in which every check, the helper invariants included,
+reset, which a bounded run from reset cannot reach.
+``root_scan_release_1_2`` therefore starts from any state in which every check, the helper invariants included,
 held for the 8 steps of the induction. In the functional mode such a run
 cannot fail, because ``root_functional`` covers it. In scan mode it fails at
 step 11. A core reset pulse just after a ``clk`` edge clears the sequencer
@@ -717,16 +729,18 @@ and the packer's tile state while a beat waits at the bitstream port and
 another in the skid buffer. The root enable falls, the hub raises
 ``bs_tready``, and the skid register would move at the stopped edge. The
 target accepts only a counterexample that breaks a check on the packer's
-port or skid registers. The same check passes on the patched RTL.
+port or skid registers. The same check passes on the RTL.
 
 In scan mode a short core reset leaves the port registers set, which breaks
 helper invariants without breaking the property, so the invariants are
-checked in the functional mode only. On the patched RTL the root gate never
-stops in scan mode, so ``root_scan_patched`` proves the functional mode and
-finds the property met trivially in scan mode. ``response_no_data_held`` is
-the response proof with ``data_held`` taken out of the enable, and it must
-fail (at step 5). The run record of release 1.3 gives the wall time of each
-run.
+checked in the functional mode only. On the RTL the root gate never stops
+in scan mode, so ``root_scan`` proves the functional mode and finds the
+property met trivially in scan mode. ``root_no_port_clear`` takes the port
+clear out of the root enable: a core reset with the core idle then clears
+the port registers at an edge that the gate stops, and the proof must fail.
+``response_no_data_held`` is the response proof with ``data_held`` taken out
+of the enable, and it must fail (at step 5). The run record of release 1.4
+gives the wall time of each run.
 
 Clock tree
 ~~~~~~~~~~
