@@ -387,3 +387,43 @@ survivor       check                       on the mutant                   on th
 minutes. The sign-off figures stay at 27 of 30 and 18 of 20, because the
 draw runs only the bench, and 0, 4 and 94 are caught by testbenches that
 reach inside the design. Sign-off was not run again for this record.
+
+mutants-6: release 1.4
+----------------------
+
+Release 1.4 changes the lifting engine (one-hot entry selects), the
+sequencer (a copy of each bank turn for each bank), the crossing (a
+10-cycle framing hold-off) and the root gate's test enable. Sign-off's full
+run on its first layout (run grade-1) drew a new set of 50 mutants::
+
+    all      pass  90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    control  pass  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The survivors are 0, 4 and 29 in the all draw and 94 and 106 in control
+logic. Sign-off's notes name each:
+
+=============  =========================================================  ============================
+survivor       change, as sign-off gives it                               same as
+=============  =========================================================  ============================
+0 (all)        ``ready_q | port_clear`` stuck at 1 in the loader's        mutant 0 of mutants-5
+               entry clock (``rtl/lzc_loader.sv`` line 92)
+4 (all)        ``scan_en`` stuck at 0 at the test enable of               mutant 4 of mutants-5
+               ``u_crossing.u_hold_gate`` (line 139)
+29 (all)       ``u_crossing.budget[14]`` stuck at 0 where the packer      mutant 28 of mutants-5, the
+               keeps a pending budget (``rtl/lzc_packer.sv`` line 162)    same line and bit
+94 (control)   the AHB response gate's enable stuck at 1                  mutant 94 of mutants-5
+               (``rtl/lzc_control.sv`` line 106)
+106 (control)  ``budget_last || end_last`` inverted in the packer's       mutant 105 of mutants-5
+               ready update (line 150)
+=============  =========================================================  ============================
+
+The five are the survivors of mutants-5, two of them one number higher in
+this draw. ``tests/mutants/28.patch`` and ``105.patch`` are exactly the
+changes of 29 and 106, so ``make mutant-tests`` covers all five with the
+checks listed there: 0, 4 and 94 fail ``make unit-clocks`` or ``make
+gate-activity``, and 29 and 106 stay without a failing check for the reasons
+given in mutants-5 (the pending budget's branch cannot be reached with bit
+14 apart from the rest, and the ready update differs only after a cut). No
+new mutant survived the new lines. Mutant 97's patch moved two lines down
+with the lifting engine's new registers and was written again at its new
+line, since the script refuses a patch that applies at an offset.
