@@ -69,7 +69,7 @@ def read_places(path):
     if not units or not section:
         raise SystemExit(f"check_spares: FAIL {path} has no units or components")
     places = {}
-    for match in re.finditer(r"^- (\S+) \S+.*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", section.group(1), re.M | re.S):
+    for match in re.finditer(r"^\s*- (\S+) \S+.*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section.group(1), re.M | re.S):
         places[match.group(1).replace("\\", "")] = (int(match.group(2)) / int(units.group(1)),
                                                      int(match.group(3)) / int(units.group(1)))
     return places

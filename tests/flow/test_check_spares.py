@@ -70,12 +70,12 @@ def netlist(clusters):
 
 def placed(clusters, root, spread=0):
     lines = ["VERSION 5.8 ;", "UNITS DISTANCE MICRONS 1000 ;", f"COMPONENTS {sum(len(entry) for entry in clusters) + 1} ;",
-             f"- u_core_gate.u_cell sg13g2_slgcp_1 + FIRM ( {root[0] * 1000} {root[1] * 1000} ) N ;"]
+             f"    - u_core_gate.u_cell sg13g2_slgcp_1 + FIXED ( {root[0] * 1000} {root[1] * 1000} ) N ;"]
     for index, entry in enumerate(clusters):
         for slot, line in enumerate(entry):
             name = line.split()[1]
             x = (index * spread + slot * 6) * 1000
-            lines.append(f"- {name} {line.split()[0]} + PLACED ( {x} {index * spread * 1000} ) N ;")
+            lines.append(f"    - {name} {line.split()[0]} + PLACED ( {x} {index * spread * 1000} ) N ;")
     lines.append("END COMPONENTS")
     return "\n".join(lines) + "\n"
 
