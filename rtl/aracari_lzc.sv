@@ -46,6 +46,7 @@ module aracari_lzc #(
 
   // Resets
   logic core_rst_n;
+  logic core_sync_rst_n;
   logic core_alive;
   logic port_clear;
 
@@ -149,12 +150,13 @@ module aracari_lzc #(
 
   // Sequence the core reset
   lzc_reset_sync u_core_reset_sync (
-    .clk        (clk),
-    .reset_in_n (rst_n),
-    .scan_mode  (scan_mode),
-    .port_clear (port_clear),
-    .reset_out_n(core_rst_n),
-    .alive      (core_alive)
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .scan_mode   (scan_mode),
+    .port_clear  (port_clear),
+    .reset_out_n (core_rst_n),
+    .sync_reset_n(core_sync_rst_n),
+    .alive       (core_alive)
   );
 
   // Stop the core clock while the core is idle. Every register behind the gate
@@ -422,6 +424,7 @@ module aracari_lzc #(
     .clk           (clk),
     .hclk          (hclk),
     .rst_n         (core_rst_n),
+    .sync_rst_n    (core_sync_rst_n),
     .core_alive    (core_alive),
     .hresetn       (hresetn),
     .scan_en       (scan_en),

@@ -3,6 +3,7 @@ module lzc_crossing (
   input  logic        clk,
   input  logic        hclk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   input  logic        core_alive,
   input  logic        hresetn,
   input  logic        scan_en,
@@ -120,7 +121,7 @@ module lzc_crossing (
   // one side alone then never changes a toggle, so it creates no event and
   // loses none that was already sent.
   always_ff @(posedge clk) begin
-    toggle_hold_n <= rst_n || fabric_up;
+    toggle_hold_n <= sync_rst_n || fabric_up;
   end
 
   assign toggle_rst_n = scan_mode ? rst_n : toggle_hold_n;

@@ -5,6 +5,7 @@ module lzc_reset_sync (
   input  logic scan_mode,
   output logic port_clear,
   output logic reset_out_n,
+  output logic sync_reset_n,
   output logic alive
 );
 
@@ -31,6 +32,12 @@ module lzc_reset_sync (
   // Take the reset straight from the port in scan test
   assign port_clear = scan_mode ? !reset_in_n : !port_open;
   assign reset_out_n = scan_mode ? reset_in_n : !held[3];
+
+  // Give the same reset without the scan bypass, for logic that samples the
+  // reset as data. Synthesis may merge the bypass mux into that logic so that
+  // the raw port reaches a register's data pin, which is then an unsynchronized
+  // crossing even though scan_mode blocks it.
+  assign sync_reset_n = !held[3];
   assign alive = scan_mode ? reset_in_n : !held[4];
 
 endmodule
