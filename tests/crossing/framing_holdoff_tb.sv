@@ -29,6 +29,12 @@ module framing_holdoff_tb;
   logic        run;
   logic [15:0] budget;
 
+  // The crossing samples the core reset without its scan bypass, which equals
+  // rst_n here; release 1.3's crossing has no such port, so it is joined by name
+  logic        sync_rst_n;
+
+  assign sync_rst_n = rst_n;
+
   lzc_crossing dut (
     .clk           (clk),
     .hclk          (hclk),
@@ -49,7 +55,8 @@ module framing_holdoff_tb;
     .budget        (budget),
     .busy          (1'b0),
     .tile_sent     (1'b0),
-    .framing_error (framing_error)
+    .framing_error (framing_error),
+    .*
   );
 
   // Clocks
