@@ -6,8 +6,8 @@ reversible 5/3 lifting and a listless zerotree bit-plane coder. Each tile
 leaves as a byte stream on a 32-bit AXI4-Stream port, truncated at a
 programmed byte budget. The block is one hard macro, ``aracari_lzc``, in IHP
 SG13G2, closed at 140 MHz on the core clock (release 1.4; up to release 1.3
-it was closed at 115 MHz), with six single-port SRAMs and 13,678 standard
-cells at ``LANES`` = 4 (synthesis of commit 5b30202). What is
+it was closed at 115 MHz), with six single-port SRAMs and 13,701 standard
+cells at ``LANES`` = 4 (synthesis of commit 12ed180). What is
 seen at the ports and registers is given in the interface specification.
 This document gives the coding algorithm, the units, the memories, the
 schedules and the physical plan, with the derivation of the main sizes and
@@ -1108,7 +1108,7 @@ Spare cells
 
 The layout carries spare cells, so that a later change of function can be
 made in metal alone. A usual budget is 1 to 2% of the logic cells. At 12
-cells a cluster, 22 clusters give 264 cells, 1.93% of the 13,678 synthesized
+cells a cluster, 22 clusters give 264 cells, 1.93% of the 13,701 synthesized
 cells. The clusters are placed after global placement:
 
 * one in each gap of the macro column that holds logic: the south and north
