@@ -5,23 +5,16 @@ Aracari-LZC is delivered as one hard macro, ``aracari_lzc``, for the camera
 SoC's top level in IHP SG13G2. This page tells you what the macro needs
 from the chip and what its views contain. The port behaviour is in the
 interface specification, and the floorplan and clocking in the
-specification. Deliver release 1.3, a metal-only ECO on release 1.2's
-layout that mends a fault of scan mode. Every figure on this page comes
-from release 1.3 and its release run, release-6, and holds for release 1.2
-too unless the page says otherwise (the run records of both releases give
-the commits, the reports and the SHA-256 of each view).
+specification. Deliver release 1.4, the 140 MHz speed grade (core clock
+7.142 ns). Its outline, pins and supply pins are release 1.3's, so it drops
+into the same chip floorplan. Every figure on this page comes from release
+1.4 and its release run, release-7, whose run record gives the commit, the
+reports and the SHA-256 of each view.
 
 Views
 -----
 
-``make eco`` builds every view of release 1.3 into ``build/eco/handoff/``,
-and ``make`` those of release 1.2 into ``build/flow/handoff/``. The two sets
-have the same ports, pins, outline and abstract: the ECO changed wires on
-Metal1 to Metal3 inside the block. The netlist, GDS, SPEF, Liberty models, abstract (the ``scan_mode``
-pin's antenna data and the order of pins), fast-corner constraints (their
-reference register) and power report differ from release 1.2's; the
-slow-corner constraints are the same. The run record of release 1.3 gives
-the reasons.
+``make`` builds every view into ``build/flow/handoff/``.
 
 ===============================  ==================================================
 file                             contents
@@ -58,8 +51,7 @@ the clocks' minimum period and pulse width. What a model leaves out:
 * Exceptions with ``-to`` or ``-through``. In this block those are the four
   bounds between ``clk`` and ``hclk``, which lie inside the block and have
   no port arc, so no arc of the model changes. The ``rst_n`` input appears
-  as a plain setup check against ``clk`` instead of its 8.695 ns bound, which
-  is tighter.
+  as a plain setup check against ``clk`` instead of its 7.142 ns bound.
 * Power. Use the power report.
 * The 44 inputs that the block does not read (``ahb_haddr[31:12]``,
   ``ahb_hwdata[31:16]``, ``ahb_hburst``, ``ahb_hprot`` and
@@ -81,30 +73,28 @@ registers. Each file names the register whose clock pin lies nearest that
 mean at its corner (``-reference_pin``), as sign-off chooses it. The choice
 differs between the corners, and the clock path that the chosen register
 shares with a port register moves that port's hold by up to 45 ps, so use
-each file with its own corner's libraries only. At release 1.3, as at 1.2, the means
-are:
+each file with its own corner's libraries only. The means are:
 
 =======  ===============  =============  ===============
 clock    slow_1p08V_125C  typ_1p20V_25C  fast_1p32V_m40C
 =======  ===============  =============  ===============
-clk      1.926 ns         1.209 ns       0.810 ns
-hclk     0.948 ns         0.597 ns       0.408 ns
+clk      1.887 ns         1.189 ns       0.797 ns
+hclk     1.133 ns         0.710 ns       0.478 ns
 =======  ===============  =============  ===============
 
 These are the insertion delays from the clock pin, with sign-off's
 extraction (maximum RC at the slow corner, minimum at the fast one). The
-SDC files quote the same means with the hand-off SPEF, which has nominal RC
-(1.835 ns for ``clk`` at the slow corner). The block's port
-registers lie within 0.080 ns of the mean of ``clk`` and 0.021 ns of the
-mean of ``hclk`` at every corner. Your clock tree must therefore treat the
-block's ``clk`` pin as a sink with 1.926 ns (slow) and 0.810 ns (fast) of
-insertion delay, and balance the image hub's stream registers against that
-arrival, not against the pin. The budgets leave nothing for skew between
-the hub and the block. Any difference comes out of the hub's share of the
-period (8.695 ns less 3.5 ns on the pixel stream, less 3.9 ns on the
-bitstream, less 0.261 ns of uncertainty) for setup, and out of the hold
-margin for hold. The same holds for ``hclk`` and the AHB-Lite fabric, with
-10 ns budgets in a 20 ns period.
+SDC files quote the same means with the hand-off SPEF, which has nominal
+RC. The block's port registers lie within 0.110 ns of the mean of ``clk``
+and 0.029 ns of the mean of ``hclk`` at every corner. Your clock tree
+must therefore treat the block's ``clk`` pin as a sink with 1.887 ns
+(slow) and 0.797 ns (fast) of insertion delay, and balance the image
+hub's stream registers against that arrival, not against the pin. The
+budgets leave nothing for skew between the hub and the block. Any
+difference comes out of the hub's share of the period (7.142 ns less
+3.5 ns on the pixel stream, less 3.9 ns on the bitstream, less 0.261 ns of
+uncertainty) for setup, and out of the hold margin for hold. The same holds
+for ``hclk`` and the AHB-Lite fabric, with 10 ns budgets in a 20 ns period.
 
 Outline and pins
 ----------------
@@ -124,6 +114,33 @@ to the pin (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``). The 44
 unread inputs join nothing and have none. Your router can check the wire
 that you add to each pin against the kit's ratios with these figures.
 
+Moving from release 1.3
+-----------------------
+
+Release 1.4 replaces release 1.3 in place. ``make compare-abstract`` holds
+its LEF to release 1.3's (rebuilt from commit 7b906d8 and matched to its
+recorded SHA-256): the outline, the 228 pin names, layers, rectangles and
+order along each edge, the supply stripes and the obstruction layers are
+equal. What you must change:
+
+* Time the block's ``clk`` at 7.142 ns in your constraints, with the new
+  Liberty models and SDC files, and take the insertion delays above. The
+  image hub's share of the period shrinks with it, since the port budgets
+  (3.5, 3.9 and 10 ns) stay.
+* Read the antenna data again. It changed on 174 of the 228 pins,
+  because the block's wires to its pins were routed anew. Check your wires
+  to those pins against the new figures.
+* Take the new power figures, which are higher because the clock is
+  faster (the energy a cycle is within 10% of release 1.3's).
+* Read the interface specification's corrected figures: after a core reset
+  shorter than 13 ``clk`` cycles ``STATUS.CORE_RESET`` falls within eight
+  ``hclk`` cycles of the release, not four (the figure was wrong at 115 MHz
+  too), and a ``BUDGET`` write held behind another waits out a core reset
+  that begins before the core takes the first value. Framing errors closer
+  than 10 ``clk`` cycles (8 before) give one event.
+* Nothing changes in scan: the same eight chains and ports, with the core
+  clock held running in scan mode as in release 1.3.
+
 Power
 -----
 
@@ -141,23 +158,24 @@ therefore take their supply from the same TopMetal1 stripes, and need
 nothing of their own from the chip.
 
 The specification allows 3% of static drop a rail in all. Sign-off
-measured 0.082% on VDD and 0.109% on VSS (1.31 mV) inside the block, with
-the TopMetal1 pins as ideal supplies. Nearly the whole budget is yours, but
+measured 0.093% (1.12 mV) on VDD and 0.110% (1.32 mV) on VSS inside the block, with the
+TopMetal1 pins as ideal supplies. Nearly the whole budget is yours, but
 your strap pitch sets the real figure.
 
-Power at the typical corner, from the routed netlist with its parasitics and
-the testbench's activity (``aracari_lzc.power.rpt``):
+Power at the typical corner and 140 MHz, from the routed netlist with its
+parasitics and the testbench's activity (``aracari_lzc.power.rpt``):
 
 ==========  ==================  ===========
 window      standard cells      SRAMs
 ==========  ==================  ===========
-full load   13.00 mW            4.59 mW
-half load   7.07 mW (54.4%)     1.73 mW
-idle        0.43 mW (3.3%)      0.002 mW
+full load   16.21 mW            5.58 mW
+half load   8.80 mW (54.3%)     2.10 mW
+idle        0.57 mW (3.5%)      0.002 mW
 ==========  ==================  ===========
 
-The idle and half-load ratios count standard cells alone, against limits of
-15% and 60% of full load. While the core is idle a root gate inside the
+The idle and half-load ratios count standard cells alone, against the
+specification's limits of 15% and 60% of full load and the grade's bars of
+4% and 56%. While the core is idle a root gate inside the
 block stops its clock, and the first pixel beat starts it again at the edge
 that takes the beat, so nothing of this shows at the ports. The report
 also splits the power of each window by clock domain and group. The activity comes from simulation without cell
@@ -170,10 +188,10 @@ Clocks and resets
 ========  ===========  ===================================================
 port      period       notes
 ========  ===========  ===================================================
-clk       8.695 ns     core; insertion delay 1.926 ns at the slow corner
-                       and 0.810 ns at the fast one
+clk       7.142 ns     core; insertion delay 1.887 ns at the slow corner
+                       and 0.797 ns at the fast one
 hclk      20 ns        fabric, asynchronous to clk; insertion delay
-                       0.948 ns slow and 0.408 ns fast
+                       1.133 ns slow and 0.478 ns fast
 rst_n     --           asserted at any time and sampled by the block's own
                        synchronizer, so it takes effect on clk edges; hold
                        it low for at least two clk cycles with clk running
@@ -181,61 +199,56 @@ hresetn   --           must be released on an hclk edge, as AHB-Lite
                        defines it; it is timed with the AHB-Lite input
                        budget of 0 ns minimum and 10 ns maximum, from
                        the mean hclk arrival, and its removal margin at
-                       the fast corner is 0.290 ns
+                       the fast corner is 0.198 ns
 ========  ===========  ===================================================
 
 Scan
 ----
 
 Every flop is a scan flop on one of eight chains, ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 5 are on clk with 495 flops each, chain 6 on
-clk with 492, and chain 7 on hclk with 125. A full load or unload therefore
-takes 495 shift cycles. For shift, hold ``scan_en`` and ``scan_mode`` at 1
+``scan_out[i]``. Chains 0 to 5 are on clk with 500 flops each, chain 6 on
+clk with 496, and chain 7 on hclk with 125. A full load or unload therefore
+takes 500 shift cycles. For shift, hold ``scan_en`` and ``scan_mode`` at 1
 and both resets at 1, and give both clock ports a clock of at most 25 MHz.
 ``scan_mode`` makes each reset synchronizer pass its reset port straight
-through, so the resets come from the pins during test. The SRAMs' BIST
+through, so the resets come from the pins during test, and holds the root
+gate open, so the core clock runs throughout scan mode. The SRAMs' BIST
 ports are tied off inside the block. Clock gates open in shift through
-their test enable, which ``scan_en`` drives. In release 1.3 ``scan_mode``
-also holds the root gate open, so the core clock runs throughout scan mode.
-In release 1.2 a core reset pulse shorter than a ``clk`` cycle in scan
-mode, while a beat waits at the bitstream port, leaves that beat on the
-port: in scan mode, give ``rst_n`` pulses of at least one ``clk`` cycle
-with ``clk`` running, if you use release 1.2. The 21 spare flops are scan
+their test enable, which ``scan_en`` drives. The 22 spare flops are scan
 flops too, but stand on no chain.
 
 The scan inputs reach their first flop through one input buffer, and their
 budgets count from the mean clock arrival, so your scan driver should not
 launch its data earlier than that arrival. The thinnest hold margin of the
-block, 0.118 ns at the fast corner, lies inside it, between two chain
-neighbours.
+block, 0.132 ns at the fast corner, lies inside it.
 
 Spare cells
 -----------
 
-The block carries 252 spare cells for metal-only changes, in 21 clusters of
-12, with 84 tie cells. The specification's floorplan section gives their
-places and reasons.
+The block carries 264 spare cells for metal-only changes, in 22 clusters of
+12, with 110 tie cells. The specification's floorplan section gives their
+places and reasons. Cluster 21 stands beside the root gate.
 
 ==========================  =====  ===========================
 cell                        count  instance names
 ==========================  =====  ===========================
-``sg13g2_inv_1``            42     ``spare_*_inv_1_*``
-``sg13g2_nand2_1``          42     ``spare_*_nand2_1_*``
-``sg13g2_nor2_1``           42     ``spare_*_nor2_1_*``
-``sg13g2_a21oi_1``          21     ``spare_*_a21oi_1_*``
-``sg13g2_o21ai_1``          21     ``spare_*_o21ai_1_*``
-``sg13g2_mux2_1``           21     ``spare_*_mux2_1_*``
-``sg13g2_buf_2``            21     ``spare_*_buf_2_*``
-``sg13g2_buf_8``            21     ``spare_*_buf_8_*``
-``sg13g2_sdfrbpq_1``        21     ``spare_*_sdfrbpq_1_*``
-``sg13g2_tielo``            63     ``spare_*_tielo_*``
-``sg13g2_tiehi``            21     ``spare_*_tiehi_*``
+``sg13g2_inv_1``            22     ``spare_*_inv_1_*``
+``sg13g2_nand2_1``          44     ``spare_*_nand2_1_*``
+``sg13g2_nor2_1``           44     ``spare_*_nor2_1_*``
+``sg13g2_a21oi_1``          22     ``spare_*_a21oi_1_*``
+``sg13g2_o21ai_1``          22     ``spare_*_o21ai_1_*``
+``sg13g2_mux2_1``           22     ``spare_*_mux2_1_*``
+``sg13g2_or2_1``            22     ``spare_*_or2_1_*``
+``sg13g2_buf_2``            22     ``spare_*_buf_2_*``
+``sg13g2_buf_8``            22     ``spare_*_buf_8_*``
+``sg13g2_sdfrbpq_1``        22     ``spare_*_sdfrbpq_1_*``
+``sg13g2_tielo``            88     ``spare_*_tielo_*``
+``sg13g2_tiehi``            22     ``spare_*_tiehi_*``
 ==========================  =====  ===========================
 
 Every spare input is tied low to a tie cell of its cluster, each flop's
-``RESET_B`` is tied high, and every output is open. Release 1.3 uses
-``spare_19_mux2_1_0`` and ``spare_19_tiehi_0``, so 251 spare cells are
-left, and cluster 19 has no mux. Each spare flop is
+``RESET_B`` is tied high, and every output is open. No spare is used.
+Each spare flop is
 clocked from the nearest gated clock of the logic, so it toggles only while
 that unit runs. To use a spare, disconnect its input from the tie net and
 join it to the new net, in metal alone.
