@@ -363,8 +363,8 @@ behaviour, so they did not change the plan.
        the read registers' clock gate, and stops if a lead at the slow
        corner falls outside its range.
      - The tree stage's lead lines in every build (``cts.log``); sign-off
-       setup at the slow corner on the read registers (run grade-1:
-       0.522 ns at ``u_bank1.rdata1_q[0]``).
+       setup at the slow corner on the read registers (run grade-4:
+       0.578 ns at ``u_bank1.rdata1_q[0]``, the block's worst path).
    * - 18
      - The framing hold-off is sized for 115 MHz
      - high
