@@ -490,3 +490,79 @@ is in the file that the last column names.
      - SIGNOFF PASS at the release bars on both, own checks pass on both;
        release 1.3
      - ``release_1_3.rst``
+   * - before-1
+     - 8392d78
+     - routed and finished at 7.142 ns with release 1.3's flow; sign-off
+       ``--only slack,electrical,clocks``
+     - +0.152
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - passes; lifting +0.152 ns and bank read data +0.173 ns bind, read
+       leads 0.46 to 0.57 ns; the class table of the grade
+     - ``release_1_4.rst``
+   * - lead-1
+     - (working tree after 8392d78)
+     - routed, flow only: read-register clock delay, margins 0.3, 0.3 and
+       0.1 ns, root gate fixed
+     - +0.187
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - bank read +0.637 ns; lifting +0.187 ns binds, 1.08 ns of slot decode
+       in its path
+     - ``release_1_4.rst``
+   * - lifting-1
+     - 4ad2c88
+     - routed, flow only: one-hot entry selects
+     - +0.433
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - lifting +0.623 ns, bank read +0.598 ns
+     - ``release_1_4.rst``
+   * - grade-1
+     - 62ea079
+     - whole sign-off, no ``--record``
+     - +0.521
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - SIGNOFF FAIL on record alone (figures of release 1.3); routed hold read
+       25 ps over sign-off; own spare check 2.08% over 2%
+     - ``release_1_4.rst``
+   * - grade-2
+     - 2c9ee6f
+     - whole sign-off, ``--record``
+     - +0.504
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - SIGNOFF PASS; built over when lockstep seed 21 failed at 7.142 ns
+     - ``release_1_4.rst``
+   * - grade-3
+     - 1604098
+     - whole sign-off, ``--record``
+     - +0.539
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - SIGNOFF FAIL, crossings: ``rst_n`` reached the toggle hold's data pin
+       through synthesis's merge of the scan bypass
+     - ``release_1_4.rst``
+   * - grade-4
+     - 8e0ad64
+     - whole sign-off, ``--record``
+     - +0.578
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; ``runs/signoff.csv`` renewed; mutant 9 new
+     - ``release_1_4.rst``
