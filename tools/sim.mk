@@ -296,3 +296,20 @@ framing-holdoff:
 	@$(call framing_run,release-1.3,$(FRAMING_BUILD)/release-1.3.f,fail)
 	@if grep -q ": FAIL," $(FRAMING_BUILD)/summary.txt || [ $$(grep -c ": PASS," $(FRAMING_BUILD)/summary.txt) -ne 2 ]; then \
 	  echo "framing-holdoff: FAIL"; exit 1; else echo "framing-holdoff: PASS$(FRAMING_MISS)"; fi
+
+# Event toggles of the crossing with the core reset sequencer ahead of it: each reset alone leaves the
+# tile-done and framing toggles as they are, both together clear them, and the fabric gets every event
+# sent while it is up exactly once. TOGGLE_HOLD_RTL points the bench at another copy of the RTL.
+TOGGLE_HOLD_RTL ?= rtl
+
+.PHONY: toggle-hold
+toggle-hold:
+	@mkdir -p $(TB_BUILD)
+	@printf '%s\n' tb/models/sg13g2_slgcp_1.v \
+	  $(addprefix $(TOGGLE_HOLD_RTL)/,lzc_clock_gate.sv lzc_sync.sv lzc_reset_sync.sv lzc_crossing.sv) \
+	  tests/crossing/toggle_hold_tb.sv > $(TB_BUILD)/toggle_hold.f
+	@poppy sim -f $(TB_BUILD)/toggle_hold.f --top toggle_hold_tb --threads 1 --build-threads 2 \
+	  --cache $(TB_BUILD)/poppy-cache +period_ns=$(TB_PERIOD) 2>&1 | tee $(TB_BUILD)/toggle-hold.log | grep --line-buffered -E '^(\[|toggle hold:|BENCH)'; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ] && tail -n 1 $(TB_BUILD)/toggle-hold.log | grep -qx "BENCH PASS"; then echo "toggle-hold: PASS"; \
+	else echo "toggle-hold: FAIL, see $(TB_BUILD)/toggle-hold.log"; exit 1; fi
