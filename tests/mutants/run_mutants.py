@@ -44,7 +44,8 @@ def make_command(make, check, rtl, build):
         return [make, "--no-print-directory", "bench-run", f"BENCH_RUN={check.split(':', 1)[1]}",
                 f"BENCH_RTL={rtl}", f"TB_BUILD={build}"]
     variable = {"bench-budget": "BENCH_RTL", "gate-activity": "GATE_ACTIVITY_RTL",
-                "reset-order": "RESET_ORDER_RTL", "unit-clocks": "UNIT_CLOCKS_RTL"}.get(check)
+                "reset-order": "RESET_ORDER_RTL", "toggle-hold": "TOGGLE_HOLD_RTL",
+                "unit-clocks": "UNIT_CLOCKS_RTL"}.get(check)
     if variable is None:
         sys.exit(f"unknown check '{check}'")
     return [make, "--no-print-directory", check, f"{variable}={rtl}", f"TB_BUILD={build}"]
