@@ -73,7 +73,7 @@ spares: $(SPARES_NETLIST) $(SPARES_DEF)
 
 # Everything CI runs, in order
 test: model-test signoff-ci place equivalence early check-floorplan gating spares reset-check scan-shift reset-order gate-activity unit-clocks \
-	bench-budget lockstep mutant-tests short-reset framing-holdoff
+	bench-budget lockstep mutant-tests short-reset framing-holdoff toggle-hold
 	@echo "test: all steps passed"
 
 # Sign-off of the finished layout at the release bars, the project's own checks of what it leaves out, and
