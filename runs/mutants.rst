@@ -427,3 +427,51 @@ given in mutants-5 (the pending budget's branch cannot be reached with bit
 new mutant survived the new lines. Mutant 97's patch moved two lines down
 with the lifting engine's new registers and was written again at its new
 line, since the script refuses a patch that applies at an offset.
+
+mutants-7: the final RTL of release 1.4
+---------------------------------------
+
+The crossing's toggle hold now samples the core reset without its scan
+bypass (``sync_reset_n`` of the reset sequencer), and ``bs_tvalid`` joined
+the root enable. Sign-off's run on that RTL (run grade-4) drew again::
+
+    all      pass  86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    control  pass  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The survivors are 0, 4, 9, 29 in the all draw and 94 and 106 in control
+logic. 0, 4, 29, 94 and 106 are those of mutants-6, under the same numbers,
+and their patches and checks stand. Mutant 9 is new:
+
+=============  ========================================================  =====================
+survivor       change, as sign-off gives it                              check that fails
+=============  ========================================================  =====================
+9 (all)        ``u_core_reset_sync.held[3]`` stuck at 1 in ``!held[3]``   ``make toggle-hold``
+               (``rtl/lzc_reset_sync.sv`` line 40), so ``sync_reset_n``
+               is 0 and the toggle hold clears the event toggles
+               whenever the fabric is in reset
+=============  ========================================================  =====================
+
+The mutant changes nothing at the block's ports. A fabric reset resets the
+fabric's event registers at once, and the toggles clear only about three
+``clk`` edges later, so any event that the clear could lose is lost with
+the RTL too. After the release, the hold lets go by ``hclk`` edge 4 and the
+fabric's seen copy follows the toggles until edge 7, so the clear raises no
+event either. A sweep of a tile and a framing error in one-cycle steps
+from 12 cycles before a fabric reset to 40 after it, at five ``hclk``
+phases and two reset lengths, gave the same events at the ports with the
+RTL and the mutant, and the mutant passes every bench run of sign-off.
+
+The specification's rule is that the toggles clear only while both sides
+are in reset, and the new bench ``tests/crossing/toggle_hold_tb.sv`` checks
+it on the reset sequencer and the crossing together: both toggles against a
+model between every two ``clk`` edges, through fabric resets alone, core
+resets alone and both together, with no event from any reset and one event
+for each later tile and framing error. On the RTL it passes (11 cases, 0
+errors, 0.9 s). On the mutant it fails::
+
+    [1735.5 ns] ERROR fabric reset alone, 1 hclk cycle at 2.5 ns: tile_toggle 0, expected 1
+
+``tests/mutants/9.patch`` makes the change, and ``checks.txt`` lists it
+under ``toggle-hold``. ``make mutant-tests`` passes with 10 patches and 17
+checks in 1 min 55 s. The sign-off figure stays at 26 of 30, because the
+draw runs only the locked bench.
