@@ -566,3 +566,14 @@ is in the file that the last column names.
      - 0
      - SIGNOFF PASS, 29 checks; ``runs/signoff.csv`` renewed; mutant 9 new
      - ``release_1_4.rst``
+   * - release-7
+     - 335cbe4
+     - make signoff, clean checkout, ``--release``
+     - +0.578
+     - 0
+     - +0.132
+     - 0
+     - 0
+     - SIGNOFF PASS at the release bars, 30 checks, own checks pass, views as
+       in grade-4 byte for byte; release 1.4
+     - ``release_1_4.rst``

@@ -21,11 +21,10 @@ clocks, resets and scan on the south edge.
 
 ## Targets and results
 
-Figures of release 1.4 are from run grade-4 (commit 8e0ad64), a whole
-sign-off with `--record` on the layout that `make` builds from this RTL and
-flow, and the project's own checks on its final netlist
-(`runs/release_1_4.rst`). The release run, `make signoff` from a clean
-checkout, follows. Release 1.3 (commit 7b906d8,
+Figures of release 1.4 are from commit 335cbe4 and its release run,
+release-7, which is `make signoff` from a clean checkout: the layout built
+from the RTL, the sign-off command at the release bars, then the project's
+own checks (`runs/release_1_4.rst`). Release 1.3 (commit 7b906d8,
 `runs/release_1_3.rst`) is listed beside it at its own 115 MHz. Sign-off
 extracts its own parasitics, with maximum RC at the slow corner and minimum
 RC at the fast one, and 5% OCV. Power figures come from `make power` at the
@@ -58,17 +57,22 @@ typical corner with the bench's activity.
 | Scan chains | 8, no clock mixed | 8 (7 on clk, 1 on hclk), all shift | as 1.4 |
 | Four-state reset | no unknown control output | met, RTL and netlist | met |
 | Lockstep against release 1.1 | every output in every cycle | seeds 13, 14, 21 pass, no listed miss | seed 21 failed on release 1.2's RTL |
-| CI | at most 20 minutes | 7 min 3 s | 6 min 52 s |
+| CI | at most 20 minutes | 7 min 51 s | 6 min 52 s |
 
 ## Status
 
-Run grade-4 ended with SIGNOFF PASS, 29 checks passed, with the goal on
-the core clock's period (at most 7.142 ns) met. Every own check passed:
+Release 1.4 is commit 335cbe4. Its release run, release-7, built the
+layout from the RTL in a clean checkout in 27 min 51 s and ended with
+SIGNOFF PASS at `--release`: 30 checks passed, nothing was open, and the
+goal on the core clock's period (at most 7.142 ns) was met. The hand-off
+views came out byte for byte as in the earlier build of the same commit's
+RTL and flow (run grade-4). Every own check passed:
 the floorplan and scan targets, the gating share, the spare cells with the
 cluster beside the root gate, the abstract against release 1.3's, the
 four-state reset check, the scan shift through all eight chains, the
 reset-order testbench, the short-reset bench on the final netlist, the
 framing hold-off bench, and the power bars. `signoff/pending` is empty.
+The head of `main` adds the run record and these documents to 335cbe4.
 
 What the grade took, each with its report in the run record:
 
@@ -89,7 +93,7 @@ What the grade took, each with its report in the run record:
   could outlast the scan spell. The framing hold-off is 10 core cycles
   (71.4 ns) for the new clock ratio.
 
-Releases are named by their commits: release 1.3 is
+Releases are named by their commits: release 1.4 is 335cbe4, release 1.3
 7b906d8, release 1.2 e183a11, release 1.1 a3dfa5a and release 1.0 f166edd.
 An older release is rebuilt from its commit in a worktree of its own, with
 a build folder of its own:
