@@ -10,6 +10,8 @@ from decimal import Decimal, InvalidOperation
 FORMAT_LINE = 'format abstract-reference 1'
 SUPPLY_USES = ('POWER', 'GROUND')
 EDGES = ('west', 'south', 'east', 'north')
+READING = {'west': 'south to north', 'east': 'south to north', 'south': 'west to east', 'north': 'west to east'}
+DERIVATIVE_OUTLINE = ('ORIGIN', 'SIZE')
 
 
 class ParseError(Exception):
@@ -68,6 +70,11 @@ class Abstract:
 
     def edges(self):
         """Signal pins on each edge of the outline, in order: west and east south to north, south and north west to east."""
+        return {edge: [name for name, _ in sorted(spans.items(), key=lambda item: (item[1], item[0]))]
+                for edge, spans in self.positions().items()}
+
+    def positions(self):
+        """Span of each signal pin along each edge it touches, from its lowest shape there."""
         left, bottom = -self.origin[0], -self.origin[1]
         right, top = left + self.size[0], bottom + self.size[1]
         found = {edge: {} for edge in EDGES}
@@ -83,9 +90,8 @@ class Abstract:
                 if y2 == top:
                     touched.append(('north', x1, x2))
                 for edge, low, high in touched:
-                    key = (low, high, pin.name)
-                    found[edge][pin.name] = min(found[edge].get(pin.name, key), key)
-        return {edge: [key[2] for key in sorted(found[edge].values())] for edge in EDGES}
+                    found[edge][pin.name] = min(found[edge].get(pin.name, (low, high)), (low, high))
+        return found
 
 
 def count_of(count, noun):
@@ -378,16 +384,8 @@ def bus_groups(names):
     return sorted(groups + singles)
 
 
-def compare(reference, new):
-    differences, notes = [], []
-
-    # Outline
-    for field, value in reference.outline().items():
-        if new.outline()[field] != value:
-            differences.append('outline: %s %s in the reference, %s in the new abstract' % (field, value, new.outline()[field]))
-    notes.append('outline: ' + ', '.join('%s %s' % item for item in new.outline().items()))
-
-    # Pins present
+def compare_pins(reference, new, differences, notes, shapes=True):
+    """Pin names, directions, uses, PORT counts and layers, and with shapes their rectangles; the pins in both."""
     missing = sorted(set(reference.pins) - set(new.pins))
     added = sorted(set(new.pins) - set(reference.pins))
     for name in missing:
@@ -410,22 +408,16 @@ def compare(reference, new):
         if old.layers() != now.layers():
             differences.append('%s %s: layers %s in the reference, %s in the new abstract' % (
                 kind, name, ' '.join(old.layers()) or 'none', ' '.join(now.layers()) or 'none'))
+        if not shapes:
+            continue
         for layer, rect in sorted(old.geometry() - now.geometry()):
             differences.append('%s %s: rectangle %s missing from the new abstract' % (kind, name, shape_text(layer, rect)))
         for layer, rect in sorted(now.geometry() - old.geometry()):
             differences.append('%s %s: rectangle %s not in the reference' % (kind, name, shape_text(layer, rect)))
+    return common
 
-    # Supply shapes
-    for pin in sorted(new.supply_pins(), key=lambda pin: pin.name):
-        by_layer = {}
-        for _, layer, _ in pin.shapes:
-            by_layer[layer] = by_layer.get(layer, 0) + 1
-        same = pin.name in reference.pins and reference.pins[pin.name].geometry() == pin.geometry()
-        notes.append('supply %s: %s, %s to the reference' % (
-            pin.name, ', '.join('%s on %s' % (count_of(count, 'rectangle'), layer) for layer, count in sorted(by_layer.items())),
-            'equal' if same else 'different'))
 
-    # Order along each edge
+def compare_edge_order(reference, new, differences, notes):
     old_edges, new_edges = reference.edges(), new.edges()
     for edge in EDGES:
         old_order, new_order = old_edges[edge], new_edges[edge]
@@ -439,7 +431,9 @@ def compare(reference, new):
         notes.append('edge %s: %s, order %s' % (
             edge, count_of(len(new_order), 'signal pin'), 'equal' if old_order == new_order else 'different'))
 
-    # Obstructions, judged only by their layers
+
+def compare_obstructions(reference, new, differences, notes):
+    """Obstructions, judged only by their layers."""
     for layer in sorted(set(reference.obstructions) | set(new.obstructions)):
         if layer not in new.obstructions:
             differences.append('obstructions: layer %s missing from the new abstract' % layer)
@@ -453,7 +447,9 @@ def compare(reference, new):
                 notes.append('obstructions %s: %s, %s um2, against %d and %s um2 in the reference (not judged)' % (
                     layer, count_of(new_count, 'rectangle'), text(new_area), old_count, text(old_area)))
 
-    # Antenna data, listed only and kept in file order, since ANTENNAMODEL holds for the statements after it
+
+def compare_antenna(reference, new, common, notes):
+    """Antenna data, listed only and kept in file order, since ANTENNAMODEL holds for the statements after it."""
     changed = [name for name in common if reference.pins[name].antenna != new.pins[name].antenna]
     unchanged = [name for name in common if name not in changed]
     notes.append('antenna: changed on %s, unchanged on %d (not judged)' % (count_of(len(changed), 'pin'), len(unchanged)))
@@ -464,7 +460,209 @@ def compare(reference, new):
         notes.append('antenna changed %s: %s' % (name, '; '.join(lines) or 'the same statements in another order'))
     if unchanged:
         notes.append('antenna unchanged: %s' % ' '.join(bus_groups(unchanged)))
-    return differences, notes, len(changed)
+    return len(changed)
+
+
+def compare(reference, new):
+    differences, notes = [], []
+
+    # Outline
+    for field, value in reference.outline().items():
+        if new.outline()[field] != value:
+            differences.append('outline: %s %s in the reference, %s in the new abstract' % (field, value, new.outline()[field]))
+    notes.append('outline: ' + ', '.join('%s %s' % item for item in new.outline().items()))
+
+    common = compare_pins(reference, new, differences, notes)
+
+    # Supply shapes
+    for pin in sorted(new.supply_pins(), key=lambda pin: pin.name):
+        by_layer = {}
+        for _, layer, _ in pin.shapes:
+            by_layer[layer] = by_layer.get(layer, 0) + 1
+        same = pin.name in reference.pins and reference.pins[pin.name].geometry() == pin.geometry()
+        notes.append('supply %s: %s, %s to the reference' % (
+            pin.name, ', '.join('%s on %s' % (count_of(count, 'rectangle'), layer) for layer, count in sorted(by_layer.items())),
+            'equal' if same else 'different'))
+
+    compare_edge_order(reference, new, differences, notes)
+    compare_obstructions(reference, new, differences, notes)
+    return differences, notes, compare_antenna(reference, new, common, notes)
+
+
+def span_text(values):
+    low, high = min(values), max(values)
+    return '%s um' % text(low) if low == high else '%s to %s um' % (text(low), text(high))
+
+
+def signed(value):
+    return ('+' if value > 0 else '') + text(value)
+
+
+def stripes_text(pin):
+    """Supply rectangles that lie in no other of their layer, as stripes with their count, width and pitch."""
+    by_layer = {}
+    for _, layer, rect in pin.shapes:
+        by_layer.setdefault(layer, set()).add(rect)
+    parts = []
+    for layer, rects in sorted(by_layer.items()):
+        outer = [rect for rect in sorted(rects) if not any(
+            other != rect and other[0] <= rect[0] and other[1] <= rect[1] and rect[2] <= other[2] and rect[3] <= other[3]
+            for other in rects)]
+        vertical = [rect for rect in outer if rect[3] - rect[1] >= rect[2] - rect[0]]
+        horizontal = [rect for rect in outer if rect[3] - rect[1] < rect[2] - rect[0]]
+        for group, kind, axis in ((vertical, 'vertical', 0), (horizontal, 'horizontal', 1)):
+            if not group:
+                continue
+            starts = sorted(rect[axis] for rect in group)
+            words = '%s on %s, %s wide and %s long' % (
+                count_of(len(group), kind + ' stripe'), layer, span_text([rect[axis + 2] - rect[axis] for rect in group]),
+                span_text([rect[3 - axis] - rect[1 - axis] for rect in group]))
+            if len(starts) > 1:
+                words += ', pitch %s' % span_text([high - low for low, high in zip(starts, starts[1:])])
+            parts.append('%s, first at %s = %s um' % (words, 'xy'[axis], text(starts[0])))
+    return ', '.join(parts) or 'no shapes'
+
+
+def row_text(spans, axis):
+    lows = sorted(low for low, _ in spans.values())
+    words = '%s from %s = %s to %s um' % (count_of(len(lows), 'pin'), axis, text(lows[0]), text(lows[-1]))
+    if len(lows) > 1:
+        words += ', pitch %s' % span_text([high - low for low, high in zip(lows, lows[1:])])
+    return words
+
+
+def sizes(pin):
+    return sorted((layer, rect[2] - rect[0], rect[3] - rect[1]) for _, layer, rect in pin.shapes)
+
+
+def sizes_text(pin):
+    return ', '.join('%s %s x %s um' % (layer, text(width), text(height)) for layer, width, height in sizes(pin))
+
+
+def compare_derivative(reference, new):
+    """Like compare, but the outline's size and origin, the pin positions and the supply shapes are listed, not judged."""
+    differences, notes, details = [], [], []
+
+    # Judge the outline but its size and origin
+    old_outline, new_outline = reference.outline(), new.outline()
+    for field, value in old_outline.items():
+        if field not in DERIVATIVE_OUTLINE:
+            if new_outline[field] != value:
+                differences.append('outline: %s %s in the reference, %s in the new abstract' % (field, value, new_outline[field]))
+        elif new_outline[field] != value:
+            notes.append('outline: %s %s in the reference, %s in the new abstract (listed, not judged)' % (field, value, new_outline[field]))
+        else:
+            notes.append('outline: %s %s, as in the reference' % (field, value))
+
+    common = compare_pins(reference, new, differences, notes, shapes=False)
+    signals = [name for name in common if not reference.pins[name].supply() and not new.pins[name].supply()]
+
+    # Judge the edges of each signal pin
+    old_spans, new_spans = reference.positions(), new.positions()
+    for name in signals:
+        before = [edge for edge in EDGES if name in old_spans[edge]]
+        after = [edge for edge in EDGES if name in new_spans[edge]]
+        if before != after:
+            differences.append('pin %s: edge %s in the reference, %s in the new abstract' % (
+                name, ' '.join(before) or 'none', ' '.join(after) or 'none'))
+
+    # List the supply stripes
+    for name in common:
+        if name in signals:
+            continue
+        before, after = stripes_text(reference.pins[name]), stripes_text(new.pins[name])
+        if before == after:
+            notes.append('supply %s: %s, as in the reference' % (name, after))
+        else:
+            notes.append('supply %s in the reference: %s' % (name, before))
+            notes.append('supply %s in the new abstract: %s (listed, not judged)' % (name, after))
+
+    compare_edge_order(reference, new, differences, notes)
+
+    # List the positions along each edge
+    moved = 0
+    old_edges = reference.edges()
+    for edge in EDGES:
+        before, after = old_spans[edge], new_spans[edge]
+        names = [name for name in old_edges[edge] if name in after]
+        if not names:
+            continue
+        axis = 'y' if edge in ('west', 'east') else 'x'
+        shifts = {name: after[name][0] - before[name][0] for name in names}
+        shifted = [shift for shift in shifts.values() if shift]
+        moved += len(shifted)
+        notes.append('positions %s: %d of %s moved%s (listed, not judged)' % (
+            edge, len(shifted), count_of(len(names), 'pin'), ', by %s' % span_text(shifted) if shifted else ''))
+        if row_text(before, axis) == row_text(after, axis):
+            notes.append('positions %s: %s, as in the reference' % (edge, row_text(after, axis)))
+        else:
+            notes.append('positions %s in the reference: %s' % (edge, row_text(before, axis)))
+            notes.append('positions %s in the new abstract: %s' % (edge, row_text(after, axis)))
+        details += ['moved %s %s: %s = %s to %s um (%s um)' % (
+            edge, name, axis, text(before[name][0]), text(after[name][0]), signed(shifts[name])) for name in names if shifts[name]]
+
+    # List the signal pins with other rectangle sizes
+    resized = [name for name in signals if sizes(reference.pins[name]) != sizes(new.pins[name])]
+    notes.append('pin rectangles: %d of %s resized (listed, not judged)' % (len(resized), count_of(len(signals), 'signal pin')))
+    details += ['resized %s: %s in the reference, %s in the new abstract' % (
+        name, sizes_text(reference.pins[name]), sizes_text(new.pins[name])) for name in resized]
+
+    compare_obstructions(reference, new, differences, notes)
+    antenna_changes = compare_antenna(reference, new, common, notes)
+    return differences, notes + details, antenna_changes, moved
+
+
+def read_pin_order(path):
+    order = {edge: [] for edge in EDGES}
+    seen = set()
+    with open(path) as stream:
+        for line_number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith('#'):
+                continue
+            if len(words) != 2 or words[0] not in EDGES:
+                raise ParseError('%s:%d: unparsed line: %s' % (path, line_number, line.strip()))
+            if words[1] in seen:
+                raise ParseError('%s:%d: pin %s given twice' % (path, line_number, words[1]))
+            seen.add(words[1])
+            order[words[0]].append(words[1])
+    if not seen:
+        raise ParseError('%s: no pins' % path)
+    return order
+
+
+def check_pin_order(order, abstract):
+    differences, notes = [], []
+    found = abstract.edges()
+    for edge in EDGES:
+        wanted, placed = order[edge], found[edge]
+        if not wanted and not placed:
+            continue
+
+        # Find the pins on another edge or none
+        for name in wanted:
+            if name not in abstract.pins:
+                differences.append('pin %s: in the order of the %s edge, missing from the LEF' % (name, edge))
+            elif name not in placed:
+                differences.append('pin %s: in the order of the %s edge, not on it in the LEF' % (name, edge))
+        for name in placed:
+            if name not in wanted:
+                differences.append('pin %s: on the %s edge in the LEF, not in its order' % (name, edge))
+
+        # Compare the order of the pins found on their edge
+        ordered = [name for name in wanted if name in placed]
+        read = [name for name in placed if name in wanted]
+        for index, (name, expected) in enumerate(zip(read, ordered), 1):
+            if name != expected:
+                differences.append('edge %s: position %d holds %s, the order gives %s' % (edge, index, name, expected))
+        notes.append('edge %s: %s read %s, %s' % (
+            edge, count_of(len(placed), 'signal pin'), READING[edge], 'in order' if placed == wanted else 'out of order'))
+
+    # Find the signal pins on no edge
+    on_edges = {name for names in found.values() for name in names}
+    for name in sorted(pin.name for pin in abstract.signal_pins() if pin.name not in on_edges):
+        differences.append('pin %s: on no edge of the outline' % name)
+    return differences, notes
 
 
 def describe(abstract):
@@ -511,15 +709,48 @@ def generate(arguments):
     return 0
 
 
+def check_order(arguments):
+    try:
+        print('pin-order: order %s' % arguments.pin_order)
+        order = read_pin_order(arguments.pin_order)
+        print('pin-order: LEF %s' % arguments.files[0])
+        abstract = read(arguments.files[0], arguments.macro)
+        print('pin-order: LEF is %s' % describe(abstract))
+    except (OSError, ParseError) as error:
+        print('pin-order: ERROR %s' % error)
+        return 2
+    differences, notes = check_pin_order(order, abstract)
+    for note in notes:
+        print(note)
+    for difference in differences:
+        print('DIFF %s' % difference)
+    if differences:
+        print('pin-order: FAIL, %s from %s' % (count_of(len(differences), 'difference'), arguments.pin_order))
+        return 1
+    print('pin-order: PASS, %d signal pins along each edge in the order of %s' % (
+        sum(len(names) for names in order.values()), arguments.pin_order))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('files', nargs='+', metavar='FILE', help='REFERENCE NEW, or the LEF with --write-reference')
+    parser.add_argument('files', nargs='+', metavar='FILE',
+                        help='REFERENCE NEW, or one LEF with --write-reference or --pin-order')
     parser.add_argument('--write-reference', metavar='OUT', help='write the compared facts of one LEF to OUT')
     parser.add_argument('--source', help='name of the LEF in the written reference (default: its path)')
     parser.add_argument('--expect-sha256', help="the LEF's recorded SHA-256, stated as matched or not in the reference")
     parser.add_argument('--note', action='append', default=[], help='a line for the reference header')
     parser.add_argument('--macro', help='the macro to read when a LEF holds more than one')
+    parser.add_argument('--derivative', action='store_true',
+                        help='NEW has its own outline: list its size, origin, pin positions and supply shapes, judge the rest')
+    parser.add_argument('--pin-order', metavar='ORDER', help='check the signal pins of one LEF along each edge against ORDER')
     arguments = parser.parse_args()
+    if sum(map(bool, (arguments.write_reference, arguments.derivative, arguments.pin_order))) > 1:
+        parser.error('--write-reference, --derivative and --pin-order exclude each other')
+    if arguments.pin_order:
+        if len(arguments.files) != 1:
+            parser.error('--pin-order takes one LEF')
+        return check_order(arguments)
     try:
         if arguments.write_reference:
             if len(arguments.files) != 1:
@@ -537,7 +768,10 @@ def main():
         print('compare-abstract: new is %s' % describe(new))
 
         # Compare
-        differences, notes, antenna_changes = compare(reference, new)
+        if arguments.derivative:
+            differences, notes, antenna_changes, moved = compare_derivative(reference, new)
+        else:
+            differences, notes, antenna_changes = compare(reference, new)
     except (OSError, ParseError) as error:
         print('compare-abstract: ERROR %s' % error)
         return 2
@@ -548,6 +782,13 @@ def main():
     if differences:
         print('compare-abstract: FAIL, %s from the reference' % count_of(len(differences), 'difference'))
         return 1
+    if arguments.derivative:
+        size = reference.outline()['SIZE'], new.outline()['SIZE']
+        print('compare-abstract: PASS, %d pins with their directions, uses, layers, edges and order as in the reference; '
+              'listed, not judged: size %s, %s moved, antenna data changed on %s' % (
+                  len(new.pins), 'as in the reference' if size[0] == size[1] else '%s, was %s' % (size[1], size[0]),
+                  count_of(moved, 'signal pin'), count_of(antenna_changes, 'pin')))
+        return 0
     print('compare-abstract: PASS, outline, %d pins, their shapes, edge order, supply shapes and obstruction layers '
           'as in the reference; antenna data changed on %s' % (len(new.pins), count_of(antenna_changes, 'pin')))
     return 0

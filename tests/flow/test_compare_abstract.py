@@ -1,6 +1,7 @@
 """Abstract comparison on small LEFs"""
 import hashlib
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -20,7 +21,7 @@ END UNITS
 MACRO aracari_lzc
   FOREIGN aracari_lzc 0 0 ;
   CLASS BLOCK ;
-  SIZE 1200 BY 1800 ;
+  SIZE {width:g} BY {height:g} ;
 """
 
 SUPPLY = """  PIN {name}
@@ -49,36 +50,50 @@ ANTENNA = """    ANTENNAPARTIALMETALAREA 10.189000 LAYER Metal3 ;
 
 FOOTER = """  OBS
     LAYER Metal1 ;
-     RECT  0 0 1200 1800 ;
+     RECT  0 0 {width:g} {height:g} ;
     LAYER TopMetal1 ;
-     RECT  0 0 1200 1800 ;
+     RECT  0 0 {width:g} {height:g} ;
   END
 END aracari_lzc
 END LIBRARY
 """
 
 
-def stripes(first):
+WEST = [("pix_tdata[0]", 810.4), ("pix_tdata[1]", 816.7), ("pix_tdata[2]", 823)]
+SOUTH = [("clk", "INPUT", ANTENNA, 239.8), ("scan_out[7]", "OUTPUT", "", 340.6)]
+
+
+def number(value):
+    return f"{round(value, 3):g}"
+
+
+def stripes(first, height, count, pitch):
     rects = ""
-    for x in (first, first + 75.6):
-        x = round(x, 2)
-        rects += f"        RECT  {x:g} 1798.36 {x + 5:g} 1800 ;\n"
+    for index in range(count):
+        x = round(first + index * pitch, 2)
+        rects += f"        RECT  {x:g} {number(height - 1.64)} {x + 5:g} {height:g} ;\n"
         rects += f"        RECT  {x:g} 0 {x + 5:g} 1.64 ;\n"
-        rects += f"        RECT  {x:g} 0 {x + 5:g} 1800 ;\n"
+        rects += f"        RECT  {x:g} 0 {x + 5:g} {height:g} ;\n"
     return rects
 
 
-def lef_text():
+def lef_text(width=1200, height=1800, west_shift=0, south_shift=0, stripe_count=2, stripe_pitch=75.6):
     """Two supplies, three west pins and two south pins, as the flow writes them."""
-    text = HEADER
-    text += SUPPLY.format(name="VDD", use="POWER", rects=stripes(46.56))
-    text += SUPPLY.format(name="VSS", use="GROUND", rects=stripes(36.56))
-    west = [("pix_tdata[0]", "0 810.4 2 810.8"), ("pix_tdata[1]", "0 816.7 2 817.1"), ("pix_tdata[2]", "0 823 2 823.4")]
-    for name, rect in west:
+    text = HEADER.format(width=width, height=height)
+    text += SUPPLY.format(name="VDD", use="POWER", rects=stripes(46.56, height, stripe_count, stripe_pitch))
+    text += SUPPLY.format(name="VSS", use="GROUND", rects=stripes(36.56, height, stripe_count, stripe_pitch))
+    for name, y in WEST:
+        rect = f"0 {number(y + west_shift)} 2 {number(y + west_shift + 0.4)}"
         text += SIGNAL.format(name=name, direction="INPUT", antenna=ANTENNA, layer="Metal3", rect=rect)
-    text += SIGNAL.format(name="clk", direction="INPUT", antenna=ANTENNA, layer="Metal2", rect="239.8 0 240.2 2")
-    text += SIGNAL.format(name="scan_out[7]", direction="OUTPUT", antenna="", layer="Metal2", rect="340.6 0 341 2")
-    return text + FOOTER
+    for name, direction, antenna, x in SOUTH:
+        rect = f"{number(x + south_shift)} 0 {number(x + south_shift + 0.4)} 2"
+        text += SIGNAL.format(name=name, direction=direction, antenna=antenna, layer="Metal2", rect=rect)
+    return text + FOOTER.format(width=width, height=height)
+
+
+def derivative_text():
+    """The same pins in a smaller outline, moved along their edges, with three stripes a supply at another pitch."""
+    return lef_text(width=1100, height=1650, west_shift=-100, south_shift=-40, stripe_count=3, stripe_pitch=50.4)
 
 
 def run(*arguments):
@@ -240,3 +255,165 @@ def test_sha256_mismatch_is_stated(tmp_path):
     result = run("--write-reference", out, "--expect-sha256", "0" * 64, lef)
     assert result.returncode == 0
     assert "WARNING: the SHA-256 differs" in out.read_text()
+
+
+def removed(name):
+    def change(text):
+        block = re.search(r"  PIN %s\n.*?  END %s\n" % (re.escape(name), re.escape(name)), text, re.S)
+        assert block, name
+        return text.replace(block.group(0), "")
+    return change
+
+
+def run_derivative(tmp_path, text):
+    standard = tmp_path / "standard.lef"
+    standard.write_text(lef_text())
+    derivative = tmp_path / "derivative.lef"
+    derivative.write_text(text)
+    return run("--derivative", standard, derivative)
+
+
+def test_derivative_passes_and_lists_changes(tmp_path):
+    result = run_derivative(tmp_path, derivative_text())
+    assert result.returncode == 0
+    for line in [
+        "outline: SIZE 1200 BY 1800 in the reference, 1100 BY 1650 in the new abstract (listed, not judged)",
+        "edge west: 3 signal pins, order equal",
+        "edge south: 2 signal pins, order equal",
+        "positions west: 3 of 3 pins moved, by -100 um (listed, not judged)",
+        "positions west in the reference: 3 pins from y = 810.4 to 823 um, pitch 6.3 um",
+        "positions west in the new abstract: 3 pins from y = 710.4 to 723 um, pitch 6.3 um",
+        "positions south: 2 of 2 pins moved, by -40 um (listed, not judged)",
+        "supply VDD in the reference: 2 vertical stripes on TopMetal1, 5 um wide and 1800 um long, pitch 75.6 um, first at x = 46.56 um",
+        "supply VDD in the new abstract: 3 vertical stripes on TopMetal1, 5 um wide and 1650 um long, pitch 50.4 um, "
+        "first at x = 46.56 um (listed, not judged)",
+        "pin rectangles: 0 of 5 signal pins resized (listed, not judged)",
+        "moved west pix_tdata[1]: y = 816.7 to 716.7 um (-100 um)",
+        "moved south clk: x = 239.8 to 199.8 um (-40 um)",
+    ]:
+        assert line in result.stdout.splitlines(), line
+    assert "DIFF" not in result.stdout
+    assert result.stdout.splitlines()[-1].startswith(
+        "compare-abstract: PASS, 7 pins with their directions, uses, layers, edges and order as in the reference; "
+        "listed, not judged: size 1100 BY 1650, was 1200 BY 1800, 5 signal pins moved")
+
+
+def test_derivative_mode_on_the_same_lef_lists_no_change(tmp_path):
+    result = run_derivative(tmp_path, lef_text())
+    assert result.returncode == 0
+    assert "outline: SIZE 1200 BY 1800, as in the reference" in result.stdout
+    assert "positions west: 0 of 3 pins moved (listed, not judged)" in result.stdout
+    assert "supply VSS: 2 vertical stripes on TopMetal1, 5 um wide and 1800 um long, pitch 75.6 um, first at x = 36.56 um, " \
+        "as in the reference" in result.stdout
+    assert not [line for line in result.stdout.splitlines() if line.startswith(("moved ", "resized ", "DIFF "))]
+    assert "size as in the reference, 0 signal pins moved" in result.stdout
+
+
+EXTRA_PIN = SIGNAL.format(name="spare_in", direction="INPUT", antenna="", layer="Metal3", rect="0 900 2 900.4")
+
+BAD_DERIVATIVES = {
+    "two pins swapped": (
+        swapped("0 710.4 2 710.8", "0 716.7 2 717.1"),
+        "edge west: position 1 holds pix_tdata[0] in the reference, pix_tdata[1] in the new abstract"),
+    "pin layer changed": (
+        replaced("LAYER Metal2 ;\n        RECT  199.8", "LAYER Metal4 ;\n        RECT  199.8"),
+        "pin clk: layers Metal2 in the reference, Metal4 in the new abstract"),
+    "pin missing": (
+        removed("pix_tdata[2]"),
+        "pin pix_tdata[2]: missing from the new abstract"),
+    "pin added": (
+        replaced("  OBS\n", EXTRA_PIN + "  OBS\n"),
+        "pin spare_in: not in the reference"),
+    "pin on another edge": (
+        replaced("199.8 0 200.2 2", "0 900 2 900.4"),
+        "pin clk: edge south in the reference, west in the new abstract"),
+    "direction changed": (
+        replaced("DIRECTION OUTPUT", "DIRECTION INPUT"),
+        "pin scan_out[7]: DIRECTION OUTPUT in the reference, INPUT in the new abstract"),
+    "obstruction layer dropped": (
+        replaced("    LAYER Metal1 ;\n     RECT  0 0 1100 1650 ;\n", ""),
+        "obstructions: layer Metal1 missing from the new abstract"),
+}
+
+
+@pytest.mark.parametrize("case", sorted(BAD_DERIVATIVES))
+def test_bad_derivative_fails(tmp_path, case):
+    change, message = BAD_DERIVATIVES[case]
+    result = run_derivative(tmp_path, change(derivative_text()))
+    assert result.returncode == 1
+    assert "DIFF " + message in result.stdout.splitlines()
+    assert result.stdout.splitlines()[-1].startswith("compare-abstract: FAIL")
+
+
+ORDER = """# Pin order: edge and port bit
+west pix_tdata[0]
+west pix_tdata[1]
+west pix_tdata[2]
+south clk
+south scan_out[7]
+"""
+
+
+def run_order(tmp_path, text, order=ORDER):
+    order_file = tmp_path / "pin_order.txt"
+    order_file.write_text(order)
+    lef = tmp_path / "order.lef"
+    lef.write_text(text)
+    return run("--pin-order", order_file, lef)
+
+
+@pytest.mark.parametrize("text", [lef_text, derivative_text], ids=["standard", "derivative"])
+def test_pin_order_passes(tmp_path, text):
+    result = run_order(tmp_path, text())
+    assert result.returncode == 0
+    assert "edge west: 3 signal pins read south to north, in order" in result.stdout
+    assert "edge south: 2 signal pins read west to east, in order" in result.stdout
+    assert result.stdout.splitlines()[-1].startswith("pin-order: PASS, 5 signal pins")
+
+
+BAD_ORDERS = {
+    "two west pins swapped": (
+        swapped("0 810.4 2 810.8", "0 816.7 2 817.1"),
+        ["edge west: position 1 holds pix_tdata[1], the order gives pix_tdata[0]",
+         "edge west: position 2 holds pix_tdata[0], the order gives pix_tdata[1]"]),
+    "two south pins swapped": (
+        swapped("239.8 0 240.2 2", "340.6 0 341 2"),
+        ["edge south: position 1 holds scan_out[7], the order gives clk"]),
+    "pin missing": (
+        removed("pix_tdata[1]"),
+        ["pin pix_tdata[1]: in the order of the west edge, missing from the LEF"]),
+    "pin on another edge": (
+        replaced("239.8 0 240.2 2", "0 900 2 900.4"),
+        ["pin clk: in the order of the south edge, not on it in the LEF", "pin clk: on the west edge in the LEF, not in its order"]),
+    "pin on no edge": (
+        replaced("239.8 0 240.2 2", "239.8 10 240.2 12"),
+        ["pin clk: on no edge of the outline"]),
+}
+
+
+@pytest.mark.parametrize("case", sorted(BAD_ORDERS))
+def test_pin_order_fails(tmp_path, case):
+    change, messages = BAD_ORDERS[case]
+    result = run_order(tmp_path, change(lef_text()))
+    assert result.returncode == 1
+    for message in messages:
+        assert "DIFF " + message in result.stdout.splitlines()
+    assert result.stdout.splitlines()[-1].startswith("pin-order: FAIL")
+
+
+@pytest.mark.parametrize("order", [
+    pytest.param(ORDER.replace("south clk", "south clk INPUT"), id="unparsed"),
+    pytest.param(ORDER.replace("south clk", "top clk"), id="edge"),
+    pytest.param(ORDER + "west pix_tdata[0]\n", id="twice"),
+    pytest.param("# Pin order\n", id="empty"),
+])
+def test_bad_order_file_is_an_error(tmp_path, order):
+    result = run_order(tmp_path, lef_text(), order)
+    assert result.returncode == 2
+    assert "pin-order: ERROR" in result.stdout
+
+
+def test_project_order_file_is_read(tmp_path):
+    result = run("--pin-order", ROOT / "flow" / "pin_order.txt", write_copy(tmp_path, lambda text: text))
+    assert result.returncode == 1
+    assert "DIFF pin pix_tdata[3]: in the order of the west edge, missing from the LEF" in result.stdout
