@@ -114,6 +114,24 @@ to the pin (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``). The 44
 unread inputs join nothing and have none. Your router can check the wire
 that you add to each pin against the kit's ratios with these figures.
 
+The compact derivative keeps the 226 signal pins, their layers, edges and
+order in its smaller outline. The outline, the pin positions along each
+edge, the supply stripes and the antenna data change, so its abstract is
+held to the standard product's LEF rather than to release 1.3's. Two
+checks run in the derivative's build (``make VARIANT=compact``):
+
+* ``make compare-standard`` compares the derivative's LEF with the
+  standard's. It fails on a missing or extra pin, a changed direction, use
+  or layer, a pin on another edge or a changed order along an edge. It
+  lists the outline before and after, how many pins moved on each edge and
+  by how much, and the count and pitch of the supply stripes, in
+  ``build/compact/flow/handoff/standard_compare.txt``.
+* ``make pin-order`` checks that the west-edge pins, read south to north,
+  and the south-edge pins, read west to east, follow the hub's pin order.
+
+The comparison reads the standard's LEF from ``build/flow/handoff/`` and
+does not build it, so run ``make`` for the standard first.
+
 Moving from release 1.3
 -----------------------
 
