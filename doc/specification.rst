@@ -1103,6 +1103,93 @@ VSS), and vertical TopMetal1 stripes, which are the block's supply pins.
 pitch over them is below that. TopMetal2 is left to the chip. Signals use
 Metal1 to Metal5. Static IR drop is at most 3% a rail.
 
+Supply straps
+~~~~~~~~~~~~~
+
+The chip feeds the block through its own TopMetal2 straps. They run east-west
+across the whole block, VDD and VSS in pairs, and each strap is joined by
+TopVia2 to every TopMetal1 stripe of its net that it crosses. The straps are
+the chip's, but their width and pitch set the drop that the block sees, so
+they are derived here for both products.
+
+The current is that of full load. In the full-load window of release 1.4's
+power report the standard cells draw 16.21 mW and the SRAMs 5.58 mW, 21.79 mW
+in all, at the typical corner (sign-off's own power check gives 18.22 mW).
+Divided by the slow corner's 1.08 V, the lowest supply, that is
+*I* = 20.2 mA on each rail, which overstates the real current.
+
+The kit's rules that bear on a strap (layout rules and technology LEF):
+
+=========================================================  ==================
+rule                                                       value
+=========================================================  ==================
+TopMetal2 width, least (TM2.a)                             2 um
+TopMetal2 space (TM2.b)                                    2 um
+space beside a line wider than 5 um over a parallel run    5 um
+of more than 50 um (TM2.bR)
+widest TopMetal2 without slits (Slt.c.TM2)                 30 um
+TopMetal2 density, global (TM2.c, TM2.d)                   25% to 70%
+TopMetal2 sheet resistance                                 0.0145 ohm/sq
+TopMetal2 average DC current density                       16 mA/um of width
+TopVia2 size, space, enclosure by either metal             0.9, 1.06, 0.5 um
+(TV2.a to TV2.d)
+TopVia2 resistance                                         2.2 ohm a cut
+TopVia2 average DC current density                         10 mA/um2
+=========================================================  ==================
+
+The straps are 5 um wide, as wide as the TopMetal1 stripes. Each crossing is
+then a 5 x 5 um square that holds 2 x 2 TopVia2 cuts (4 um inside the
+enclosure, of which two cuts and their space take 2.86 um), 0.55 ohm in all.
+A strap of the least width holds one cut a crossing and has 2.5 times the
+resistance, and a strap wider than 5 um would need 5 um of space to every
+neighbour that runs beside it (TM2.bR). The two straps of a pair are 5 um
+apart, which meets TM2.bR even if the chip widens them.
+
+A strap that is fed from one end alone and takes its share of the current
+evenly along the block's width *L* drops at its far end by::
+
+    dV = I (P / H) R L / (2 W)
+
+where *P* is the pitch of one net's straps, *H* the block's height, *W* the
+strap's width and *R* the sheet resistance. Out of the specification's 3% a
+rail for the chip's grid and the block together, the straps over the block
+are given 0.5% of 1.08 V (5.4 mV). That bounds the pitch at
+2 W H dV / (I R L) = 277 um on the standard outline (*L* = 1,200 um,
+*H* = 1,800 um). The compact derivative has the same 3:2 shape and the same
+current, so the same bound holds for it. The pitch is 200 um, 50 tracks of
+TopMetal2, with these figures:
+
+==========================================================  ==================
+figure at a 200 um pitch                                    value
+==========================================================  ==================
+drop along a strap fed from one end                         3.90 mV (0.36%)
+drop along a strap fed from both ends                       0.98 mV (0.09%)
+current of one strap, *I P / H*                             2.24 mA
+its limit in 5 um of TopMetal2                              80 mA
+current of a crossing, on average over 15 VDD stripes       0.15 mA
+its limit in four TopVia2 cuts                              32 mA
+drop in the middle of the most loaded TopMetal1 stripe      0.02 mV
+between two straps
+TopMetal2 over the block taken by the straps                5%
+==========================================================  ==================
+
+The most loaded TopMetal1 stripe is the VDD stripe at x = 275.86 um in the
+logic strip, which carries 1.34 mA in sign-off's ideal-pin run of release 1.4,
+and 1.78 mA when scaled to *I*. Over the core's height of 1,754 um that is
+1.0 uA/um, and its drop between straps is that load times 0.0042 ohm/um
+(0.021 ohm/sq over 5 um) times *P*\ :sup:`2` / 8. Current density and the
+drop inside the block are therefore far from limiting, and the pitch is set
+by the straps' own drop.
+
+The VDD straps are centred 100 um above the block's south edge and every
+200 um after that, and each VSS strap 10 um above its VDD strap, so that
+every strap lies inside the outline: nine pairs on the standard block and
+eight on the compact derivative. ``scripts/strap_sources.py`` reads the final
+DEF and lists every point where a strap crosses a stripe of its own net.
+Sign-off's static IR check holds those points at the supply, so its figure
+leaves out the straps' and the cuts' own resistance, which the table above
+gives.
+
 Spare cells
 ~~~~~~~~~~~
 
