@@ -17,10 +17,11 @@ extra_rules = false
 figure = "period_clk_ns"
 max = 7.142
 
-# Outline of the derivative, 1,104 x 1,656 um, as the specification derives it from the strip west of the macro column
+# Outline of the derivative, 1,090 x 1,635 um (82.5% of the standard), as the specification derives it from the
+# strip west of the macro column, the tracks along it and the regions beside the column
 [[goal]]
 figure = "die_area_um2"
-max = 1828224.0
+max = 1782150.0
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
