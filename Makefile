@@ -3,19 +3,35 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 export PYTHON ?= python3
+
+# Product: the standard outline, or the compact derivative (make VARIANT=compact), each in its own build folder
+# and sign-off configuration. Bars of the power report beside the specification's ratios: the idle and half-load
+# ratios in percent, and the full-load standard-cell power in mW. The standard's is 113.0 pJ a core cycle of
+# release 1.3 plus 10%, and the derivative's is the standard's figure at release 1.4.
+export VARIANT ?= standard
+ifeq ($(VARIANT),standard)
 BUILD := build
 CONFIG := signoff/aracari_lzc.toml
-HANDOFF_POWER := $(BUILD)/flow/handoff/aracari_lzc.power.rpt
-
-# Bars of the power report beside the specification's ratios, from the 140 MHz grade: the idle and half-load
-# ratios in percent, and the full-load standard-cell power in mW (113.0 pJ a core cycle of release 1.3, plus 10%)
 POWER_BARS := --idle-max-pct 4 --half-max-pct 56 --full-max-mw 17.40
+ABSTRACT_CHECKS := compare-abstract
+else ifeq ($(VARIANT),compact)
+BUILD := build/compact
+CONFIG := signoff/aracari_lzc_compact.toml
+POWER_BARS := --idle-max-pct 4 --half-max-pct 56 --full-max-mw 16.21
+ABSTRACT_CHECKS := compare-standard pin-order
+else
+$(error VARIANT is standard or compact, not $(VARIANT))
+endif
+SETTINGS_FILES := flow/settings.tcl $(if $(filter-out standard,$(VARIANT)),flow/$(VARIANT).tcl)
+SETTINGS_ARGS := $(foreach file,$(SETTINGS_FILES),--settings $(file))
+HANDOFF_POWER := $(BUILD)/flow/handoff/aracari_lzc.power.rpt
 
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/power.mk
 include flow/flow.mk
 include flow/abstract.mk
+-include flow/extra_checks.mk
 include tests/proofs/proofs.mk
 
 .PHONY: all test model-test cases signoff-ci gating spares signoff signoff-record margins final-checks clean
@@ -66,31 +82,42 @@ SPARES_NETLIST ?= $(BUILD)/flow/place/aracari_lzc.v
 SPARES_DEF ?= $(BUILD)/flow/place/aracari_lzc.def
 SPARES_USED ?=
 spares: $(SPARES_NETLIST) $(SPARES_DEF)
-	$(PYTHON) scripts/check_spares.py $(SPARES_NETLIST) --settings flow/settings.tcl --synth $(BUILD)/flow/synth/aracari_lzc.v \
+	$(PYTHON) scripts/check_spares.py $(SPARES_NETLIST) $(SETTINGS_ARGS) --synth $(BUILD)/flow/synth/aracari_lzc.v \
 		--def $(SPARES_DEF) \
 		$(foreach spare,$(SPARES_USED),--used $(spare)) \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),--lef $(KIT_DIR)/sg13g2_sram/lef/$(master).lef)
 
-# Everything CI runs, in order
+# Everything CI runs, in order, then the derivative's placement and its floorplan and early checks
 test: model-test signoff-ci place equivalence early check-floorplan gating spares reset-check scan-shift reset-order gate-activity unit-clocks \
 	bench-budget lockstep mutant-tests short-reset framing-holdoff toggle-hold
+	$(MAKE) --no-print-directory VARIANT=compact place early check-floorplan spares
 	@echo "test: all steps passed"
 
-# Sign-off of the finished layout at the release bars, the project's own checks of what it leaves out, and
-# the margin of every judged class
+# Sign-off of both products: each layout built, then each signed off at the release bars with the project's own
+# checks of what sign-off leaves out and the margin of every judged class. Both run even if the first fails.
+signoff:
+	$(MAKE) --no-print-directory -j2 all-standard all-compact
+	status=0; for product in standard compact; do \
+		$(MAKE) --no-print-directory VARIANT=$$product signoff-product || status=1; done; \
+	echo "signoff: both products $$( [ $$status -eq 0 ] && echo passed || echo "did not pass" )"; exit $$status
+
+.PHONY: all-standard all-compact signoff-product
+all-standard all-compact: all-%:
+	$(MAKE) --no-print-directory VARIANT=$* all
+
 SIGNOFF_OUT := $(BUILD)/signoff/aracari_lzc
-signoff: all
+signoff-product: all
 	signoff run $(CONFIG) --release --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) final-checks 2>&1 | tee $(BUILD)/signoff/final-checks.log; checks=$${PIPESTATUS[0]}; \
 	$(MAKE) margins; margins=$$?; \
-	echo "signoff: sign-off $$status, own checks $$checks, margins $$margins (0 passes)"; \
+	echo "signoff: $(VARIANT): sign-off $$status, own checks $$checks, margins $$margins (0 passes)"; \
 	test $$status -eq 0 -a $$checks -eq 0 -a $$margins -eq 0
 
 # Figures of a sign-off run without the release bars, written to runs/signoff.csv for the record check
 signoff-record: all
 	signoff run $(CONFIG) --record --out $(BUILD)/signoff/record
 
-SETTING = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' flow/settings.tcl)
+SETTING = $(shell $(PYTHON) scripts/flow_settings.py $(SETTINGS_ARGS) $(1))
 margins:
 	$(PYTHON) scripts/margin_table.py --report $(SIGNOFF_OUT)/report.json --checks $(BUILD)/signoff/final-checks.log \
 		--power $(HANDOFF_POWER) --target-utilization $(call SETTING,target_utilization) \
@@ -101,7 +128,7 @@ final-checks: all
 	$(MAKE) check-floorplan
 	$(MAKE) gating GATING_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) spares SPARES_NETLIST=$(FINAL_NETLIST) SPARES_DEF=$(BUILD)/flow/finish/aracari_lzc.def
-	$(MAKE) compare-abstract
+	for target in $(ABSTRACT_CHECKS); do $(MAKE) $$target || exit 1; done
 	$(MAKE) reset-check RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-order

@@ -118,6 +118,16 @@ set column_edge [expr {$core_urx - [lindex [dict get $column bank0_sram0] 1] - $
 create_blockage -region [list [expr {$column_edge - $column_edge_width}] $column_lly \
     [expr {$column_edge + $channel_mouth_depth}] [expr {$column_lly + $column_height}]] -max_density $column_edge_density
 
+# Keep the bank channels beyond their mouths for the bank ports and their hold cells
+if {$bank_channel_density ne ""} {
+    foreach bank {0 1} {
+        set below [[lindex [dict get $column bank${bank}_sram0] 0] getBBox]
+        set above [[lindex [dict get $column bank${bank}_sram1] 0] getBBox]
+        create_blockage -region [list [expr {$column_edge + $channel_mouth_depth}] [expr {double([$below yMax]) / $dbu}] \
+            $core_urx [expr {double([$above yMin]) / $dbu}]] -max_density $bank_channel_density
+    }
+}
+
 # Keep each bank's request select beside the low-density strip at its channel's mouth. The loader and the lifting
 # engine write to different banks at once, so their buses are merged there and one write bus enters each channel.
 
@@ -229,8 +239,13 @@ close $pin_stream
 if {[llength $west_pins] + [llength $south_pins] != [llength [$block getBTerms]]} {
     error "floorplan: the pin order lists [expr {[llength $west_pins] + [llength $south_pins]}] ports, the design has [llength [$block getBTerms]]"
 }
-set west_low [expr {$column_lly + $pin_span_margin}]
-set west_pitch [snap [expr {($column_height - 2 * $pin_span_margin) / ([llength $west_pins] - 1)}] 0.42]
+if {$west_pin_pitch eq ""} {
+    set west_pitch [snap [expr {($column_height - 2 * $pin_span_margin) / ([llength $west_pins] - 1)}] 0.42]
+    set west_low [expr {$column_lly + $pin_span_margin}]
+} else {
+    set west_pitch $west_pin_pitch
+    set west_low [snap [expr {$column_lly + ($column_height - ([llength $west_pins] - 1) * $west_pitch) / 2}] 0.42]
+}
 set index 0
 foreach port $west_pins {
     set y [snap [expr {$west_low + $index * $west_pitch}] 0.42]
@@ -238,7 +253,16 @@ foreach port $west_pins {
     incr index
 }
 set south_pitch 4.8
-set south_low [snap [expr {$core_llx + $logic_strip_width / 2}] $site_width]
+set south_span [expr {([llength $south_pins] - 1) * $south_pitch}]
+if {$south_pin_low eq ""} {
+    set south_low [snap [expr {($core_llx + $pin_edge_blockage_width + $column_edge - $column_edge_width - $south_span) / 2}] $site_width]
+} else {
+    set south_low $south_pin_low
+}
+if {$south_low < $core_llx || $south_low + $south_span > $column_edge} {
+    error [format "floorplan: south pins from x %.2f to %.2f leave the strip west of the column at %.2f" \
+        $south_low [expr {$south_low + $south_span}] $column_edge]
+}
 set index 0
 foreach port $south_pins {
     set x [snap [expr {$south_low + $index * $south_pitch}] $site_width]

@@ -4,7 +4,7 @@ FLOW_BUILD := $(BUILD)/flow
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/open.tcl flow/libraries.tcl flow/settings.tcl $(SDC_FILES)
+FLOW_COMMON := flow/open.tcl flow/libraries.tcl $(SETTINGS_FILES) $(SDC_FILES)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -66,13 +66,13 @@ STAGE_INPUTS_extract = flow/extract.tcl flow/handoff_sdc.tcl $(FLOW_COMMON)
 STAGE_TOOL_extract = $(ROUTER_VERSION)
 STAGE_INPUTS_views = flow/views.tcl $(FLOW_COMMON)
 STAGE_TOOL_views = $(ROUTER_VERSION)
-STAGE_INPUTS_route_picture = flow/picture.tcl flow/settings.tcl
+STAGE_INPUTS_route_picture = flow/picture.tcl $(SETTINGS_FILES)
 STAGE_TOOL_route_picture =
 STAGE_INPUTS_handoff = flow/handoff_check.tcl scripts/check_handoff_sdc.py $(FLOW_COMMON)
 STAGE_TOOL_handoff = $(ROUTER_VERSION)
 STAGE_INPUTS_report = flow/report.tcl $(FLOW_COMMON)
 STAGE_TOOL_report = $(ROUTER_VERSION)
-STAGE_INPUTS_picture = flow/picture.tcl flow/settings.tcl
+STAGE_INPUTS_picture = flow/picture.tcl $(SETTINGS_FILES)
 STAGE_TOOL_picture =
 STAGE_INPUTS_equivalence = $(RTL_FILES) design.json $(EQUIVALENCE_JOB) tools/remove_scan_ports.py
 STAGE_TOOL_equivalence = $(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION)
@@ -193,19 +193,27 @@ $(FLOW_BUILD)/early/pass: $(FLOW_BUILD)/early/inputs.sha256 $(FLOW_BUILD)/place/
 # Floorplan and scan targets of the placed layout
 check-floorplan: $(FLOW_BUILD)/place/aracari_lzc.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/place/aracari_lzc.def \
-		--chains $(FLOW_BUILD)/place/scan_chains.txt --settings flow/settings.tcl --pins flow/pin_order.txt
+		--chains $(FLOW_BUILD)/place/scan_chains.txt $(SETTINGS_ARGS) --pins flow/pin_order.txt
 
-# Setup slack at the slow corner by path class, at placement and on the routed layout
-.PHONY: slack-classes
+# Setup slack at the slow corner by path class: at placement, on the tree stage's global routes with their overflow,
+# and on the routed layout; slack-classes-early stops before detailed routing
+.PHONY: slack-classes slack-classes-early
 SLACK_CLASSES := $(FLOW_BUILD)/classes
-slack-classes: $(FLOW_BUILD)/place/aracari_lzc.odb $(FLOW_BUILD)/hold/aracari_lzc.odb
+CLASS_TABLE = $(PYTHON) scripts/slack_classes.py --all $(SLACK_CLASSES)/$(1)_all.txt --title "$(subst _, ,$(1)), slow corner" \
+	--crossing $(SLACK_CLASSES)/$(1)_clk_hclk.txt --crossing $(SLACK_CLASSES)/$(1)_hclk_clk.txt > $(SLACK_CLASSES)/$(1).rst \
+	&& cat $(SLACK_CLASSES)/$(1).rst
+
+slack-classes-early: $(FLOW_BUILD)/place/aracari_lzc.odb $(FLOW_BUILD)/cts/aracari_lzc.odb
 	@mkdir -p $(SLACK_CLASSES)
 	STAGE_INPUT_DB=$(FLOW_BUILD)/place/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(SLACK_CLASSES) \
 		CLASS_STAGE=place $(call router,flow/slack_classes.tcl,$(SLACK_CLASSES)/place.log)
+	STAGE_INPUT_DB=$(FLOW_BUILD)/cts/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(SLACK_CLASSES) \
+		STAGE_CLOCK_TREE=1 CLASS_STAGE=global_route $(call router,flow/slack_classes.tcl,$(SLACK_CLASSES)/global_route.log)
+	$(call CLASS_TABLE,place)
+	$(call CLASS_TABLE,global_route)
+
+slack-classes: slack-classes-early $(FLOW_BUILD)/hold/aracari_lzc.odb
 	STAGE_INPUT_DB=$(FLOW_BUILD)/hold/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(SLACK_CLASSES) \
 		STAGE_CLOCK_TREE=1 CLASS_STAGE=routed CLASS_SPEF=$(FLOW_BUILD)/hold/slow.spef \
 		$(call router,flow/slack_classes.tcl,$(SLACK_CLASSES)/routed.log)
-	for stage in place routed; do \
-		$(PYTHON) scripts/slack_classes.py --all $(SLACK_CLASSES)/$${stage}_all.txt --title "$$stage, slow corner" \
-			--crossing $(SLACK_CLASSES)/$${stage}_clk_hclk.txt --crossing $(SLACK_CLASSES)/$${stage}_hclk_clk.txt \
-			> $(SLACK_CLASSES)/$${stage}.rst || exit 1; cat $(SLACK_CLASSES)/$${stage}.rst; done
+	$(call CLASS_TABLE,routed)

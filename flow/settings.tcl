@@ -43,11 +43,12 @@ set macro_column {
 }
 set macro_halo 6.0
 set macro_metal1_band 1.0
-set logic_strip_width 440.0
 set pin_edge_blockage_width 30.0
 set pin_edge_density 40
 set column_edge_width 80.0
 set column_edge_density 45
+# An empty density leaves the bank channels beyond their mouths to the placer
+set bank_channel_density {}
 set channel_mouth_depth 60.0
 set select_pitch_x 9.6
 set select_row_step 3
@@ -57,7 +58,12 @@ set pin_file [file join [file dirname [info script]] pin_order.txt]
 set west_pin_layer Metal3
 set south_pin_layer Metal2
 set pin_span_margin 60.0
+# An empty pitch spreads the west pins over the column less the margin at each end; a pitch centres them on it
+set west_pin_pitch {}
 set pin_size {0.4 2.0}
+# The standard's south pins stay where release 1.3's abstract has them; an empty value centres them in the strip
+# between the pin-edge and column-edge bands
+set south_pin_low 240.0
 
 # Floorplan: power grid
 set rail_width 0.44
@@ -91,12 +97,12 @@ set spare_mix {
     sg13g2_inv_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1
     sg13g2_or2_1 1 sg13g2_buf_2 1 sg13g2_buf_8 1 sg13g2_sdfrbpq_1 1
 }
-set spare_gap_min 60.0
 set spare_strip_columns 2
 set spare_strip_rows 6
 set spare_units {u_control u_packer u_sequencer u_coder}
 set spare_tie_fanout 8
 set spare_root_offset 12.0
+set spare_clusters 22
 
 # Clock tree, fan-out held to the library's limit of 8
 set clock_fanout_limit 8
@@ -156,3 +162,9 @@ set routed_hold_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg
 
 # Fill, without decap cells
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# Product: the standard, or the compact derivative, whose own settings replace some of the above
+set product [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "standard"}]
+if {$product ne "standard"} {
+    source [file join [file dirname [info script]] $product.tcl]
+}

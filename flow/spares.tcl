@@ -8,7 +8,13 @@ proc spare_point {x y} {
     list [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
 }
 
-# Find the gaps of the macro column that hold logic: the south and north regions and the channels
+# Find the gaps of the macro column that hold logic: the south and north regions and the channels, each taller than
+# a cluster's rows and the halos above and below it, which leaves out the gaps between macro backs
+set cluster_cells 0
+foreach {master_name count} $spare_mix {
+    incr cluster_cells $count
+}
+set spare_gap_min [expr {2 * $macro_halo + ceil($cluster_cells / 4.0) * $row_height}]
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

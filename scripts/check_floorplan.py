@@ -6,28 +6,24 @@ import os
 import re
 import sys
 
+import flow_settings
+
 ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 IGNORED_CELLS = ("sg13g2_fill", "sg13g2_decap")
 
 
-def read_settings(path):
-    """The flow settings that the checks need, from the Tcl file."""
-    text = open(path).read()
-    settings = {}
-    for name in ("target_utilization", "utilization_tolerance", "scan_chain_count", "signal_layers",
-                 "west_pin_layer", "south_pin_layer"):
-        match = re.search(rf"^set {name} (\S+)", text, re.M)
-        if match is None:
-            raise SystemExit(f"check_floorplan: {path} does not set {name}")
-        settings[name] = match.group(1)
-    match = re.search(r"^set scan_hclk_chains \{([^}]*)\}", text, re.M)
-    if match is None:
-        raise SystemExit(f"check_floorplan: {path} does not set scan_hclk_chains")
-    settings["hclk_chains"] = {int(word) for word in match.group(1).split()}
-    block = re.search(r"^set macro_column \{\n(.*?)^\}", text, re.M | re.S)
-    if block is None:
-        raise SystemExit(f"check_floorplan: {path} does not set macro_column")
-    settings["column"] = [line.strip(" {}").split() for line in block.group(1).strip().splitlines()]
+def read_settings(paths):
+    """The flow settings that the checks need, the selected product's file last."""
+    try:
+        values = flow_settings.read_settings(paths)
+        settings = {name: flow_settings.setting(values, name, paths)
+                    for name in ("die_width", "target_utilization", "utilization_tolerance", "scan_chain_count",
+                                 "signal_layers", "west_pin_layer", "south_pin_layer")}
+        settings["hclk_chains"] = {int(word) for word in flow_settings.setting(values, "scan_hclk_chains", paths).split()}
+        column = flow_settings.setting(values, "macro_column", paths)
+    except (flow_settings.SettingsError, ValueError) as error:
+        raise SystemExit(f"check_floorplan: {error}")
+    settings["column"] = [line.strip(" {}").split() for line in column.strip().splitlines()]
     return settings
 
 
@@ -97,7 +93,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True,
+                        help="settings file; the selected product's own file comes last and overrides")
     parser.add_argument("--pins", required=True)
     parser.add_argument("--lef", nargs="*", help="LEF files with the cell sizes; default the kit's")
     arguments = parser.parse_args()
@@ -129,6 +126,12 @@ def main():
     core = [min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[0] + row[2] * row[4] for row in rows), max(row[1] for row in rows) + row_height]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    die = layout["die"]
+    die_width = float(settings["die_width"])
+    width, height = die[2] - die[0], die[3] - die[1]
+    print(f"check_floorplan: die {width:.2f} x {height:.2f} um, {width * height:.0f} um2")
+    check(abs(width - die_width) < 0.01, f"die width {width:.2f} um, the settings give {die_width:.2f} um")
+    check(abs(height - 1.5 * width) < 0.01, f"die {width:.2f} x {height:.2f} um is not 3:2")
     cell_area = macro_area = 0.0
     macros = []
     for name, master, status, x, y, orientation in layout["components"]:
@@ -187,7 +190,6 @@ def main():
     order = read_pin_order(arguments.pins)
     check(set(order["west"]) | set(order["south"]) == set(layout["pins"]),
           "the pin order and the layout's pins differ: " + " ".join(sorted(set(order["west"]) ^ set(layout["pins"]) - set(order["south"])))[:200])
-    die = layout["die"]
     last = None
     for port in order["west"]:
         if port not in layout["pins"]:

@@ -9,24 +9,22 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from gating_share import read_instances  # noqa: E402
+import flow_settings  # noqa: E402
 
 SPARE = re.compile(r"^spare_(\d+)_(\w+?)_(\d+)$")
 TIE_OUTPUT = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 
 
-def read_settings(path):
-    text = Path(path).read_text()
-    settings = {}
-    for name in ("spare_tie_fanout", "spare_strip_columns", "spare_strip_rows"):
-        match = re.search(rf"^set {name} (\S+)", text, re.M)
-        if not match:
-            raise SystemExit(f"check_spares: {path} does not set {name}")
-        settings[name] = int(match.group(1))
-    for name in ("spare_mix", "spare_units"):
-        match = re.search(rf"^set {name} \{{([^}}]*)\}}", text, re.M)
-        if not match:
-            raise SystemExit(f"check_spares: {path} does not set {name}")
-        settings[name] = match.group(1).split()
+def read_settings(paths):
+    """Spare settings of the selected product, its own file last."""
+    try:
+        values = flow_settings.read_settings(paths)
+        settings = {name: int(flow_settings.setting(values, name, paths))
+                    for name in ("spare_tie_fanout", "spare_strip_columns", "spare_strip_rows", "spare_clusters")}
+        for name in ("spare_mix", "spare_units"):
+            settings[name] = flow_settings.setting(values, name, paths).split()
+    except (flow_settings.SettingsError, ValueError) as error:
+        raise SystemExit(f"check_spares: {error}")
     words = settings["spare_mix"]
     if len(words) % 2:
         raise SystemExit("check_spares: spare_mix is not a list of cell and count pairs")
@@ -78,7 +76,7 @@ def read_places(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings file; the product's own file last")
     parser.add_argument("--lef", required=True, action="append", help="LEF of the cells and macros, once a file")
     parser.add_argument("--synth", required=True, help="synthesized netlist, whose cells the spare share counts against")
     parser.add_argument("--share", type=float, nargs=2, default=(1.0, 2.0), help="least and most share in percent")
@@ -130,6 +128,8 @@ def main():
     least_clusters = settings["spare_strip_columns"] * settings["spare_strip_rows"] + len(settings["spare_units"])
     if len(clusters) < least_clusters:
         faults.append(f"{len(clusters)} clusters, at least {least_clusters} planned")
+    if len(clusters) != settings["spare_clusters"]:
+        faults.append(f"{len(clusters)} clusters, the product's plan has {settings['spare_clusters']}")
     for cluster, counts in sorted(clusters.items()):
         gates = {cell: count for cell, count in counts.items() if cell not in TIE_OUTPUT}
         if gates != settings["spare_mix"]:

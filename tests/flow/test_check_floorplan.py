@@ -88,9 +88,20 @@ def write_chains(folder, mixed=False):
     return path
 
 
-def run_check(layout, chains):
+def write_outline(folder, die_width=1280.0):
+    """Settings of a product with this layout's die, after the flow's own."""
+    path = folder / "outline.tcl"
+    path.write_text(f"set die_width {die_width}\n")
+    return path
+
+
+def run_check(layout, chains, products=None):
+    products = products or [write_outline(layout.parent)]
     command = [sys.executable, str(SCRIPT), "--def", str(layout), "--chains", str(chains),
-               "--settings", str(ROOT / "flow" / "settings.tcl"), "--pins", str(ROOT / "flow" / "pin_order.txt")]
+               "--settings", str(ROOT / "flow" / "settings.tcl")]
+    for product in products:
+        command += ["--settings", str(product)]
+    command += ["--pins", str(ROOT / "flow" / "pin_order.txt")]
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result
@@ -114,3 +125,18 @@ def test_broken_layout_fails(tmp_path, case, layout_change, chains_mixed, says):
     result = run_check(write_layout(tmp_path, **layout_change), write_chains(tmp_path, mixed=chains_mixed))
     assert result.returncode == 1
     assert says in result.stdout
+
+
+@pytest.mark.parametrize("product", ["standard", "compact"])
+def test_other_product_outline_fails(tmp_path, product):
+    print(f"check: a layout of another outline against the {product} product's settings")
+    products = [ROOT / "flow" / "compact.tcl"] if product == "compact" else []
+    command = [sys.executable, str(SCRIPT), "--def", str(write_layout(tmp_path)), "--chains", str(write_chains(tmp_path)),
+               "--settings", str(ROOT / "flow" / "settings.tcl")]
+    for path in products:
+        command += ["--settings", str(path)]
+    command += ["--pins", str(ROOT / "flow" / "pin_order.txt")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    assert result.returncode == 1
+    assert "die width 1280.00 um, the settings give" in result.stdout

@@ -42,6 +42,7 @@ set spare_strip_columns 1
 set spare_strip_rows 1
 set spare_units {u_unit}
 set spare_tie_fanout 8
+set spare_clusters 2
 """
 
 
@@ -128,6 +129,12 @@ def test_too_few_clusters_fails(tmp_path):
     result = run(tmp_path, [cluster(0)], synth_cells=200)
     assert result.returncode == 1
     assert "1 clusters, at least 2 planned" in result.stdout
+
+
+def test_count_off_the_plan_fails(tmp_path):
+    result = run(tmp_path, [cluster(0), cluster(1), cluster(2)], synth_cells=600)
+    assert result.returncode == 1
+    assert "3 clusters, the product's plan has 2" in result.stdout
 
 
 def test_share_outside_fails(tmp_path):
