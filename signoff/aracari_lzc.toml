@@ -1,5 +1,5 @@
 # Aracari-LZC sign-off configuration
-include = "signoff/aracari_lzc.limits.toml"
+include = ["signoff/aracari_lzc.limits.toml", "signoff/aracari_lzc.straps.toml"]
 design = "design.json"
 patience = 3
 
