@@ -200,6 +200,51 @@ also splits the power of each window by clock domain and group. The activity com
 delays, so glitch power is left out. The report lists the bench runs, their
 windows and what else the method leaves out.
 
+Supply straps
+-------------
+
+Feed VDD and VSS from TopMetal2 straps that run east-west across the whole
+block, in pairs. The specification's floorplan section derives their width
+and pitch from the kit's TopMetal2 rules and the block's full-load current.
+
+======================  ======================================================
+item                    value
+======================  ======================================================
+layer and direction     TopMetal2, east-west
+width                   5 um
+pitch                   200 um for each net
+VDD strap centres       100 um above the block's origin, then every 200 um
+VSS strap centres       10 um above each VDD strap (5 um space)
+straps on the block     9 pairs on the standard block, 8 on the compact one
+length                  from the block's west edge to its east edge at least
+via                     TopVia2, at least 2 x 2 cuts at each crossing
+======================  ======================================================
+
+Each VDD strap must cross and join every VDD stripe of TopMetal1, and each
+VSS strap every VSS stripe. On the standard block the stripe centres are at
+x = 49.06 + 75.6 *k* um for VDD (*k* = 0 to 14) and x = 39.06 + 75.6 *k* um
+for VSS (*k* = 0 to 15). A strap fed from one end drops up to 3.90 mV (0.36%
+of 1.08 V) along the block at full load, and one fed from both ends 0.98 mV,
+so feed the straps from both ends where your grid allows it.
+
+Sign-off's static IR check holds each crossing at the supply and measures
+the drop inside the block from there. The figures below leave out the
+straps' own drop, given above. The ideal-pin figure holds the whole
+TopMetal1 stripes at the supply instead:
+
+==========  ========================================  ================  ================
+product     supply held at                            VDD               VSS
+==========  ========================================  ================  ================
+standard    TopMetal1 pins (``make ir-ideal``)        0.093%, 1.12 mV   0.110%, 1.32 mV
+standard    strap crossings (``make ir-straps``)      0.095%, 1.14 mV   0.110%, 1.32 mV
+==========  ========================================  ================  ================
+
+Both runs are sign-off's power and IR checks on release 1.4's final layout at
+the typical corner (18.22 mW, 1.20 V), against the specification's limit of
+3% a rail. The drop with straps is within 0.002 points of the ideal one,
+because a TopMetal1 stripe between two straps 200 um apart drops about
+0.02 mV.
+
 Clocks and resets
 -----------------
 
