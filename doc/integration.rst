@@ -221,9 +221,10 @@ via                     TopVia2, at least 2 x 2 cuts at each crossing
 ======================  ======================================================
 
 Each VDD strap must cross and join every VDD stripe of TopMetal1, and each
-VSS strap every VSS stripe. On the standard block the stripe centres are at
-x = 49.06 + 75.6 *k* um for VDD (*k* = 0 to 14) and x = 39.06 + 75.6 *k* um
-for VSS (*k* = 0 to 15). A strap fed from one end drops up to 3.90 mV (0.36%
+VSS strap every VSS stripe. The stripe centres are at x = 49.06 + 75.6 *k*
+um for VDD and x = 39.06 + 75.6 *k* um for VSS, with *k* from 0 to 14 for
+VDD and 0 to 15 for VSS on the standard block, and 0 to 13 for both on the
+compact one. A strap fed from one end drops up to 3.90 mV (0.36%
 of 1.08 V) along the block at full load, and one fed from both ends 0.98 mV,
 so feed the straps from both ends where your grid allows it.
 
@@ -237,13 +238,16 @@ product     supply held at                            VDD               VSS
 ==========  ========================================  ================  ================
 standard    TopMetal1 pins (``make ir-ideal``)        0.093%, 1.12 mV   0.110%, 1.32 mV
 standard    strap crossings (``make ir-straps``)      0.095%, 1.14 mV   0.110%, 1.32 mV
+compact     TopMetal1 pins                            0.105%, 1.26 mV   0.123%, 1.47 mV
+compact     strap crossings                           0.106%, 1.28 mV   0.124%, 1.49 mV
 ==========  ========================================  ================  ================
 
-Both runs are sign-off's power and IR checks on release 1.4's final layout at
-the typical corner (18.22 mW, 1.20 V), against the specification's limit of
-3% a rail. The drop with straps is within 0.002 points of the ideal one,
-because a TopMetal1 stripe between two straps 200 um apart drops about
-0.02 mV.
+Each row is sign-off's power and IR checks at the typical corner (1.20 V),
+against the specification's limit of 3% a rail: the standard's on release
+1.4's final layout (18.22 mW), the compact's on its routed layout at
+1,090 x 1,635 um (18.13 mW). With straps the drop is within 0.002 points of
+the ideal one, because a TopMetal1 stripe between two straps 200 um apart
+drops about 0.02 mV.
 
 Clocks and resets
 -----------------
