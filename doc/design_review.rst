@@ -413,7 +413,6 @@ behaviour, so they did not change the plan.
        them, and fails on an altered LEF.
      - ``make compare-abstract`` in the final checks; its tests in
        ``tests/flow``.
-
 Smaller points taken into the plan: the sustained bench is paced in core
 cycles, so it offers 17.05 Mpixel/s at 140 MHz; design.json's clock period
 feeds the bench's ``+period_ns`` and the power runs; the routed setup margin
@@ -421,3 +420,103 @@ of 0.5 ns exceeds the slack expected at 140 MHz and keeps hold repair off
 paths near the setup limit; the mutant floor is the specification's bars,
 since the locked bench can't gain tests; and ``make short-reset`` no longer
 depends on the ECO's copy of the RTL.
+
+Review of the compact derivative
+--------------------------------
+
+The plan of release 1.5, release 1.4's RTL, constraints and 140 MHz grade
+in a smaller 3:2 outline with the standard product kept, was reviewed before
+the work by a reviewer who had no part in it and worked from the
+requirements, the locked limits and the project at release 1.4. Its first
+target was 80% of the standard's die area. The plan was corrected for each
+finding below, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 6 26 26 24
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 22
+     - The strip west of the column cannot hold the lifting engine in a
+       die of 80% of the standard's area, and loses a third of its
+       north-south tracks
+     - high
+     - At 1,073 x 1,609.5 um the strip is 242 um wide in rows. After the
+       30 um pin-edge band (40%), the 80 um column-edge band (45%) and the
+       select-gate grid, about 56 um stays free at bank-channel height,
+       against the lifting engine's 150,135 um2 after the scan swap, and
+       the vertical tracks on Metal2 and Metal4 fall from 1,154 to 756 for
+       the same traffic. With the standard's bands the die must be at least
+       about 1,102 x 1,653 um.
+     - The outline is derived in the specification from the binding one of
+       three figures: the engine's area against the strip, the nets that
+       cross horizontal cuts of the strip on release 1.4's global routes
+       against the derivative's tracks, and the regions and channels
+       beside the column. The cap is 85% of the standard's area, and the
+       goal is set at the derived outline before the first detailed route.
+       The coder channel grows to 200 um to give the engine room beside
+       the strip, and the tracks then bind: 1,090 x 1,635 um, 82.5%.
+     - Runs compact-before (the standard's floorplan at 1,104 um:
+       overflow at the bank 1 mouth, the engine 0.273 ns short at
+       placement) and compact-gr-1 to compact-gr-7 (the global-route
+       trials); the release run of both products.
+   * - 23
+     - The derivative's utilization fails the project's own checks
+     - medium
+     - The floorplan check read the first unindented ``set
+       target_utilization`` of the settings, and the Makefile's reader
+       printed every ``set`` line, so a product's own value was never seen
+       or was read as two numbers.
+     - Each product has its own target and tolerance (the standard 54%
+       within 6 points, the derivative 66% within 3), and one reader takes
+       the selected product's file after the flow's own, for the Makefile
+       and every check. The floorplan check also holds the die to the
+       product's width and a 3:2 shape.
+     - ``tests/flow``: the reader's override and a missing name, and the
+       floorplan check failing on a layout of another outline against each
+       product's settings; ``make check-floorplan`` on each product in CI
+       and in the release run.
+   * - 24
+     - Fixed floorplan figures break in a smaller core
+     - medium
+     - The core's bottom edge snaps to a row, so at the 80% die the
+       regions beside the column total 118 um (56.7 um south), under the
+       spares stage's 60 um gap minimum, which drops a cluster (252 cells,
+       not 264). The south pins started from the fixed 440 um strip width,
+       so 16 of 22 fell under the macro column.
+     - The spare gap is derived from a cluster's rows and halos (23.34 um),
+       the west pin span from the column, the south pins from the strip
+       between its bands, and the floorplan stops if the south pins leave
+       the strip. The standard keeps release 1.3's pin positions. The spare
+       plan is 22 clusters and 264 cells in both products, and the spare
+       check holds each to that count.
+     - ``make spares`` and ``make pin-order`` on each product; the
+       floorplan's stop on the compact-before layout's south pins
+       (240 to 340.8 um against a column edge at 293.4 um); the trial at
+       1,080 um, whose 22.68 um south region dropped a cluster.
+   * - 25
+     - The fallback relaxed the target
+     - medium
+     - After three missed attempts the plan set the goal at whatever area
+       passed, so sign-off would pass and the README call the product
+       signed off at a target it missed.
+     - The goal stays at the derived area. A miss after three
+       well-founded attempts stays in ``signoff/pending`` with its best
+       figure and cause, hand-off goes on from the best routed database,
+       and the README says that the derivative is not signed off at its
+       target.
+     - Not needed: the derivative meets its goal at the first detailed
+       route (run compact-1) and in the release run.
+
+The review also found these sound: the outline arithmetic, the macro area
+(743,079 um2) and the column's fit, the west pin pitch kept with the
+pattern moved by whole grid steps, the supply stripes at the smaller width,
+the strap-fed IR margin, the lock passing for a configuration that includes
+the locked limits, the extra DRC rules run from a configuration that sets
+them on without including one that sets them off, the SRAM read lead, and
+the spares within 2%.

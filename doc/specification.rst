@@ -1264,3 +1264,159 @@ commit, and its run record gives the method and the figures. From release
 no longer part of the project. The spare plan takes up the two gaps that
 the change found: no cluster stood beside the root gate, which the tree
 builder had moved after the spares were placed, and the mix had no OR2.
+
+Compact derivative
+------------------
+
+The compact derivative is release 1.4's RTL, constraints and 140 MHz grade
+in a smaller 3:2 outline, for die cost. The standard product keeps the
+requirements' outline of 1,200 x 1,800 um and its 54% utilization. Both are
+the same level, ``aracari_lzc``, with the same pins in the same order, and
+both are built from the same commit. ``make VARIANT=compact`` reads the
+derivative's own settings after the flow's, builds in ``build/compact`` and
+signs off with its own configuration, which sets a goal on the die area.
+
+Outline
+~~~~~~~
+
+Three figures bound the outline. Each is given for a die width *D*, with
+the strip west of the macro column *W* = *D* - 831.2 um wide in rows (the
+core margin of 20.16 um on each side, the column of 784.48 um and its
+6 um halo, to the site grid).
+
+**The lifting engine against the strip.** The lifting engine reads and
+writes both banks, so it is placed in the strip between the two bank
+channels, a window from the top of bank 0's south macro to the bottom of
+bank 1's north macro. With the standard's column that window is 1,060.2 um
+high. The strip loses a 30 um band at 40% along the pins and an 80 um band
+at 45% along the column, and the rest is filled to the placement density
+*d*. The engine covers 150,135 um2 after the scan swap, before repair, so
+the strip must be at least::
+
+    W >= 110 + (150,135 / 1,060.2 - 0.40 x 30 - 0.45 x 80) / d
+
+which is 271.4 um at the standard's *d* of 0.58, a die of 1,102.6 x
+1,653.9 um, 84.4% of the standard's. The cap on the derivative's area is
+85% (1,836,000 um2), so with the standard's column the engine alone fills
+the strip, and the first layout at 1,104 um (run compact-before) showed it:
+584 of the engine's 1,707 registers were placed east of the column's edge,
+in the bank and coder channels, global routing overflowed at the bank 1
+channel's mouth, and the engine's paths were 0.273 ns short at placement.
+
+The derivative's coder channel is therefore 200 um high, 80 um more than
+the standard's. The added 62,758 um2 lie beside the strip at the engine's
+height, and at the derivative's density of 0.65 they hold 40,793 um2 of
+its cells. The window grows to 1,140.2 um, and the strip needs only::
+
+    W >= 110 + ((150,135 - 40,793) / 1,140.2 - 48) / 0.65 = 183.7 um
+
+so the engine's area no longer bounds the outline.
+
+**Tracks along the strip.** On release 1.4's global routes, counted at
+horizontal cuts through the strip every 43.2 um, at most 594 nets cross one
+cut on Metal2 and Metal4 (249 and 345, at y = 1,108.8 um, beside bank 1's
+south macro). The strip has *W* / 0.48 tracks on each of the two layers,
+of which the flow's adjustments leave 60% on Metal2 and 90% on Metal4,
+3.125 *W* in all: 1,154 in the standard's strip of 369.2 um, 51% used.
+The traffic along the strip stays the same in a smaller die. Allowing it
+three quarters of the adjusted tracks, so that a quarter is left for the
+nets that turn inside a gcell and cross no cut::
+
+    W >= 594 / (0.75 x 3.125) = 253.4 um, a die at least 1,084.6 um wide
+
+**The regions beside the column.** The derivative's column is 1,522.92 um
+high. The regions south and north of it must each hold a spare cluster,
+three rows of cells and the 6 um halos (23.34 um). The core's bottom edge
+snaps to a row (a margin of 22.68 um) and the column to a row above it, so
+a region is a whole number of rows, and 6 rows (22.68 um) are too few. Seven
+rows each need a core of 417 rows, a die at least 1,621.6 um high and
+1,081.1 um wide. The channels themselves do not bound the outline. On
+release 1.4's global routes 203, 112 and 163 nets cross the mouths of the
+bank 0, coder and bank 1 channels, against about 516 horizontal tracks on
+Metal3 and Metal5 in a 140 um channel after the adjustments.
+
+The tracks bind. The outline is 1,090 x 1,635 um (1,782,150 um2, 82.5% of
+the standard's, 377,850 um2 less), the round width above 1,084.6 um. The
+global-route trials of the floorplan below support it:
+
+==============  ==============  ========  ==============  ============
+die (um)        share of the    overflow  lifting engine  spares
+                standard's die            on the global
+                                          routes
+==============  ==============  ========  ==============  ============
+1,104 x 1,656   84.6%           0         +0.506 ns       22 clusters
+1,090 x 1,635   82.5%           0         +0.483 ns       22 clusters
+1,080 x 1,620   81.0%           0         +0.468 ns       21 clusters
+==============  ==============  ========  ==============  ============
+
+At 1,080 um the south region is 22.68 um high and its spare cluster is
+dropped, as the third figure says.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan is designed for the outline, not scaled from the standard.
+The macro order and orientations are the standard's, since the bank
+channels must face the strip and the maxima macro at the east edge leaves
+the strip a pocket at the coder's height. From south to north:
+
+==========  ========  ==========================================================
+region      height    contents
+==========  ========  ==========================================================
+south       30.24 um  the clock entry, the south pins and a spare cluster
+bank 0      140 um    channel 0 with bank port 0, and part of the coder
+coder       200 um    the coder and maxima pass in its east part, the lifting
+                      engine's overflow in its west part and the pocket
+bank 1      140 um    channel 1 with bank port 1
+north       34.44 um  a spare cluster and the north end of the lifting engine
+==========  ========  ==========================================================
+
+The strip (258.8 um) holds, from south to north, the loader beside the
+pixel pins, the packer beside the bitstream pins, and the lifting engine
+from the bank 0 channel's mouth to the north edge, with the control and
+crossing along the west edge beside the AHB-Lite pins. The bank buses leave
+each channel through its west mouth on Metal3 and Metal5 and turn north and
+south in the 80 um band along the column, as in the standard.
+
+Every figure that depends on the core is taken from the derivative's own
+snapped core:
+
+==============================  ==============================================
+figure                          derivative
+==============================  ==============================================
+core                            1,049.28 x 1,587.60 um at (20.16, 22.68)
+column                          1,522.92 um high from y = 52.92 um
+strip                           258.8 um in rows
+pin-edge band                   30 um at 40%, as the standard: it serves the
+                                204 pin connections, whose number is the same
+column-edge band                80 um at 45% and 60 um into each channel, as
+                                the standard: it carries the channel buses
+                                as they turn
+bank select grid                8 columns at 9.6 um west of the column-edge
+                                band, a gate every third row
+west pins                       the hub's pitch of 6.30 um, centred on the
+                                column: 174.72 to 1,453.62 um
+south pins                      4.80 um pitch, centred in the strip between
+                                the two bands: from x = 73.92 um
+spare gap                       a region or channel at least 23.34 um high
+                                holds a cluster
+placement density               0.65
+utilization target              66%, within 3 points
+==============================  ==============================================
+
+The standard keeps its own figures. Its south pins stay at release 1.3's
+positions (from x = 240 um), and its west pins span its column less 60 um
+at each end, so that its abstract still matches release 1.3's. The
+floorplan stops if the south pins of either product leave the strip west of
+the column.
+
+The derivative's utilization at placement is (352,240 um2 of cells and
+743,079 um2 of macros) over 1,665,837 um2 of core, 65.8%, so its target is
+66% within 3 points, where the standard's is the requirements' 54% within
+6. Each product's floorplan check holds its layout to its own die width and
+target, and fails on the other product's outline.
+
+Both products have the same spare plan, 22 clusters of 12 cells, 264 spare
+cells and 110 tie cells: one in each region and channel of the column (five),
+a grid of 2 x 6 over the strip, one at each of four units and one beside
+the root gate.
