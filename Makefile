@@ -129,6 +129,7 @@ final-checks: all
 	$(MAKE) gating GATING_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) spares SPARES_NETLIST=$(FINAL_NETLIST) SPARES_DEF=$(BUILD)/flow/finish/aracari_lzc.def
 	for target in $(ABSTRACT_CHECKS); do $(MAKE) $$target || exit 1; done
+	$(MAKE) straps
 	$(MAKE) reset-check RESET_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) reset-order

@@ -1,5 +1,5 @@
 # Aracari-LZC compact derivative sign-off configuration
-include = "signoff/aracari_lzc.limits.toml"
+include = ["signoff/aracari_lzc.limits.toml", "signoff/aracari_lzc_compact.straps.toml"]
 design = "design.json"
 patience = 3
 
