@@ -249,6 +249,50 @@ against the specification's limit of 3% a rail: the standard's on release
 the ideal one, because a TopMetal1 stripe between two straps 200 um apart
 drops about 0.02 mV.
 
+Compact derivative
+------------------
+
+The compact derivative is the same block, ``aracari_lzc``, with the same
+RTL, constraints, clocks and pins, in a smaller outline for die cost.
+``make VARIANT=compact`` builds its views into
+``build/compact/flow/handoff/``, with the same file names as the
+standard's. Its figures below come from its first routed layout (run
+compact-1), which its release run rebuilt.
+
+==========================  ============================  ============================
+item                        standard                      compact
+==========================  ============================  ============================
+die                         1,200 x 1,800 um,             1,090 x 1,635 um,
+                            2,160,000 um2                 1,782,150 um2 (82.5%)
+west pins, Metal3           204, 6.3 um apart, centres    204, 6.3 um apart, centres
+                            from y = 237.1 um             from y = 174.52 um
+south pins, Metal2          22, 4.8 um apart, centres     22, 4.8 um apart, centres
+                            from x = 239.8 um             from x = 73.72 um
+TopMetal1 stripes, 5 um     15 VDD and 16 VSS, 75.6 um    14 VDD and 14 VSS, 75.6 um
+                            pitch                         pitch
+TopMetal2 straps needed     9 pairs                       8 pairs
+``clk`` insertion delay     1.887 / 1.189 / 0.797 ns      1.947 / 1.231 / 0.826 ns
+(slow / typ / fast)
+``hclk`` insertion delay    1.133 / 0.710 / 0.478 ns      0.969 / 0.599 / 0.389 ns
+port register skew, clk     0.110 ns                      0.289 ns
+==========================  ============================  ============================
+
+The pin order, layers and edges are the standard's, and ``make
+compare-standard`` holds the derivative's LEF to the standard's LEF. Every
+pin moves: the west pins by -62.58 um and the south pins by -166.08 um, each
+edge as a whole, so the image hub's pin pattern is the same, shifted. The
+antenna data changed on 176 of the 228 pins, because the block's wires to
+its pins were routed anew. Read it from the derivative's LEF and check your
+wires to those pins against it.
+
+Take the insertion delays of the derivative's own SDC files and timing
+models, as for the standard. Its ``clk`` tree is 60 ps later at the slow
+corner, and its port registers spread 0.289 ns about the mean, within the
+0.5 ns that the specification allows. The hub's share of each budget is
+the same as in the standard. The supply straps are the standard's, in
+fewer pairs, as the supply straps section above gives. The derivative
+draws the same power within 1%, as its own power report gives.
+
 Clocks and resets
 -----------------
 
