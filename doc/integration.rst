@@ -5,16 +5,21 @@ Aracari-LZC is delivered as one hard macro, ``aracari_lzc``, for the camera
 SoC's top level in IHP SG13G2. This page tells you what the macro needs
 from the chip and what its views contain. The port behaviour is in the
 interface specification, and the floorplan and clocking in the
-specification. Deliver release 1.4, the 140 MHz speed grade (core clock
-7.142 ns). Its outline, pins and supply pins are release 1.3's, so it drops
-into the same chip floorplan. Every figure on this page comes from release
-1.4 and its release run, release-7, whose run record gives the commit, the
-reports and the SHA-256 of each view.
+specification. Deliver release 1.5, at 140 MHz on the core clock (7.142 ns),
+as one of its two products. The standard product keeps release 1.3's
+outline, pins and supply pins, so it drops into the same chip floorplan,
+and its views are release 1.4's. The compact derivative is the same block in
+a smaller outline, for a chip floorplan that can take it, and the section
+on it below gives what differs. Every figure on this page comes from
+release 1.5's release run, release-8, whose run record gives the commit,
+the reports and the SHA-256 of each view.
 
 Views
 -----
 
-``make`` builds every view into ``build/flow/handoff/``.
+``make`` builds every view of the standard product into
+``build/flow/handoff/``, and ``make VARIANT=compact`` those of the
+derivative into ``build/compact/flow/handoff/``.
 
 ===============================  ==================================================
 file                             contents
@@ -256,8 +261,7 @@ The compact derivative is the same block, ``aracari_lzc``, with the same
 RTL, constraints, clocks and pins, in a smaller outline for die cost.
 ``make VARIANT=compact`` builds its views into
 ``build/compact/flow/handoff/``, with the same file names as the
-standard's. Its figures below come from its first routed layout (run
-compact-1), which its release run rebuilt.
+standard's.
 
 ==========================  ============================  ============================
 item                        standard                      compact

@@ -577,3 +577,110 @@ is in the file that the last column names.
      - SIGNOFF PASS at the release bars, 30 checks, own checks pass, views as
        in grade-4 byte for byte; release 1.4
      - ``release_1_4.rst``
+   * - compact-before
+     - d57a3ad, outline alone
+     - global route (compact, 1,104 x 1,656 um)
+     - -0.273 (placed, lifting)
+     - -53.0 (placed)
+     - --
+     - 3
+     - --
+     - 1,095,693 (64.0%); the standard's floorplan at the
+       derived outline: the south pins fell under the column and
+       global routing overflowed at the bank 1 mouth
+     - ``release_1_5.rst``
+   * - compact-gr-1
+     - d57a3ad + density 0.65
+     - global route (1,104 um)
+     - +0.222 (lifting)
+     - 0
+     - --
+     - 1
+     - --
+     - 1,094,873 (63.9%); overflow left at the bank 1 mouth
+     - ``release_1_5.rst``
+   * - compact-gr-2
+     - d57a3ad + density 0.70
+     - global route (1,104 um)
+     - +0.168 (lifting)
+     - 0
+     - --
+     - 1
+     - --
+     - 1,094,737 (63.9%); as gr-1
+     - ``release_1_5.rst``
+   * - compact-gr-3
+     - d57a3ad + coder channel 200 um
+     - global route (1,104 um)
+     - +0.493
+     - 0
+     - --
+     - 0
+     - --
+     - 1,095,880 (64.0%); the lifting engine's overflow in the
+       coder channel, kept
+     - ``release_1_5.rst``
+   * - compact-gr-4
+     - gr-3 + bank channels 120 um
+     - global route (1,104 um)
+     - +0.354 (lifting)
+     - 0
+     - --
+     - 0
+     - --
+     - 1,094,672 (63.9%); 0.15 ns worse than gr-3, not kept
+     - ``release_1_5.rst``
+   * - compact-gr-5
+     - gr-3 + bank channels at 30% density
+     - tree stage, stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - bank 0's read lead 0.095 ns short after 8 buffers,
+       not kept
+     - ``release_1_5.rst``
+   * - compact-gr-6
+     - gr-3 at 1,090 x 1,635 um
+     - global route
+     - +0.483 (lifting)
+     - 0
+     - --
+     - 0
+     - --
+     - 1,095,319 (65.8%); 22 spare clusters; chosen
+     - ``release_1_5.rst``
+   * - compact-gr-7
+     - gr-3 at 1,080 x 1,620 um
+     - global route
+     - +0.468 (lifting)
+     - 0
+     - --
+     - 0
+     - --
+     - 1,094,808 (67.0%); the south region of 22.68 um
+       dropped a spare cluster (21)
+     - ``release_1_5.rst``
+   * - compact-1
+     - d57a3ad (compact)
+     - routed, hold repair, views, sign-off --only slack, electrical, clocks
+     - +0.300
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 1,095,319 (65.8%); the derivative's first detailed
+       route, after its goal was set
+     - ``release_1_5.rst``
+   * - compact-1-record
+     - 8f9bcef's configuration
+     - sign-off ``--record``, compact
+     - +0.300
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; ``runs/signoff.csv`` gains
+       the derivative's rows
+     - ``release_1_5.rst``
