@@ -413,6 +413,7 @@ behaviour, so they did not change the plan.
        them, and fails on an altered LEF.
      - ``make compare-abstract`` in the final checks; its tests in
        ``tests/flow``.
+
 Smaller points taken into the plan: the sustained bench is paced in core
 cycles, so it offers 17.05 Mpixel/s at 140 MHz; design.json's clock period
 feeds the bench's ``+period_ns`` and the power runs; the routed setup margin

@@ -684,3 +684,26 @@ is in the file that the last column names.
      - SIGNOFF PASS, 29 checks; ``runs/signoff.csv`` gains
        the derivative's rows
      - ``release_1_5.rst``
+   * - ci-1.5
+     - 8f9bcef
+     - ``.ci/run``, clean clone, empty HOME
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passed in 8 min 56 s, with the derivative's placement,
+       early and floorplan checks
+     - ``release_1_5.rst``
+   * - release-8
+     - 14c972e
+     - make signoff, clean checkout, ``--release``, both products
+     - +0.578 / +0.300
+     - 0
+     - +0.132 / +0.124
+     - 0
+     - 0
+     - SIGNOFF PASS at the release bars for both, 30 checks
+       each, own checks pass, 44 min 18 s; the standard's views
+       are release 1.4's byte for byte; release 1.5
+     - ``release_1_5.rst``

@@ -70,15 +70,25 @@ limits differ, the cell gives both.
 | Spare cells | 1 to 2% of the logic cells, one cluster beside the root gate | 264 in 22 clusters (1.93%), 14.4 um from the root gate | 264 in 22 clusters (1.93%), 26.4 um from the root gate |
 | Scan chains | 8, no clock mixed | 8 (7 on clk, 1 on hclk), all shift | 8, all shift |
 | Four-state reset, short reset, framing hold-off, reset order | each passes on the final netlist or RTL | pass | pass |
-| CI | at most 20 minutes | see the status below | |
+| CI | at most 20 minutes | 8 min 56 s for both products (run ci-1.5) | placed, floorplan and early checks in the same run |
 
 ## Status
 
-Release 1.5 is the commit that release-8 builds; `runs/release_1_5.rst`
-gives it, with the run's time, each product's verdict and own checks, and
-the SHA-256 of every view. Both sign-off configurations,
-`signoff/aracari_lzc.toml` and `signoff/aracari_lzc_compact.toml`, must end
-with SIGNOFF PASS at `--release`, and `signoff/pending` is empty.
+Release 1.5 is commit 14c972e. Its release run, release-8, built both
+layouts from the RTL in a clean checkout and signed off each product in
+44 min 18 s. Both ended with SIGNOFF PASS at `--release`: 30 checks passed
+for each configuration (`signoff/aracari_lzc.toml` and
+`signoff/aracari_lzc_compact.toml`), nothing was open, and the goals on the
+core clock's period and on the derivative's die area were met. Every own
+check of both products passed: the floorplan and scan targets against each
+product's own settings, the gating share, the spare cells, the abstract
+against release 1.3's (standard) or the standard's (compact) and the pin
+order, the strap feed points, the four-state reset check, the scan shift
+through all eight chains, the reset-order testbench, the short-reset bench
+on the final netlist, the framing hold-off bench, and the power bars. The
+standard's eleven hand-off views are release 1.4's byte for byte.
+`signoff/pending` is empty. The head of `main` adds the run record and
+these documents to 14c972e; `runs/release_1_5.rst` gives the figures.
 
 What the derivative took, each with its report in the run record:
 
