@@ -6,7 +6,9 @@ release 1.4's RTL, constraints and 140 MHz grade in a 1,090 x 1,635 um
 outline (1,782,150 um2, 82.5% of the standard's die) for die cost. The
 standard product stays as released. Both are built from one commit, the
 standard with ``make`` and the derivative with ``make VARIANT=compact``, and
-``make signoff`` builds and signs off both. Release 1.5 is commit 14c972e. Its release run, release-8, is ``make
+``make signoff`` builds and signs off both.
+
+Release 1.5 is commit 14c972e. Its release run, release-8, is ``make
 signoff`` from a clean checkout of that commit with an empty build folder.
 It built both layouts from the RTL side by side, then signed off each
 product at ``--release`` with its own configuration, its own checks and its
@@ -66,9 +68,10 @@ Run compact-before is the standard's settings with only the die changed to
 1,104 x 1,656 um. The new floorplan check stopped it first: the south pins,
 placed from x = 240 um as in the standard, ran to 340.8 um, past the
 column's edge at 293.4 um. With that check taken out of a scratch copy,
-placement and the tree ran, and global routing overflowed on three gcell
-edges at the mouth of the bank 1 channel (x = 345.6 to 352.8 um,
-y = 1,224 to 1,260 um, horizontal, on the lifting engine's nets such as
+placement and the tree ran, and global routing overflowed at the mouth of
+the bank 1 channel (two gcell edges in the routing stage, which stopped
+there, and three in the global route of the class table) at x = 345.6 to 352.8 um,
+y = 1,224 to 1,260 um (horizontal, on the lifting engine's nets such as
 ``u_lifting.g_path[1].g_entry[7].high_q[9]``). 584 of the engine's 1,707
 registers were placed east of the column's edge, in the bank 1 and coder
 channels and the north region, against 96 in the standard.
@@ -133,6 +136,34 @@ equal.
 
 Not kept: bank channels of 120 um (gr-4), which cost 0.15 ns on the
 engine's global routes, and bank channels held at 30% density (gr-5).
+
+Checks of each product
+----------------------
+
+Each product's floorplan check takes its own settings, and fails on the
+other product's layout (run on the placed DEFs of compact-1 and of the
+standard)::
+
+    standard settings, compact layout:
+    check_floorplan: FAIL die width 1090.00 um, the settings give 1200.00 um
+    check_floorplan: FAIL utilization 65.8% is not within 6 points of 54%
+    compact settings, standard layout:
+    check_floorplan: FAIL die width 1200.00 um, the settings give 1090.00 um
+    check_floorplan: FAIL utilization 53.9% is not within 3 points of 66%
+
+``tests/flow`` holds the same case for both products on a synthetic layout,
+with the settings reader's override and a missing name. The pin order
+check fails on a copy of the derivative's LEF with ``pix_tdata[0]`` and
+``pix_tdata[1]`` swapped::
+
+    DIFF edge west: position 1 holds pix_tdata[1], the order gives pix_tdata[0]
+    DIFF edge west: position 2 holds pix_tdata[0], the order gives pix_tdata[1]
+    pin-order: FAIL, 2 differences from flow/pin_order.txt
+
+On the derivative's own LEF, in release-8::
+
+    compare-abstract: PASS, 228 pins with their directions, uses, layers, edges and order as in the reference; listed, not judged: size 1090 BY 1635, was 1200 BY 1800, 226 signal pins moved, antenna data changed on 176 pins
+    pin-order: PASS, 226 signal pins along each edge in the order of flow/pin_order.txt
 
 Margins against the standard
 ----------------------------
