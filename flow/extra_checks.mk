@@ -5,7 +5,8 @@
 EXTRA_CONFIG := signoff/aracari_lzc_extra.toml
 EXTRA_CORES ?= 4
 
-# The kit's extra DRC rules, which a release run leaves out at this size. They run on one core.
+# The kit's extra DRC rules, which a release run leaves out at this size. Sign-off splits them into six runs only
+# when it has more than two cores, and on one core they take 2.5 hours on the standard block.
 DRC_EXTRA_OUT ?= $(BUILD)/signoff/drc-extra
 drc-extra: $(FLOW_BUILD)/finish/aracari_lzc.gds
 	signoff run $(EXTRA_CONFIG) --only drc -D build=$(BUILD) -j $(EXTRA_CORES) --out $(DRC_EXTRA_OUT)
