@@ -330,9 +330,24 @@ specification derives them; the feed points are generated from each
 product's final DEF by ``make straps``, which the final checks run and
 which fails on a stale file.
 
-The kit's extra DRC rules (``make drc-extra``, the configuration with
-``extra_rules = true`` run with ``--only drc``) were started on both final
-GDS files; their outcome is given below when the runs end.
+The kit's extra DRC rules ran once on each product's final GDS, whose
+bytes are release-8's (``make drc-extra``: ``signoff/aracari_lzc_extra.toml``,
+which includes the locked limits alone and sets ``extra_rules = true``, run
+with ``--only drc``). The release bars leave these rules out at this size.
+Both runs found no marker, so no fix was needed:
+
+============================  ==========================  ===========  ===================  =======
+run                           GDS                         wall time    rules                markers
+============================  ==========================  ===========  ===================  =======
+drc-extra-standard            ``build/flow/finish``       2 h 30 min   862, maximum set     0
+drc-extra-compact             ``build/compact/flow/       1 h 29 min   862, maximum set     0
+                              finish``
+============================  ==========================  ===========  ===================  =======
+
+The maximum rule set took 8,328 s on the standard and 3,946 s on the
+derivative, on one core each. Both runs also found the GDS equal to the
+database (no shape missing, no cell differing). The SRAMs are checked at
+their edges only, as black boxes, and density was not checked.
 
 Views
 -----
@@ -366,7 +381,11 @@ Not checked
   Sign-off holds each strap crossing at the supply, and the specification
   gives the strap's drop by hand (up to 3.90 mV fed from one end).
 * Metal density, which sign-off's DRC does not check and the flow's fill
-  does not target.
+  does not target, and the insides of the SRAMs, which DRC takes as black
+  boxes.
+* ``make drc-extra`` at its default of four cores, where sign-off splits
+  the extra rules into parallel runs. The two recorded runs used two cores
+  and one, which run them whole, and a split run was stopped before its end.
 * Glitch power, since the activity comes from simulation without cell
   delays.
 * Whether sign-off times the crossing's toggle clear through the toggles'

@@ -684,6 +684,48 @@ is in the file that the last column names.
      - SIGNOFF PASS, 29 checks; ``runs/signoff.csv`` gains
        the derivative's rows
      - ``release_1_5.rst``
+   * - drc-extra-standard
+     - 2bc613a
+     - ``make drc-extra``, standard's final GDS
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 862 rules with the kit's extra rules, 2 h 30 min
+     - ``release_1_5.rst``
+   * - drc-extra-compact
+     - 2bc613a
+     - ``make drc-extra``, derivative's final GDS
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 862 rules with the kit's extra rules, 1 h 29 min
+     - ``release_1_5.rst``
+   * - ir-standard
+     - 6d6827b
+     - ``make ir-ideal``, ``make ir-straps``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - IR 0.093% / 0.110% over ideal pins, 0.095% / 0.110%
+       at the strap crossings
+     - ``release_1_5.rst``
+   * - ir-compact
+     - 103cb67
+     - ``make ir-ideal``, ``make ir-straps``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - IR 0.105% / 0.123% over ideal pins, 0.106% / 0.124%
+       at the strap crossings
+     - ``release_1_5.rst``
    * - ci-1.5
      - 8f9bcef
      - ``.ci/run``, clean clone, empty HOME
