@@ -64,6 +64,7 @@ limits differ, the cell gives both.
 | Half-load power, standard cells | at most 56% of full load | 54.3% | 54.3% |
 | Static IR drop, fed at the chip's TopMetal2 strap crossings | 3% a rail | 0.095% VDD, 0.110% VSS (0.093% and 0.110% over ideal pins) | 0.106% VDD, 0.124% VSS (0.105% and 0.123% over ideal pins) |
 | DRC, LVS, antennas, router rules | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| DRC with the kit's extra rules (`make drc-extra`, outside the release bars) | clean | 0 markers (run drc-extra-standard) | 0 markers (run drc-extra-compact) |
 | Equivalence, netlist to RTL | proved | proved | proved |
 | Coverage | 90% of lines and branches | 99.6% and 98.2% | the same RTL and bench |
 | Mutants caught, sign-off's bench alone | 85% of 30, 70% of 20 in control | 86.7%, 90% (each survivor analysed) | the same draw |
@@ -87,8 +88,9 @@ order, the strap feed points, the four-state reset check, the scan shift
 through all eight chains, the reset-order testbench, the short-reset bench
 on the final netlist, the framing hold-off bench, and the power bars. The
 standard's eleven hand-off views are release 1.4's byte for byte.
-`signoff/pending` is empty. The head of `main` adds the run record and
-these documents to 14c972e; `runs/release_1_5.rst` gives the figures.
+`signoff/pending` is empty. The head of `main` adds to 14c972e the run
+record, these documents and a comment in the extra checks' make include;
+`runs/release_1_5.rst` gives the figures.
 
 What the derivative took, each with its report in the run record:
 
@@ -104,7 +106,7 @@ What the derivative took, each with its report in the run record:
   floorplan figure that depends on the core is derived from that product's
   core, and the standard keeps release 1.3's pin positions.
 - The kit's extra DRC rules were run once on each product's final GDS
-  (`make drc-extra`), and static IR is fed at the points where the chip's
+  (`make drc-extra`) and found no marker, and static IR is fed at the points where the chip's
   TopMetal2 straps, derived in the specification, cross the TopMetal1
   stripes.
 
