@@ -19,7 +19,7 @@ standard's eleven hand-off views are release 1.4's byte for byte.
 
 Rows in ``runs.rst``: compact-before, compact-gr-1 to compact-gr-7,
 compact-1, compact-1-record, drc-extra-standard, drc-extra-compact,
-ir-standard, ir-compact, ci-1.5 and release-8.
+ir-standard, ir-compact, ci-1.5, release-8 and ci-1.5-head.
 
 The outline
 -----------
@@ -139,6 +139,11 @@ engine's global routes, and bank channels held at 30% density (gr-5).
 
 Checks of each product
 ----------------------
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed in 8 min 56 s on
+8f9bcef and in 8 min 3 s on 729f124, each with the derivative's placement,
+sign-off's early checks, the floorplan check and the spare check after the
+standard's steps.
 
 Each product's floorplan check takes its own settings, and fails on the
 other product's layout (run on the placed DEFs of compact-1 and of the

@@ -749,3 +749,14 @@ is in the file that the last column names.
        each, own checks pass, 44 min 18 s; the standard's views
        are release 1.4's byte for byte; release 1.5
      - ``release_1_5.rst``
+   * - ci-1.5-head
+     - 729f124
+     - ``.ci/run``, clean clone, empty HOME
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passed in 8 min 3 s, with the derivative's placement,
+       early and floorplan checks
+     - ``release_1_5.rst``
