@@ -29,8 +29,10 @@ HANDOFF_POWER := $(BUILD)/flow/handoff/aracari_lzc.power.rpt
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/power.mk
+-include tools/held_budget.mk
 include flow/flow.mk
 include flow/abstract.mk
+include eco/eco.mk
 -include flow/extra_checks.mk
 include tests/proofs/proofs.mk
 
