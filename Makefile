@@ -7,17 +7,22 @@ export PYTHON ?= python3
 # Product: the standard outline, or the compact derivative (make VARIANT=compact), each in its own build folder
 # and sign-off configuration. Bars of the power report beside the specification's ratios: the idle and half-load
 # ratios in percent, and the full-load standard-cell power in mW. The standard's is 113.0 pJ a core cycle of
-# release 1.3 plus 10%, and the derivative's is the standard's figure at release 1.4.
+# release 1.3 plus 10%, and the derivative's is the standard's figure at release 1.4. Each product's ECO of
+# release 1.6 is held within 0.5% of that product's release 1.5 figure (16.206 and 16.095 mW).
 export VARIANT ?= standard
 ifeq ($(VARIANT),standard)
 BUILD := build
 CONFIG := signoff/aracari_lzc.toml
 POWER_BARS := --idle-max-pct 4 --half-max-pct 56 --full-max-mw 17.40
+ECO_POWER_BARS := --idle-max-pct 4 --half-max-pct 56 --full-max-mw 16.28
+ECO_CONFIG := signoff/aracari_lzc_eco.toml
 ABSTRACT_CHECKS := compare-abstract
 else ifeq ($(VARIANT),compact)
 BUILD := build/compact
 CONFIG := signoff/aracari_lzc_compact.toml
 POWER_BARS := --idle-max-pct 4 --half-max-pct 56 --full-max-mw 16.21
+ECO_POWER_BARS := --idle-max-pct 4 --half-max-pct 56 --full-max-mw 16.17
+ECO_CONFIG := signoff/aracari_lzc_compact_eco.toml
 ABSTRACT_CHECKS := compare-standard pin-order
 else
 $(error VARIANT is standard or compact, not $(VARIANT))
@@ -36,7 +41,7 @@ include eco/eco.mk
 -include flow/extra_checks.mk
 include tests/proofs/proofs.mk
 
-.PHONY: all test model-test cases signoff-ci gating spares signoff signoff-record margins final-checks clean
+.PHONY: all test model-test cases signoff-ci gating spares signoff signoff-record signoff-record-eco margins final-checks clean
 
 all: handoff route-picture $(HANDOFF_POWER)
 
@@ -95,17 +100,23 @@ test: model-test signoff-ci place equivalence early check-floorplan gating spare
 	$(MAKE) --no-print-directory VARIANT=compact place early check-floorplan spares
 	@echo "test: all steps passed"
 
-# Sign-off of both products: each layout built, then each signed off at the release bars with the project's own
-# checks of what sign-off leaves out and the margin of every judged class. Both run even if the first fails.
+# Sign-off of both products and of each one's ECO: each layout built, then each ECO on it, then each signed off at
+# the release bars with the project's own checks of what sign-off leaves out and the margin of every judged class.
+# Every one runs even if one before it fails.
 signoff:
 	$(MAKE) --no-print-directory -j2 all-standard all-compact
+	$(MAKE) --no-print-directory -j2 eco-standard eco-compact
 	status=0; for product in standard compact; do \
-		$(MAKE) --no-print-directory VARIANT=$$product signoff-product || status=1; done; \
-	echo "signoff: both products $$( [ $$status -eq 0 ] && echo passed || echo "did not pass" )"; exit $$status
+		$(MAKE) --no-print-directory VARIANT=$$product signoff-product || status=1; \
+		$(MAKE) --no-print-directory VARIANT=$$product signoff-eco || status=1; done; \
+	echo "signoff: both products and their ECOs $$( [ $$status -eq 0 ] && echo passed || echo "did not pass" )"; exit $$status
 
-.PHONY: all-standard all-compact signoff-product
+.PHONY: all-standard all-compact eco-standard eco-compact signoff-product signoff-eco eco-margins
 all-standard all-compact: all-%:
 	$(MAKE) --no-print-directory VARIANT=$* all
+
+eco-standard eco-compact: eco-%:
+	$(MAKE) --no-print-directory VARIANT=$* eco
 
 SIGNOFF_OUT := $(BUILD)/signoff/aracari_lzc
 signoff-product: all
@@ -115,15 +126,32 @@ signoff-product: all
 	echo "signoff: $(VARIANT): sign-off $$status, own checks $$checks, margins $$margins (0 passes)"; \
 	test $$status -eq 0 -a $$checks -eq 0 -a $$margins -eq 0
 
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(ECO_CONFIG)))
+signoff-eco: eco
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(ECO_CONFIG) --release --out $(ECO_SIGNOFF_OUT); status=$$?; \
+	$(MAKE) eco-final-checks 2>&1 | tee $(BUILD)/signoff/eco-final-checks.log; checks=$${PIPESTATUS[0]}; \
+	$(MAKE) eco-margins; margins=$$?; \
+	echo "signoff: $(VARIANT) ECO: sign-off $$status, own checks $$checks, margins $$margins (0 passes)"; \
+	test $$status -eq 0 -a $$checks -eq 0 -a $$margins -eq 0
+
 # Figures of a sign-off run without the release bars, written to runs/signoff.csv for the record check
 signoff-record: all
 	signoff run $(CONFIG) --record --out $(BUILD)/signoff/record
+
+signoff-record-eco: eco
+	signoff run $(ECO_CONFIG) --record --out $(BUILD)/signoff/record-eco
 
 SETTING = $(shell $(PYTHON) scripts/flow_settings.py $(SETTINGS_ARGS) $(1))
 margins:
 	$(PYTHON) scripts/margin_table.py --report $(SIGNOFF_OUT)/report.json --checks $(BUILD)/signoff/final-checks.log \
 		--power $(HANDOFF_POWER) --target-utilization $(call SETTING,target_utilization) \
 		--utilization-tolerance $(call SETTING,utilization_tolerance) --out $(BUILD)/signoff/margins.rst
+
+eco-margins:
+	$(PYTHON) scripts/margin_table.py --report $(ECO_SIGNOFF_OUT)/report.json --checks $(BUILD)/signoff/eco-final-checks.log \
+		--power $(ECO_POWER) --target-utilization $(call SETTING,target_utilization) \
+		--utilization-tolerance $(call SETTING,utilization_tolerance) --out $(BUILD)/signoff/margins_eco.rst
 
 FINAL_NETLIST := $(BUILD)/flow/finish/aracari_lzc.v
 final-checks: all

@@ -25,5 +25,6 @@ compare-standard: handoff
 		| tee $(STANDARD_COMPARE)
 
 # Check the signal pins of the hand-off LEF along each edge against the hub's pin order
+PIN_ORDER_LEF ?= $(FLOW_BUILD)/handoff/aracari_lzc.lef
 pin-order: handoff
-	$(PYTHON) $(ABSTRACT_SCRIPT) --pin-order flow/pin_order.txt $(FLOW_BUILD)/handoff/aracari_lzc.lef
+	$(PYTHON) $(ABSTRACT_SCRIPT) --pin-order flow/pin_order.txt $(PIN_ORDER_LEF)

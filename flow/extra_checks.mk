@@ -29,9 +29,10 @@ STRAPS_NEW ?= $(FLOW_BUILD)/straps/$(notdir $(STRAPS_FILE))
 
 # Regenerate the feed points from the final DEF, and fail if the committed file is not the same. A stale file
 # is replaced, so that the new one can be committed.
+STRAPS_DEF ?= $(FLOW_BUILD)/finish/aracari_lzc.def
 straps: $(FLOW_BUILD)/finish/aracari_lzc.gds
 	@mkdir -p $(dir $(STRAPS_NEW))
-	$(PYTHON) scripts/strap_sources.py $(FLOW_BUILD)/finish/aracari_lzc.def $(STRAP_ARGS) --out $(STRAPS_NEW)
+	$(PYTHON) scripts/strap_sources.py $(STRAPS_DEF) $(STRAP_ARGS) --out $(STRAPS_NEW)
 	@if cmp -s $(STRAPS_NEW) $(STRAPS_FILE); then \
 		echo "straps: $(STRAPS_FILE) is current"; \
 	else \

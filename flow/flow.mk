@@ -191,8 +191,9 @@ $(FLOW_BUILD)/early/pass: $(FLOW_BUILD)/early/inputs.sha256 $(FLOW_BUILD)/place/
 	touch $@
 
 # Floorplan and scan targets of the placed layout
+FLOORPLAN_DEF ?= $(FLOW_BUILD)/place/aracari_lzc.def
 check-floorplan: $(FLOW_BUILD)/place/aracari_lzc.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/place/aracari_lzc.def \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) \
 		--chains $(FLOW_BUILD)/place/scan_chains.txt $(SETTINGS_ARGS) --pins flow/pin_order.txt
 
 # Setup slack at the slow corner by path class: at placement, on the tree stage's global routes with their overflow,
