@@ -187,6 +187,58 @@ lockstep:
 	@if grep -q "FAIL," $(LOCKSTEP_BUILD)/summary.txt || [ $$(grep -c "PASS," $(LOCKSTEP_BUILD)/summary.txt) -ne $(words $(LOCKSTEP_CHOSEN)) ]; then \
 	  echo "lockstep: FAIL"; exit 1; else echo "lockstep: PASS, $(if $(strip $(LOCKSTEP_MISSES)),listed misses: seed $(LOCKSTEP_MISSES),no listed miss)"; fi
 
+# Lockstep runs of release 1.6, the copy that make eco-rtl patches, against release 1.5's RTL on paired
+# buses: each build has a bus of its own, and a transfer starts on both only once both have completed
+# the one before. Every output is compared in every cycle and every transfer's response once, except
+# the waits of a BUDGET write near a core reset, which are held to LOCKSTEP_ECO_BOUND hclk cycles on
+# the design side. Seeds 13, 14 and 21 run the traffic of make lockstep, the others a core or fabric
+# reset every 20,000 clk cycles on average with BUDGET writes started around each. LOCKSTEP_ECO_RTL
+# points the design side at another copy, LOCKSTEP_ECO_EXCEPTION=0 compares those waits too, and
+# LOCKSTEP_ECO_MISSES lists the seeds that must then fail.
+LOCKSTEP_ECO_COMMIT := 14c972e
+LOCKSTEP_ECO_RTL ?= $(ECO_RTL)
+LOCKSTEP_ECO_EXCEPTION ?= 1
+LOCKSTEP_ECO_BOUND ?= 7
+LOCKSTEP_ECO_MISSES ?=
+LOCKSTEP_ECO_SEEDS ?=
+LOCKSTEP_ECO_BUILD := $(BUILD)/lockstep-eco
+LOCKSTEP_ECO_RUNS := $(LOCKSTEP_RUNS) \
+	31:+scan_phases=0:+idle_every=3:+stall_rate=3:+reset_every=20000:+reset_budget_rate=50 \
+	32:+scan_phases=1:+idle_every=2:+stall_rate=5:+reset_every=20000:+reset_budget_rate=30 \
+	33:+short_pulse=1:+scan_phases=1:+idle_every=2:+stall_rate=3:+reset_every=20000:+reset_budget_rate=50
+LOCKSTEP_ECO_CHOSEN = $(if $(strip $(LOCKSTEP_ECO_SEEDS)),$(filter $(addsuffix :%,$(LOCKSTEP_ECO_SEEDS)),$(LOCKSTEP_ECO_RUNS)),$(LOCKSTEP_ECO_RUNS))
+
+.PHONY: lockstep-eco
+lockstep-eco: eco-rtl
+	@test -n "$(LOCKSTEP_ECO_CHOSEN)" || { echo "lockstep-eco: no run has seed $(LOCKSTEP_ECO_SEEDS)"; echo "lockstep-eco: FAIL"; exit 1; }
+	@case "$(LOCKSTEP_ECO_EXCEPTION)" in 0|1) ;; *) echo "lockstep-eco: LOCKSTEP_ECO_EXCEPTION is 0 or 1"; exit 1;; esac
+	@rm -rf $(LOCKSTEP_ECO_BUILD)
+	@mkdir -p $(LOCKSTEP_ECO_BUILD)
+	@$(PYTHON) tests/gating/make_reference.py --commit $(LOCKSTEP_ECO_COMMIT) --out $(LOCKSTEP_ECO_BUILD)/reference
+	@grep -v -e '_tb.sv$$' tb/bench.f | sed 's#^rtl/#$(LOCKSTEP_ECO_RTL)/#' > $(LOCKSTEP_ECO_BUILD)/lockstep.f
+	@cat $(LOCKSTEP_ECO_BUILD)/reference/files.f >> $(LOCKSTEP_ECO_BUILD)/lockstep.f
+	@echo tests/gating/lockstep_tb.sv >> $(LOCKSTEP_ECO_BUILD)/lockstep.f
+	@echo "lockstep-eco: $(LOCKSTEP_ECO_RTL) against $(LOCKSTEP_ECO_COMMIT), BUDGET waits near a core reset $(if $(filter 1,$(LOCKSTEP_ECO_EXCEPTION)),held to $(LOCKSTEP_ECO_BOUND) hclk cycles,compared)"
+	@echo $(LOCKSTEP_ECO_CHOSEN) | tr ' ' '\n' | xargs -P 3 -I {} sh -c ' \
+	  seed=$$(echo "{}" | cut -d: -f1); args=$$(echo "{}" | cut -d: -f2- | tr ":" " "); \
+	  log=$(LOCKSTEP_ECO_BUILD)/seed-$$seed.log; \
+	  start=$$(date +%s%N); \
+	  poppy sim -f $(LOCKSTEP_ECO_BUILD)/lockstep.f --top lockstep_tb --threads 1 --build-threads 1 \
+	    --cache $(LOCKSTEP_ECO_BUILD)/cache-$$seed +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) +period_ns=$(TB_PERIOD) $$args \
+	    +paired_buses=1 +budget_wait_exception=$(LOCKSTEP_ECO_EXCEPTION) +budget_wait_bound=$(LOCKSTEP_ECO_BOUND) \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(awk -v s=$$start -v e=$$(date +%s%N) "BEGIN {printf \"%.1f\", (e - s) / 1e9}"); \
+	  if [ $$status -eq 0 ] && grep -q "^lockstep: PASS, ports equal in every cycle" $$log; then result=pass; \
+	  elif grep -q -e "MISMATCH" -e "WAIT OVER BOUND" $$log; then result=fail; else result=none; fi; \
+	  case " $(LOCKSTEP_ECO_MISSES) " in *" $$seed "*) expected=fail;; *) expected=pass;; esac; \
+	  if [ $$result = $$expected ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  figures=$$(grep -m 1 "BUDGET writes near a core reset (" $$log | sed "s/^lockstep: //"); \
+	  echo "lockstep-eco: seed $$seed $$result, expected $$expected: $$verdict, $$seconds s, $${figures:-no figures}, see $$log" \
+	    | tee -a $(LOCKSTEP_ECO_BUILD)/summary.txt'
+	@if grep -q "FAIL," $(LOCKSTEP_ECO_BUILD)/summary.txt || [ $$(grep -c "PASS," $(LOCKSTEP_ECO_BUILD)/summary.txt) -ne $(words $(LOCKSTEP_ECO_CHOSEN)) ]; then \
+	  echo "lockstep-eco: FAIL"; exit 1; else echo "lockstep-eco: PASS, $(if $(strip $(LOCKSTEP_ECO_MISSES)),listed misses: seed $(LOCKSTEP_ECO_MISSES),no listed miss)"; fi
+
 # Short core reset in scan mode while a bitstream beat waits with bs_tready low, judged at the port
 # alone. A run gives pass, fail (the bench's own BENCH FAIL from its port check alone), fail-other
 # (BENCH FAIL with errors outside the port check, such as a wrong tile) or none (no verdict: a
