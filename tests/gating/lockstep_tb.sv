@@ -587,7 +587,7 @@ module lockstep_tb;
           phase[side].near_reset |= reset_window;
           if (bus_ready[side] !== 1'b1) begin
             phase[side].waits++;
-            if (bus_in_reset[side] === 1'b1) phase[side].held_in_reset = 1'b1;
+            if (bus_in_reset[side] === 1'b1 && bus_hresp[side] === 1'b0) phase[side].held_in_reset = 1'b1;
           end else begin
             responses[side].push_back('{phase[side].waits, bus_hresp[side], bus_hrdata[side], phase[side].budget,
                                         phase[side].near_reset, phase[side].held_in_reset, bus_in_reset[side]});
