@@ -41,7 +41,7 @@ include eco/eco.mk
 -include flow/extra_checks.mk
 include tests/proofs/proofs.mk
 
-.PHONY: all test model-test cases signoff-ci gating spares signoff signoff-record signoff-record-eco margins final-checks clean
+.PHONY: all test model-test cases signoff-ci signoff-ci-eco gating spares signoff signoff-record signoff-record-eco margins final-checks clean
 
 all: handoff route-picture $(HANDOFF_POWER)
 
@@ -79,6 +79,10 @@ bench-budget:
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
+# Sign-off's source checks of the ECO's configuration, on the patched copy of the RTL and the bench
+signoff-ci-eco: eco-rtl
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/signoff-ci
+
 # Share of flops behind clock gates
 GATING_NETLIST ?= $(BUILD)/flow/place/aracari_lzc.v
 gating: $(GATING_NETLIST)
@@ -96,7 +100,7 @@ spares: $(SPARES_NETLIST) $(SPARES_DEF)
 
 # Everything CI runs, in order, then the derivative's placement and its floorplan and early checks
 test: model-test signoff-ci place equivalence early check-floorplan gating spares reset-check scan-shift reset-order gate-activity unit-clocks \
-	bench-budget lockstep mutant-tests short-reset framing-holdoff toggle-hold
+	bench-budget lockstep mutant-tests short-reset framing-holdoff toggle-hold signoff-ci-eco held-budget lockstep-eco
 	$(MAKE) --no-print-directory VARIANT=compact place early check-floorplan spares
 	@echo "test: all steps passed"
 

@@ -175,6 +175,7 @@ eco-final-checks: eco
 	$(MAKE) gating GATING_NETLIST=$(ECO_NETLIST)
 	$(MAKE) spares SPARES_NETLIST=$(ECO_NETLIST) SPARES_DEF=$(ECO_DEF) SPARES_USED="$(ECO_SPARES)"
 	$(MAKE) pin-order PIN_ORDER_LEF=$(ECO_HANDOFF)/aracari_lzc.lef
+	$(PYTHON) $(ABSTRACT_SCRIPT) --derivative $(FLOW_BUILD)/handoff/aracari_lzc.lef $(ECO_HANDOFF)/aracari_lzc.lef
 	$(MAKE) straps STRAPS_DEF=$(ECO_DEF) STRAPS_NEW=$(ECO_BUILD)/straps/$(notdir $(STRAPS_FILE))
 	$(MAKE) reset-check RESET_NETLIST=$(ECO_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST)
