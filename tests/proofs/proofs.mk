@@ -1,4 +1,4 @@
-# Clock gate proofs
+# Clock gate and held BUDGET write proofs
 
 PROOFS_BUILD := $(BUILD)/proofs
 PROOF_JOBS ?= 3
@@ -20,3 +20,21 @@ proofs:
 	git show $(PROOFS_INVARIANTS_COMMIT):tests/proofs/root_gate_invariants.vh > $(PROOFS_BUILD)/release-1.2/root_gate_invariants.vh
 	$(PYTHON) tests/proofs/prove.py --build $(PROOFS_BUILD) --release-rtl $(PROOFS_BUILD)/release-1.2 \
 		--release-invariants $(PROOFS_BUILD)/release-1.2/root_gate_invariants.vh --jobs $(PROOF_JOBS) --timeout $(PROOF_TIMEOUT)
+
+# Held BUDGET write proofs of the ECO
+PROOFS_ECO_BUILD := $(BUILD)/proofs-eco
+PROOFS_ECO_RELEASE_COMMIT := 14c972e
+PROOF_ECO_TIMEOUT ?= 900
+
+.PHONY: proofs-eco
+
+# The held BUDGET write bound and the AHB-Lite response gate on the patched copy of the RTL, the bound less
+# one cycle as the copy's expected counterexample, and the bound on release 1.5's RTL, taken from its commit,
+# where a held write must wait longer
+proofs-eco: eco-rtl
+	@mkdir -p $(PROOFS_ECO_BUILD)
+	rm -rf $(PROOFS_ECO_BUILD)/release-1.5
+	$(PYTHON) tests/gating/make_reference.py --commit $(PROOFS_ECO_RELEASE_COMMIT) --keep-names \
+		--out $(PROOFS_ECO_BUILD)/release-1.5
+	$(PYTHON) tests/proofs/prove.py --suite eco --build $(PROOFS_ECO_BUILD) --eco-rtl $(ECO_RTL) \
+		--release-1-5-rtl $(PROOFS_ECO_BUILD)/release-1.5 --jobs $(PROOF_JOBS) --timeout $(PROOF_ECO_TIMEOUT)

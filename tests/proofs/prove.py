@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock gate proofs"""
+"""Clock gate and held BUDGET write proofs"""
 import argparse
 import concurrent.futures
 import dataclasses
@@ -29,6 +29,8 @@ class Run:
     depth: int = 0
     model_options: list = dataclasses.field(default_factory=list)
     fault: str = None
+    bound: int = 0
+    hold_core_reset: int = 0
 
 
 # The expected failures start from any state that has met every check for the eight steps of the induction,
@@ -51,11 +53,40 @@ RUNS = [
         model_options=["--drop-term", "data_held"]),
 ]
 
+# The held BUDGET write on the ECO's patched copy of the RTL and on release 1.5's RTL, taken from its commit.
+# The bound is the longest wait in hclk cycles that the patched RTL gives, so one cycle less must fail, and
+# release 1.5 must fail where a held write waits for a core reset to end.
+WAIT_BOUND = 6
+ECO_RUNS = [
+    Run("budget_wait", f"held BUDGET write, patched RTL, at most {WAIT_BOUND} wait states", "PASS", "budget", "eco",
+        "prove", bound=WAIT_BOUND),
+    Run("budget_wait_tight", f"held BUDGET write, patched RTL, at most {WAIT_BOUND - 1} wait states", "FAIL",
+        "budget", "eco", "prove", bound=WAIT_BOUND - 1, fault=r"waits <= WAIT_BOUND"),
+    Run("budget_wait_release_1_5", f"held BUDGET write, release 1.5, at most {WAIT_BOUND} wait states", "FAIL",
+        "budget", "release_1_5", "prove", bound=WAIT_BOUND, fault=r"waits <= WAIT_BOUND"),
+    Run("response_eco", "response gate, patched RTL", "PASS", "response", "eco", "prove"),
+]
+
+# Cross-checks of the ECO, run only when named with --only: the bound with every synchronizer resolving on
+# its edge, and release 1.5 with a core reset that never ends
+ECO_EXTRA_RUNS = [
+    Run("budget_wait_on_time", f"held BUDGET write, patched RTL, on-time synchronizers, at most {WAIT_BOUND - 1}",
+        "PASS", "budget", "eco", "prove", model_options=["--on-time"], bound=WAIT_BOUND - 1),
+    Run("budget_wait_on_time_tight", f"held BUDGET write, patched RTL, on-time synchronizers, at most "
+        f"{WAIT_BOUND - 2}", "FAIL", "budget", "eco", "prove", model_options=["--on-time"], bound=WAIT_BOUND - 2,
+        fault=r"waits <= WAIT_BOUND"),
+    Run("budget_wait_release_1_5_held", "held BUDGET write, release 1.5, core reset held to the end, at most 14",
+        "FAIL", "budget", "release_1_5", "prove", bound=14, hold_core_reset=1, fault=r"waits <= WAIT_BOUND"),
+]
+
 # Cross-checks, run only when named with --only
 EXTRA_RUNS = [
     Run("root_scan_window", "root gate, RTL, scan_mode free, from the premise", "PASS", "root", "rtl", "bmc", 16,
         ["--scan-mode", "free", "--premise", "8"]),
 ]
+
+
+JOBS = {"root": "root_gate.sby", "response": "response_gate.sby", "budget": "budget_wait.sby"}
 
 
 def log(message):
@@ -105,6 +136,8 @@ def build_model(run, work, rtl, invariants):
     if run.kind == "root":
         command = [PYTHON, HERE / "root_gate_model.py", "--rtl", rtl, "--invariants", invariants, "--out", model]
         command += run.model_options
+    elif run.kind == "budget":
+        command = [PYTHON, HERE / "budget_wait_model.py", "--rtl", rtl, "--out", model] + run.model_options
     else:
         command = [PYTHON, HERE / "response_gate_model.py", "--rtl", rtl, "--out", model] + run.model_options
     with open(work / "model.log", "w") as output:
@@ -123,9 +156,10 @@ def prove(run, build, sources, timeout):
         return run, "ERROR", f"model: {' '.join(tail)}", time.monotonic() - start
 
     # Write the job from its template
-    template = string.Template((HERE / f"{run.kind}_gate.sby").read_text())
+    template = string.Template((HERE / JOBS[run.kind]).read_text())
     job = work / f"{run.name}.sby"
-    job.write_text(template.substitute(mode=run.mode, depth=run.depth, timeout=timeout, model="model/model.il"))
+    job.write_text(template.substitute(mode=run.mode, depth=run.depth, timeout=timeout, model="model/model.il",
+                                       bound=run.bound, hold_core_reset=run.hold_core_reset))
 
     # Run the solver on one core. sby ends it at its own timeout, and the wait here catches a hang.
     with open(work / "sby.log", "w") as output:
@@ -138,15 +172,27 @@ def prove(run, build, sources, timeout):
             process.wait()
             return run, "TIMEOUT", "", time.monotonic() - start
     result, note = judge(run, work, (work / "sby.log").read_text())
+
+    # List the events of a held write's counterexample
+    if run.kind == "budget" and result.startswith("FAIL"):
+        traces = sorted((work / "sby").glob("engine_*/trace.vcd"))
+        with open(work / "trace.txt", "w") as output:
+            if subprocess.run([PYTHON, HERE / "budget_wait_trace.py", traces[0]], stdout=output,
+                              stderr=subprocess.STDOUT).returncode != 0:
+                return run, "ERROR", "trace: unreadable counterexample", time.monotonic() - start
+        note += f", events in {work / 'trace.txt'}"
     return run, result, note, time.monotonic() - start
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
-    parser.add_argument("--release-rtl", required=True, help="RTL of release 1.2, which has the scan-mode fault")
-    parser.add_argument("--release-invariants", required=True,
-                        help="root gate helper invariants written for release 1.2's RTL")
+    parser.add_argument("--suite", choices=("rtl", "eco"), default="rtl",
+                        help="the clock gate proofs of the RTL, or those of the patched copy of the ECO")
+    parser.add_argument("--release-rtl", help="RTL of release 1.2, which has the scan-mode fault")
+    parser.add_argument("--release-invariants", help="root gate helper invariants written for release 1.2's RTL")
+    parser.add_argument("--eco-rtl", help="patched copy of the RTL")
+    parser.add_argument("--release-1-5-rtl", help="RTL of release 1.5, without the patch")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each solver run")
     parser.add_argument("--only", nargs="*", help="names of the runs to make")
@@ -154,16 +200,27 @@ def main():
 
     build = pathlib.Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
-    sources = {"rtl": (ROOT / "rtl", HERE / "root_gate_invariants.vh"),
-               "release_1_2": (pathlib.Path(args.release_rtl).resolve(),
-                               pathlib.Path(args.release_invariants).resolve())}
+    invariants = HERE / "root_gate_invariants.vh"
+    if args.suite == "rtl":
+        if not args.release_rtl or not args.release_invariants:
+            parser.error("the rtl suite needs --release-rtl and --release-invariants")
+        table = RUNS + EXTRA_RUNS
+        sources = {"rtl": (ROOT / "rtl", invariants),
+                   "release_1_2": (pathlib.Path(args.release_rtl).resolve(),
+                                   pathlib.Path(args.release_invariants).resolve())}
+    else:
+        if not args.eco_rtl or not args.release_1_5_rtl:
+            parser.error("the eco suite needs --eco-rtl and --release-1-5-rtl")
+        table = ECO_RUNS + ECO_EXTRA_RUNS
+        sources = {"eco": (pathlib.Path(args.eco_rtl).resolve(), invariants),
+                   "release_1_5": (pathlib.Path(args.release_1_5_rtl).resolve(), invariants)}
     for rtl, invariants in sources.values():
         if not (rtl / "aracari_lzc.sv").is_file() or not invariants.is_file():
             log(f"no RTL in {rtl} or no invariants in {invariants}")
             return 1
-    runs = RUNS
+    runs = RUNS if args.suite == "rtl" else ECO_RUNS
     if args.only:
-        runs = [run for run in RUNS + EXTRA_RUNS if run.name in args.only]
+        runs = [run for run in table if run.name in args.only]
         unknown = set(args.only) - {run.name for run in runs}
         if unknown:
             log(f"no run named {', '.join(sorted(unknown))}")
@@ -178,7 +235,7 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             run, result, note, seconds = future.result()
             good = result == run.expect
-            line = (f"{run.name:<22} {result:<8} expected {run.expect:<5} {minutes(seconds):>13}"
+            line = (f"{run.name:<28} {result:<8} expected {run.expect:<5} {minutes(seconds):>13}"
                     f"  {'ok' if good else 'WRONG'}{'  ' + note if note else ''}")
             log(line)
             summary.append((run, good, line))
