@@ -106,14 +106,19 @@ test: model-test signoff-ci place equivalence early check-floorplan gating spare
 
 # Sign-off of both products and of each one's ECO: each layout built, then each ECO on it, then each signed off at
 # the release bars with the project's own checks of what sign-off leaves out and the margin of every judged class.
-# Every one runs even if one before it fails.
+# The two products run side by side, each in its own build folder, and every step runs even if one before it fails.
 signoff:
 	$(MAKE) --no-print-directory -j2 all-standard all-compact
 	$(MAKE) --no-print-directory -j2 eco-standard eco-compact
-	status=0; for product in standard compact; do \
-		$(MAKE) --no-print-directory VARIANT=$$product signoff-product || status=1; \
-		$(MAKE) --no-print-directory VARIANT=$$product signoff-eco || status=1; done; \
+	$(MAKE) --no-print-directory -k -j2 signoff-standard signoff-compact; status=$$?; \
 	echo "signoff: both products and their ECOs $$( [ $$status -eq 0 ] && echo passed || echo "did not pass" )"; exit $$status
+
+.PHONY: signoff-standard signoff-compact
+signoff-standard signoff-compact: signoff-%:
+	status=0; $(MAKE) --no-print-directory VARIANT=$* signoff-product > $(if $(filter standard,$*),build,build/$*)/signoff-product.log 2>&1 \
+		|| status=1; tail -n 3 $(if $(filter standard,$*),build,build/$*)/signoff-product.log; \
+	$(MAKE) --no-print-directory VARIANT=$* signoff-eco > $(if $(filter standard,$*),build,build/$*)/signoff-eco.log 2>&1 \
+		|| status=1; tail -n 3 $(if $(filter standard,$*),build,build/$*)/signoff-eco.log; exit $$status
 
 .PHONY: all-standard all-compact eco-standard eco-compact signoff-product signoff-eco eco-margins
 all-standard all-compact: all-%:

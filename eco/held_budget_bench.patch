@@ -5,12 +5,12 @@
    localparam int MAX_ERRORS = 20;
  
 +  // longest wait of a held BUDGET write, whatever the length of a core reset
-+  localparam int WAIT_BOUND = 7;
++  localparam int WAIT_BOUND = 6;
 +
    localparam logic [31:0] CTRL = 32'h00;
    localparam logic [31:0] BUDGET = 32'h04;
    localparam logic [31:0] STATUS = 32'h08;
-@@ -1338,6 +1341,165 @@
+@@ -1338,6 +1341,168 @@
      count = tiles_out + 1;
      wait_out(count, 4 * tile_cycles_limit());
      end_checks(TILE_DONE);
@@ -22,6 +22,7 @@
 +    held_write_reset("held cycle 1, 200 clk", 1, 1, 200, 1'b1, first);
 +    held_write_reset("held cycle 0, 2 clk", 0, 0, 2, 1'b1, first);
 +    held_write_reset("held cycle 1, 2 clk", 1, 1, 2, 1'b0, first);
++    $display("FIGURE budget_wait_cycles %0d", held_longest);
 +    end_checks(TILE_DONE);
 +  endtask
 +
@@ -51,6 +52,7 @@
 +  // in the cycle whose read first shows 0: it is driven DRIVE after the edge, once that read's data
 +  // is out. Stages: 0 and 1 the pair, 2 the BUDGET read, 3 the reads of STATUS, 4 the last write.
 +  int          held_waits [5];
++  int          held_longest = 0;
 +  bit          held_errors [5];
 +  logic [31:0] held_read;
 +  bit          held_caught;
@@ -144,6 +146,7 @@
 +                   name, level, budget_first, budget_held, held_waits[1], after, held_waits[4]));
 +    if (held_errors[0] || held_waits[0] != 0) fail($sformatf("held write reset, %s: first BUDGET write held or refused", name));
 +    if (held_errors[1]) fail($sformatf("held write reset, %s: held BUDGET write refused", name));
++    if (held_waits[1] > held_longest) held_longest = held_waits[1];
 +    if (held_waits[1] > WAIT_BOUND)
 +      fail($sformatf("held write reset, %s: held BUDGET write waited %0d hclk cycles, above %0d", name, held_waits[1],
 +                     WAIT_BOUND));

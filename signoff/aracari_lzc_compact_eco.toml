@@ -31,6 +31,12 @@ max = 7.142
 figure = "die_area_um2"
 max = 1782150.0
 
+# Wait of a held BUDGET write across a core reset, at most the 6 hclk cycles that the interface specification
+# derives, from the case that the ECO's copy of the bench adds to its core_reset run
+[[goal]]
+figure = "bench_budget_wait_cycles"
+max = 6
+
 # Standard-cell power at full load within 0.5% of release 1.5's sign-off figure (13.964 mW), since the
 # change adds four cells that switch only around BUDGET writes
 [[goal]]

@@ -25,6 +25,12 @@ extra_rules = false
 figure = "period_clk_ns"
 max = 7.142
 
+# Wait of a held BUDGET write across a core reset, at most the 6 hclk cycles that the interface specification
+# derives, from the case that the ECO's copy of the bench adds to its core_reset run
+[[goal]]
+figure = "bench_budget_wait_cycles"
+max = 6
+
 # Standard-cell power at full load within 0.5% of release 1.5's sign-off figure (14.063 mW), since the
 # change adds four cells that switch only around BUDGET writes
 [[goal]]

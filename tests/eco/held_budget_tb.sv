@@ -4,7 +4,7 @@
 module held_budget_tb;
 
   // Longest wait of a held BUDGET write, in hclk cycles, for any core reset
-  localparam int WAIT_BOUND = 7;
+  localparam int WAIT_BOUND = 6;
 
   localparam real HCLK_PERIOD = 20.0;
   localparam real HCLK_OFFSET = 3.141;

@@ -92,7 +92,7 @@ module lockstep_tb;
   bit          short_pulse = 1'b0;
   bit          verbose = 1'b0;
   bit          budget_wait_exception = 1'b0;
-  int          budget_wait_bound = 7;
+  int          budget_wait_bound = 6;
   int          reset_budget_rate = 0;
 
   initial begin
