@@ -521,3 +521,105 @@ the strap-fed IR margin, the lock passing for a configuration that includes
 the locked limits, the extra DRC rules run from a configuration that sets
 them on without including one that sets them off, the SRAM read lead, and
 the spares within 2%.
+
+Review of the held write's ECO
+------------------------------
+
+The plan of release 1.6, a held ``BUDGET`` write completed once the slave
+sees the core in reset, its value kept and sent by the resend, made as a
+metal-only change of both products' release 1.5 layouts with a patch in
+``eco/``, was reviewed before the work by a reviewer who had no part in it
+and worked from the requirements, the locked limits and the project at
+release 1.5. The plan was corrected for each finding below, and no
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 6 26 26 24
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 26
+     - A wait-bound proof on the control unit alone cannot pass
+     - medium
+     - In the response gate proof's miter, ``budget_pending`` and
+       ``core_in_reset`` are free inputs. A held write with
+       ``budget_pending`` at 1 and ``core_in_reset`` at 0 forever keeps
+       ``ahb_hreadyout`` low on the patched RTL as on release 1.5's, so
+       the property fails on both. The bound rests on the crossing, where
+       a core reset clears the acknowledge and raises ``core_in_reset``
+       within a fixed count.
+     - The bounded wait is proved over the control unit, the crossing and
+       the core reset sequencer together, with both clocks and their
+       period ratio stated. It must pass on the patched RTL and fail on
+       release 1.5's.
+     - ``make proofs-eco``: 6 wait states proved on the patched copy,
+       5 refuted by a core reset that hides the acknowledgement behind a
+       late synchronizer, release 1.5's RTL refuted by a write held
+       through the reset, the response gate proved on the patched copy
+       (interface specification, "Wait bound").
+   * - 27
+     - A constraint for the toggle clear would rebuild the frozen design
+     - medium
+     - Every flow stage depends on the constraint files, so a new
+       constraint there reruns synthesis to routing for both products:
+       ``make`` no longer rebuilds release 1.5, and each ECO's frozen
+       start moves.
+     - The question is answered from release 1.5's sign-off reports. A
+       constraint it needs goes into a file that only the ECO
+       configurations list, and a path that metal alone cannot repair
+       becomes a pending row.
+     - Release 1.5's sign-off reports time the clear's release as recovery
+       and removal at the toggles (+6.04 and +0.217 ns on the standard,
+       +6.06 and +0.212 ns on the derivative), so no constraint was added
+       (specification, "Clocks, resets and crossings"); ``make
+       frozen-views`` on both products in the release run.
+   * - 28
+     - Sign-off's bench never reaches the changed logic
+     - medium
+     - The locked bench fails any ``BUDGET`` write held over 8 cycles, so
+       it never holds one across a core reset. A mutant that drops the new
+       term behaves as release 1.5 and survives; the draw stands at 26 of
+       30 against 85%, and coverage has 0.08 and 0.17 points to spare.
+     - The ECO's test patch adds the directed case to the copy of the bench
+       that the ECO configurations run, adding checks and removing none,
+       and the change is written as plain expressions with no new branch.
+       Bench, coverage and mutants run on an ECO configuration before the
+       layout is signed off.
+     - The ECO configurations' bench, coverage and mutants (the new term's
+       mutant caught, the draw as at release 1.5, 86.7% and 90%), their
+       goal on the bench's longest held wait; ``make held-budget`` (252
+       variants, release 1.5's RTL a listed miss) and ``make
+       held-budget-netlist`` on each ECO netlist.
+   * - 29
+     - "Every other transfer behaves as in release 1.5" is false, and a
+       lockstep without core resets cannot see it
+     - medium
+     - An unheld ``BUDGET`` write whose data phase meets the rising
+       ``core_reset_q`` is sent in release 1.5 and not in the plan, so a
+       write just after ``STATUS.CORE_RESET`` falls waits 1 or 2 cycles
+       instead of about 5. Both are within the bound, and the core ends
+       with the right value.
+     - The interface specification states every difference at the ports
+       from release 1.5. The lockstep runs against release 1.5's RTL on the
+       seeds with core resets (13, 14 and 21) too, every output compared
+       except the wait counts of ``BUDGET`` writes near a core reset, which
+       are held to the bound.
+     - ``make lockstep-eco``: seeds 13, 14 and 21 and three seeds with a
+       core reset every 20,000 cycles, against release 1.5's RTL; the
+       same runs fail with the exception off. The interface specification
+       lists both differences.
+
+The review also found these sound: the value path for core resets of 2,
+200 and 10,000 cycles, a wait bound of about 7 ``hclk`` cycles in the worst
+case (the proof later gave 6), ``core_reset_q`` high for at least 4 cycles after the shortest reset, the
+ERROR response keeping its priority while the new term acts only on a
+held cycle, a fabric reset during the held write clearing it as before,
+the first cycle after ``hresetn`` rises, the response gate's enable
+covering the held cycles, the spares of the cluster beside the control
+unit sufficing, the locked bench accepting the new behaviour unchanged, and
+CI's time.

@@ -5,8 +5,9 @@ Aracari-LZC is delivered as one hard macro, ``aracari_lzc``, for the camera
 SoC's top level in IHP SG13G2. This page tells you what the macro needs
 from the chip and what its views contain. The port behaviour is in the
 interface specification, and the floorplan and clocking in the
-specification. Deliver release 1.5, at 140 MHz on the core clock (7.142 ns),
-as one of its two products. The standard product keeps release 1.3's
+specification. Deliver release 1.6, at 140 MHz on the core clock (7.142 ns),
+as one of its two products, each release 1.5's layout changed in metal
+alone (section "Release 1.6" below). The standard product keeps release 1.3's
 outline, pins and supply pins, so it drops into the same chip floorplan,
 and its views are release 1.4's. The compact derivative is the same block in
 a smaller outline, for a chip floorplan that can take it, and the section
@@ -296,6 +297,46 @@ corner, and its port registers spread 0.289 ns about the mean, within the
 the same as in the standard. The supply straps are the standard's, in
 fewer pairs, as the supply straps section above gives. The derivative
 draws the same power within 1%, as its own power report gives.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 changed in metal alone, in both products, so
+that a ``BUDGET`` write held behind another completes within 6
+``hclk`` cycles when a core reset begins, instead of waiting out the whole
+reset with your bus (interface specification, "Transfers"). Take it if a
+processor on the same bus releases the core reset, or if your bus has a
+time-out monitor. ``make eco`` builds the standard's views into
+``build/eco/handoff/`` and ``make VARIANT=compact eco`` the derivative's into
+``build/compact/eco/handoff/``, with the file names above.
+
+Every cell, its place and orientation, the clock trees, the pins, the
+outline and the supply grid are release 1.5's. Four spare cells of cluster
+17, beside the control unit, are wired on Metal1 to Metal3:
+
+==============================  ======================================================
+item                            both products
+==============================  ======================================================
+spares used                     ``spare_17_or2_1_0``, ``spare_17_nand2_1_0``,
+                                ``spare_17_nand2_1_1``, ``spare_17_inv_1_0``
+spares left                     260 of 264
+masks that change               Metal1, Via1, Metal2, Via2, Metal3
+masks kept                      every base layer, Via3, Metal4, Via4, Metal5, TopVia1,
+                                TopMetal1, TopVia2, TopMetal2
+nets changed                    10 of 19,317 (standard), 10 of 19,255 (compact)
+pin antenna data                unchanged on all 228 pins
+==============================  ======================================================
+
+The LEF lists the supply pins ahead of the signal pins, because the ECO
+writes it from its own DEF, but every pin, rectangle and antenna figure is
+release 1.5's (``scripts/compare_abstract.py`` on the two). The SDC files
+are release 1.5's byte for byte, and so are the clock trees and insertion
+delays. The Liberty models are written anew from the ECO's layout, with
+table indices of their own, and sign-off reads the same worst setup and
+hold slacks as on release 1.5 to the picosecond. Standard-cell power at
+full load is release 1.5's within 0.01%. If your chip already holds
+release 1.5, the new masks are the five above, and the rest of the mask set
+stands.
 
 Clocks and resets
 -----------------

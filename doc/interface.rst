@@ -137,12 +137,83 @@ IDLE and BUSY transfers get a zero-wait OKAY response.
 A ``BUDGET`` write sends the value into the core with a request toggle, and
 the core acknowledges it. A second ``BUDGET`` write that arrives before that
 acknowledgement is held with wait states (``ahb_hreadyout`` low, ``ahb_hresp``
-low) until the acknowledgement arrives, at most 8 ``hclk`` cycles, and then
-completes. Writes to other registers are never held. If a core reset begins
-before the core has taken the first value, the acknowledgement comes only
-after the core leaves reset and takes it, so the held write, and the bus
-with it, waits for the whole core reset (77 ``hclk`` cycles after a reset
-of 200 ``clk`` cycles in simulation).
+low) until the acknowledgement arrives or the slave sees the core in reset,
+and then completes with OKAY. Writes to other registers are never held. A
+held write waits at most 6 ``hclk`` cycles, however long a core reset
+lasts (see the wait bound below).
+
+A ``BUDGET`` write that completes while the slave sees the core in reset is
+written to ``BUDGET`` but not sent, because the core cannot take it. Once
+the core has left reset and has taken any value that was already crossing,
+the slave sends ``BUDGET`` again, so the first tile after the reset is cut
+at the last budget written. The slave sees the core in reset exactly when
+``STATUS.CORE_RESET`` reads 1, and a write whose address phase meets it
+still gets the ERROR response above.
+
+Wait bound
+~~~~~~~~~~
+
+A held ``BUDGET`` write waits longest when the core reset hides the
+acknowledgement of the value ahead of it at the last moment and the fabric's
+synchronizer of the core's reset state resolves one edge late. Counting
+``hclk`` edges from H0, at which the first value's request toggles and the
+second write's address phase is taken, at 20 and 7.142 ns:
+
+=====  ========  ================================================================
+edge   time      event
+=====  ========  ================================================================
+H0     0         ``ahb_hreadyout`` falls: the write is held
+--     3.6 ns    the request passes the core's synchronizer, and the core takes
+       to 25 ns  the first value and toggles its acknowledgement
+--     39.3 ns   the core reset reaches the core registers (edge 5 of the reset
+                 order above), clears the acknowledgement before the fabric
+                 samples it, and drops the core's reset state
+H2     40 ns     the acknowledgement is lost, and the first stage of the
+                 core-state synchronizer resolves late
+H3     60 ns     that stage takes the core's reset state
+H4     80 ns     the synchronizer's output shows the core in reset
+H5     100 ns    ``STATUS.CORE_RESET`` rises and the slave sees the core in reset
+H6     120 ns    ``ahb_hreadyout`` rises: the write completes after 6 wait states
+=====  ========  ================================================================
+
+A held write therefore waits at most 6 ``hclk`` cycles, and 5 if every
+synchronizer resolves at the first edge. A reset that starts earlier
+releases the write sooner, and one that starts later comes after the
+acknowledgement, which releases it. Without a core reset the write waits
+at most 5 cycles. ``make proofs-eco`` proves the bound of 6 over the
+control unit, the crossing and the core reset sequencer, with both clocks
+from a free phase and every synchronizer free to resolve one edge late, and
+finds the sequence above as the counterexample to 5.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is the frozen design that release 1.6 changes in metal alone.
+At its ports it differs from release 1.6 in two cases only:
+
+=============================================  ==================================  ==================================
+case                                           release 1.5                         release 1.6
+=============================================  ==================================  ==================================
+a ``BUDGET`` write held while the core enters  the write waits for the whole       the write completes within 6
+reset, behind a value still crossing or        core reset, and the bus with it     ``hclk`` cycles, and its value is
+behind a request that an earlier core reset    (76 or 77 ``hclk`` cycles after a   sent after the reset
+left pending                                   reset of 200 ``clk`` cycles)
+a ``BUDGET`` write that is not held, whose     sent into the core in reset, and    sent after the reset only
+data phase meets the slave's first cycle of    sent again by the resend after it
+seeing the core in reset
+=============================================  ==================================  ==================================
+
+In the second case release 1.5 toggles the budget request twice and release
+1.6 once. A core reset clears the core's acknowledge toggle but not the
+fabric's request toggle, so whether a budget is pending after a later core
+reset depends on that count until a fabric reset clears both. The waits of
+``BUDGET`` writes near a later core reset can therefore differ from release
+1.5's in either direction, each within the bound.
+
+In both releases the core ends with the last budget written, and no tile
+can start before it arrives, because ``CTRL`` writes are refused until
+``STATUS.CORE_RESET`` falls and coding starts at least 1,024 ``clk`` cycles
+after ``RUN`` is set.
 
 Resets
 ------

@@ -449,6 +449,17 @@ that happen while the fabric is in reset are lost, which the interface
 specification states. The arming delay of seven ``hclk`` cycles covers a
 toggle cleared in the overlap of both resets, with the margin given below.
 
+The toggles are cleared through their asynchronous reset, from the register
+``u_crossing.toggle_hold_n`` on ``clk`` (or from ``rst_n`` in scan mode).
+Sign-off times the release of that clear in the functional mode, as
+recovery and removal checks at the toggles' ``RESET_B`` pins from that
+register, so no constraint is added for it. Release 1.5's sign-off reports
+give recovery at +6.04 ns (slow corner) and removal at +0.217 ns (fast
+corner) on the standard product, and +6.06 and +0.212 ns on the compact
+derivative. In the shift mode ``rst_n`` is held at 1 and the clear does not
+switch, and in scan capture it comes from the ``rst_n`` port, as every
+other reset does.
+
 Crossing signals:
 
 =====================  ==========  ==========================================
@@ -495,10 +506,12 @@ fabric reset state          held low for two ``hclk`` cycles, longer than   at l
 budget value                taken three ``clk`` edges after its request     taken at least 21.4 ns after
                             reaches the first stage, once the held value    it is sent, against 7.142 ns
                             has settled within the bound
-held ``BUDGET`` write       at most eight wait states, with the request     42.9 ns, so the acknowledge is
-                            and the acknowledge (two bounds and four        taken by the third ``hclk``
-                            ``clk`` periods) within six ``hclk`` periods    edge and the write waits at
-                                                                            most five cycles
+held ``BUDGET`` write       at most six wait states, with the request and   42.9 ns, so the acknowledge is
+                            the acknowledge (two bounds and four ``clk``    taken by the third ``hclk``
+                            periods) within six ``hclk`` periods, and a     edge and the write waits at
+                            core reset that hides the acknowledge seen      most five cycles, or six
+                            within four more ``hclk`` edges                 across a core reset (interface
+                                                                            specification, "Wait bound")
 event arming                events armed seven ``hclk`` cycles after        28.6 ns of 40 ns
                             ``hresetn`` rises, and the last toggle clear
                             of overlapping resets, within two bounds and
@@ -1264,6 +1277,67 @@ commit, and its run record gives the method and the figures. From release
 no longer part of the project. The spare plan takes up the two gaps that
 the change found: no cluster stood beside the root gate, which the tree
 builder had moved after the spares were placed, and the mix had no OR2.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 changes the AHB-Lite slave of release 1.5 in metal alone, on
+both products, so that a held ``BUDGET`` write completes once the slave sees
+the core in reset (interface specification, "Transfers"). Release 1.5's
+RTL, constraints and scripts stay as they are, and ``make`` and ``make
+VARIANT=compact`` still rebuild its layouts, whose hand-off views ``make
+frozen-views`` holds to the SHA-256 recorded at release 1.5. The change is
+a patch in ``eco/``, which ``make eco-rtl`` applies to a copy of the RTL and
+the bench, and ``make eco`` rewires the spares on each product's routed
+database of release 1.5.
+
+The patch adds two terms to ``lzc_control``, each as a plain expression,
+because a new branch would move coverage:
+
+=====================  ==================================================  ==========================================
+term                   RTL                                                 gates
+=====================  ==================================================  ==========================================
+send strobe            ``budget_send = (budget_done && !core_reset_q)      the NAND2 that forms the strobe from the
+                       || resend_fire``                                    complements of ``budget_done`` and the
+                                                                           resend takes ``!budget_done |
+                                                                           core_reset_q`` from ``spare_17_or2_1_0``
+held cycle             ``ahb_hreadyout <= !budget_wait || core_reset_q``   the ready register holds the complement of
+                       while ``ahb_hreadyout`` is low                      ``ahb_hreadyout``, so its next state is
+                                                                           ANDed with NAND(``core_reset_q``, register
+                                                                           output) by ``spare_17_nand2_1_0``,
+                                                                           ``spare_17_nand2_1_1`` and
+                                                                           ``spare_17_inv_1_0``
+=====================  ==================================================  ==========================================
+
+The strobe is gated at its source, so the hold gate, the request toggle,
+the wait and the resend all see the RTL's strobe, and equivalence holds
+register by register. While ``core_reset_q`` is 1 the strobe's other users
+do not depend on it: a ``BUDGET`` write is refused in its address phase,
+the resend keeps its flag, and the held cycle completes anyway. The ready
+register's term only acts while the register holds a low ``ahb_hreadyout``,
+so the two-cycle ERROR response keeps its first cycle.
+
+Every spare comes from cluster 17, beside the control unit, and all four
+cells are the same in both products. No cell is added, moved or resized,
+the nets are routed on Metal1 to Metal3 with Via1 and Via2, and every mask
+from Via3 up is kept. The run record of release 1.6 gives the routes, and
+the integration notes give the masks that change.
+
+==============================  ==========================  ==========================
+item                            standard                    compact
+==============================  ==========================  ==========================
+cluster 17                      (54, 1,310) um              (54, 1,233) um
+strobe NAND2 (``_10558_``)      (56.6, 1,183.1) um          (63.8, 1,066.0) um
+ready register                  (57.6, 1,232.3) um          (56.2, 1,149.1) um
+``core_reset_q``                (65.8, 1,186.9) um          (52.3, 1,024.4) um
+new wire, four nets             286 um                      315 um
+==============================  ==========================  ==========================
+
+A first layout of the standard's ECO used the spare MUX2 as the AND of the
+next state (select on the next state, A0 tied low). Its output pin abuts
+``rebuffer445``, and the router left a Metal1 spacing fault there that the
+finish stage's check stopped. The NAND2 and inverter have open sides and
+routed clean on both products.
 
 Compact derivative
 ------------------
