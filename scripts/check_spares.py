@@ -135,6 +135,23 @@ def main():
         if gates != settings["spare_mix"]:
             faults.append(f"cluster {cluster}: {gates} instead of {settings['spare_mix']}")
 
+    # Find the used spares that reach the design, directly or through other used spares
+    used = [name for name in args.used if name in spares]
+    reaching = set()
+    grown = True
+    while grown:
+        grown = False
+        for name in used:
+            if name in reaching:
+                continue
+            cell, connections = spares[name]
+            for pin, direction in pins.get(cell, {}).items():
+                net = connections.get(pin, "")
+                if direction == "OUTPUT" and any(not load[0].startswith("spare_") or load[0] in reaching
+                                                 for load in loads.get(net, [])):
+                    reaching.add(name)
+                    grown = True
+
     # Check that each used spare drives the design, and list its pins
     for name in args.used:
         if name not in spares:
@@ -145,9 +162,11 @@ def main():
             net = connections.get(pin, "")
             if direction == "OUTPUT":
                 outside = [load for load in loads.get(net, []) if not load[0].startswith("spare_")]
-                if not outside:
-                    faults.append(f"{name}/{pin}: a used spare that drives no design pin")
-                print(f"check_spares: used {name}/{pin} drives {net}, {len(outside)} design pins")
+                chained = [load[0] for load in loads.get(net, []) if load[0] in args.used]
+                if name not in reaching:
+                    faults.append(f"{name}/{pin}: a used spare that reaches no design pin")
+                print(f"check_spares: used {name}/{pin} drives {net}, {len(outside)} design pins"
+                      + (f" and the used spares {' '.join(chained)}" if chained else ""))
             else:
                 driver = drivers.get(net, ("", "a port"))
                 if not net:

@@ -155,3 +155,20 @@ def test_no_cluster_beside_the_root_gate_fails(tmp_path):
     result = run(tmp_path, [cluster(0), cluster(1)], extra=("--def", str(tmp_path / "placed.def")))
     assert result.returncode == 1
     assert "no cluster within 30 um of the root gate" in result.stdout
+
+
+def test_used_chain_passes(tmp_path):
+    lines = cluster(1, inverter_input="a", output=", .Y(chain)")
+    lines[3] = "  sg13g2_inv_1 spare_01_inv_1_1 (.A(chain), .Y(chain_end));"
+    lines.append("  sg13g2_inv_1 logic_load (.A(chain_end), .Y(load_out));")
+    result = run(tmp_path, [cluster(0), lines], extra=("--used", "spare_01_inv_1_0", "--used", "spare_01_inv_1_1"))
+    assert result.returncode == 0
+    assert "drives chain, 0 design pins and the used spares spare_01_inv_1_1" in result.stdout
+
+
+def test_used_chain_to_nothing_fails(tmp_path):
+    lines = cluster(1, inverter_input="a", output=", .Y(chain)")
+    lines[3] = "  sg13g2_inv_1 spare_01_inv_1_1 (.A(chain), .Y(dangling));"
+    result = run(tmp_path, [cluster(0), lines], extra=("--used", "spare_01_inv_1_0", "--used", "spare_01_inv_1_1"))
+    assert result.returncode == 1
+    assert "spare_01_inv_1_0/Y: a used spare that reaches no design pin" in result.stdout
