@@ -176,7 +176,10 @@ eco-final-checks: eco
 	$(MAKE) spares SPARES_NETLIST=$(ECO_NETLIST) SPARES_DEF=$(ECO_DEF) SPARES_USED="$(ECO_SPARES)"
 	$(MAKE) pin-order PIN_ORDER_LEF=$(ECO_HANDOFF)/aracari_lzc.lef
 	$(PYTHON) $(ABSTRACT_SCRIPT) --derivative $(FLOW_BUILD)/handoff/aracari_lzc.lef $(ECO_HANDOFF)/aracari_lzc.lef
-	$(MAKE) straps STRAPS_DEF=$(ECO_DEF) STRAPS_NEW=$(ECO_BUILD)/straps/$(notdir $(STRAPS_FILE))
+	@mkdir -p $(ECO_BUILD)/straps
+	$(PYTHON) scripts/strap_sources.py $(ECO_DEF) $(STRAP_ARGS) --out $(ECO_BUILD)/straps/$(notdir $(STRAPS_FILE))
+	diff <(tail -n +2 $(STRAPS_FILE)) <(tail -n +2 $(ECO_BUILD)/straps/$(notdir $(STRAPS_FILE))) \
+		&& echo "straps: the ECO's feed points are those of $(STRAPS_FILE)"
 	$(MAKE) reset-check RESET_NETLIST=$(ECO_NETLIST)
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_NETLIST)
 	$(MAKE) reset-order RESET_ORDER_RTL=$(ECO_RTL)
