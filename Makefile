@@ -106,11 +106,13 @@ test: model-test signoff-ci place equivalence early check-floorplan gating spare
 
 # Sign-off of both products and of each one's ECO: each layout built, then each ECO on it, then each signed off at
 # the release bars with the project's own checks of what sign-off leaves out and the margin of every judged class.
-# The two products run side by side, each in its own build folder, and every step runs even if one before it fails.
+# The two products run side by side, each in its own build folder, then the ECO's proofs, directed bench and
+# lockstep on the patched RTL, and every step runs even if one before it fails.
 signoff:
 	$(MAKE) --no-print-directory -j2 all-standard all-compact
 	$(MAKE) --no-print-directory -j2 eco-standard eco-compact
 	$(MAKE) --no-print-directory -k -j2 signoff-standard signoff-compact; status=$$?; \
+	$(MAKE) --no-print-directory proofs-eco held-budget lockstep-eco || status=1; \
 	echo "signoff: both products and their ECOs $$( [ $$status -eq 0 ] && echo passed || echo "did not pass" )"; exit $$status
 
 .PHONY: signoff-standard signoff-compact
