@@ -155,7 +155,7 @@ eco-picture: $(ECO_PICTURE)
 $(ECO_PICTURE): $(ECO_BUILD)/finish/wires.txt scripts/eco_picture.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_picture.py $(ECO_BUILD)/finish/aracari_lzc.def $@ --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		--nets $(ECO_BUILD)/route/touched.txt --cells $(ECO_SPARES) --margin 40
+		--nets $(ECO_BUILD)/route/touched.txt --cells $(ECO_SPARES) --margin 15 --width 420
 
 # Everything of the ECO: the patched copy and its synthesis, the layout, its equivalence, GDS, views and power
 eco: eco-rtl eco-synth eco-equivalence eco-handoff eco-power eco-picture
