@@ -46,7 +46,7 @@ $(ECO_DESIGN): $(ECO_BUILD)/applied design.json
 # Synthesis of the patched copy, the reference of sign-off's equivalence
 eco-synth: $(ECO_BUILD)/synth/aracari_lzc.v
 
-$(ECO_BUILD)/synth/inputs.sha256: FORCE
+$(ECO_BUILD)/synth/inputs.sha256: FORCE $(ECO_BUILD)/applied
 	$(call update_sums,$(ECO_BUILD)/applied $(ECO_RTL_FILES) design.json $(SYNTHESIS_SCRIPT) $(SDC_FILES),$(SYNTHESIS_VERSION))
 
 $(ECO_BUILD)/synth/aracari_lzc.v: $(ECO_BUILD)/synth/inputs.sha256 $(ECO_BUILD)/applied
@@ -57,7 +57,7 @@ $(ECO_BUILD)/synth/aracari_lzc.v: $(ECO_BUILD)/synth/inputs.sha256 $(ECO_BUILD)/
 ECO_SPARES := $(shell awk '$$1 == "set" && $$2 ~ /^eco_(send_or|ready_nand|next_nand|next_inv)$$/ {print $$3}' eco/settings.tcl)
 eco-route: $(ECO_BUILD)/route/spliced.def
 
-$(ECO_BUILD)/route/inputs.sha256: FORCE
+$(ECO_BUILD)/route/inputs.sha256: FORCE $(FLOW_BUILD)/finish/aracari_lzc.gds
 	$(call update_sums,$(FLOW_BUILD)/finish/aracari_lzc.odb $(FLOW_BUILD)/finish/aracari_lzc.def eco/eco.tcl eco/settings.tcl \
 		flow/reports.tcl scripts/splice_nets.py $(FLOW_COMMON),$(ROUTER_VERSION))
 
@@ -89,7 +89,7 @@ $(ECO_BUILD)/finish/wires.txt: $(ECO_BUILD)/finish/aracari_lzc.gds
 # Equivalence of the ECO's netlist with the patched RTL, scan outputs removed and scan_en held low
 eco-equivalence: $(ECO_BUILD)/equivalence/pass
 
-$(ECO_BUILD)/equivalence/inputs.sha256: FORCE
+$(ECO_BUILD)/equivalence/inputs.sha256: FORCE $(ECO_BUILD)/applied
 	$(call update_sums,$(ECO_BUILD)/applied $(ECO_RTL_FILES) $(EQUIVALENCE_JOB) tools/remove_scan_ports.py,$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION))
 
 $(ECO_BUILD)/equivalence/pass: $(ECO_BUILD)/equivalence/inputs.sha256 $(ECO_BUILD)/finish/wires.txt $(ECO_BUILD)/synth/aracari_lzc.v
