@@ -403,8 +403,8 @@ cell                        count  instance names
 ==========================  =====  ===========================
 
 Every spare input is tied low to a tie cell of its cluster, each flop's
-``RESET_B`` is tied high, and every output is open. No spare is used.
-Each spare flop is
-clocked from the nearest gated clock of the logic, so it toggles only while
+``RESET_B`` is tied high, and every output is open. Release 1.5 uses no
+spare, and release 1.6 uses four of cluster 17 in each product (section
+"Release 1.6" above). Each spare flop is clocked from the nearest gated clock of the logic, so it toggles only while
 that unit runs. To use a spare, disconnect its input from the tie net and
 join it to the new net, in metal alone.

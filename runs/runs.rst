@@ -760,3 +760,140 @@ is in the file that the last column names.
      - passed in 8 min 3 s, with the derivative's placement,
        early and floorplan checks
      - ``release_1_5.rst``
+   * - eco-function-0
+     - 785f9f3
+     - sign-off's lock, design, bench, coverage and mutants on the
+       standard's ECO configuration, locked bench on the patched RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - coverage 99.6% and 98.2%, mutants 86.7% and 90% as at release
+       1.5, the new term's mutant caught
+     - ``release_1_6.rst``
+   * - eco-route-1
+     - before 785f9f3
+     - ECO route and finish check, spare MUX2 as the AND
+     - --
+     - --
+     - --
+     - 0
+     - 1 (standard), 0 (compact)
+     - a Metal1 spacing fault at the MUX2's output beside
+       ``rebuffer445``; NAND2 and inverter taken instead
+     - ``release_1_6.rst``
+   * - eco-route-2
+     - 785f9f3
+     - ECO route, finish check, equivalence with the patched RTL, views,
+       both products
+     - --
+     - --
+     - --
+     - 0
+     - 0 / 0
+     - 10 nets changed on each, masks Metal1 to Metal3 and Via1 to Via2,
+       Via3 and up kept; both ECO netlists equal to the patched RTL
+     - ``release_1_6.rst``
+   * - eco-signoff-1
+     - 785f9f3
+     - sign-off, both ECO configurations, locked bench
+     - +0.578 / +0.300
+     - 0
+     - +0.132 / +0.124
+     - 0
+     - 0 / 0
+     - 30 checks passed on each, frozen 15 of 15; record failed, since
+       no row existed yet
+     - ``release_1_6.rst``
+   * - held-budget-1
+     - 4297271
+     - ``make held-budget``, 252 variants on the patched RTL and on
+       release 1.5's
+     - --
+     - --
+     - --
+     - --
+     - --
+     - patched: pass, longest held wait 5 cycles; release 1.5: 24
+       variants fail on the wait alone, up to 3,577 cycles
+     - ``release_1_6.rst``
+   * - proofs-eco-1
+     - ce21411
+     - ``make proofs-eco``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 6 wait states proved, 5 refuted, release 1.5 refuted, response
+       gate proved on the patched copy; 1 min 9 s
+     - ``release_1_6.rst``
+   * - lockstep-eco-1
+     - 4297271
+     - ``make lockstep-eco``, seeds 13, 14, 21 and 31 to 33
+     - --
+     - --
+     - --
+     - --
+     - --
+     - pass with the waits near a core reset held to 6 (longest 5);
+       seeds 21 and 31 to 33 fail with that exception off
+     - ``release_1_6.rst``
+   * - eco-function-1
+     - 4297271
+     - sign-off's lock, design, bench, coverage and mutants on the
+       standard's ECO configuration, patched bench
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16 bench items, figure ``bench_budget_wait_cycles`` 5; coverage
+       and mutants as at release 1.5
+     - ``release_1_6.rst``
+   * - eco-record
+     - 8763709
+     - sign-off with ``--record``, both ECO configurations
+     - +0.578 / +0.300
+     - 0
+     - +0.132 / +0.124
+     - 0
+     - 0 / 0
+     - SIGNOFF PASS, 30 checks each; rows added to ``signoff.csv``
+     - ``release_1_6.rst``
+   * - ci-1.6-pre
+     - dae5a77
+     - ``.ci/run``, clean clone, empty HOME
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passed in 10 min 52 s, beside a release run
+     - ``release_1_6.rst``
+   * - release-9-stop
+     - dae5a77
+     - make signoff, clean checkout, stopped at ``make eco``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - both products built; the ECO's synthesis hashed the patched copy
+       before it was made, fixed in b399f2f
+     - ``release_1_6.rst``
+   * - release-9
+     - b399f2f
+     - make signoff, clean checkout, ``--release``, both products and
+       both ECOs
+     - +0.578 / +0.300
+     - 0
+     - +0.132 / +0.124
+     - 0
+     - 0
+     - SIGNOFF PASS at the release bars for all four configurations
+       (30 checks for each product, 31 for each ECO), own checks, proofs,
+       directed bench and lockstep pass, 63 min 17 s; release 1.5's views
+       rebuilt byte for byte; release 1.6
+     - ``release_1_6.rst``

@@ -12,18 +12,25 @@ The block has six SRAM macros and, at four lanes, 13,701 synthesized
 standard cells, with 264 spare cells for metal-only changes. Its core clock
 runs at 140 MHz (7.142 ns).
 
-Release 1.5 has two products, both built from the same commit with the same
-RTL, constraints, clocks and pins:
+Release 1.6 has two products, each release 1.5's layout changed in metal
+alone, so that a `BUDGET` write held behind another completes within 6
+fabric cycles when a core reset begins, instead of holding the AHB-Lite bus
+for the whole reset:
 
-- **The standard product**, release 1.4's layout in the requirements'
-  outline of 1,200 x 1,800 um (2,160,000 um2) at 54% utilization. It drops
-  into release 1.3's chip floorplan, and rebuilt from this commit it is
-  release 1.4's GDS byte for byte.
+- **The standard product** in the requirements' outline of 1,200 x 1,800 um
+  (2,160,000 um2) at 54% utilization. It drops into release 1.3's chip
+  floorplan.
 - **The compact derivative**, for die cost: 1,090 x 1,635 um
   (1,782,150 um2), 82.5% of the standard's die, saving 377,850 um2 (17.5%).
   Its outline is derived in the specification, and its floorplan has a
   200 um coder channel that holds the lifting engine's overflow beside the
   narrower logic strip.
+
+Both ECOs wire the same four spare cells of the cluster beside the control
+unit on Metal1 to Metal3, with no cell added, moved or resized, and keep
+every mask from Via3 up. The RTL, constraints and scripts of release 1.5
+stay as they are, and `make` still rebuilds release 1.5's layouts; the
+change is a patch in `eco/` and a scripted stage on each routed database.
 
 ![Routed layouts of both products](runs/route_products.png)
 
@@ -34,18 +41,22 @@ clocks, resets and scan on the south edge.
 
 ## Targets and results
 
-Both products' figures are from the release run of release 1.5, release-8:
-`make signoff` from a clean checkout, which builds both layouts from the RTL,
-runs the sign-off command at the release bars on each product's
-configuration, then each product's own checks (`runs/release_1_5.rst`).
-Sign-off extracts its own parasitics, with maximum RC at the slow corner and
-minimum RC at the fast one, and 5% OCV. Power figures come from `make power`
-at the typical corner with the bench's activity. Where the two products'
-limits differ, the cell gives both.
+Both products' figures are from the release run of release 1.6, release-9:
+`make signoff` from a clean checkout, which builds both layouts of release
+1.5 from the RTL, makes each product's ECO on its routed database, runs the
+sign-off command at the release bars on all four configurations, then each
+product's and each ECO's own checks (`runs/release_1_6.rst`). The figures
+are those of the ECO products, which equal release 1.5's where the table
+gives one figure. Sign-off extracts its own parasitics, with maximum RC at
+the slow corner and minimum RC at the fast one, and 5% OCV. Power figures
+come from `make power` at the typical corner with the bench's activity.
+Where the two products' limits differ, the cell gives both.
 
 | Target | Limit | Standard, 1,200 x 1,800 um | Compact, 1,090 x 1,635 um |
 |---|---|---|---|
 | Die area | standard: the requirements' outline; compact: at most 1,782,150 um2 (goal) | 2,160,000 um2 | 1,782,150 um2 (82.5%, 377,850 um2 saved) |
+| Wait of a held `BUDGET` write, whatever the core reset | at most 6 `hclk` cycles (the specification's bound, goal of each ECO configuration) | proved 6 (`make proofs-eco`), 5 at most in the benches and the lockstep | the same RTL and proof, 5 on the ECO netlist |
+| Metal-only change | no cell added, moved or resized; Via3 and up kept | 4 spares wired, masks Metal1 to Metal3 and Via1 to Via2 changed, sign-off's frozen check passes | the same 4 spares and masks, frozen check passes |
 | Core clock, setup, slow_1p08V_125C | slack >= 0 at 7.142 ns | +0.578 ns | +0.300 ns |
 | Setup, fast_1p32V_m40C | slack >= 0 | +2.255 ns | +2.171 ns |
 | Hold, fast_1p32V_m40C (50 ps uncertainty), func and shift | at least +0.100 ns | +0.132 ns | +0.124 ns |
@@ -59,7 +70,7 @@ limits differ, the cell gives both.
 | Outline and pins | standard: release 1.3's abstract; compact: the standard's pins, edges and order | equal (`make compare-abstract`) | same names, layers, edges and order (`make compare-standard`, `make pin-order`), every pin moved |
 | Utilization at placement | standard: 48% to 60%; compact: 63% to 69% | 53.9% | 65.8% |
 | Flops behind clock gates | at least 98% | 98.5% (3,590 of 3,643) | 98.5% (3,590 of 3,643) |
-| Full-load standard-cell power at 140 MHz | standard: at most 17.40 mW; compact: at most 16.21 mW | 16.21 mW, 115.7 pJ a cycle | 16.09 mW, 114.9 pJ a cycle |
+| Full-load standard-cell power at 140 MHz | standard: at most 17.40 mW; compact: at most 16.21 mW; each ECO within 0.5% of its release 1.5 figure | 16.21 mW, 115.7 pJ a cycle (release 1.5's within 0.01%) | 16.09 mW, 114.9 pJ a cycle (release 1.5's within 0.01%) |
 | Idle power, standard cells | at most 4% of full load | 3.5% | 3.0% |
 | Half-load power, standard cells | at most 56% of full load | 54.3% | 54.3% |
 | Static IR drop, fed at the chip's TopMetal2 strap crossings | 3% a rail | 0.095% VDD, 0.110% VSS (0.093% and 0.110% over ideal pins) | 0.106% VDD, 0.124% VSS (0.105% and 0.123% over ideal pins) |
@@ -75,45 +86,52 @@ limits differ, the cell gives both.
 
 ## Status
 
-Release 1.5 is commit 14c972e. Its release run, release-8, built both
-layouts from the RTL in a clean checkout and signed off each product in
-44 min 18 s. Both ended with SIGNOFF PASS at `--release`: 30 checks passed
-for each configuration (`signoff/aracari_lzc.toml` and
-`signoff/aracari_lzc_compact.toml`), nothing was open, and the goals on the
-core clock's period and on the derivative's die area were met. Every own
-check of both products passed: the floorplan and scan targets against each
-product's own settings, the gating share, the spare cells, the abstract
-against release 1.3's (standard) or the standard's (compact) and the pin
-order, the strap feed points, the four-state reset check, the scan shift
-through all eight chains, the reset-order testbench, the short-reset bench
-on the final netlist, the framing hold-off bench, and the power bars. The
-standard's eleven hand-off views are release 1.4's byte for byte.
-`signoff/pending` is empty. The head of `main` adds to 14c972e the run
-record, these documents and a comment in the extra checks' make include;
-`runs/release_1_5.rst` gives the figures.
+Release 1.6 is commit b399f2f. Its release run, release-9, is `make signoff`
+from a clean checkout of that commit with an empty build folder, 63 min
+17 s: it built both products' release 1.5 layouts from the RTL, made each
+product's ECO on its routed database, and signed off all four
+configurations at `--release` (`signoff/aracari_lzc.toml`,
+`signoff/aracari_lzc_compact.toml`, `signoff/aracari_lzc_eco.toml` and
+`signoff/aracari_lzc_compact_eco.toml`). All four ended with SIGNOFF PASS
+and nothing open, with the frozen check of each ECO passing every item (no
+cell added, moved or resized, every mask from Via3 up kept), and every own
+check passed on both products and both ECO netlists, as did the ECO's
+proofs, directed bench and lockstep. The rebuilt release 1.5 views equal
+their recorded SHA-256. `signoff/pending` is empty. The head of `main` adds
+to b399f2f the run record, these documents and the run table;
+`runs/release_1_6.rst` gives the figures and each ECO's view sums.
 
-What the derivative took, each with its report in the run record:
+Release 1.6's change, each with its report in the run record:
 
-- The outline was derived before it was chosen. With the standard's
-  floorplan the lifting engine fills the strip west of the macro column at
-  about 84% of the standard's area, and the first layout at 1,104 um
-  overflowed at the bank 1 channel's mouth. A coder channel of 200 um, 80 um
-  more than the standard's, gives the engine room beside the strip, and the
-  tracks along the strip then bind: 1,090 x 1,635 um. Global-route trials at
-  1,104, 1,090 and 1,080 um, and with other channel heights, are recorded.
-- One setting selects the product (`make VARIANT=compact`), and one reader
-  gives every script and check the selected product's settings. Every
-  floorplan figure that depends on the core is derived from that product's
-  core, and the standard keeps release 1.3's pin positions.
-- The kit's extra DRC rules were run once on each product's final GDS
-  (`make drc-extra`) and found no marker, and static IR is fed at the points where the chip's
-  TopMetal2 straps, derived in the specification, cross the TopMetal1
-  stripes.
+- The fault. In release 1.5 a `BUDGET` write held behind another waits for
+  the core to acknowledge the first value, and when a core reset begins
+  before the core has taken it, the write and the bus wait for the whole
+  reset: 76 or 77 fabric cycles after a reset of 200 core cycles, and 3,577
+  after 10,000, in the directed bench (`make held-budget`, release 1.5's RTL
+  as its listed miss).
+- The change. A held write completes with OKAY once the slave sees the core
+  in reset, its value is kept in `BUDGET`, and the resend carries it into
+  the core after the reset. It is two plain terms in the control unit,
+  a patch in `eco/`, and four spare cells of cluster 17 in each product.
+- The bound. `make proofs-eco` proves that `ahb_hreadyout` is never low for
+  more than 6 fabric cycles, over the control unit, the crossing and the
+  core reset sequencer with both clocks, and finds 5 refuted by a late
+  synchronizer. The interface specification derives the 6 edge by edge.
+- The checks. The ECO's copy of the sign-off bench adds the case to its
+  core reset run, so sign-off's bench, coverage and mutants reach the new
+  terms. `make lockstep-eco` runs the patched RTL against release 1.5's on
+  six seeds with every output compared in every cycle, but the waits of
+  `BUDGET` writes near a core reset, which are held to the bound.
+- The toggle clear. Release 1.5's sign-off reports time its release as
+  recovery and removal at the toggles, so no constraint was needed.
 
-Releases are named by their commits: release 1.4 is 335cbe4, release 1.3
-7b906d8, release 1.2 e183a11, release 1.1 a3dfa5a and release 1.0 f166edd.
-An older release is rebuilt from its commit in a worktree of its own, with
-a build folder of its own:
+Releases are named by their commits: release 1.5 is 14c972e, release 1.4
+335cbe4, release 1.3 7b906d8, release 1.2 e183a11, release 1.1 a3dfa5a and
+release 1.0 f166edd. `make` and `make VARIANT=compact` build release 1.5's
+layouts, whose views `make frozen-views` holds to their recorded SHA-256,
+and `make eco` and `make VARIANT=compact eco` make release 1.6 on them. An
+older release is rebuilt from its commit in a worktree of its own, with a
+build folder of its own:
 
     git worktree add --detach ../aracari-1.3 7b906d8
     cd ../aracari-1.3 && make BUILD=/path/to/build-1.3 && make eco BUILD=/path/to/build-1.3
@@ -125,6 +143,19 @@ folder).
 
 Left open or unchecked, as plain statements:
 
+- The waits of `BUDGET` writes near a core reset differ from release 1.5's
+  in either direction after a write that meets the rise of
+  `STATUS.CORE_RESET`, because release 1.5 sends that value twice and
+  release 1.6 once; each stays within the bound. The plan expected a write
+  just after `STATUS.CORE_RESET` falls to wait 1 or 2 cycles instead of
+  about 5, but the directed bench measured 3 on both releases.
+- The proof models both clocks at a fixed 5:14 ratio from a free phase, with
+  one late edge at each synchronizer, and leaves out the core beyond the
+  crossing. That no tile starts between the core taking an older budget
+  after a reset and the resend rests on the benches.
+- The ECO's sign-off bench, coverage and mutants ran first after the first
+  ECO route, not before any layout work as planned; they gave the same
+  figures as later runs.
 - The straps' own drop on the chip's TopMetal2 (up to 3.90 mV fed from one
   end) lies outside the block, and sign-off's IR figure leaves it out.
 - The Liberty models leave out the through- and to-exceptions of the
@@ -133,20 +164,17 @@ Left open or unchecked, as plain statements:
 - The power figures rest on one workload of four noise tiles and on activity
   without cell delays, so glitch power is left out.
 - Sign-off's DRC does not check metal density, which the flow's fill does
-  not target.
-- Six mutants survive sign-off's bench (26 of 30 and 18 of 20 caught).
-  Four of them are caught by the project's own benches, and two change no
-  reachable behaviour; `runs/mutants.rst` gives the reasons.
-- A `BUDGET` write held behind another waits out a core reset that begins
-  before the core takes the first value, so the AHB-Lite bus stalls for the
-  reset (the interface specification says so).
+  not target, and takes the SRAMs as black boxes. The kit's extra DRC rules
+  were run on release 1.5's GDS of each product, not on the ECOs'.
+- Six mutants survive sign-off's bench (26 of 30 and 18 of 20 caught), the
+  same ones as at release 1.5. Four of them are caught by the project's own
+  benches, and two change no reachable behaviour; `runs/mutants.rst` gives
+  the reasons.
 - In scan capture the root gate is always open, so its enable logic is not
   observed through the gate in capture.
 - Three locked benches (`reset_check_tb.sv`, `gate_activity_tb.sv`,
   `reset_order_tb.sv`) still run their clock at 8.695 ns, which tests
   function, not timing.
-- The crossing's toggle clear is released through the toggles' asynchronous
-  reset, and whether sign-off times that path was not checked.
 - The derivative's hold margin is 24 ps over the floor of 0.1 ns, and its
   worst setup path, in the lifting engine, keeps 0.300 ns against the
   standard's 0.578 ns.
@@ -159,11 +187,16 @@ pytest, and the machine's `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | Everything CI runs: model and script tests, sign-off's source checks (lock, design, bench, coverage, mutants), synthesis and placement, equivalence, sign-off's early checks, the floorplan, gating, spare-cell, reset, scan, reset-order, clock-gate, unit-clock, budget, lockstep, short-reset, framing hold-off and toggle hold checks, and each surviving mutant against its check, then the compact derivative's placement, early checks, floorplan and spare checks |
+| `make test` | Everything CI runs: model and script tests, sign-off's source checks (lock, design, bench, coverage, mutants), synthesis and placement, equivalence, sign-off's early checks, the floorplan, gating, spare-cell, reset, scan, reset-order, clock-gate, unit-clock, budget, lockstep, short-reset, framing hold-off and toggle hold checks, each surviving mutant against its check, sign-off's lock, design and bench checks on the ECO's configuration, the held-write bench and the lockstep against release 1.5, then the compact derivative's placement, early checks, floorplan and spare checks |
 | `make` | The standard product's layout to GDS, with the hold repair on the routed layout, and the hand-off views in `build/flow/handoff/`: GDS, abstract LEF, Liberty for the slow and fast corners, netlist, SPEF, stand-alone SDC for each mode and corner (read back in the timer), and the power report |
 | `make VARIANT=compact` | The same for the compact derivative, in `build/compact/`; any target takes the setting |
-| `make signoff` | Both products' layouts built, then for each the sign-off command at the release bars with its own configuration, the project's own checks on the final netlist (`final-checks`) and the margin table in `build/signoff/margins.rst` or `build/compact/signoff/margins.rst`; it fails if either product fails |
-| `make signoff-record` | The sign-off command without the release bars, renewing `runs/signoff.csv` |
+| `make eco` | Release 1.6's metal-only ECO on the routed database: the patched copy of the RTL and bench, its synthesis, the spares rewired and routed, the layout and wire checks, equivalence with the patched RTL, the views in `build/eco/handoff/` (`build/compact/eco/handoff/` with `VARIANT=compact`), power and a picture of the new nets |
+| `make signoff` | Both products' layouts built, then both ECOs, then for each product and each ECO the sign-off command at the release bars with its own configuration, the project's own checks on the final or ECO netlist (`final-checks`, `eco-final-checks`) and a margin table, then the ECO's proofs, directed bench and lockstep; it fails if any of them fails |
+| `make frozen-views` | The product's rebuilt hand-off views of release 1.5 against their recorded SHA-256 |
+| `make held-budget` | The directed bench of a held `BUDGET` write across a core reset, on the patched RTL and on release 1.5's (a listed miss); `make held-budget-netlist` runs it on a netlist |
+| `make lockstep-eco` | The patched RTL against release 1.5's on paired buses, every output compared in every cycle but the waits of `BUDGET` writes near a core reset, held to the bound |
+| `make proofs-eco` | The held write's wait bound on the patched RTL and on release 1.5's, and the response gate on the patched RTL (not in CI, about 2 minutes) |
+| `make signoff-record`, `make signoff-record-eco` | The sign-off command without the release bars on the product's or its ECO's configuration, renewing `runs/signoff.csv` |
 | `make slack-classes` | Setup slack at the slow corner by path class, placed, on the tree stage's global routes with their overflow, and routed; `make slack-classes-early` stops before detailed routing |
 | `make compare-abstract` | The standard's hand-off LEF against release 1.3's abstract: outline, pins, edge order, supply shapes |
 | `make VARIANT=compact compare-standard` | The derivative's LEF against the standard's: the same pin names, layers, edges and order, with the outline and position changes listed |
@@ -192,14 +225,15 @@ pytest, and the machine's `signoff` command, which is the project's sign-off.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (with floorplan, clocking, SRAM clock leads, repair plan, RTL freeze, supply straps and the compact derivative), interface, integration notes, design review table |
+| `doc/` | specification (with floorplan, clocking, SRAM clock leads, repair plan, RTL freeze, supply straps, release 1.6's ECO and the compact derivative), interface, integration notes, design review table |
 | `model/` | reference model and decoder |
 | `rtl/` | SystemVerilog, one module a file |
 | `tb/` | top-level testbench, reset, reset-order, clock-gate, scan shift and power benches |
-| `tests/` | model and script tests, bench vectors (`tests/cases/`), the unit clock and lockstep benches (`tests/gating/`), the short-reset bench (`tests/eco/`), the framing hold-off bench (`tests/crossing/`), the clock gate proofs (`tests/proofs/`), survivor patches (`tests/mutants/`) |
+| `tests/` | model and script tests, bench vectors (`tests/cases/`), the unit clock and lockstep benches (`tests/gating/`), the short-reset and held-write benches (`tests/eco/`), the framing hold-off bench (`tests/crossing/`), the clock gate and wait-bound proofs (`tests/proofs/`), survivor patches (`tests/mutants/`) |
 | `constraints/` | SDC by mode |
+| `eco/` | release 1.6's RTL and bench patches, the ECO's layout scripts, settings and make include, and release 1.5's recorded view sums |
 | `flow/` | floorplan, scan, placement, spare cells, clock tree, routing, routed hold repair, finish and hand-off scripts, slack classes, settings of each product, pin order, extra checks, release 1.3's abstract as a reference |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | floorplan, gating, spare-cell, hand-off, abstract and power checks, slack classes, margin table |
-| `signoff/` | sign-off configuration of each product, the extra-rules and ideal-pin configuration, strap feed points, locked limits, pending items |
+| `scripts/` | floorplan, gating, spare-cell, hand-off, abstract and power checks, slack classes, margin table, the ECO's net splice, wire comparison and picture |
+| `signoff/` | sign-off configuration of each product and of each product's ECO, the extra-rules and ideal-pin configuration, strap feed points, locked limits, pending items |
 | `runs/` | run table, records, sign-off figures and layout pictures |
