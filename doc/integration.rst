@@ -8,19 +8,23 @@ interface specification, and the floorplan and clocking in the
 specification. Deliver release 1.6, at 140 MHz on the core clock (7.142 ns),
 as one of its two products, each release 1.5's layout changed in metal
 alone (section "Release 1.6" below). The standard product keeps release 1.3's
-outline, pins and supply pins, so it drops into the same chip floorplan,
-and its views are release 1.4's. The compact derivative is the same block in
-a smaller outline, for a chip floorplan that can take it, and the section
-on it below gives what differs. Every figure on this page comes from
-release 1.5's release run, release-8, whose run record gives the commit,
-the reports and the SHA-256 of each view.
+outline, pins and supply pins, so it drops into the same chip floorplan.
+The compact derivative is the same block in a smaller outline, for a chip
+floorplan that can take it, and the section on it below gives what
+differs. The figures on this page come from release 1.5's release run,
+release-8, and equal release 1.6's where the section on release 1.6 gives
+none of its own. That section's figures come from release 1.6's release
+run, release-9. Each run record gives the commit, the reports and the
+SHA-256 of each view.
 
 Views
 -----
 
-``make`` builds every view of the standard product into
-``build/flow/handoff/``, and ``make VARIANT=compact`` those of the
-derivative into ``build/compact/flow/handoff/``.
+``make`` builds every view of the standard product's release 1.5 layout
+into ``build/flow/handoff/``, and ``make VARIANT=compact`` those of the
+derivative into ``build/compact/flow/handoff/``. ``make eco`` and ``make
+VARIANT=compact eco`` then build release 1.6's views, with the same names,
+into ``build/eco/handoff/`` and ``build/compact/eco/handoff/``.
 
 ===============================  ==================================================
 file                             contents
