@@ -289,6 +289,11 @@ seed        writes near a reset   held across it      completed early        unh
 33          2,145                 31                  40                     51                     5 / 19
 ==========  ====================  ==================  =====================  =====================  ================
 
+CI (``.ci/run`` on a clean clone with an empty HOME) passed in 10 min 49 s
+on b26246a (run ci-1.6), with sign-off's lock, design and bench checks on
+the ECO configuration, ``make held-budget`` with release 1.5's RTL failing
+as its listed miss, and ``make lockstep-eco``.
+
 The toggle clear
 ----------------
 

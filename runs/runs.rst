@@ -897,3 +897,15 @@ is in the file that the last column names.
        directed bench and lockstep pass, 63 min 17 s; release 1.5's views
        rebuilt byte for byte; release 1.6
      - ``release_1_6.rst``
+   * - ci-1.6
+     - b26246a
+     - ``.ci/run``, clean clone, empty HOME
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passed in 10 min 49 s, with sign-off's lock, design and bench on
+       the ECO configuration, the held-write bench with release 1.5's RTL
+       as its listed miss, and the lockstep against release 1.5
+     - ``release_1_6.rst``

@@ -82,7 +82,7 @@ Where the two products' limits differ, the cell gives both.
 | Spare cells | 1 to 2% of the logic cells, one cluster beside the root gate | 264 in 22 clusters (1.93%), 14.4 um from the root gate | 264 in 22 clusters (1.93%), 26.4 um from the root gate |
 | Scan chains | 8, no clock mixed | 8 (7 on clk, 1 on hclk), all shift | 8, all shift |
 | Four-state reset, short reset, framing hold-off, reset order | each passes on the final netlist or RTL | pass | pass |
-| CI | at most 20 minutes | 8 min 56 s for both products (run ci-1.5) | placed, floorplan and early checks in the same run |
+| CI | at most 20 minutes | 10 min 49 s for both products and the ECO's checks (run ci-1.6) | placed, floorplan and early checks in the same run |
 
 ## Status
 
