@@ -85,7 +85,7 @@ The plan's note that only the hold gate's enable needs the gated strobe
 holds, but gating the strobe at its source instead makes every user of it
 the RTL's, so equivalence holds register by register and one OR2 does it.
 ``make eco-equivalence`` proves each ECO netlist equal to the patched RTL
-(eqcheck, about a minute each).
+(about a minute each in the equivalence checker).
 
 Spare choice and routing
 ------------------------
