@@ -166,6 +166,15 @@ frozen-views: handoff $(HANDOFF_POWER)
 	cd $(FLOW_BUILD)/handoff && sha256sum --check --strict $(CURDIR)/$(FROZEN_SUMS)
 	@echo "frozen-views: $(VARIANT) hand-off views equal release 1.5's"
 
+# Release 1.6's hand-off views of this product's ECO against their recorded SHA-256. The folder is taken as it
+# stands and no stage is made first, so ECO_VIEWS_FOLDER can name the hand-off folder of a release run's clone.
+.PHONY: eco-views
+ECO_SUMS := eco/release_1_6_$(VARIANT).sha256
+ECO_VIEWS_FOLDER ?= $(ECO_HANDOFF)
+eco-views:
+	cd $(ECO_VIEWS_FOLDER) && sha256sum --check --strict $(CURDIR)/$(ECO_SUMS)
+	@echo "eco-views: $(VARIANT) ECO hand-off views equal release 1.6's"
+
 # The project's own checks of the ECO's netlist, DEF and views, as for release 1.5's, with the spares that the ECO
 # wired, and the directed bench of the held write on the ECO's netlist
 ECO_NETLIST := $(ECO_BUILD)/finish/aracari_lzc.v
@@ -188,4 +197,5 @@ eco-final-checks: eco
 	$(MAKE) power POWER_BUILD=$(ECO_BUILD)/power POWER_NETLIST=$(ECO_HANDOFF)/aracari_lzc.v \
 		POWER_SPEF=$(ECO_HANDOFF)/aracari_lzc.spef POWER_BARS="$(ECO_POWER_BARS)"
 	$(MAKE) frozen-views
+	$(MAKE) eco-views
 	cat $(ECO_BUILD)/finish/wires.txt
