@@ -1,6 +1,6 @@
 # Checks beyond the release run
 
-.PHONY: drc-extra ir-ideal ir-straps straps
+.PHONY: drc-extra eco-drc-extra ir-ideal ir-straps straps
 
 EXTRA_CONFIG := signoff/aracari_lzc_extra.toml
 EXTRA_CORES ?= 4
@@ -10,6 +10,15 @@ EXTRA_CORES ?= 4
 DRC_EXTRA_OUT ?= $(BUILD)/signoff/drc-extra
 drc-extra: $(FLOW_BUILD)/finish/aracari_lzc.gds
 	signoff run $(EXTRA_CONFIG) --only drc -D build=$(BUILD) -j $(EXTRA_CORES) --out $(DRC_EXTRA_OUT)
+
+# The same rules on the ECO's GDS and DEF as they stand in ECO_DRC_FOLDER. No stage is made first, so that the
+# layout of a release run can be checked from its own build folder.
+ECO_DRC_FOLDER ?= $(ECO_BUILD)/finish
+ECO_DRC_EXTRA_OUT ?= $(BUILD)/signoff/eco-drc-extra
+eco-drc-extra:
+	sha256sum $(ECO_DRC_FOLDER)/aracari_lzc.gds $(ECO_DRC_FOLDER)/aracari_lzc.def
+	signoff run $(EXTRA_CONFIG) --only drc -D build=$(BUILD) -D layout=$(ECO_DRC_FOLDER) -j $(EXTRA_CORES) \
+		--out $(ECO_DRC_EXTRA_OUT)
 
 # Static IR drop with the block's TopMetal1 pins as ideal supplies
 IR_IDEAL_OUT ?= $(BUILD)/signoff/ir-ideal

@@ -3,13 +3,16 @@ include = "signoff/aracari_lzc.limits.toml"
 design = "design.json"
 patience = 3
 
+# The GDS and its DEF come from one folder, the product's finish stage unless -D layout names another, such as
+# an ECO's finish stage
 [vars]
 build = "build"
+layout = "$build/flow/finish"
 
 [files]
 synth = "$build/flow/synth/aracari_lzc.v"
-def = "$build/flow/finish/aracari_lzc.def"
-gds = "$build/flow/finish/aracari_lzc.gds"
+def = "$layout/aracari_lzc.def"
+gds = "$layout/aracari_lzc.gds"
 
 [decks]
 extra_rules = true
