@@ -3,16 +3,30 @@
 BUILD ?= build
 PYTHON ?= python3
 
+DESIGN ?= design.json
 TB_BUILD := $(BUILD)/tb
 TB_TOP := aracari_lzc_tb
 TB_JOBS := 4
+
+# File lists of the bench and of the reset check, with the lines of RTL that a netlist run leaves out. The b1024
+# derivative has a bench list of its own, and its reset check list is written from it.
+ifeq ($(VARIANT),b1024)
+BENCH_LIST := b1024/bench.f
+RESET_LIST := $(TB_BUILD)/reset_check.f
+NOT_RTL := -e '^rtl/' -e '^b1024/rtl/'
+TB_SOURCES := $(BENCH_LIST) $(wildcard tb/*.sv tb/models/*.v rtl/*.sv b1024/rtl/*.sv)
+else
+BENCH_LIST := tb/bench.f
+RESET_LIST := tb/reset_check.f
+NOT_RTL := -e '^rtl/'
 TB_SOURCES := tb/bench.f $(wildcard tb/*.sv tb/models/*.v rtl/*.sv)
+endif
 
 # One word a run, its plusargs joined by ':', and the clock period that sign-off appends
-TB_RUNS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(a.replace(" ", ":") for a in d["bench"]["plusargs"]))')
-TB_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+TB_RUNS := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(a.replace(" ", ":") for a in d["bench"]["plusargs"]))')
+TB_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 
-POPPY_SIM := poppy sim -f tb/bench.f --top $(TB_TOP) --threads 1 --build-threads 1 --cache $(TB_BUILD)/poppy-cache
+POPPY_SIM := poppy sim -f $(BENCH_LIST) --top $(TB_TOP) --threads 1 --build-threads 1 --cache $(TB_BUILD)/poppy-cache
 VERILATOR_BENCH := $(TB_BUILD)/verilator/V$(TB_TOP)
 
 # tb_runs COMMAND LOG_PREFIX: every run, TB_JOBS at a time, judged by its last line
@@ -32,6 +46,12 @@ define tb_runs
 	@awk '{count[$$1]++} END {printf "%d passed, %d failed\n", count["PASS"], count["FAIL"]; exit count["FAIL"] > 0}' $(TB_BUILD)/$(2)-summary.txt
 endef
 
+ifeq ($(VARIANT),b1024)
+$(RESET_LIST): $(BENCH_LIST)
+	@mkdir -p $(@D)
+	@{ grep -v -e '_tb.sv$$' $(BENCH_LIST); echo tb/reset_check_tb.sv; } > $@
+endif
+
 .PHONY: bench bench-verilator
 
 # Four-state runs in the simulator, which compiles on each run
@@ -41,7 +61,7 @@ bench: $(TB_SOURCES)
 # The same runs as sign-off builds them
 $(VERILATOR_BENCH): $(TB_SOURCES)
 	@mkdir -p $(TB_BUILD)
-	verilator --binary --timing -Wno-fatal -j $(TB_JOBS) -f tb/bench.f --top-module $(TB_TOP) \
+	verilator --binary --timing -Wno-fatal -j $(TB_JOBS) -f $(BENCH_LIST) --top-module $(TB_TOP) \
 	  -Mdir $(TB_BUILD)/verilator > $(TB_BUILD)/verilator-build.log 2>&1 || { tail -n 30 $(TB_BUILD)/verilator-build.log; exit 1; }
 
 bench-verilator: $(VERILATOR_BENCH)
@@ -53,12 +73,12 @@ RESET_SIM := poppy sim --top reset_check_tb --threads 1 --build-threads 2 --cach
 CELL_MODELS := $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 .PHONY: reset-check
-reset-check: $(RESET_NETLIST)
+reset-check: $(RESET_NETLIST) $(RESET_LIST)
 	@mkdir -p $(TB_BUILD)
-	@grep -v -e '^rtl/' -e '_tb.sv$$' -e 'slgcp' tb/reset_check.f > $(TB_BUILD)/reset_netlist.f
+	@grep -v $(NOT_RTL) -e '_tb.sv$$' -e 'slgcp' $(RESET_LIST) > $(TB_BUILD)/reset_netlist.f
 	@printf '%s\n' -nospecify $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(RESET_NETLIST) tb/reset_check_tb.sv >> $(TB_BUILD)/reset_netlist.f
 	@for view in rtl netlist; do \
-	  if [ $$view = rtl ]; then list=tb/reset_check.f; else list=$(TB_BUILD)/reset_netlist.f; fi; \
+	  if [ $$view = rtl ]; then list=$(RESET_LIST); else list=$(TB_BUILD)/reset_netlist.f; fi; \
 	  $(RESET_SIM) -f $$list > $(TB_BUILD)/reset-$$view.log 2>&1; \
 	  if tail -n 1 $(TB_BUILD)/reset-$$view.log | grep -qx "BENCH PASS"; then echo "reset-check: $$view PASS"; \
 	  else echo "reset-check: $$view FAIL, see $(TB_BUILD)/reset-$$view.log"; exit 1; fi; \
@@ -69,9 +89,9 @@ SCAN_NETLIST ?= $(BUILD)/flow/place/aracari_lzc.v
 SCAN_CHAINS ?= $(BUILD)/flow/place/scan_chains.txt
 
 .PHONY: scan-shift
-scan-shift: $(SCAN_NETLIST)
+scan-shift: $(SCAN_NETLIST) $(RESET_LIST)
 	@mkdir -p $(TB_BUILD)
-	@grep -v -e '^rtl/' -e '_tb.sv$$' -e 'slgcp' tb/reset_check.f > $(TB_BUILD)/scan_shift.f
+	@grep -v $(NOT_RTL) -e '_tb.sv$$' -e 'slgcp' $(RESET_LIST) > $(TB_BUILD)/scan_shift.f
 	@printf '%s\n' -nospecify $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SCAN_NETLIST) tb/scan_shift_tb.sv >> $(TB_BUILD)/scan_shift.f
 	@lengths=$$(awk '!/^#/ {count[$$1]++} END {for (c in count) printf "+length%s=%d ", c, count[c]}' $(SCAN_CHAINS)); \
 	  poppy sim -f $(TB_BUILD)/scan_shift.f --top scan_shift_tb --threads 1 --build-threads 2 --cache $(TB_BUILD)/poppy-cache \
@@ -85,9 +105,9 @@ scan-shift: $(SCAN_NETLIST)
 RESET_ORDER_RTL ?= rtl
 
 .PHONY: reset-order
-reset-order:
+reset-order: $(BENCH_LIST)
 	@mkdir -p $(TB_BUILD)
-	@grep -v -e '_tb.sv$$' tb/bench.f | sed 's#^rtl/#$(RESET_ORDER_RTL)/#' > $(TB_BUILD)/reset_order.f
+	@grep -v -e '_tb.sv$$' $(BENCH_LIST) | sed 's#^rtl/#$(RESET_ORDER_RTL)/#' > $(TB_BUILD)/reset_order.f
 	@echo tb/reset_order_tb.sv >> $(TB_BUILD)/reset_order.f
 	@poppy sim -f $(TB_BUILD)/reset_order.f --top reset_order_tb --threads 1 --build-threads 2 \
 	  --cache $(TB_BUILD)/poppy-cache 2>&1 | tee $(TB_BUILD)/reset-order.log | grep --line-buffered -E '^(\[|BENCH)'; \
@@ -100,9 +120,9 @@ BENCH_RTL ?= rtl
 BENCH_RUN ?= +test=workload
 
 .PHONY: bench-run
-bench-run:
+bench-run: $(BENCH_LIST)
 	@mkdir -p $(TB_BUILD)
-	@sed 's#^rtl/#$(BENCH_RTL)/#' tb/bench.f > $(TB_BUILD)/bench_run.f
+	@sed 's#^rtl/#$(BENCH_RTL)/#' $(BENCH_LIST) > $(TB_BUILD)/bench_run.f
 	@poppy sim -f $(TB_BUILD)/bench_run.f --top $(TB_TOP) --threads 1 --build-threads 2 --cache $(TB_BUILD)/poppy-cache \
 	  $(subst :, ,$(BENCH_RUN)) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/bench-run.log 2>&1; \
 	status=$$?; \
@@ -115,9 +135,9 @@ bench-run:
 GATE_ACTIVITY_RTL ?= rtl
 
 .PHONY: gate-activity
-gate-activity:
+gate-activity: $(BENCH_LIST)
 	@mkdir -p $(TB_BUILD)
-	@grep -v -e '_tb.sv$$' tb/bench.f | sed 's#^rtl/#$(GATE_ACTIVITY_RTL)/#' > $(TB_BUILD)/gate_activity.f
+	@grep -v -e '_tb.sv$$' $(BENCH_LIST) | sed 's#^rtl/#$(GATE_ACTIVITY_RTL)/#' > $(TB_BUILD)/gate_activity.f
 	@echo tb/gate_activity_tb.sv >> $(TB_BUILD)/gate_activity.f
 	@poppy sim -f $(TB_BUILD)/gate_activity.f --top gate_activity_tb --threads 1 --build-threads 2 \
 	  --cache $(TB_BUILD)/poppy-cache 2>&1 | tee $(TB_BUILD)/gate-activity.log | grep --line-buffered -E '^(\[|BENCH)'; \
@@ -130,9 +150,9 @@ gate-activity:
 UNIT_CLOCKS_RTL ?= rtl
 
 .PHONY: unit-clocks
-unit-clocks:
+unit-clocks: $(BENCH_LIST)
 	@mkdir -p $(TB_BUILD)
-	@grep -v -e '_tb.sv$$' tb/bench.f | sed 's#^rtl/#$(UNIT_CLOCKS_RTL)/#' > $(TB_BUILD)/unit_clocks.f
+	@grep -v -e '_tb.sv$$' $(BENCH_LIST) | sed 's#^rtl/#$(UNIT_CLOCKS_RTL)/#' > $(TB_BUILD)/unit_clocks.f
 	@echo tests/gating/unit_clocks_tb.sv >> $(TB_BUILD)/unit_clocks.f
 	@poppy sim -f $(TB_BUILD)/unit_clocks.f --top unit_clocks_tb --threads 1 --build-threads 2 \
 	  --cache $(TB_BUILD)/poppy-cache +period_ns=$(TB_PERIOD) 2>&1 | tee $(TB_BUILD)/unit-clocks.log | grep --line-buffered -E '^(\[|BENCH)'; \
@@ -164,12 +184,12 @@ LOCKSTEP_RUNS := 13:+scan_phases=1:+idle_every=2:+stall_rate=3:+reset_every=2300
 LOCKSTEP_CHOSEN = $(if $(strip $(LOCKSTEP_SEEDS)),$(filter $(addsuffix :%,$(LOCKSTEP_SEEDS)),$(LOCKSTEP_RUNS)),$(LOCKSTEP_RUNS))
 
 .PHONY: lockstep
-lockstep:
+lockstep: $(BENCH_LIST)
 	@test -n "$(LOCKSTEP_CHOSEN)" || { echo "lockstep: no run has seed $(LOCKSTEP_SEEDS)"; echo "lockstep: FAIL"; exit 1; }
 	@rm -rf $(LOCKSTEP_BUILD)
 	@mkdir -p $(LOCKSTEP_BUILD)
 	@$(PYTHON) tests/gating/make_reference.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP_BUILD)/reference
-	@grep -v -e '_tb.sv$$' tb/bench.f | sed 's#^rtl/#$(LOCKSTEP_RTL)/#' > $(LOCKSTEP_BUILD)/lockstep.f
+	@grep -v -e '_tb.sv$$' $(BENCH_LIST) | sed 's#^rtl/#$(LOCKSTEP_RTL)/#' > $(LOCKSTEP_BUILD)/lockstep.f
 	@cat $(LOCKSTEP_BUILD)/reference/files.f >> $(LOCKSTEP_BUILD)/lockstep.f
 	@echo tests/gating/lockstep_tb.sv >> $(LOCKSTEP_BUILD)/lockstep.f
 	@echo $(LOCKSTEP_CHOSEN) | tr ' ' '\n' | xargs -P 3 -I {} sh -c ' \
@@ -279,12 +299,12 @@ define short_reset_verdict
 endef
 
 .PHONY: short-reset short-reset-netlist
-short-reset:
+short-reset: $(BENCH_LIST)
 	@mkdir -p $(SHORT_RESET_BUILD)
 	@rm -rf $(SHORT_RESET_BUILD)/short-reset.txt $(SHORT_RESET_BUILD)/rtl.log $(SHORT_RESET_BUILD)/release-1.2.log \
 	  $(SHORT_RESET_BUILD)/release-1.2
 	@$(PYTHON) tests/gating/make_reference.py --commit $(SHORT_RESET_COMMIT) --keep-names --out $(SHORT_RESET_BUILD)/release-1.2
-	@grep -v -e '_tb.sv$$' tb/bench.f > $(SHORT_RESET_BUILD)/rtl.f
+	@grep -v -e '_tb.sv$$' $(BENCH_LIST) > $(SHORT_RESET_BUILD)/rtl.f
 	@echo $(SHORT_RESET_BENCH) >> $(SHORT_RESET_BUILD)/rtl.f
 	@sed 's#^rtl/#$(SHORT_RESET_BUILD)/release-1.2/#' $(SHORT_RESET_BUILD)/rtl.f > $(SHORT_RESET_BUILD)/release-1.2.f
 	@$(call short_reset_run,short-reset,rtl,$(SHORT_RESET_BUILD)/rtl.f,pass)
@@ -292,11 +312,11 @@ short-reset:
 	@$(call short_reset_verdict,short-reset,2,$(SHORT_RESET_MISS))
 
 # The same bench on a netlist with the cell models, expected to give SHORT_RESET_EXPECT
-short-reset-netlist: $(SHORT_RESET_NETLIST)
+short-reset-netlist: $(SHORT_RESET_NETLIST) $(RESET_LIST)
 	@case "$(SHORT_RESET_EXPECT)" in pass|fail) ;; *) echo "short-reset-netlist: SHORT_RESET_EXPECT is pass or fail"; exit 1;; esac
 	@mkdir -p $(SHORT_RESET_BUILD)
 	@rm -f $(SHORT_RESET_BUILD)/short-reset-netlist.txt $(SHORT_RESET_BUILD)/netlist.log
-	@grep -v -e '^rtl/' -e '_tb.sv$$' -e 'slgcp' tb/reset_check.f > $(SHORT_RESET_BUILD)/netlist.f
+	@grep -v $(NOT_RTL) -e '_tb.sv$$' -e 'slgcp' $(RESET_LIST) > $(SHORT_RESET_BUILD)/netlist.f
 	@printf '%s\n' -nospecify $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SHORT_RESET_NETLIST) \
 	  $(SHORT_RESET_BENCH) >> $(SHORT_RESET_BUILD)/netlist.f
 	@echo "short-reset-netlist: $(SHORT_RESET_NETLIST)"

@@ -5,7 +5,8 @@ export PDK_ROOT ?= /opt/pdk
 TOOL_THREADS := 4
 
 SYNTHESIS := gatesyn
-SYNTHESIS_SCRIPT := tools/synth.tcl
+# A product with macros or constraints of its own has its own synthesis script and equivalence job
+SYNTHESIS_SCRIPT := $(firstword $(wildcard tools/synth_$(VARIANT).tcl) tools/synth.tcl)
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 ROUTER := laypnr -threads $(TOOL_THREADS) -exit -no_splash
@@ -15,7 +16,7 @@ ROUTER_VERSION := $(shell laypnr --version 2>/dev/null)
 ROUTED_HOLD_OPTIONS := -hold_missed_only -skip_cell_moves
 
 EQUIVALENCE := eqcheck
-EQUIVALENCE_JOB := tools/eqcheck.yaml
+EQUIVALENCE_JOB := $(firstword $(wildcard tools/eqcheck_$(VARIANT).yaml) tools/eqcheck.yaml)
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 REMOVE_SCAN_PORTS := $(PYTHON) tools/remove_scan_ports.py
 
@@ -39,8 +40,13 @@ equivalence = (cd $(1) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&
 
 # Cells of each unit: synthesis with every module kept, logic still optimised across the borders
 UNIT_SIZES_BUILD := $(BUILD)/unit_sizes
+ifeq ($(VARIANT),b1024)
+UNIT_MODULES := lzc_loader lzc_lifting lzc_dmax lzc_coder lzc_packer lzc_sequencer lzc_store \
+	lzc_control lzc_crossing lzc_reset_sync lzc_clock_gate lzc_sram_256x64 lzc_sram_256x32
+else
 UNIT_MODULES := lzc_loader lzc_lifting lzc_dmax lzc_coder lzc_packer lzc_sequencer lzc_bank \
 	lzc_control lzc_crossing lzc_reset_sync lzc_sram_256x64 lzc_sram_256x32
+endif
 UNIT_FLAT_CELLS = $(wildcard $(FLOW_BUILD)/synth/cells.txt)
 
 .PHONY: unit-sizes
