@@ -4,12 +4,16 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 export PYTHON ?= python3
 
-# Product: the standard outline, or the compact derivative (make VARIANT=compact), each in its own build folder
-# and sign-off configuration. Bars of the power report beside the specification's ratios: the idle and half-load
-# ratios in percent, and the full-load standard-cell power in mW. The standard's is 113.0 pJ a core cycle of
-# release 1.3 plus 10%, and the derivative's is the standard's figure at release 1.4. Each product's ECO of
-# release 1.6 is held within 0.5% of that product's release 1.5 figure (16.206 and 16.095 mW).
+# Product: the standard outline, the compact derivative (make VARIANT=compact) or the b1024 derivative (make
+# VARIANT=b1024), each in its own build folder and sign-off configuration. Bars of the power report beside the
+# specification's ratios: the idle and half-load ratios in percent, and the full-load standard-cell power in mW.
+# The standard's is 113.0 pJ a core cycle of release 1.3 plus 10%, and the compact derivative's is the
+# standard's figure at release 1.4. Each product's ECO of release 1.6 is held within 0.5% of that product's
+# release 1.5 figure (16.206 and 16.095 mW). The b1024 derivative has its own RTL, design description and
+# constraints at 115 MHz, the specification's power bar of 13.61 mW, and no ECO.
 export VARIANT ?= standard
+DESIGN := design.json
+CONSTRAINTS := constraints
 ifeq ($(VARIANT),standard)
 BUILD := build
 CONFIG := signoff/aracari_lzc.toml
@@ -24,8 +28,15 @@ POWER_BARS := --idle-max-pct 4 --half-max-pct 56 --full-max-mw 16.21
 ECO_POWER_BARS := --idle-max-pct 4 --half-max-pct 56 --full-max-mw 16.17
 ECO_CONFIG := signoff/aracari_lzc_compact_eco.toml
 ABSTRACT_CHECKS := compare-standard pin-order
+else ifeq ($(VARIANT),b1024)
+BUILD := build/b1024
+CONFIG := signoff/aracari_lzc_b1024.toml
+DESIGN := b1024/design.json
+CONSTRAINTS := b1024/constraints
+POWER_BARS := --idle-max-pct 4 --half-max-pct 56 --full-max-mw 13.61
+ABSTRACT_CHECKS := compare-standard pin-order
 else
-$(error VARIANT is standard or compact, not $(VARIANT))
+$(error VARIANT is standard, compact or b1024, not $(VARIANT))
 endif
 SETTINGS_FILES := flow/settings.tcl $(if $(filter-out standard,$(VARIANT)),flow/$(VARIANT).tcl)
 SETTINGS_ARGS := $(foreach file,$(SETTINGS_FILES),--settings $(file))
@@ -33,13 +44,25 @@ HANDOFF_POWER := $(BUILD)/flow/handoff/aracari_lzc.power.rpt
 
 include tools/tools.mk
 -include tools/sim.mk
--include tools/power.mk
+-include tools/power$(if $(filter b1024,$(VARIANT)),_b1024).mk
 -include tools/held_budget.mk
 include flow/flow.mk
 include flow/abstract.mk
+ifneq ($(VARIANT),b1024)
 include eco/eco.mk
+endif
 -include flow/extra_checks.mk
 include tests/proofs/proofs.mk
+
+# The b1024 derivative is built with release 1.6's control unit in its RTL, so it has no metal-only ECO
+ifeq ($(VARIANT),b1024)
+NO_ECO_TARGETS := eco eco-rtl eco-synth eco-route eco-finish eco-equivalence eco-handoff eco-power eco-picture \
+	eco-views eco-final-checks frozen-views
+.PHONY: $(NO_ECO_TARGETS)
+$(NO_ECO_TARGETS):
+	@echo "$@: the b1024 derivative has no ECO; its RTL already carries release 1.6's control unit"; exit 1
+eco-margins eco-drc-extra: eco-rtl
+endif
 
 .PHONY: all test model-test cases signoff-ci signoff-ci-eco gating spares signoff signoff-record signoff-record-eco margins final-checks clean
 

@@ -1,9 +1,13 @@
 # Layout flow
 
 FLOW_BUILD := $(BUILD)/flow
-SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SDC_FILES := $(wildcard constraints/*.sdc)
+SRAM_MASTERS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["macros"]))' 2>/dev/null)
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
+SDC_FILES := $(wildcard $(CONSTRAINTS)/*.sdc)
+
+# A product's own floorplan or hand-off constraints script, where it has one, stands in for the common one
+FLOORPLAN_SCRIPT := $(firstword $(wildcard flow/floorplan_$(VARIANT).tcl) flow/floorplan.tcl)
+HANDOFF_SDC_SCRIPT := $(firstword $(wildcard flow/handoff_sdc_$(VARIANT).tcl) flow/handoff_sdc.tcl)
 FLOW_COMMON := flow/open.tcl flow/libraries.tcl $(SETTINGS_FILES) $(SDC_FILES)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -46,9 +50,9 @@ update_sums = @mkdir -p $(@D); { sha256sum $(1) && echo "$(2)"; } > $@.new \
 $(FLOW_BUILD)/%/inputs.sha256: FORCE
 	$(call update_sums,$(STAGE_INPUTS_$*),$(STAGE_TOOL_$*))
 
-STAGE_INPUTS_synth = $(RTL_FILES) design.json $(SYNTHESIS_SCRIPT) $(SDC_FILES)
+STAGE_INPUTS_synth = $(RTL_FILES) $(DESIGN) $(SYNTHESIS_SCRIPT) $(SDC_FILES)
 STAGE_TOOL_synth = $(SYNTHESIS_VERSION)
-STAGE_INPUTS_floorplan = flow/floorplan.tcl flow/pin_order.txt $(FLOW_COMMON)
+STAGE_INPUTS_floorplan = $(FLOORPLAN_SCRIPT) flow/pin_order.txt $(FLOW_COMMON)
 STAGE_TOOL_floorplan = $(ROUTER_VERSION)
 STAGE_INPUTS_scan = flow/scan_swap.tcl $(FLOW_COMMON)
 STAGE_TOOL_scan = $(ROUTER_VERSION)
@@ -62,7 +66,7 @@ STAGE_INPUTS_hold = flow/hold.tcl flow/reports.tcl $(FLOW_COMMON)
 STAGE_TOOL_hold = $(ROUTER_VERSION) $(ROUTED_HOLD_OPTIONS)
 STAGE_INPUTS_finish = flow/finish.tcl flow/stream.py $(FLOW_COMMON)
 STAGE_TOOL_finish = $(ROUTER_VERSION) $(STREAM_VERSION)
-STAGE_INPUTS_extract = flow/extract.tcl flow/handoff_sdc.tcl $(FLOW_COMMON)
+STAGE_INPUTS_extract = flow/extract.tcl $(sort flow/handoff_sdc.tcl $(HANDOFF_SDC_SCRIPT)) $(FLOW_COMMON)
 STAGE_TOOL_extract = $(ROUTER_VERSION)
 STAGE_INPUTS_views = flow/views.tcl $(FLOW_COMMON)
 STAGE_TOOL_views = $(ROUTER_VERSION)
@@ -74,61 +78,61 @@ STAGE_INPUTS_report = flow/report.tcl $(FLOW_COMMON)
 STAGE_TOOL_report = $(ROUTER_VERSION)
 STAGE_INPUTS_picture = flow/picture.tcl $(SETTINGS_FILES)
 STAGE_TOOL_picture =
-STAGE_INPUTS_equivalence = $(RTL_FILES) design.json $(EQUIVALENCE_JOB) tools/remove_scan_ports.py
+STAGE_INPUTS_equivalence = $(RTL_FILES) $(DESIGN) $(EQUIVALENCE_JOB) tools/remove_scan_ports.py
 STAGE_TOOL_equivalence = $(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION)
 STAGE_INPUTS_early = $(CONFIG) $(SDC_FILES)
 STAGE_TOOL_early =
 
 # Synthesis
 $(FLOW_BUILD)/synth/aracari_lzc.v: $(FLOW_BUILD)/synth/inputs.sha256
-	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN) lists no RTL files"; exit 1; }
 	rm -rf $(@D)/stages
 	$(call synthesis,$(@D),$(RTL_FILES))
 
 # Floorplan, pins and power grid
 $(FLOW_BUILD)/floorplan/aracari_lzc.odb: $(FLOW_BUILD)/floorplan/inputs.sha256 $(FLOW_BUILD)/synth/aracari_lzc.v
-	STAGE_INPUT_NETLIST=$(FLOW_BUILD)/synth/aracari_lzc.v STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
-		$(call router,flow/floorplan.tcl,$(@D)/floorplan.log)
+	STAGE_INPUT_NETLIST=$(FLOW_BUILD)/synth/aracari_lzc.v STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
+		$(call router,$(FLOORPLAN_SCRIPT),$(@D)/floorplan.log)
 
 # Scan flops
 $(FLOW_BUILD)/scan/aracari_lzc.odb: $(FLOW_BUILD)/scan/inputs.sha256 $(FLOW_BUILD)/floorplan/aracari_lzc.odb
-	STAGE_INPUT_DB=$(FLOW_BUILD)/floorplan/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/floorplan/aracari_lzc.odb STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
 		$(call router,flow/scan_swap.tcl,$(@D)/scan.log)
 
 # Placement and scan stitch
 $(FLOW_BUILD)/place/aracari_lzc.odb: $(FLOW_BUILD)/place/inputs.sha256 $(FLOW_BUILD)/scan/aracari_lzc.odb
-	STAGE_INPUT_DB=$(FLOW_BUILD)/scan/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/scan/aracari_lzc.odb STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
 		$(call router,flow/place.tcl,$(@D)/place.log)
 
 # Clock trees, the SRAM clocks hung early, setup and hold repair
 $(FLOW_BUILD)/cts/aracari_lzc.odb: $(FLOW_BUILD)/cts/inputs.sha256 $(FLOW_BUILD)/place/aracari_lzc.odb
-	STAGE_INPUT_DB=$(FLOW_BUILD)/place/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/place/aracari_lzc.odb STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
 		$(call router,flow/cts.tcl,$(@D)/cts.log)
 
 # Global and detailed routing, antenna repair
 $(FLOW_BUILD)/route/aracari_lzc.odb: $(FLOW_BUILD)/route/inputs.sha256 $(FLOW_BUILD)/cts/aracari_lzc.odb
-	STAGE_INPUT_DB=$(FLOW_BUILD)/cts/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/cts/aracari_lzc.odb STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
 		$(call router,flow/route.tcl,$(@D)/route.log)
 
 # Hold repair on the extracted wires, the new cells routed incrementally
 $(FLOW_BUILD)/hold/aracari_lzc.odb: $(FLOW_BUILD)/hold/inputs.sha256 $(FLOW_BUILD)/route/aracari_lzc.odb
-	STAGE_INPUT_DB=$(FLOW_BUILD)/route/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/route/aracari_lzc.odb STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
 		ROUTED_HOLD_OPTIONS="$(ROUTED_HOLD_OPTIONS)" $(call router,flow/hold.tcl,$(@D)/hold.log)
 
 # Fill, final netlist and DEF, and the GDS merged with the cells' and SRAMs' layouts
 $(FLOW_BUILD)/finish/aracari_lzc.gds: $(FLOW_BUILD)/finish/inputs.sha256 $(FLOW_BUILD)/hold/aracari_lzc.odb
-	STAGE_INPUT_DB=$(FLOW_BUILD)/hold/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/hold/aracari_lzc.odb STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
 		$(call router,flow/finish.tcl,$(@D)/finish.log)
 	$(STREAM) flow/stream.py $(@D)/aracari_lzc.def $@ $(STREAM_ARGS) > $(@D)/stream.log 2>&1 || { tail -n 20 $(@D)/stream.log; exit 1; }
 	grep -E '^[a-z ]+: ' $(@D)/stream.log || true
 
 # Parasitics of the final layout, and stand-alone constraints of each mode and corner for chip integration
 $(FLOW_BUILD)/extract/aracari_lzc.spef: $(FLOW_BUILD)/extract/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds
-	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) STAGE_CLOCK_TREE=1 \
 		$(call router,flow/extract.tcl,$(@D)/extract.log)
 	for mode in func shift; do for corner in slow fast; do \
 		STAGE_INPUT_DB=$(FLOW_BUILD)/finish/aracari_lzc.odb HANDOFF_SPEF=$@ HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-			STAGE_OUTPUT_DIR=$(@D) $(call router,flow/handoff_sdc.tcl,$(@D)/handoff_sdc_$${mode}_$${corner}.log); \
+			STAGE_OUTPUT_DIR=$(@D) $(call router,$(HANDOFF_SDC_SCRIPT),$(@D)/handoff_sdc_$${mode}_$${corner}.log); \
 	done; done
 
 # Abstract LEF and one Liberty model for each corner, each corner in a session of its own
@@ -140,7 +144,7 @@ $(FLOW_BUILD)/views/aracari_lzc_%.lib: $(FLOW_BUILD)/views/inputs.sha256 $(FLOW_
 # The hand-off views gathered in one folder, and their constraints read in fresh sessions of the timer
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff_sdc.py --timer "$(ROUTER)" --script flow/handoff_check.tcl \
 	--netlist $(@D)/aracari_lzc.v --spef $(@D)/aracari_lzc.spef --work $(@D)/check --out $@ \
-	$(foreach mode,func shift,--handoff $(mode)=$(@D)/aracari_lzc.$(mode).{corner}.sdc --project $(mode)=constraints/aracari_lzc.$(mode).sdc)
+	$(foreach mode,func shift,--handoff $(mode)=$(@D)/aracari_lzc.$(mode).{corner}.sdc --project $(mode)=$(CONSTRAINTS)/aracari_lzc.$(mode).sdc)
 
 $(FLOW_BUILD)/handoff/sdc_check.txt: $(FLOW_BUILD)/handoff/inputs.sha256 $(FLOW_BUILD)/finish/aracari_lzc.gds \
 		$(FLOW_BUILD)/extract/aracari_lzc.spef $(FLOW_BUILD)/views/aracari_lzc_slow.lib $(FLOW_BUILD)/views/aracari_lzc_fast.lib
@@ -154,7 +158,7 @@ $(FLOW_BUILD)/handoff/sdc_check.txt: $(FLOW_BUILD)/handoff/inputs.sha256 $(FLOW_
 
 # Timing, congestion and utilization
 $(FLOW_BUILD)/report/report.log: $(FLOW_BUILD)/report/inputs.sha256 $(FLOW_BUILD)/place/aracari_lzc.odb
-	STAGE_INPUT_DB=$(FLOW_BUILD)/place/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/place/aracari_lzc.odb STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.sdc STAGE_OUTPUT_DIR=$(@D) \
 		$(call router,flow/report.tcl,$@.new)
 	mv $@.new $@
 	grep -E 'worst slack|tns|Design area|GRT-9010|GRT-0096|overflow' $@ || true
@@ -206,15 +210,15 @@ CLASS_TABLE = $(PYTHON) scripts/slack_classes.py --all $(SLACK_CLASSES)/$(1)_all
 
 slack-classes-early: $(FLOW_BUILD)/place/aracari_lzc.odb $(FLOW_BUILD)/cts/aracari_lzc.odb
 	@mkdir -p $(SLACK_CLASSES)
-	STAGE_INPUT_DB=$(FLOW_BUILD)/place/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(SLACK_CLASSES) \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/place/aracari_lzc.odb STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(SLACK_CLASSES) \
 		CLASS_STAGE=place $(call router,flow/slack_classes.tcl,$(SLACK_CLASSES)/place.log)
-	STAGE_INPUT_DB=$(FLOW_BUILD)/cts/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(SLACK_CLASSES) \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/cts/aracari_lzc.odb STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(SLACK_CLASSES) \
 		STAGE_CLOCK_TREE=1 CLASS_STAGE=global_route $(call router,flow/slack_classes.tcl,$(SLACK_CLASSES)/global_route.log)
 	$(call CLASS_TABLE,place)
 	$(call CLASS_TABLE,global_route)
 
 slack-classes: slack-classes-early $(FLOW_BUILD)/hold/aracari_lzc.odb
-	STAGE_INPUT_DB=$(FLOW_BUILD)/hold/aracari_lzc.odb STAGE_SDC=constraints/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(SLACK_CLASSES) \
+	STAGE_INPUT_DB=$(FLOW_BUILD)/hold/aracari_lzc.odb STAGE_SDC=$(CONSTRAINTS)/aracari_lzc.func.sdc STAGE_OUTPUT_DIR=$(SLACK_CLASSES) \
 		STAGE_CLOCK_TREE=1 CLASS_STAGE=routed CLASS_SPEF=$(FLOW_BUILD)/hold/slow.spef \
 		$(call router,flow/slack_classes.tcl,$(SLACK_CLASSES)/routed.log)
 	$(call CLASS_TABLE,routed)
