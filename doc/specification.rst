@@ -1520,3 +1520,278 @@ paths that pass. The routed extraction is within 7 ps of sign-off, as in
 the standard. The worst hold at the fast corner read 0.147 ns on the routed
 layout and 0.124 ns at sign-off, 23 ps of optimism, which the routed hold
 margin of 0.15 ns covers with the floor of 0.1 ns kept.
+
+The b1024 derivative
+--------------------
+
+The b1024 derivative is the block ``aracari_lzc`` with its two coefficient
+banks in two ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, ``W0`` and ``W1``,
+in place of four 512 x 64 macros, at 115 MHz (8.695 ns). Function, ports,
+registers and bitstreams are release 1.6's. Word *w* of bank *b* lies in
+macro ``^w`` at macro address ``{b, w[9:1]}``, so ``W0`` holds the
+even-parity words of both banks and ``W1`` the odd ones. The loader, the
+lifting engine and the coding side keep release 1.5's schedules, but the
+two banks now share both macros, and each macro takes one access a cycle.
+The sequencer still lets at most two of the three sides work at once.
+
+Clock and read path
+~~~~~~~~~~~~~~~~~~~
+
+The 1024 x 64 macro gives its read data 0.86 ns later than the 512 x 64.
+The kit's slow-corner Liberty models (``slow_1p08V_125C``) give the arc from
+``A_CLK`` to ``A_DOUT`` (``rising_edge``) in the same tables of input
+transition and output load:
+
+=====================================  ==========  ===========
+``A_CLK`` to ``A_DOUT``, slow corner   512 x 64    1024 x 64
+=====================================  ==========  ===========
+``cell_rise``, 0.008 ns and 0.8 fF     6.4165 ns   7.2744 ns
+``cell_fall``, 0.008 ns and 0.8 fF     6.3067 ns   7.1646 ns
+``cell_rise``, 0.146 ns and 11 fF      6.490 ns    7.357 ns
+=====================================  ==========  ===========
+
+The last row is interpolated at the ``A_CLK`` slew and ``A_DOUT`` load of
+the standard's worst read path (see "SRAM clock leads"). The setup and hold
+tables of the inputs are the same in both models, so the input side keeps
+the standard's constraints and hold repair.
+
+With the terms of the standard's worst read path, the least read lead
+(1.05 t_access + t_wire + t_setup + t_uncertainty + t_ocv - T) is:
+
+=====================  ===================  ====================  ====================
+term                   512 x 64, 7.142 ns   1024 x 64, 7.142 ns   1024 x 64, 8.695 ns
+=====================  ===================  ====================  ====================
+t_access               6.490 ns             7.357 ns              7.357 ns
+1.05 t_access          6.814 ns             7.724 ns              7.724 ns
+t_wire                 0.001 ns             0.001 ns              0.001 ns
+t_setup                0.324 ns             0.324 ns              0.324 ns
+t_uncertainty          0.261 ns             0.261 ns              0.261 ns
+t_ocv                  0.053 ns             0.053 ns              0.053 ns
+least read lead        0.311 ns             1.221 ns              -0.332 ns
+=====================  ===================  ====================  ====================
+
+At 7.142 ns the 1024 x 64 needs a read lead of at least 1.22 ns, and the
+tree stage would aim it at 1.72 ns. The core's registers get their clock
+1.78 to 2.11 ns after the ``clk`` port at the slow corner (see "Clock
+tree"), and every ``A_CLK`` passes the root gate and its own macro gate
+before it, so no tap of the tree comes early enough. A tap that near the
+root would also lose most of the common path's credit in t_ocv, which
+raises the least lead further. The macro therefore cannot run at the
+standard's grade, and the derivative is closed at 8.695 ns, the grade of
+releases 1.0 to 1.3.
+
+At 8.695 ns the read path meets setup with 0.332 ns to spare at no lead.
+The macro must still be clocked no later than its input registers, because
+its input hold of up to 1.1 ns rests on the lead, as for the 256 x 64
+macros. The tree stage's table takes the 1024 x 64 as follows:
+
+==========  ===============  ======================  ===============
+macro       least read lead  read path at least      most input lead
+                             lead
+==========  ===============  ======================  ===============
+1024 x 64   0.0 ns           -0.33 ns gives 0 slack  4.0 ns
+==========  ===============  ======================  ===============
+
+The tree stage aims the read lead 0.5 ns above its least, at 0.5 ns, where
+the read path keeps 0.83 ns. The tree nets near the macro column alone give
+leads of 0.35 to 0.65 ns, so few buffers, if any, are added ahead of the
+read registers' gates. The input lead keeps its limit of 4.0 ns, since the
+longer period adds 1.553 ns to every input path.
+
+Store arbitration
+~~~~~~~~~~~~~~~~~
+
+Each macro decides every cycle, from registers only, which request it
+serves:
+
+====  ======================  ==================================================
+rank  request                 granted when
+====  ======================  ==================================================
+1     coding side's read      always, so the maxima pass and the coder never
+                              wait and keep their read latency of three cycles
+2     lifting write           its macro is free, the head of the write queue
+                              first and else the engine's own write register
+3     lifting read            its macro is free and no queued write has the
+                              same word
+4     loader's write          its macro is free, and after ``LOADER_AGE`` lost
+                              cycles in a row it moves ahead of ranks 2 and 3
+====  ======================  ==================================================
+
+The lifting engine is release 1.5's, clocked through a gate that stops it
+for a cycle while its read is not granted, while its write is neither
+granted nor queued (the queue holds 2 writes), or while the read data that
+it captures has not come back. Read data that comes back before the engine
+takes it waits in a FIFO of 4 words. The engine's ``lift_done`` reaches the
+sequencer only once the write queue is empty, and the loader's
+``load_done`` is registered from the grant of the tile's last write.
+
+Cycle model
+~~~~~~~~~~~
+
+The schedules of release 1.5's units do not depend on the data, so a cycle
+model can replay them. A monitor bound into release 1.5's top level records
+them in the bench's ``workload`` and ``sustained`` runs:
+
+====================  ==================================================  =======================================
+unit                  recorded                                            per tile
+====================  ==================================================  =======================================
+lifting engine        read and write of each of its cycles, from          5,659 cycles, 3,968 reads, 3,968 writes
+                      ``lift_start`` to ``lift_done``
+coding side           read of each cycle from the maxima pass start to    15,344 reads, last beat at cycle 15,425
+                      the tile's end
+loader                every write, checked against its ``place``          2,560 writes
+                      function
+====================  ==================================================  =======================================
+
+The model replays these through the arbitration above, with the loader,
+the sequencer and the bench's source taken cycle by cycle from their RTL.
+A paused engine resumes its schedule where it stopped, which is exact
+because the schedule counts the engine's own clock edges. Run with release
+1.5's four macros, the model gives the bench's own cycles in both runs:
+every pixel beat taken, every hand-over of the sequencer, every tile's last
+beat, the interval of 15,428 cycles, the first tile's 6,760 cycles and the
+backlog of 1 beat.
+
+You rerun the recording and the model with::
+
+    python3 model/record_store_schedules.py
+    python3 model/store_cycles.py
+
+The first runs both bench tests through ``make bench-run`` into the folder
+that ``STORE_MODEL_BUILD`` names (``build/store-model`` if unset), in about
+10 s, and the second prints every figure of this section in about 40 s and
+fails if a bound is missed. ``tests/model/test_store_cycles.py`` holds the
+same bounds and records the schedules first when they are missing or older
+than the RTL.
+
+Tile interval
+~~~~~~~~~~~~~
+
+In the workload, the coding side reads one macro almost every cycle of a
+tile, and the other bank is loaded and lifted on what it leaves. The tile
+interval stays the coding side's 15,428 cycles as long as the other bank is
+ready within the 15,430 cycles from its release to the coding side's next
+start. The idealized column gives one access a cycle to every request
+on the free macro, and the model gives the arbitration's own cycles:
+
+=========================================  ==========  ==========================
+step, cycles a tile                        idealized   model
+=========================================  ==========  ==========================
+bank free to the loader's first write      5           5
+loading, 2,560 writes                      2,560       4,022 (3,931 to 4,052)
+``load_done`` to ``lift_start``            2           2
+lifting, 3,968 reads and 3,968 writes      7,936       10,428 (10,358 to 10,452)
+``lift_done`` to the bank ready            2           2
+bank ready after its release               10,505      14,459
+slack before the coding side's next start  4,925       971, and 965 at the worst
+                                                       phase
+tile interval                              15,428      15,428
+=========================================  ==========  ==========================
+
+The ranges and the worst phase come from 47 runs in which the third tile's
+first beat is held back 0 to 886 cycles after its bank is free, which moves
+its loading and lifting against the coding side's reads. A 12-tile run
+gives 15,428 cycles for every interval. The interval therefore keeps the
+coding side's figure, 296 cycles inside the budget of 15,724, and no change
+to the arrangement is needed.
+
+The loader loses 1,462 cycles a tile, at most 2 in a row, where its fixed
+write order meets the coding side's macro. The lifting engine pauses for
+4,768 cycles of the tile, and its ``lift_done`` then waits 2 more for the
+write queue to empty:
+
+===================================================  ======
+cause of a lifting pause, one tile under coding      cycles
+===================================================  ======
+read's macro taken by the coding side                3,171
+read's macro taken by the engine's queued write      1,517
+write queue full                                     80
+read held by a queued write of the same word         0
+read data not yet back                               0
+===================================================  ======
+
+A queued write never holds a read of its word, because the engine reads a
+word at the earliest 17 of its cycles after writing it, and a queued write
+leaves within 5. The depth of the write queue changes little:
+
+===================  ===============  ======
+write queue entries  lifting (model)  slack
+===================  ===============  ======
+1                    10,437           962
+2                    10,428           971
+3                    10,416           983
+===================  ===============  ======
+
+Requester waits
+~~~~~~~~~~~~~~~
+
+A wait is counted in cycles from the first cycle in which a request is
+presented to the cycle of its grant, so a request granted at once waits 0.
+The worst waits over the workload, a 12-tile run, the sustained run and
+the phase sweep are the bounds that the store's formal property checks:
+
+==================================  ==========  ============================================
+requester                           worst wait  note
+==================================  ==========  ============================================
+coding side's read                  0           never refused
+lifting read                        5           the engine pauses for at most 5 cycles
+lifting write, to its macro         5           time in the write queue included
+lifting write, granted or queued    2
+loader's write                      9           at most 2 while the coding side works, at
+                                                most 11 against the lifting engine alone
+==================================  ==========  ============================================
+
+The write queue reaches both of its entries, and the data FIFO holds at
+most 3 of its 4 words, so it never overflows.
+
+The lifting engine's longest run of consecutive cycles with a request on
+one macro is 11 cycles, which bounds what a loader write can lose to the
+engine alone, whatever the phase. ``LOADER_AGE`` is therefore 12, and the
+engine's schedule never triggers the age rule. At 8 the rule would act
+against the engine alone, for 26 cycles of the workload run, and delay the
+first tile by 7 cycles.
+
+First tile
+~~~~~~~~~~
+
+The first tile of a run finds the lifting engine and the coding side free,
+while the next tile loads at full speed. Served last, the loader never
+takes a macro from the lifting engine, which keeps its 5,658 cycles:
+
+=============================================  ===================  ==================
+step, cycles                                   release 1.6 (bench)  derivative (model)
+=============================================  ===================  ==================
+last pixel beat to ``load_done``               4                    5
+``load_done`` to ``lift_start``                2                    2
+``lift_start`` to ``lift_done``                5,658                5,658
+``lift_done`` to the maxima pass start         2                    2
+maxima pass start to the first bitstream beat  1,094                1,094
+last pixel beat to the first bitstream beat    6,760                6,761
+=============================================  ===================  ==================
+
+The registered ``load_done`` adds the one cycle, and the bound of
+5,659 + 1,100 + 40 = 6,799 cycles holds with 38 to spare. The next tile's
+loading takes 6,776 cycles instead of 2,560, since its writes wait for the
+engine, but that tile is then lifted under the first tile's coding and is
+ready 3,911 cycles before the coding side is free. The bench's figure on
+the derivative's RTL follows in the release record.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+In the ``sustained`` run a beat arrives every 230/7 cycles, and the next
+tile's loading overlaps each tile's lifting and coding. The loader's writes
+lose at most 9 cycles to the lifting engine and 2 to the coding side, far
+less than the 32 cycles between beats, so its skid buffer never fills:
+
+======================================  ===================  ==================
+figure                                  release 1.6 (bench)  derivative (model)
+======================================  ===================  ==================
+beats waiting at the source, at most    1                    1
+loader's worst wait                     0 cycles             9 cycles
+tile interval                           33,646 cycles        33,646 cycles
+``lift_start`` to ``lift_done``         5,658 cycles         5,658 cycles
+======================================  ===================  ==================
+
+The backlog stays at 1 beat, the bound that the derivative must keep. The
+bench's figures on the derivative's RTL follow in the release record.
