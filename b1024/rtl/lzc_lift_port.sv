@@ -24,6 +24,7 @@ module lzc_lift_port (
   input  logic        rd_grant,
   output logic        wr_request,
   output logic [10:0] wr_word,
+  output logic        wr_macro,
   output logic [63:0] wr_data,
   output logic [3:0]  wr_mask,
   input  logic        wr_grant,
@@ -44,6 +45,7 @@ module lzc_lift_port (
   logic        queue_tail;
   logic [1:0]  queue_valid;
   logic [10:0] queue_word [2];
+  logic [1:0]  queue_macro;
   logic [63:0] queue_data [2];
   logic [3:0]  queue_mask [2];
   logic        queue_busy;
@@ -95,6 +97,7 @@ module lzc_lift_port (
   assign wr_pending = engine_wr_en & ~wr_served_q;
   assign wr_request = queue_busy | wr_pending;
   assign wr_word = queue_busy ? queue_word[queue_head] : {bank, engine_wr_addr};
+  assign wr_macro = queue_busy ? queue_macro[queue_head] : ^engine_wr_addr;
   assign wr_data = queue_busy ? queue_data[queue_head] : engine_wr_data;
   assign wr_mask = queue_busy ? queue_mask[queue_head] : engine_wr_mask;
 
@@ -140,31 +143,49 @@ module lzc_lift_port (
       .gated_clk   (clk_queue[e])
     );
 
+    logic [10:0] word_q;
+    logic        macro_q;
+    logic [63:0] data_q;
+    logic [3:0]  mask_q;
+
     always_ff @(posedge clk_queue[e] or negedge rst_n) begin
       if (!rst_n) begin
-        queue_word[e] <= '0;
-        queue_data[e] <= '0;
-        queue_mask[e] <= '0;
+        word_q <= '0;
+        macro_q <= 1'b0;
+        data_q <= '0;
+        mask_q <= '0;
       end else begin
-        queue_word[e] <= {bank, engine_wr_addr};
-        queue_data[e] <= engine_wr_data;
-        queue_mask[e] <= engine_wr_mask;
+        word_q <= {bank, engine_wr_addr};
+        macro_q <= ^engine_wr_addr;
+        data_q <= engine_wr_data;
+        mask_q <= engine_wr_mask;
       end
     end
+
+    assign queue_word[e] = word_q;
+    assign queue_macro[e] = macro_q;
+    assign queue_data[e] = data_q;
+    assign queue_mask[e] = mask_q;
   end
 
+  // Write every arriving word into the tail entry, which is free also when
+  // the word goes straight to the engine, so that no enable waits for the pause
   for (genvar e = 0; e < 4; e++) begin : g_fifo
     lzc_clock_gate u_gate_entry (
       .clk         (clk),
-      .enable      (fifo_push & (fifo_tail == e[1:0])),
+      .enable      (rd_arrive & (fifo_tail == e[1:0])),
       .test_enable (scan_en),
       .gated_clk   (clk_fifo[e])
     );
 
+    logic [63:0] data_q;
+
     always_ff @(posedge clk_fifo[e] or negedge rst_n) begin
-      if (!rst_n) fifo_data[e] <= '0;
-      else fifo_data[e] <= rd_arrive_data;
+      if (!rst_n) data_q <= '0;
+      else data_q <= rd_arrive_data;
     end
+
+    assign fifo_data[e] = data_q;
   end
 
   // Follow the engine's reads on its own clock

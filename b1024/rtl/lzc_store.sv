@@ -1,6 +1,6 @@
 // Shared bank store
 module lzc_store #(
-  parameter int LOADER_AGE = 8
+  parameter int LOADER_AGE = 12
 ) (
   input  logic        clk,
   input  logic        lift_clk,
@@ -48,6 +48,7 @@ module lzc_store #(
   logic        lift_rd_grant;
   logic        lift_wr_request;
   logic [10:0] lift_wr_word;
+  logic        lift_wr_macro;
   logic [63:0] lift_wr_data_port;
   logic [3:0]  lift_wr_mask_port;
   logic        lift_wr_grant;
@@ -55,7 +56,6 @@ module lzc_store #(
 
   // Arbitration
   logic                code_macro;
-  logic                lift_wr_macro;
   logic                lift_rd_macro;
   logic                load_macro;
   logic                load_first;
@@ -66,6 +66,8 @@ module lzc_store #(
   logic [1:0]          load_use;
   logic [1:0]          access;
   logic [1:0]          write;
+  logic [1:0]          lift_writes;
+  logic [1:0]          load_writes;
   logic [9:0]          address [2];
   logic [AGE_BITS-1:0] load_age_q;
   logic                load_urgent_q;
@@ -123,6 +125,7 @@ module lzc_store #(
     .rd_grant      (lift_rd_grant),
     .wr_request    (lift_wr_request),
     .wr_word       (lift_wr_word),
+    .wr_macro      (lift_wr_macro),
     .wr_data       (lift_wr_data_port),
     .wr_mask       (lift_wr_mask_port),
     .wr_grant      (lift_wr_grant),
@@ -134,7 +137,6 @@ module lzc_store #(
   // lifting engine's write, its read, and the loader's write. A loader write
   // that has waited LOADER_AGE cycles goes ahead of the lifting engine.
   assign code_macro = macro_of(code_rd_addr);
-  assign lift_wr_macro = macro_of(lift_wr_word[9:0]);
   assign lift_rd_macro = macro_of(lift_rd_word[9:0]);
   assign load_macro = macro_of(load_wr_addr);
   assign load_first = load_wr_en & load_urgent_q;
@@ -162,9 +164,13 @@ module lzc_store #(
   assign load_wr_grant = load_wr_en & ~code_use[load_macro]
                        & (load_urgent_q | (~lift_wr_use[load_macro] & ~lift_rd_use[load_macro]));
 
-  // Route the granted request of each macro
+  // Route the granted request of each macro. The write data follow the write
+  // that asks for the macro, not its grant, because they count only with a
+  // granted write and the grant comes late in the cycle.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
+      lift_writes[m] = lift_wr_request & (lift_wr_macro == m[0]) & ~load_first_use[m];
+      load_writes[m] = load_wr_en & (load_macro == m[0]);
       load_use[m] = load_wr_grant & (load_macro == m[0]);
       access[m] = code_use[m] | lift_wr_use[m] | lift_rd_use[m] | load_use[m];
       write[m] = lift_wr_use[m] | load_use[m];
@@ -212,9 +218,9 @@ module lzc_store #(
       wen_q <= write;
       for (int m = 0; m < 2; m++) begin
         if (access[m]) addr_q[m] <= address[m];
-        if (write[m]) begin
-          wdata_q[m] <= lift_wr_use[m] ? lift_wr_data_port : load_wr_data;
-          wmask_q[m] <= lift_wr_use[m] ? lift_wr_mask_port : load_wr_mask;
+        if (lift_writes[m] || load_writes[m]) begin
+          wdata_q[m] <= lift_writes[m] ? lift_wr_data_port : load_wr_data;
+          wmask_q[m] <= lift_writes[m] ? lift_wr_mask_port : load_wr_mask;
         end
       end
       code_read_q <= code_rd_en;
