@@ -930,9 +930,9 @@ module lockstep_tb;
   end
 
   // Spells with scan_mode high and scan_en low
-  initial if (scan_phases) begin
+  initial begin
     wait (comparing);
-    forever begin
+    if (scan_phases) forever begin
       repeat (reset_every + below(reset_every)) @(posedge clk);
       #(DRIVE);
       scan_mode = 1'b1;
