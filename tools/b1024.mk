@@ -24,8 +24,8 @@ endef
 # must be equal in order. Seeds 31 to 33 add a core reset every 20,000 clk cycles on average, with BUDGET
 # writes around each, as make lockstep-eco, and fewer idle gaps and sink stalls than it, so that more tiles
 # end between two resets: every whole tile of either build must equal the model's bitstream for its pixels
-# and budget, and the two builds' tiles may part. LOCKSTEP_B1024_SEEDS picks some
-# runs, and LOCKSTEP_B1024_MISSES lists seeds that must fail, for a B1024_DESIGN with a fault.
+# and budget, and the two builds' tiles may part. LOCKSTEP_B1024_SEEDS picks some runs, and
+# LOCKSTEP_B1024_MISSES lists seeds that must fail, for a B1024_DESIGN with a fault.
 LOCKSTEP_B1024_BUILD = $(B1024_CHECK_BUILD)/lockstep
 LOCKSTEP_B1024_CYCLES := 3000000
 LOCKSTEP_B1024_SEEDS ?=
