@@ -14,20 +14,27 @@ foreach master $sram_masters {
 }
 
 # Floorplan: outline
-set die_width 1084.0
+set die_width 1020.0
 set die_height [expr {1.5 * $die_width}]
-set target_utilization 0.63
+set target_utilization 0.71
 set utilization_tolerance 0.03
 
 # Floorplan: macro column, south to north
 # Both 1024-word macros face the one bank channel, which holds the store's port registers, its read registers,
-# the arbitration and the lifting port. The markers and maxima face the coder channel above them.
+# the arbitration and the lifting port. The channel is 200 um high and the coder channel 140 um, because the lifting
+# engine reads and writes only the store, and the space beside the store is where its overflow from the narrow
+# strip belongs. The markers and maxima face the coder channel above them.
 set macro_column {
-    {W0       *store*sram0*  RM_IHPSG13_1P_1024x64_c2_bm_bist MX 140}
+    {W0       *store*sram0*  RM_IHPSG13_1P_1024x64_c2_bm_bist MX 200}
     {W1       *store*sram1*  RM_IHPSG13_1P_1024x64_c2_bm_bist R0 20}
-    {markers  *markers*      RM_IHPSG13_1P_256x64_c2_bm_bist  MX 200}
+    {markers  *markers*      RM_IHPSG13_1P_256x64_c2_bm_bist  MX 140}
     {maxima   *maxima*       RM_IHPSG13_1P_256x32_c2_bm_bist  R0 0}
 }
+
+# Floorplan: the bank channel between these two macros, and the rows of read selects in its middle, one for each
+# requester that takes read data
+set store_channel {W0 W1}
+set read_select_rows 2
 
 # Floorplan: pins
 # The west pins keep the hub's pitch, centred on the column, and the south pins are centred in the strip

@@ -125,6 +125,70 @@ create_blockage -region [list [expr {$column_edge - $column_edge_width}] $column
 # Leave the store's request selects to the placer. The coding side, the lifting engine and the loader each feed
 # both macros' selects, so selects fixed at the channel's mouth would not narrow the bus that enters it.
 
+# Fix the read selects in the middle of the bank channel, each under its bit's A_DOUT pins, or just east of the
+# low-density mouth where the pin lies in it
+# Both macros face the channel with their pins in the same order, so bit i of either macro's read register and the
+# selects that take bit i of both can stand in one column. Left to the placer, the coding side's select stood in
+# the coder channel beside its loads, so both macros' read data, 128 nets, ran past W1 and the markers along the
+# east edge of the core and overflowed there.
+proc read_register {macro bit} {
+    set net [[$macro findITerm "A_DOUT\[$bit\]"] getNet]
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [[[$term getInst] getMaster] isSequential]} {
+            return [$term getInst]
+        }
+    }
+    error "floorplan: no register takes [$macro getName]/A_DOUT\[$bit\]"
+}
+
+proc loads_of {inst} {
+    set loads {}
+    foreach term [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads [[$term getInst] getName]
+        }
+    }
+    lsort -unique $loads
+}
+
+set below_macro [lindex [dict get $column [lindex $store_channel 0]] 0]
+set above_macro [lindex [dict get $column [lindex $store_channel 1]] 0]
+set channel_low [expr {double([[$below_macro getBBox] yMax]) / $dbu}]
+set channel_high [expr {double([[$above_macro getBBox] yMin]) / $dbu}]
+set middle_row [expr {round((($channel_low + $channel_high) / 2 - $core_lly) / $row_height) - 1}]
+set macro_x [expr {double([[$below_macro getBBox] xMin]) / $dbu}]
+set bits [llength [lsearch -all [lmap term [$below_macro getITerms] {[$term getMTerm] getName}] {A_DOUT*}]]
+set select_count 0
+set next_x [expr {$column_edge + $channel_mouth_depth + $site_width}]
+for {set bit 0} {$bit < $bits} {incr bit} {
+    set selects {}
+    foreach name [loads_of [read_register $below_macro $bit]] {
+        if {$name in [loads_of [read_register $above_macro $bit]]} {
+            lappend selects [$block findInst $name]
+        }
+    }
+    if {[llength $selects] == 0 || [llength $selects] > $read_select_rows} {
+        error "floorplan: [llength $selects] read selects of bit $bit, from 1 to $read_select_rows expected"
+    }
+    set pin [[[$below_macro findITerm "A_DOUT\[$bit\]"] getMTerm] getBBox]
+    set x [snap [expr {max($next_x, $macro_x + double([$pin xMin] + [$pin xMax]) / 2 / $dbu)}] $site_width]
+    set next_x [expr {$x + $select_pitch_x / 2}]
+    set row $middle_row
+    foreach inst $selects {
+        if {[[$inst getMaster] isSequential]} {
+            error "floorplan: [$inst getName] takes bit $bit of both macros' read registers and is a register"
+        }
+        set y [expr {$core_lly + $row * $row_height}]
+        $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus FIRM
+        incr row
+        incr select_count
+    }
+}
+puts [format "floorplan: %d read selects of %d bits fixed in the bank channel from row y %.2f" \
+    $select_count $bits [expr {$core_lly + $middle_row * $row_height}]]
+
 # Keep the density down along the pin edge
 create_blockage -region [list $core_llx $core_lly [expr {$core_llx + $pin_edge_blockage_width}] $core_ury] \
     -max_density $pin_edge_density
