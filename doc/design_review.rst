@@ -623,3 +623,99 @@ the first cycle after ``hresetn`` rises, the response gate's enable
 covering the held cycles, the spares of the cluster beside the control
 unit sufficing, the locked bench accepting the new behaviour unchanged, and
 CI's time.
+
+Review of the b1024 derivative
+------------------------------
+
+The plan of release 1.7, a derivative at 115 MHz whose two coefficient
+banks share two ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, interleaved by
+word parity as each bank was across its two, with the coding side given
+priority, was reviewed before the work by a reviewer who had no part in it
+and worked from the requirements, the locked limits and testbench, and the
+project at release 1.6. The plan was corrected for each finding below, and
+no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 6 26 26 24
+
+   * - #
+     - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 30
+     - The die-area ceiling ignored the bound that set the compact's
+       outline
+     - high
+     - The compact's width was set by the tracks along the strip, not by
+       its area: 594 nets at its worst cut need a strip of at least
+       253.4 um. The 1024 x 64 is as wide as the 512 x 64, so a 3:2 die of
+       the compact's area less the macro saving (1,709,633 um2) gives a
+       strip of 236.4 um with 739 tracks, under the 792 needed, and at the
+       strip-track width the cells fill 62%, below the compact's band.
+     - The ceiling is 1,764,536 um2, the strip-track floor at the
+       compact's traffic. The outline is derived from the derivative's own
+       column, channels and traffic along the strip, counted on its first
+       global routes, with the utilization band, and the goal is set
+       before the first detailed route.
+     - The specification's derivation of the b1024 outline, the
+       global-route trials with their cut counts, overflow and slack by
+       class, and the goal on ``die_area_um2`` in the derivative's sign-off
+       configuration.
+   * - 31
+     - The power bar left no room for the arbitration
+     - medium
+     - A bar of release 1.3's 113.0 pJ a cycle plus 3% (13.39 mW at
+       115 MHz) sits below what release 1.5's RTL already draws at that
+       rate (115.7 and 114.9 pJ a cycle, 13.31 and 13.21 mW) before the
+       store adds anything.
+     - The bar is 13.61 mW at 115 MHz, the compact's 114.9 pJ a cycle of
+       release 1.6 plus 3%.
+     - ``make VARIANT=b1024 power`` on the final netlist, with the bar in
+       the Makefile.
+   * - 32
+     - Bitstreams equal to release 1.6's fail by design on seeds with core
+       resets
+     - medium
+     - While a tile is coded, the derivative's lifting gets at most one
+       macro a cycle, so the next tile can end about 1,000 cycles later
+       than in release 1.6. A core reset in that window finds the tile
+       complete in release 1.6 and cut in the derivative, the bench offers
+       it again, and the two tile sequences part although both designs
+       are right.
+     - On seeds with core resets every complete tile of the derivative is
+       compared with the model. Equality with release 1.6, tile for tile,
+       is required on the seeds without core resets.
+     - ``make lockstep-b1024``: seeds 13, 14 and 21 without core resets
+       against release 1.6 in order (bitstreams, responses and interrupt
+       events), seeds 31 to 33 with a core reset every 20,000 cycles on
+       average against the model; a one-bit change in the packer fails
+       seeds 13 and 31.
+   * - 33
+     - Changing modules in ``rtl/`` would break the rebuild of release 1.6
+     - medium
+     - Both products build from the one ``rtl/`` tree. A grant port added
+       to a unit there changes both products' synthesized netlists, whose
+       sums the ECO's frozen-views check holds, so release 1.6's ECOs would
+       no longer start from release 1.5's database.
+     - ``rtl/`` stays release 1.5's. The derivative's changed modules, with
+       release 1.6's held-write change in its control unit, live in
+       ``b1024/rtl/``, which ``VARIANT=b1024`` selects through its own file
+       list.
+     - ``make frozen-views`` on both products and ``make eco-views`` on
+       both ECOs in the release run, which rebuilds both from the RTL.
+
+The review also found these sound: the first tile's bound of 6,799 cycles,
+because the lifting engine keeps both macros while the coding side is idle
+and the loader is served last (one macro a bank would give about 9,076);
+the macro areas and the 72,517 um2 saved; a column of about 1,270 um; the
+1024 x 64 read path at 8.695 ns, about +0.30 ns before any clock lead; the
+held write's bound of six cycles at 115 MHz, whose proof must take the
+clocks' ratio of 10:23; a steady-state interval of about 14,331 cycles of
+loading and lifting against the coding side's 15,428 in an idealized
+model, which left the real engine's stalls to a cycle model; a loader
+write waiting at most two cycles for the coding side, because the parity
+of consecutive groups never repeats more than twice; one access a macro a
+cycle with the select after the read register; and CI within 20 minutes.
