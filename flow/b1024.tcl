@@ -42,7 +42,7 @@ set west_pin_pitch 6.3
 set south_pin_low {}
 
 # Placement
-set place_density 0.65
+set place_density 0.60
 
 # Spare cells: the south and north regions and the two channels, the grid over the strip, four units and the root
 # gate
