@@ -1,5 +1,5 @@
 # Aracari-LZC b1024 derivative sign-off configuration
-include = ["signoff/aracari_lzc.limits.toml"]
+include = ["signoff/aracari_lzc.limits.toml", "signoff/aracari_lzc_b1024.straps.toml"]
 design = "b1024/design.json"
 patience = 3
 
