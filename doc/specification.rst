@@ -1795,3 +1795,157 @@ tile interval                           33,646 cycles        33,646 cycles
 
 The backlog stays at 1 beat, the bound that the derivative must keep. The
 bench's figures on the derivative's RTL follow in the release record.
+
+Outline and floorplan of the b1024 derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is a 3:2 die with the long edge west, as the other products,
+and its four macros stand in one column against the east edge. Its outline
+is derived from its own column, channels and regions and from its own
+traffic along the logic strip, not scaled from the compact derivative. The
+ceiling is 1,764,536 um2 (1,084.6 x 1,626.9 um), the outline at which the
+strip would carry the compact derivative's traffic. ``make VARIANT=b1024``
+reads the derivative's settings (``flow/b1024.tcl``) after the flow's, runs
+its own floorplan script, builds in ``build/b1024`` and signs off with its
+own configuration, whose goal holds the die area to the outline below.
+
+The column, from south to north:
+
+==============  =========  ========  ========================================================
+item            macro      height    faces or holds
+==============  =========  ========  ========================================================
+W0              MX         336.46    the bank channel
+bank channel    --         200       the store: port registers, read registers, read selects,
+                                     arbitration and lifting port, and the lifting engine's
+                                     overflow from the strip
+W1              R0         336.46    the bank channel
+back gap        --         20        a soft blockage, as in the other products
+markers         MX         118.78    the coder channel
+coder channel   --         140       the coder and the maxima pass
+maxima          R0         118.78    the coder channel, at the east edge
+total                      1,270.48
+==============  =========  ========  ========================================================
+
+Both 1024-word macros face the one bank channel, so the store is one block
+of logic, and the order keeps the store at the south end, beside the
+loader's pixel pins, with the coder region north of it. The other order,
+with the coder region south, would carry the loader's write bus of 78 wires
+past the coder region to the store, and the coding side's read bus crosses
+the same distance either way. The bank channel is 200 um high and the coder
+channel 140 um, because the lifting engine reads and writes only the store
+and its overflow from the narrow strip belongs beside the store. With a 140
+um bank channel the engine spilled into the coder region at 1,020 um (trial
+gr-4 below).
+
+Three figures bound the outline. Each is given for a die width *D*, with
+the strip west of the column *W* = *D* - 831.2 um wide in rows, as for the
+compact derivative, since the macros are as wide.
+
+**Tracks along the strip.** On the global routes of the derivative's
+floorplan at the ceiling's outline (trial gr-8), counted at horizontal cuts
+through the strip every 43.2 um, at most 442 nets cross one cut on Metal2
+and Metal4 (220 and 222, at y = 475.2 um, beside the top of W0). Allowing
+them three quarters of the adjusted tracks, as for the compact derivative::
+
+    W >= 442 / (0.75 x 3.125) = 188.6 um, a die at least 1,019.8 um wide
+
+**The lifting engine beside the store.** The engine covers 155,024 um2 after
+the scan swap, before repair. It must fit in the strip from the bottom of
+W0 to the top of the markers (1,011.7 um, with the 30 um band at 40% along
+the pins and the 80 um band at 45% along the column), the part of the bank
+channel that the store's 55,503 um2 leave, and the south region less the
+loader's 21,152 um2, all at the placement density of 0.60. At 1,020 um these
+hold 96,638, 31,971 and 34,396 um2, 163,005 um2 in all, and the engine fills
+them at a die about 1,012 um wide.
+
+**The regions beside the column.** The south and north regions must each
+hold a spare cluster, three rows of cells and the 6 um halos (23.34 um), so
+each is at least seven rows. The 1,270.48 um column takes 337 rows, so the
+core needs 351 rows and the die is at least 914.8 um wide.
+
+The tracks bind. The outline is 1,020 x 1,530 um (1,560,600 um2), the round
+width above 1,019.8 um: 72.3% of the standard's die, 87.6% of the compact
+derivative's and 88.4% of the ceiling. The global-route trials, each
+through the tree stage and a global route of its database (``make
+VARIANT=b1024 slack-classes-early``), support it. Slack is the worst setup
+slack at the slow corner on the global routes, and all trials placed at a
+density of 0.65:
+
+=====  ========  ==============================  ========  ==============  ===========  ===============
+trial  die (um)  floorplan                       overflow  lifting engine  worst class  busiest cut
+=====  ========  ==============================  ========  ==============  ===========  ===============
+gr-1   1,084     bank channel 140 um, coder      282       +0.490 ns       +0.490 ns    not counted
+                 channel 200 um, read selects
+                 left to the placer
+gr-3   1,084     as gr-1, read selects fixed     1         +1.117 ns       +0.884 ns    438 (205 + 233)
+gr-4   1,020     as gr-3                         2         -0.362 ns       -0.362 ns    551 (265 + 286)
+gr-6   1,050     bank channel 200 um, coder      0         +0.967 ns       +0.922 ns    477 (238 + 239)
+                 channel 140 um
+gr-7   1,020     as gr-6                         0         +0.533 ns       +0.330 ns    454 (224 + 230)
+gr-8   1,084     as gr-6                         0         +0.817 ns       +0.817 ns    442 (220 + 222)
+=====  ========  ==============================  ========  ==============  ===========  ===============
+
+In gr-1 both macros' read data, 128 nets, ran from the bank channel to the
+coder channel along the east edge of the core, past W1 and the markers,
+because the placer stood the coding side's read select beside its loads in
+the coder channel. The floorplan therefore fixes the read selects in the
+bank channel (below). At 1,020 um the busiest cut carries 454 nets, 77% of
+the adjusted tracks against the 75% allowed, and the global routes have no
+overflow. A trial at 1,050 um with the 140 um bank channel (gr-5) stopped at
+the tree stage, whose lead check found the markers' read registers 0.019 ns
+short of their aim after 8 buffers.
+
+The floorplan is designed for this outline. The store stays in the bank
+channel, and the lifting engine fills the south region, the strip (189.2 um
+in rows) beside W0 and W1 and the west part of the bank channel that the
+store leaves. The loader stands along the west edge beside the pixel pins.
+The coder and the maxima pass fill the coder channel and the east part of
+the north region, and the packer, the control unit and the crossing the
+strip beside them, the last two beside the AHB-Lite pins.
+
+Each bit of both macros' read data is selected twice after its registers,
+once for the coding side and once for the lifting port. Both macros face
+the channel with their pins in the same order, so the floorplan fixes the
+two selects of bit *i* in the middle rows of the channel under the
+``A_DOUT[i]`` pins, and only the selected words leave the channel. Selects
+whose pin lies in the low-density part of the channel's mouth stand in a
+row just east of it. The request selects stay with the placer: the coding
+side, the lifting engine and the loader each feed both macros' selects, so
+selects fixed at the mouth would not narrow the bus that enters the
+channel, as they do in the other products.
+
+==============================  ==============================================
+figure                          b1024 derivative
+==============================  ==============================================
+core                            979.68 x 1,481.76 um at (20.16, 22.68)
+column                          1,270.48 um high from y = 124.74 um
+south and north regions         102.06 and 109.22 um
+strip                           189.2 um in rows
+pin-edge band                   30 um at 40%, as the standard
+column-edge band                80 um at 45% and 60 um into each channel, as
+                                the standard
+read selects                    128, in the rows at y = 555.66 and 559.44 um,
+                                from x = 269.76 um
+west pins                       the hub's pitch of 6.30 um, centred on the
+                                column: 120.12 to 1,399.02 um
+south pins                      4.80 um pitch, centred in the strip between
+                                the two bands: from x = 39.36 um
+placement density               0.60
+utilization target              71%, within 3 points
+spare clusters                  21: the south and north regions and the two
+                                channels, the grid of 2 x 6 over the strip,
+                                four units and the root gate
+==============================  ==============================================
+
+The placement density is 0.60, where the trials ran at 0.65, because the
+routed hold repair of the first layout at 0.65 found the rows packed where
+its 499 ends (436 of them scan-shift paths) wanted their delay cells, and
+its incremental global route overflowed at the bank channel's mouth. At
+0.60 its 432 cells went in without overflow.
+
+The derivative's utilization at placement is (361,147 um2 of cells and
+670,561 um2 of macros) over 1,451,651 um2 of core, 71.1%, so its target is
+71% within 3 points. The spare plan has 21 clusters of 12 cells, 252 spare
+cells (1.79% of the 14,058 synthesized cells) and 105 tie cells, since the
+back gap between W1 and the markers holds no cluster. One cluster stands
+11 um from the root gate and one beside the control unit.
