@@ -909,3 +909,143 @@ is in the file that the last column names.
        the ECO configuration, the held-write bench with release 1.5's RTL
        as its listed miss, and the lockstep against release 1.5
      - ``release_1_6.rst``
+   * - b1024-gr-1
+     - 295d7c2
+     - global route, 1,084 x 1,626 um, bank channel 140 um, read selects free
+     - +0.490 (lifting)
+     - 0
+     - --
+     - 282
+     - --
+     - 1,030,179 (62.5%); read data along the east edge
+     - ``b1024_layout.rst``
+   * - b1024-gr-2
+     - before 305cdbf
+     - global route, as gr-1 with the store fenced in the bank channel
+     - -1.894 (store read)
+     - --
+     - --
+     - 498
+     - --
+     - not kept: the fence lost the scan flops
+     - ``b1024_layout.rst``
+   * - b1024-gr-3
+     - before 305cdbf
+     - global route, as gr-1 with the read selects fixed
+     - +0.884 (store read)
+     - 0
+     - --
+     - 1
+     - --
+     - 1,030,244 (62.5%); busiest cut 438 nets
+     - ``b1024_layout.rst``
+   * - b1024-gr-4
+     - before 305cdbf
+     - global route, as gr-3 at 1,020 x 1,530 um
+     - -0.362 (lifting)
+     - --
+     - --
+     - 2
+     - --
+     - 1,036,711 (71.4%); engine in the coder region, 551 nets
+     - ``b1024_layout.rst``
+   * - b1024-gr-5
+     - before 305cdbf
+     - tree stage, as gr-3 at 1,050 x 1,575 um
+     - --
+     - --
+     - --
+     - --
+     - --
+     - stopped: markers' read lead 0.019 ns short
+     - ``b1024_layout.rst``
+   * - b1024-gr-6
+     - before 305cdbf
+     - global route, 1,050 x 1,575 um, bank channel 200 um, coder channel 140 um
+     - +0.922 (store read)
+     - 0
+     - --
+     - 0
+     - --
+     - 1,029,770 (66.8%); 477 nets
+     - ``b1024_layout.rst``
+   * - b1024-gr-7
+     - before 305cdbf
+     - global route, as gr-6 at 1,020 x 1,530 um
+     - +0.330 (loader write data)
+     - 0
+     - --
+     - 0
+     - --
+     - 1,031,376 (71.0%); 454 nets; chosen
+     - ``b1024_layout.rst``
+   * - b1024-gr-8
+     - before 305cdbf
+     - global route, as gr-6 at 1,084 x 1,626 um
+     - +0.817 (lifting)
+     - 0
+     - --
+     - 0
+     - --
+     - 1,029,475 (62.4%); 442 nets, the derivation's count
+     - ``b1024_layout.rst``
+   * - b1024-route-1
+     - 4cb3ea2
+     - routed, hold repair stopped on its incremental global route
+     - +0.795 (flow's extraction)
+     - 0
+     - +0.099
+     - 3 after hold repair
+     - 0
+     - placement density 0.65; 423 hold cells
+     - ``b1024_layout.rst``
+   * - b1024-route-2
+     - before 8afd394
+     - global route repaired with hold to 0.15 ns
+     - --
+     - --
+     - --
+     - 1 after repair
+     - --
+     - 297 hold cells at the route stage
+     - ``b1024_layout.rst``
+   * - b1024-route-3
+     - before 8afd394
+     - as route-2 with a 100 um low-density mouth
+     - --
+     - --
+     - --
+     - 1 after repair
+     - --
+     - overflow moved below W0
+     - ``b1024_layout.rst``
+   * - b1024-1
+     - 8afd394
+     - routed, hold repair, finish, views, hand-off, power
+     - +0.089 (hold stage's extraction)
+     - 0
+     - +0.148
+     - 0
+     - 0
+     - 1,031,708 (71.1%) placed; 13.93 mW, power bars fail
+     - ``b1024_layout.rst``
+   * - b1024-slack
+     - c7593f4
+     - sign-off --only slack, electrical
+     - +0.190
+     - 0
+     - +0.125
+     - 0
+     - --
+     - slack and electrical pass
+     - ``b1024_layout.rst``
+   * - b1024-signoff
+     - c7593f4
+     - whole sign-off, -j 4
+     - +0.190
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - SIGNOFF FAIL on record alone (no row in signoff.csv), 29 checks pass
+     - ``b1024_layout.rst``
