@@ -204,8 +204,6 @@ module lzc_store #(
       wen_q <= '0;
       for (int m = 0; m < 2; m++) begin
         addr_q[m] <= '0;
-        wdata_q[m] <= '0;
-        wmask_q[m] <= '0;
       end
       code_read_q <= 1'b0;
       code_macro_q <= 1'b0;
@@ -218,10 +216,6 @@ module lzc_store #(
       wen_q <= write;
       for (int m = 0; m < 2; m++) begin
         if (access[m]) addr_q[m] <= address[m];
-        if (lift_writes[m] || load_writes[m]) begin
-          wdata_q[m] <= lift_writes[m] ? lift_wr_data_port : load_wr_data;
-          wmask_q[m] <= lift_writes[m] ? lift_wr_mask_port : load_wr_mask;
-        end
       end
       code_read_q <= code_rd_en;
       if (code_rd_en) code_macro_q <= code_macro;
@@ -233,6 +227,29 @@ module lzc_store #(
       end else begin
         load_age_q <= '0;
         load_urgent_q <= 1'b0;
+      end
+    end
+  end
+
+  // Load each macro's write data only for a write that asks for that macro.
+  // The coding side's reads, which come nearly every cycle, leave them stopped.
+  for (genvar m = 0; m < 2; m++) begin : g_write
+    logic clk_write;
+
+    lzc_clock_gate u_gate_write (
+      .clk         (clk),
+      .enable      (lift_writes[m] | load_writes[m]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_write)
+    );
+
+    always_ff @(posedge clk_write or negedge rst_n) begin
+      if (!rst_n) begin
+        wdata_q[m] <= '0;
+        wmask_q[m] <= '0;
+      end else begin
+        wdata_q[m] <= lift_writes[m] ? lift_wr_data_port : load_wr_data;
+        wmask_q[m] <= lift_writes[m] ? lift_wr_mask_port : load_wr_mask;
       end
     end
   end
