@@ -64,6 +64,19 @@ free, so that the loader's clocks stay stopped while no tile is offered.
 ``pix_tready`` may fall after any beat, for example while both banks are
 busy. Beats are never lost or repeated.
 
+In the b1024 derivative both banks share two macros, and the loader's
+writes come after the coding side's reads and the lifting engine's
+accesses. ``pix_tready`` therefore also falls for a few cycles while the
+other bank is lifted or coded, once the loader's two-beat buffer is full.
+A loader write waits at most 2 cycles while the other bank is coded, and
+at most 11 while it is lifted (12 at the most, when the store moves the
+waiting write ahead of the lifting engine). At the imager's rate of a beat
+every 32.86 cycles the buffer never fills and ``pix_tready`` stays high
+whenever a tile is offered, as in the other products. Offered a beat every
+cycle, the derivative takes a tile in about 4,000 cycles while the other
+bank is coded and in about 6,800 while it is lifted, instead of 2,560. The
+order of beats, the framing check and the bitstreams are the same.
+
 Bitstream
 ---------
 
