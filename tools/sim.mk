@@ -328,18 +328,21 @@ short-reset-netlist: $(SHORT_RESET_NETLIST) $(RESET_LIST)
 # for at least three hclk periods and every toggle seen as a fabric event. A run gives pass, fail (the
 # bench's own BENCH FAIL from its level check alone), fail-other or none, as in short-reset. The RTL must
 # pass, and release 1.3's crossing, taken from its commit with its eight-cycle hold-off, is a listed miss.
+# Release 1.3's crossing always runs at the standard product's clk period, where its fault shows: at the
+# b1024 derivative's 8.695 ns its shortest level lasts 3.48 fabric cycles and no level error is seen.
 FRAMING_BUILD := $(BUILD)/framing-holdoff
 FRAMING_BENCH := tests/crossing/framing_holdoff_tb.sv
 FRAMING_SECONDS := 300
 FRAMING_COMMIT := 7b906d8
 FRAMING_MISS := , listed miss: the crossing of release 1.3 ($(FRAMING_COMMIT))
+FRAMING_FAULT_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-# framing_run NAME FILE_LIST EXPECTED: one run, its line added to the summary
+# framing_run NAME FILE_LIST EXPECTED PERIOD: one run, its line added to the summary
 define framing_run
 	log=$(FRAMING_BUILD)/$(1).log; \
 	start=$$(date +%s%N); \
 	timeout $(FRAMING_SECONDS) poppy sim -f $(2) --top framing_holdoff_tb --threads 1 --build-threads 2 \
-	  --cache $(FRAMING_BUILD)/cache-$(1) +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  --cache $(FRAMING_BUILD)/cache-$(1) +period_ns=$(4) > $$log 2>&1; \
 	status=$$?; \
 	seconds=$$(awk -v s=$$start -v e=$$(date +%s%N) 'BEGIN {printf "%.1f", (e - s) / 1e9}'); \
 	last=$$(tail -n 1 $$log); \
@@ -364,8 +367,8 @@ framing-holdoff:
 	  $(FRAMING_BENCH) > $(FRAMING_BUILD)/rtl.f
 	@sed 's#^rtl/lzc_crossing.sv$$#$(FRAMING_BUILD)/release-1.3/lzc_crossing.sv#' $(FRAMING_BUILD)/rtl.f \
 	  > $(FRAMING_BUILD)/release-1.3.f
-	@$(call framing_run,rtl,$(FRAMING_BUILD)/rtl.f,pass)
-	@$(call framing_run,release-1.3,$(FRAMING_BUILD)/release-1.3.f,fail)
+	@$(call framing_run,rtl,$(FRAMING_BUILD)/rtl.f,pass,$(TB_PERIOD))
+	@$(call framing_run,release-1.3,$(FRAMING_BUILD)/release-1.3.f,fail,$(FRAMING_FAULT_PERIOD))
 	@if grep -q ": FAIL," $(FRAMING_BUILD)/summary.txt || [ $$(grep -c ": PASS," $(FRAMING_BUILD)/summary.txt) -ne 2 ]; then \
 	  echo "framing-holdoff: FAIL"; exit 1; else echo "framing-holdoff: PASS$(FRAMING_MISS)"; fi
 
