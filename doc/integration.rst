@@ -11,10 +11,12 @@ alone (section "Release 1.6" below). The standard product keeps release 1.3's
 outline, pins and supply pins, so it drops into the same chip floorplan.
 The compact derivative is the same block in a smaller outline, for a chip
 floorplan that can take it, and the section on it below gives what
-differs. The figures on this page come from release 1.5's release run,
-release-8, and equal release 1.6's where the section on release 1.6 gives
-none of its own. That section's figures come from release 1.6's release
-run, release-9. Each run record gives the commit, the reports and the
+differs. Release 1.7 adds the b1024 derivative, at 115 MHz with four SRAMs
+instead of six, in a section of its own. The figures on this page come from
+release 1.5's release run, release-8, and equal release 1.6's where the
+section on release 1.6 gives none of its own. That section's figures come
+from release 1.6's release run, release-9, and the b1024 derivative's from
+its run b1024-2. Each run record gives the commit, the reports and the
 SHA-256 of each view.
 
 Views
@@ -274,9 +276,9 @@ item                        standard                      compact
 die                         1,200 x 1,800 um,             1,090 x 1,635 um,
                             2,160,000 um2                 1,782,150 um2 (82.5%)
 west pins, Metal3           204, 6.3 um apart, centres    204, 6.3 um apart, centres
-                            from y = 237.1 um             from y = 174.52 um
+                            from y = 237.3 um             from y = 174.72 um
 south pins, Metal2          22, 4.8 um apart, centres     22, 4.8 um apart, centres
-                            from x = 239.8 um             from x = 73.72 um
+                            from x = 240.0 um             from x = 73.92 um
 TopMetal1 stripes, 5 um     15 VDD and 16 VSS, 75.6 um    14 VDD and 14 VSS, 75.6 um
                             pitch                         pitch
 TopMetal2 straps needed     9 pairs                       8 pairs
@@ -341,6 +343,115 @@ hold slacks as on release 1.5 to the picosecond. Standard-cell power at
 full load is release 1.5's within 0.01%. If your chip already holds
 release 1.5, the new masks are the five above, and the rest of the mask set
 stands.
+
+b1024 derivative
+----------------
+
+The b1024 derivative is release 1.7's third product: the same block,
+``aracari_lzc``, with the same ports, pin order, register map and
+bitstreams as release 1.6, at the requirements' core clock of 115 MHz
+(8.695 ns). Its two coefficient banks share two 1024 x 64 macros instead
+of four 512 x 64 ones, so the block carries four SRAMs, and its outline is
+72.3% of the standard's. Take it where the chip runs the core clock at
+115 MHz and has no use for 140 MHz. ``make VARIANT=b1024`` builds its views
+into ``build/b1024/flow/handoff/``, with the file names above.
+
+=======================  ==========================================  ==========================================
+macro                    instance                                    master
+=======================  ==========================================  ==========================================
+W0, even-parity words    ``u_store.u_sram0.u_macro``                 ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+W1, odd-parity words     ``u_store.u_sram1.u_macro``                 ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+markers                  ``u_markers.u_macro``                       ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+descendant maxima        ``u_maxima.u_macro``                        ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+=======================  ==========================================  ==========================================
+
+The SRAMs' BIST ports are tied off inside the block, as in the other
+products, so the chip's memory test reaches none of them.
+
+==========================  ============================  ============================
+item                        compact                       b1024
+==========================  ============================  ============================
+core clock                  140 MHz (7.142 ns)            115 MHz (8.695 ns)
+die                         1,090 x 1,635 um,             1,020 x 1,530 um,
+                            1,782,150 um2                 1,560,600 um2 (72.3% of the
+                                                          standard's)
+west pins, Metal3           204, 6.3 um apart, centres    204, 6.3 um apart, centres
+                            from y = 174.72 um            from y = 120.12 um
+south pins, Metal2          22, 4.8 um apart, centres     22, 4.8 um apart, centres
+                            from x = 73.92 um             from x = 39.36 um
+TopMetal1 stripes, 5 um     14 VDD and 14 VSS, 75.6 um    13 VDD and 13 VSS, 75.6 um
+                            pitch                         pitch
+TopMetal2 straps needed     8 pairs                       8 pairs
+``clk`` insertion delay     1.947 / 1.231 / 0.826 ns      2.548 / 1.607 / 1.081 ns
+(slow / typ / fast)
+``hclk`` insertion delay    0.969 / 0.599 / 0.389 ns      1.063 / 0.676 / 0.458 ns
+port register skew, clk     0.289 ns                      0.121 ns
+==========================  ============================  ============================
+
+The pin names, layers, edges and order are the standard's (``make
+VARIANT=b1024 compare-standard`` and ``make VARIANT=b1024 pin-order``), and
+every pin moves with its edge, so the image hub's pin pattern is the same,
+shifted. Read the antenna data from the derivative's own LEF. The supply
+stripes start at the same x as in the other products (x = 49.06 + 75.6 *k*
+um for VDD and 39.06 + 75.6 *k* um for VSS, *k* from 0 to 12), and the
+straps are those of the supply straps section above, 8 pairs on this
+outline.
+
+The ``clk`` tree is about 0.6 ns later than the compact's at the slow
+corner, because the 1024 x 64 macros' clocks must reach them later than
+the registers that their read data go to. Take the insertion delays and
+budgets from the derivative's own SDC files and timing models, and
+balance the image hub's stream registers against that arrival. The I/O
+budgets are the other products' (3.5 ns on the pixel stream, 3.9 ns on the
+bitstream, 10 ns on the AHB-Lite ports), so the hub's share of the longer
+period grows by 1.553 ns on each stream.
+
+The loader waits for the lifting engine and the coding side on the shared
+macros, so ``pix_tready`` also falls for a few cycles while the other bank
+is lifted or coded (interface specification, "Pixel stream"). At the
+imager's rate it stays high, as in the other products.
+
+Power at the typical corner and 115 MHz, from the routed netlist with its
+parasitics and the testbench's activity, beside the compact's at 140 MHz:
+
+==========  =======================  =======================  =======================
+window      b1024, standard cells    b1024, SRAMs             compact, SRAMs
+==========  =======================  =======================  =======================
+full load   13.46 mW (117.1 pJ a     13.56 mW                 5.58 mW
+            cycle)
+half load   7.41 mW (55.1%)          2.12 mW                  2.10 mW
+idle        0.49 mW (3.7%)           0.002 mW                 0.002 mW
+==========  =======================  =======================  =======================
+
+The standard cells draw 1.9% more energy a cycle than the compact's
+114.9 pJ, within the 3% that the derivative's bar of 13.61 mW allows.
+Release 1.3, the standard product at 115 MHz, reported 4.59 mW for its
+SRAMs at full load.
+
+Do not plan the supply from the SRAM column alone. A tile makes the same
+bank accesses in every product: 19,312 reads (15,344 by the coding side
+and 3,968 by the lifting engine) and 6,528 writes (3,968 by the lifting
+engine and 2,560 by the loader). Taken at the kit's energy an access
+(91.8 pJ a read and 110.9 pJ a write for the 1024 x 64 macro, 68.9 and
+80.0 pJ for the 512 x 64), they give the bank macros these powers at full
+load:
+
+=========================  ==================  =========================
+product                    power analysis      access count, kit energy
+=========================  ==================  =========================
+b1024, 115 MHz             11.61 mW            18.62 mW
+compact, 140 MHz           3.21 mW             16.82 mW
+release 1.3, 115 MHz       --                  13.81 mW
+=========================  ==================  =========================
+
+The power analysis weights each of the macro's access conditions by the
+activity of its pins in the bench and gives the bank macros far less than
+the counts do, the four 512 x 64 macros a fifth of it. Its cause was not
+traced, and the markers and maxima macros were not counted. By the counts,
+the derivative's banks draw 1.35 times what release 1.3's drew at the same
+clock, the ratio of the two macros' energy an access. Sign-off measured a
+static drop of 0.104% (1.25 mV) on VDD and 0.088% (1.06 mV) on VSS, fed at
+the strap crossings, with the power analysis's figures.
 
 Clocks and resets
 -----------------
