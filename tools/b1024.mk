@@ -100,3 +100,31 @@ held-budget-b1024:
 	@moved=$$(grep -c "core reset moved to the next clk edge" $(HELD_BUDGET_BUILD)/b1024.log); \
 	  echo "held-budget-b1024: $$moved core resets moved to the next clk edge of their cycle"
 	@$(call held_budget_verdict,held-budget-b1024,1,)
+
+# b1024_sim NAME TOP FILE_LIST: one run in the simulator at the derivative's period, judged by its last line
+define b1024_sim
+	poppy sim -f $(3) --top $(2) --threads 1 --build-threads 2 --cache $(TB_BUILD)/poppy-cache \
+	  +period_ns=$(B1024_PERIOD) 2>&1 | tee $(TB_BUILD)/$(1).log | grep --line-buffered -E '^(\[|store:|BENCH)'; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ] && tail -n 1 $(TB_BUILD)/$(1).log | grep -qx "BENCH PASS"; then echo "$(1): PASS"; \
+	else echo "$(1): FAIL, see $(TB_BUILD)/$(1).log"; exit 1; fi
+endef
+
+# Clock gates of each unit of the derivative while the unit has no tile, as make unit-clocks does for the
+# standard product, with the store's lifting port and read data gates as units of their own
+.PHONY: unit-clocks-b1024
+unit-clocks-b1024:
+	@mkdir -p $(TB_BUILD)
+	@$(call b1024_design_list,$(TB_BUILD)/unit_clocks_b1024.f)
+	@echo tests/b1024/unit_clocks_tb.sv >> $(TB_BUILD)/unit_clocks_b1024.f
+	@$(call b1024_sim,unit-clocks-b1024,unit_clocks_b1024_tb,$(TB_BUILD)/unit_clocks_b1024.f)
+
+# The bank store alone under random traffic of all three requesters, with a model of both banks: the lifting
+# engine reads words that it has just written, so that reads meet their word in the write queue, and a core
+# reset shorter than a clock cycle, as in scan mode, comes while a lifting read is in flight
+.PHONY: store-b1024
+store-b1024:
+	@mkdir -p $(TB_BUILD)
+	@$(call b1024_design_list,$(TB_BUILD)/store_b1024.f)
+	@echo tests/b1024/store_tb.sv >> $(TB_BUILD)/store_b1024.f
+	@$(call b1024_sim,store-b1024,store_tb,$(TB_BUILD)/store_b1024.f)
