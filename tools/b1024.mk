@@ -128,3 +128,14 @@ store-b1024:
 	@$(call b1024_design_list,$(TB_BUILD)/store_b1024.f)
 	@echo tests/b1024/store_tb.sv >> $(TB_BUILD)/store_b1024.f
 	@$(call b1024_sim,store-b1024,store_tb,$(TB_BUILD)/store_b1024.f)
+
+# Survivors of the derivative's mutation draw, each patched into a copy of rtl/ and b1024/rtl/ under
+# B1024_CHECK_BUILD: every check that tests/b1024/mutants/checks.txt lists must pass on the derivative and give
+# its listed result on the mutant. A listed failure may be the message of an assertion of the RTL, which
+# ends a run in the simulator with an error although the bench passes.
+.PHONY: mutant-tests-b1024
+mutant-tests-b1024:
+	$(PYTHON) tests/mutants/run_mutants.py --build $(B1024_CHECK_BUILD)/mutants --make "$(MAKE)" \
+	  --checks tests/b1024/mutants/checks.txt --patches tests/b1024/mutants --design $(B1024_DESIGN) \
+	  --every reset-order gate-activity unit-clocks-b1024 toggle-hold store-b1024 --rtl rtl b1024/rtl \
+	  --variant b1024 --bench-list $(B1024_BENCH_LIST) --design-variable B1024_DESIGN --assertions
