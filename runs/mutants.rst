@@ -475,3 +475,171 @@ errors, 0.9 s). On the mutant it fails::
 under ``toggle-hold``. ``make mutant-tests`` passes with 10 patches and 17
 checks in 1 min 55 s. The sign-off figure stays at 26 of 30, because the
 draw runs only the locked bench.
+
+mutants-8: the b1024 derivative
+-------------------------------
+
+Sign-off's mutation check on the b1024 derivative's configuration drew 30
+mutants over all modules and 20 in control logic, from the derivative's own
+RTL in ``b1024/rtl`` and the unchanged modules of ``rtl``::
+
+    all      pass  90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    control  pass  80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The survivors are 0, 5 and 11 in the all draw and 94, 95, 104 and 108 in
+control logic. Each is kept as a patch in ``tests/b1024/mutants`` against
+``rtl`` or ``b1024/rtl``, and ``tests/b1024/mutants/checks.txt`` names the
+check that must fail on it. You run them with::
+
+    make mutant-tests-b1024
+
+which copies ``rtl`` and ``b1024/rtl`` for each mutant, points the
+derivative's bench list and design description at the copy, and runs every
+listed check with ``VARIANT=b1024``, first on the derivative and then on
+each patched copy. The run takes 43 s, and the standard product's ``make
+mutant-tests`` is unchanged (the same command and rows under ``make -n``,
+and a pass with 10 patches and 17 checks in 1 min 22 s).
+
+=============  ==========================================  ============================  ==============================  ==========
+survivor       change                                      check                         on the mutant                   derivative
+=============  ==========================================  ============================  ==============================  ==========
+0 (all)        loader entry clock enable stuck at 1        ``make unit-clocks-b1024``    fail: 4,801 and 14,267 edges    pass
+5 (all)        ``scan_en`` stuck at 0 at the test enable   ``make gate-activity``        fail: 0 of 11 edges passed      pass
+               of the budget hold gate                                                   with ``scan_en`` high
+11 (all)       ``sync_reset_n`` of the reset sequencer     ``make toggle-hold``          fail: fabric reset alone        pass
+               stuck at 0                                                                clears the toggles
+94 (control)   the lifting engine's write look-ahead       bench run ``workload`` in     fail: the lifting port's        pass
+               without the first S word                    the simulator                 assertion, 747 times
+95 (control)   AHB response gate enable stuck at 1         ``make gate-activity``        fail: 870 edges while idle      pass
+104 (control)  the lifting port's read mirror ``d1``       ``make store-b1024``, new     fail: engine paused for good    pass
+               without reset                                                             after a short reset
+108 (control)  the write queue's hazard check loses its    none, see below               pass                            pass
+               term for entry 1 alone
+=============  ==========================================  ============================  ==============================  ==========
+
+Mutants 0, 5, 11 and 95 are the standard product's 0, 4, 9 and 94 on the
+derivative's lines. ``make gate-activity`` binds its probe to every clock
+gate (65 in the derivative) and ``make toggle-hold`` runs the crossing of
+``rtl`` at the derivative's period, so both run on the derivative
+unchanged. ``make unit-clocks`` does not, because it names ``u_bank1``,
+which the derivative replaces by the store::
+
+    [23156.100 ns] ERROR no clock gate found in u_bank1
+
+``tests/b1024/unit_clocks_tb.sv`` is a copy of that bench in which a unit
+is an instance path below the top. It holds the store's lifting port
+(``u_store.u_lift_port``) silent while the tile loads and while it is
+coded, and the store's read data gates silent while it loads. On the
+derivative the first bitstream beat comes 6,761 cycles after the last
+pixel beat, as the specification gives, and on mutant 0::
+
+    [65756.804 ns] ERROR unit_clocks_b1024_tb.dut.u_loader.u_gate_entry: 4801
+    edges in 4801 clock cycles while the tile is lifted
+
+Mutant 94 stops the lifting engine from noting, a cycle ahead, a write of
+the S word that a D word completes, so the engine may issue a read on the
+macro of that write. Release 1.6's bank does not serve a read on the macro
+of the same cycle's write, and the look-ahead keeps the engine from issuing
+one. In the derivative the store grants the write first and the read a
+cycle later, so no data changes: all twelve bench runs pass, the workload's
+tile interval stays 15,428 cycles and the sustained run's 33,646, and the
+first tile comes 4 cycles sooner (6,757 cycles in the workload run). The
+lifting port's assertion that the engine never presents a read and a write
+on one macro fails in every run, 747 times in the workload run, and the
+simulator then ends the run with an error::
+
+    ERROR: .../b1024/rtl/lzc_lift_port.sv:240: lift port: engine read and write
+    on macro 1 in one cycle
+
+``make bench-run`` judges that exit, so the workload run is the check. The
+mutant test script takes such a run as failed when the listed failure is
+the text of the assertion (``--assertions``), since the bench itself prints
+BENCH PASS. Sign-off's draw reads the RTL without assertions, so mutant 94
+stays a survivor in sign-off's figures.
+
+Mutant 104 leaves ``d1``, which follows the engine's read one cycle behind,
+out of the lifting port's reset. In the functional mode the core reset
+covers several ``clk`` edges with the core clock running, and ``d1`` takes
+the engine's cleared read enable at the first of them. In scan mode a core
+reset pulse that covers no ``clk`` edge, which the specification describes
+(section "Clocks, resets and crossings"), resets ``d2`` and ``d3`` but
+leaves ``d1`` set when the engine had a read in flight. ``d3`` then waits
+for read data that no read will bring, and the engine stays paused until
+the next reset that covers an edge. A probe on the whole derivative (not kept) sent two tiles, then
+pulsed the core reset for 0.4 of a cycle in scan mode 1,000 cycles into
+the next lifting, with a read in flight. The derivative went on and sent 7
+tiles in the next 120,000 cycles, and the mutant sent none, with
+``lift_advance`` still low after scan mode ended.
+
+``make lockstep-b1024`` passes the mutant on all six seeds, although seed
+33 reaches the fault. A copy of its bench with a monitor added (not kept)
+found 17 of the mutant's 1,573 short pulses at a lifting read in flight,
+and the engine paused for 12,201, 12,686 and 9,886 cycles, each time until
+the next core reset. The lockstep judges only the tiles that no reset cuts,
+and its stall limit is 200,000 cycles, so these hangs pass. On the
+derivative the same seed puts 20 pulses at a read in flight, and the
+engine's longest pause is 5 cycles.
+
+``make store-b1024`` is a new bench of the store alone
+(``tests/b1024/store_tb.sv``), which also covers 108 below. It runs six
+rounds: the loader fills the engine's bank, a lifting engine of the bench
+works on it for 6,000 of its cycles while the coding side reads and the
+loader writes the other bank, and the coding side reads the engine's bank
+back. A model of both banks checks every read. The engine reads words that
+it has just written, at random, so that reads meet their word in the write
+queue, and in round 3 the core reset falls for 0.4 of a cycle between two
+edges while a lifting read is in flight. On the derivative, in 2 s::
+
+    store: 34235 coding reads, 13083 lifting reads, 19136 lifting writes
+    (9620 queued), 15012 loader writes (101 cycles urgent)
+    store: 1609 reads held by a queued write of their word (927 with the
+    queue holding that write alone, 682 behind another), FIFO at most 3,
+    longest pause 10 cycles
+    store: 6 rounds, 5120 words read back, 1 short reset, 0 errors
+
+On mutant 104 it fails 66 cycles after the short reset::
+
+    [314164.740 ns] ERROR lifting engine paused for 64 cycles in a row
+
+Mutant 108 cannot change what the store does. The term that it removes,
+``queue_count[0] & queue_head``, marks entry 1 as waiting when the queue
+holds one write. That write is then the queue's head, and the store
+presents it as the lifting write on its own macro, where rank 2 goes ahead
+of rank 3 and both lose to the same coding read or urgent loader write. A
+read of the same word is on the same macro, so it is never granted before
+the write, with or without the term. Only with two writes queued can a
+read be granted while a write of its word waits, when that write is behind
+a head on the other macro, and there the check uses ``queue_count[1]``,
+which the mutant keeps. ``make store-b1024`` checks on the grants
+themselves that no read of a waiting write's word is granted. A copy of it
+with a counter added (not kept) found 464 cycles in which a read waited for
+a write alone in entry 1: the hazard term was high in all of them on the
+derivative and in none on the mutant, and no read was granted in either.
+The bench passes on the mutant, as do the twelve bench runs, reset-order,
+gate-activity, unit-clocks-b1024, toggle-hold and all six seeds of
+``make lockstep-b1024``. With the hazard check removed altogether, in a
+copy made for this record and not from the draw, it fails::
+
+    [31422.996 ns] ERROR lifting read of word 934 granted while a queued write
+    of that word waits
+    [31449.084 ns] ERROR lifting read of bank 0 word 934: got 53c67a7a0da7f3fe,
+    expected 53c67a7a0da7738e
+
+In the block the hazard check never acts, because the engine reads a word
+at the earliest 17 of its cycles after writing it (the specification,
+section "The b1024 derivative").
+
+These weaknesses remain:
+
+* ``make bench`` judges each run by its last line only, so it passes
+  mutant 94 with 747 assertion failures in the workload run. ``make
+  bench-run`` and ``make mutant-tests-b1024`` judge the exit too.
+* Sign-off's draw cannot catch 94 (assertions are left out), nor 0, 5, 11,
+  95 and 104, whose checks reach inside the design or run a unit alone, so
+  its figures stay at 27 of 30 and 16 of 20.
+* ``make lockstep-b1024`` bounds neither a tile's latency nor the lifting
+  engine's pause, so a hang that a later core reset ends passes it.
+* ``make mutant-tests-b1024`` is not part of ``make test``.
+
+The new benches were run in the simulator alone, not in Verilator, and
+sign-off was not run again for this record.
