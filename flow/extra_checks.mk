@@ -2,7 +2,7 @@
 
 .PHONY: drc-extra eco-drc-extra ir-ideal ir-straps straps
 
-EXTRA_CONFIG := signoff/aracari_lzc_extra.toml
+EXTRA_CONFIG := signoff/aracari_lzc$(if $(filter b1024,$(VARIANT)),_b1024)_extra.toml
 EXTRA_CORES ?= 4
 
 # The kit's extra DRC rules, which a release run leaves out at this size. Sign-off splits them into six runs only
