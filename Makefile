@@ -46,6 +46,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/power$(if $(filter b1024,$(VARIANT)),_b1024).mk
 -include tools/held_budget.mk
+-include tools/b1024.mk
 include flow/flow.mk
 include flow/abstract.mk
 ifneq ($(VARIANT),b1024)
@@ -125,18 +126,27 @@ spares: $(SPARES_NETLIST) $(SPARES_DEF)
 test: model-test signoff-ci place equivalence early check-floorplan gating spares reset-check scan-shift reset-order gate-activity unit-clocks \
 	bench-budget lockstep mutant-tests short-reset framing-holdoff toggle-hold signoff-ci-eco held-budget lockstep-eco
 	$(MAKE) --no-print-directory VARIANT=compact place early check-floorplan spares
+	$(MAKE) --no-print-directory VARIANT=b1024 signoff-ci-b1024 place equivalence early check-floorplan gating spares \
+		reset-order gate-activity unit-clocks-b1024 store-b1024 held-budget-b1024 lockstep-b1024 mutant-tests-b1024
 	@echo "test: all steps passed"
 
-# Sign-off of both products and of each one's ECO: each layout built, then each ECO on it, then each signed off at
-# the release bars with the project's own checks of what sign-off leaves out and the margin of every judged class.
-# The two products run side by side, each in its own build folder, then the ECO's proofs, directed bench and
-# lockstep on the patched RTL, and every step runs even if one before it fails.
+# Sign-off's source checks of the b1024 derivative: its RTL and the locked bench
+.PHONY: signoff-ci-b1024
+signoff-ci-b1024:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci
+
+# Sign-off of the three products and of the standard's and compact's ECOs: each layout built, then each ECO on its
+# product, then each signed off at the release bars with the project's own checks of what sign-off leaves out and
+# the margin of every judged class. The products run side by side, each in its own build folder, then the ECO's
+# proofs, directed bench and lockstep on the patched RTL, then the b1024 derivative's proofs, held-write bench and
+# lockstep against release 1.6, and every step runs even if one before it fails.
 signoff:
-	$(MAKE) --no-print-directory -j2 all-standard all-compact
+	$(MAKE) --no-print-directory -j3 all-standard all-compact all-b1024
 	$(MAKE) --no-print-directory -j2 eco-standard eco-compact
-	$(MAKE) --no-print-directory -k -j2 signoff-standard signoff-compact; status=$$?; \
+	$(MAKE) --no-print-directory -k -j3 signoff-standard signoff-compact signoff-b1024; status=$$?; \
 	$(MAKE) --no-print-directory proofs-eco held-budget lockstep-eco || status=1; \
-	echo "signoff: both products and their ECOs $$( [ $$status -eq 0 ] && echo passed || echo "did not pass" )"; exit $$status
+	$(MAKE) --no-print-directory VARIANT=b1024 proofs-b1024 held-budget-b1024 lockstep-b1024 || status=1; \
+	echo "signoff: three products and two ECOs $$( [ $$status -eq 0 ] && echo passed || echo "did not pass" )"; exit $$status
 
 .PHONY: signoff-standard signoff-compact
 signoff-standard signoff-compact: signoff-%:
@@ -145,8 +155,14 @@ signoff-standard signoff-compact: signoff-%:
 	$(MAKE) --no-print-directory VARIANT=$* signoff-eco > $(if $(filter standard,$*),build,build/$*)/signoff-eco.log 2>&1 \
 		|| status=1; tail -n 3 $(if $(filter standard,$*),build,build/$*)/signoff-eco.log; exit $$status
 
-.PHONY: all-standard all-compact eco-standard eco-compact signoff-product signoff-eco eco-margins
-all-standard all-compact: all-%:
+# The b1024 derivative has no ECO
+.PHONY: signoff-b1024
+signoff-b1024:
+	status=0; $(MAKE) --no-print-directory VARIANT=b1024 signoff-product > build/b1024/signoff-product.log 2>&1 \
+		|| status=1; tail -n 3 build/b1024/signoff-product.log; exit $$status
+
+.PHONY: all-standard all-compact all-b1024 eco-standard eco-compact signoff-product signoff-eco eco-margins
+all-standard all-compact all-b1024: all-%:
 	$(MAKE) --no-print-directory VARIANT=$* all
 
 eco-standard eco-compact: eco-%:
@@ -200,6 +216,16 @@ final-checks: all
 	$(MAKE) short-reset-netlist SHORT_RESET_NETLIST=$(FINAL_NETLIST) SHORT_RESET_EXPECT=pass
 	$(MAKE) framing-holdoff
 	$(MAKE) power
+
+# The three products' routed layouts side by side at one scale, from their own build folders; the die widths
+# are die_width of each product's settings
+PRODUCTS_PICTURE ?= build/route_products.png
+.PHONY: products-picture
+products-picture:
+	$(or $(PYTHON_EXE),python3) scripts/products_picture.py --scale 0.6 \
+		--picture build/flow/route_picture/aracari_lzc.png:1200 \
+		--picture build/compact/flow/route_picture/aracari_lzc.png:1090 \
+		--picture build/b1024/flow/route_picture/aracari_lzc.png:1020 --out $(PRODUCTS_PICTURE)
 
 clean:
 	rm -rf $(BUILD)/*
