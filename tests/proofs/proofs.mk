@@ -38,3 +38,19 @@ proofs-eco: eco-rtl
 		--out $(PROOFS_ECO_BUILD)/release-1.5
 	$(PYTHON) tests/proofs/prove.py --suite eco --build $(PROOFS_ECO_BUILD) --eco-rtl $(ECO_RTL) \
 		--release-1-5-rtl $(PROOFS_ECO_BUILD)/release-1.5 --jobs $(PROOF_JOBS) --timeout $(PROOF_ECO_TIMEOUT)
+
+# Bank store and held BUDGET write proofs of the b1024 derivative
+PROOFS_B1024_BUILD ?= $(BUILD)/proofs-b1024
+PROOFS_B1024_DESIGN := b1024/design.json
+PROOF_B1024_TIMEOUT ?= 900
+
+.PHONY: proofs-b1024
+
+# The store's arbitration, latency, room and wait bounds on the derivative's RTL, with each bound less one and
+# faulty copies of the store, among them two with a write ahead of the coding side's read, as expected
+# counterexamples, and the held BUDGET write bound at the derivative's clock ratio, where the bound less one
+# cycle and release 1.5's control unit must fail
+proofs-b1024:
+	@mkdir -p $(PROOFS_B1024_BUILD)
+	$(PYTHON) tests/proofs/prove.py --suite b1024 --build $(PROOFS_B1024_BUILD) --design $(PROOFS_B1024_DESIGN) \
+		--jobs $(PROOF_JOBS) --timeout $(PROOF_B1024_TIMEOUT)
