@@ -1727,29 +1727,67 @@ Requester waits
 
 A wait is counted in cycles from the first cycle in which a request is
 presented to the cycle of its grant, so a request granted at once waits 0.
-The worst waits over the workload, a 12-tile run, the sustained run and
-the phase sweep are the bounds that the store's formal property checks:
+The table gives the worst waits of the model over the workload, a 12-tile
+run, the sustained run and the phase sweep, and the bounds that the store's
+formal property proves:
 
-==================================  ==========  ============================================
-requester                           worst wait  note
-==================================  ==========  ============================================
-coding side's read                  0           never refused
-lifting read                        5           the engine pauses for at most 5 cycles
-lifting write, to its macro         5           time in the write queue included
-lifting write, granted or queued    2
-loader's write                      9           at most 2 while the coding side works, at
-                                                most 11 against the lifting engine alone
-==================================  ==========  ============================================
+==================================  ==========  =====  ==========================================
+requester                           worst wait  bound  note
+==================================  ==========  =====  ==========================================
+coding side's read                  0           0      never refused, data in the third cycle
+lifting read                        5           7      6 with the engine's read spacing below
+lifting write, to its macro         5           8      time in the write queue included
+lifting write, granted or queued    2           2
+loader's write                      9           12     ``LOADER_AGE``
+==================================  ==========  =====  ==========================================
 
-The write queue reaches both of its entries, and the data FIFO holds at
-most 3 of its 4 words, so it never overflows.
+The write queue reaches both of its entries and never overflows, and the
+data FIFO holds at most 3 of its 4 words, in the runs and in the proof.
 
-The lifting engine's longest run of consecutive cycles with a request on
-one macro is 11 cycles, which bounds what a loader write can lose to the
-engine alone, whatever the phase. ``LOADER_AGE`` is therefore 12, and the
-engine's schedule never triggers the age rule. At 8 the rule would act
-against the engine alone, for 26 cycles of the workload run, and delay the
-first tile by 7 cycles.
+The proof runs with ``make VARIANT=b1024 proofs-b1024`` on the store and its
+lifting port from the RTL. It leaves the lifting engine's and the loader's
+requests free, and assumes only what the other units guarantee:
+
+=======================================  ==============================================
+assumption                               kept by
+=======================================  ==============================================
+at most two of the loader, the lifting   the sequencer, since each side works on one
+engine and the coding side work at once  bank and there are two
+the coding side reads consecutive        the maxima pass (groups 1023 down to 16) and
+groups, one a read, and starts a pass    the coder (groups 0 upward, plane after plane),
+only after an idle cycle                 one after the other
+the lifting engine never reads and       its issue logic, which keeps a read off the
+writes one macro in one of its cycles    macro of the coming write
+the lifting engine gives its done only   its finish condition
+with no request and no read in flight
+the loader holds its write until it is   the loader
+granted
+=======================================  ==============================================
+
+Because group *g* lies in macro ``^g``, the coding side never takes one macro
+for more than two cycles in a row. Each bound is the least that holds, and
+one cycle less gives a counterexample. The proof must also fail on copies
+of the store in which the loader's or the lifting engine's write goes ahead
+of the coding side's read, and it does.
+
+The bounds exceed the measured waits because free requests allow patterns
+that the engine's fixed schedule never makes. The engine can fill the write
+queue with writes to the macro that the coding side reads next, or read a
+word whose write still waits in the queue. Its schedule reads a word at the
+earliest 17 of its own cycles after writing it, while a write reaches its
+macro within 9 cycles, so a queued write never holds a read. With that
+spacing assumed, the lifting read's bound is 6. The proof models no more of
+the engine's schedule, so the last cycle of the read's bound and 3 of the
+write's are left to the cycle model.
+
+A loader write loses at most 2 cycles in a row while the coding side works.
+Against the lifting engine alone it loses until the age rule puts it ahead,
+so its bound is ``LOADER_AGE``. The lifting engine's longest run of
+consecutive cycles with a request on one macro is 11 cycles, which bounds
+what a loader write can lose to the engine's schedule alone, whatever the
+phase. ``LOADER_AGE`` is therefore 12, and the engine's schedule never
+triggers the age rule. At 8 the rule would act against the engine alone,
+for 26 cycles of the workload run, and delay the first tile by 7 cycles.
 
 First tile
 ~~~~~~~~~~
