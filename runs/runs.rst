@@ -1049,3 +1049,70 @@ is in the file that the last column names.
      - 0
      - SIGNOFF FAIL on record alone (no row in signoff.csv), 29 checks pass
      - ``b1024_layout.rst``
+   * - b1024-2
+     - 0137eed
+     - whole flow of the b1024 derivative, the store's write data on a
+       gate of each macro
+     - +0.895
+     - 0
+     - +0.118
+     - 0
+     - --
+     - full-load standard-cell power 13.46 mW (bar 13.61), half load
+       55.1%, idle 3.7%
+     - ``release_1_7.rst``
+   * - b1024-signoff-2
+     - 954418b
+     - whole sign-off of b1024-2, ``--record`` then ``--release`` with the
+       derivative's own checks
+     - +0.895
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks at the release bars; own checks and margin
+       table pass
+     - ``release_1_7.rst``
+   * - eco-drc-extra-standard
+     - 37e6e90
+     - ``make eco-drc-extra``, the standard's release 1.6 ECO GDS
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 862 rules with the kit's extra rules, 0 markers, 2,546 s on
+       ``-j 4``
+     - ``release_1_7.rst``
+   * - eco-drc-extra-compact
+     - 37e6e90
+     - ``make VARIANT=compact eco-drc-extra``, the compact's release 1.6
+       ECO GDS
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 862 rules, 0 markers, 1,098 s on ``-j 4``
+     - ``release_1_7.rst``
+   * - drc-extra-b1024
+     - 37e6e90
+     - ``make VARIANT=b1024 drc-extra``, b1024-2's final GDS
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 862 rules, 0 markers, 1,095 s on ``-j 4``
+     - ``release_1_7.rst``
+   * - ci-1.7-trial
+     - 16ef31a
+     - ``.ci/run``, clean clone, empty HOME
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passed in 11 min 18 s beside other runs, with the b1024
+       derivative's steps
+     - ``release_1_7.rst``
