@@ -5,9 +5,10 @@ Aracari-LZC is delivered as one hard macro, ``aracari_lzc``, for the camera
 SoC's top level in IHP SG13G2. This page tells you what the macro needs
 from the chip and what its views contain. The port behaviour is in the
 interface specification, and the floorplan and clocking in the
-specification. Deliver release 1.6, at 140 MHz on the core clock (7.142 ns),
-as one of its two products, each release 1.5's layout changed in metal
-alone (section "Release 1.6" below). The standard product keeps release 1.3's
+specification. Deliver one of release 1.7's three products. The standard
+and compact products are release 1.6's, at 140 MHz on the core clock
+(7.142 ns), each release 1.5's layout changed in metal alone (section
+"Release 1.6" below). The standard product keeps release 1.3's
 outline, pins and supply pins, so it drops into the same chip floorplan.
 The compact derivative is the same block in a smaller outline, for a chip
 floorplan that can take it, and the section on it below gives what
@@ -16,7 +17,8 @@ instead of six, in a section of its own. The figures on this page come from
 release 1.5's release run, release-8, and equal release 1.6's where the
 section on release 1.6 gives none of its own. That section's figures come
 from release 1.6's release run, release-9, and the b1024 derivative's from
-its run b1024-2. Each run record gives the commit, the reports and the
+its run b1024-2, whose views release 1.7's release run, release-10, made
+again byte for byte. Each run record gives the commit, the reports and the
 SHA-256 of each view.
 
 Views
