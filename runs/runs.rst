@@ -1116,3 +1116,17 @@ is in the file that the last column names.
      - passed in 11 min 18 s beside other runs, with the b1024
        derivative's steps
      - ``release_1_7.rst``
+   * - release-10
+     - dbd0842
+     - make signoff, clean checkout, ``--release``, three products and
+       two ECOs
+     - +0.578 / +0.300 / +0.895
+     - 0
+     - +0.132 / +0.124 / +0.118
+     - 0
+     - 0
+     - SIGNOFF PASS at the release bars for all five configurations (30
+       checks for each product, 31 for each ECO), own checks, proofs,
+       benches and locksteps pass, 44 min 29 s; release 1.5's and 1.6's
+       views rebuilt byte for byte; release 1.7
+     - ``release_1_7.rst``
