@@ -145,7 +145,7 @@ port register skew, clk                0.110 ns                0.289 ns         
 static IR drop, VDD / VSS              0.095% / 0.110%         0.106% / 0.124%         0.104% / 0.088%
 utilization at placement               55.2%                   67.1%                   71.1%
 flops behind clock gates               98.5%                   98.5%                   98.6%
-standard cells, full load              16.21 mW, 115.7 pJ     16.09 mW, 114.9 pJ      13.46 mW, 117.1 pJ
+standard cells, full load              16.21 mW, 115.7 pJ      16.09 mW, 114.9 pJ      13.46 mW, 117.1 pJ
 idle / half load against full load     3.5% / 54.3%            3.0% / 54.3%            3.7% / 55.1%
 sign-off's power, workload             18.22 mW                18.12 mW                21.52 mW
 tile interval, workload                15,428 cycles           15,428 cycles           15,428 cycles
