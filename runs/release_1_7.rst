@@ -25,7 +25,9 @@ frozen-views``), both ECOs' are release 1.6's (``make eco-views``), and the
 derivative's equal those of run b1024-2 in the working build folder.
 
 Rows in ``runs.rst``: b1024-2, b1024-signoff-2, eco-drc-extra-standard,
-eco-drc-extra-compact, drc-extra-b1024, release-10 and ci-1.7. The
+eco-drc-extra-compact, drc-extra-b1024, ci-1.7-trial, release-10 and
+ci-1.7. CI (``.ci/run`` on a clean clone with an empty HOME) passed in
+10 min 34 s on d757724. The
 derivative's outline trials and its first layout, b1024-1, are in
 ``b1024_layout.rst``.
 

@@ -1130,3 +1130,15 @@ is in the file that the last column names.
        benches and locksteps pass, 44 min 29 s; release 1.5's and 1.6's
        views rebuilt byte for byte; release 1.7
      - ``release_1_7.rst``
+   * - ci-1.7
+     - d757724
+     - ``.ci/run``, clean clone, empty HOME
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passed in 10 min 34 s, with the b1024 derivative's source checks,
+       placement, equivalence, early and own checks, benches, lockstep and
+       mutation survivors
+     - ``release_1_7.rst``

@@ -126,9 +126,9 @@ working build folder (`runs/release_1_7.rst`):
 | Bitstreams against release 1.6 | equal tile for tile on seeds without core resets, whole tiles equal to the model's with them | 6 seeds pass (`make lockstep-b1024`) |
 | Sign-off | `signoff run --release`: SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks |
 
-CI (`.ci/run` on a clean clone, at most 20 minutes) took 11 min 18 s for
-the three products' checks in run ci-1.7-trial, beside other runs, where
-release 1.6's took 10 min 49 s (run ci-1.6).
+CI (`.ci/run` on a clean clone with an empty HOME, at most 20 minutes)
+took 10 min 34 s for the three products' checks in run ci-1.7, on
+d757724, where release 1.6's took 10 min 49 s (run ci-1.6).
 
 ## Status
 
