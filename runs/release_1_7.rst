@@ -25,8 +25,8 @@ frozen-views``), both ECOs' are release 1.6's (``make eco-views``), and the
 derivative's equal those of run b1024-2 in the working build folder.
 
 Rows in ``runs.rst``: b1024-2, b1024-signoff-2, eco-drc-extra-standard,
-eco-drc-extra-compact, drc-extra-b1024, ci-1.7-trial, release-10 and
-ci-1.7. CI (``.ci/run`` on a clean clone with an empty HOME) passed in
+eco-drc-extra-compact, drc-extra-b1024, ci-1.7-trial, release-10,
+ci-1.7 and w01-trial. CI (``.ci/run`` on a clean clone with an empty HOME) passed in
 10 min 34 s on d757724. The
 derivative's outline trials and its first layout, b1024-1, are in
 ``b1024_layout.rst``.
@@ -327,6 +327,20 @@ Not checked
   scan input behind the core reset synchronizer.
 * The bank macros are named ``W0`` and ``W1`` in the documents and the
   floorplan, and their instances ``u_store.u_sram0.u_macro`` and
-  ``u_store.u_sram1.u_macro``.
+  ``u_store.u_sram1.u_macro``. A trial after release-10 (w01-trial) moved
+  the two macro wrappers out of the store to the top level as ``W0`` and
+  ``W1``, beside ``u_markers`` and ``u_maxima``. The twelve bench runs, the
+  store bench and the unit clock bench passed on it, and the store proof
+  passed its first runs. Its layout, placed anew from the renamed netlist,
+  overflowed at the routed hold repair, which added 366 cells::
+
+      hold: 366 cells added, 4 gcell edges over capacity
+      Error: hold.tcl, 33 hold: the incremental global route overflows
+
+  The four edges lie at the bank channel's west mouth along W1's south
+  edge (x = 266 to 274 um, y = 605 to 662 um), on the lifting engine's
+  write data and the store's write data registers, where the first
+  layouts' hold repairs had overflowed too. The change was not taken, and
+  the names stay as above.
 * Metal density was not checked, and the SRAMs are black boxes to every
   DRC deck.

@@ -1142,3 +1142,16 @@ is in the file that the last column names.
        placement, equivalence, early and own checks, benches, lockstep and
        mutation survivors
      - ``release_1_7.rst``
+   * - w01-trial
+     - 0676861 and a change
+     - the b1024 derivative with its bank macro wrappers at the top level
+       as ``W0`` and ``W1``, to the routed hold repair
+     - --
+     - --
+     - --
+     - 4
+     - --
+     - benches and the store proof's first runs pass; the hold repair's
+       incremental global route overflows 4 gcell edges at the bank
+       channel's west mouth; not taken
+     - ``release_1_7.rst``

@@ -280,7 +280,10 @@ Left open or unchecked, as plain statements:
   check, is argued to change no grant and passes every check.
 - The derivative's bank macros are named `W0` and `W1` in the documents and
   floorplan; their instances are `u_store.u_sram0.u_macro` and
-  `u_store.u_sram1.u_macro`.
+  `u_store.u_sram1.u_macro`, not top-level instances `W0` and `W1`. A trial
+  that moved them to the top level gave a layout whose routed hold repair
+  overflowed 4 gcell edges at the bank channel's mouth (run w01-trial), and
+  was not taken.
 - The formal property of the bank store leaves the lifting engine's and the
   loader's requests free, and models the sequencer and the coding side's
   passes abstractly, so its bounds of 7 and 8 cycles on the lifting
