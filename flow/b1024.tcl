@@ -25,8 +25,8 @@ set utilization_tolerance 0.03
 # engine reads and writes only the store, and the space beside the store is where its overflow from the narrow
 # strip belongs. The markers and maxima face the coder channel above them.
 set macro_column {
-    {W0       *store*sram0*  RM_IHPSG13_1P_1024x64_c2_bm_bist MX 200}
-    {W1       *store*sram1*  RM_IHPSG13_1P_1024x64_c2_bm_bist R0 20}
+    {W0       *store.W0.*    RM_IHPSG13_1P_1024x64_c2_bm_bist MX 200}
+    {W1       *store.W1.*    RM_IHPSG13_1P_1024x64_c2_bm_bist R0 20}
     {markers  *markers*      RM_IHPSG13_1P_256x64_c2_bm_bist  MX 140}
     {maxima   *maxima*       RM_IHPSG13_1P_256x32_c2_bm_bist  R0 0}
 }

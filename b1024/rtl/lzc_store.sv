@@ -283,7 +283,7 @@ module lzc_store #(
     .gated_clk   (clk_data[1])
   );
 
-  lzc_sram_1024x64 u_sram0 (
+  lzc_sram_1024x64 W0 (
     .clk   (clk_macro[0]),
     .enable(men_q[0]),
     .write (wen_q[0]),
@@ -293,7 +293,7 @@ module lzc_store #(
     .rdata (rdata[0])
   );
 
-  lzc_sram_1024x64 u_sram1 (
+  lzc_sram_1024x64 W1 (
     .clk   (clk_macro[1]),
     .enable(men_q[1]),
     .write (wen_q[1]),

@@ -179,7 +179,7 @@ def ungate(module):
         moved += 1
 
     # Check that each macro is clocked exactly when it is enabled
-    for macro in ("u_path.u_store.u_sram0.u_macro", "u_path.u_store.u_sram1.u_macro"):
+    for macro in ("u_path.u_store.W0.u_macro", "u_path.u_store.W1.u_macro"):
         clock, enables = netlist.root(netlist.net(f"{macro}.A_CLK"))
         if clock != netlist.source(netlist.net("clk")) or enables != [netlist.source(netlist.net(f"{macro}.A_MEN"))]:
             fail(f"{macro}.A_CLK is not clk gated by {macro}.A_MEN alone")

@@ -128,8 +128,8 @@ module store_path (
   );
 
   // Drive the macro boxes' outputs
-  assign u_store.u_sram0.u_macro.dout = dout0;
-  assign u_store.u_sram1.u_macro.dout = dout1;
+  assign u_store.W0.u_macro.dout = dout0;
+  assign u_store.W1.u_macro.dout = dout1;
 
   // Bring out the lifting port's requests and grants
   assign port_wr_request = u_store.lift_wr_request;
@@ -181,14 +181,14 @@ module store_path (
   assign load_age_limit = 8'(u_store.LOADER_AGE);
 
   // Bring out the macro pins
-  assign macro_men = {u_store.u_sram1.u_macro.A_MEN, u_store.u_sram0.u_macro.A_MEN};
-  assign macro_wen = {u_store.u_sram1.u_macro.A_WEN, u_store.u_sram0.u_macro.A_WEN};
-  assign macro_ren = {u_store.u_sram1.u_macro.A_REN, u_store.u_sram0.u_macro.A_REN};
-  assign macro_addr0 = u_store.u_sram0.u_macro.A_ADDR;
-  assign macro_addr1 = u_store.u_sram1.u_macro.A_ADDR;
-  assign macro_din0 = u_store.u_sram0.u_macro.A_DIN;
-  assign macro_din1 = u_store.u_sram1.u_macro.A_DIN;
-  assign macro_bm0 = u_store.u_sram0.u_macro.A_BM;
-  assign macro_bm1 = u_store.u_sram1.u_macro.A_BM;
+  assign macro_men = {u_store.W1.u_macro.A_MEN, u_store.W0.u_macro.A_MEN};
+  assign macro_wen = {u_store.W1.u_macro.A_WEN, u_store.W0.u_macro.A_WEN};
+  assign macro_ren = {u_store.W1.u_macro.A_REN, u_store.W0.u_macro.A_REN};
+  assign macro_addr0 = u_store.W0.u_macro.A_ADDR;
+  assign macro_addr1 = u_store.W1.u_macro.A_ADDR;
+  assign macro_din0 = u_store.W0.u_macro.A_DIN;
+  assign macro_din1 = u_store.W1.u_macro.A_DIN;
+  assign macro_bm0 = u_store.W0.u_macro.A_BM;
+  assign macro_bm1 = u_store.W1.u_macro.A_BM;
 
 endmodule
