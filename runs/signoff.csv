@@ -31,20 +31,20 @@ aracari_lzc_b1024,bench_lanes,4
 aracari_lzc_b1024,bench_sustained_backlog,1
 aracari_lzc_b1024,bench_sustained_tile_cycles,33646
 aracari_lzc_b1024,bench_tile_cycles,15428
-aracari_lzc_b1024,cell_area_um2,388661
+aracari_lzc_b1024,cell_area_um2,387324
 aracari_lzc_b1024,core_area_um2,1.45165e+06
 aracari_lzc_b1024,die_area_um2,1.5606e+06
 aracari_lzc_b1024,excepted_endpoints,110
 aracari_lzc_b1024,exceptions,12
-aracari_lzc_b1024,hold_slack_ns,0.117938
+aracari_lzc_b1024,hold_slack_ns,0.115398
 aracari_lzc_b1024,max_delays_ns,8.695
 aracari_lzc_b1024,period_ns,8.695
-aracari_lzc_b1024,power_mw,21.5192
-aracari_lzc_b1024,setup_slack_ns,0.895204
+aracari_lzc_b1024,power_mw,21.2246
+aracari_lzc_b1024,setup_slack_ns,0.645015
 aracari_lzc_b1024,synth_cells,14025
 aracari_lzc_b1024,tile_lane_cycles,61712
 aracari_lzc_b1024,timed_endpoints,19773
-aracari_lzc_b1024,wire_length_um,1.55949e+06
+aracari_lzc_b1024,wire_length_um,1.52426e+06
 aracari_lzc_compact,bench_half_load_end_ns,830554
 aracari_lzc_compact,bench_half_load_period,30856
 aracari_lzc_compact,bench_half_load_start_ns,610180
