@@ -487,7 +487,8 @@ RTL in ``b1024/rtl`` and the unchanged modules of ``rtl``::
     control  pass  80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
 
 The survivors are 0, 5 and 11 in the all draw and 94, 95, 104 and 108 in
-control logic. Each is kept as a patch in ``tests/b1024/mutants`` against
+control logic, in the draw of run b1024-2 and again, the same mutants, in
+that of b1024-3, after the bank macro instances were renamed. Each is kept as a patch in ``tests/b1024/mutants`` against
 ``rtl`` or ``b1024/rtl``, and ``tests/b1024/mutants/checks.txt`` names the
 check that must fail on it. You run them with::
 

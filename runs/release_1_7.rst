@@ -9,7 +9,7 @@ and compact products stay as released, built from release 1.5's RTL and
 layouts with release 1.6's ECO. The derivative's changed modules are in
 ``b1024/rtl/``, and ``make VARIANT=b1024`` builds it into ``build/b1024/``.
 
-Release 1.7 is commit dbd0842. Its release run, release-10, is
+Release 1.7 is commit 85d7f37. Its release run, release-11, is
 ``make signoff`` from a clean checkout of that commit with an empty build
 folder. It built the standard's and compact's release 1.5 layouts and the
 b1024 derivative's layout from the RTL side by side, made each of the first
@@ -17,22 +17,26 @@ two products' ECO on its routed database, signed off all five
 configurations at ``--release``, ran each product's and each ECO's own
 checks and margin table, then the ECO's proofs, directed bench and
 lockstep, and the derivative's proofs, held-write bench and lockstep. It
-took 44 min 29 s and ended ``signoff: three products and two ECOs
-passed``. All five configurations gave SIGNOFF PASS with nothing open (30
-checks for each product, 31 for each ECO), and every own check passed.
-Both products' rebuilt views are release 1.5's byte for byte (``make
+took 45 min 57 s and ended ``signoff: three products and two ECOs passed``.
+All five configurations gave SIGNOFF PASS with nothing open (30 checks for
+each product, 31 for each ECO), and every own check passed. Both
+products' rebuilt views are release 1.5's byte for byte (``make
 frozen-views``), both ECOs' are release 1.6's (``make eco-views``), and the
-derivative's equal those of run b1024-2 in the working build folder.
+derivative's equal those of run b1024-3 in a working build folder.
+
+A first release run, release-10 on dbd0842, passed the same way in 44 min
+29 s, with the bank macro instances still named ``u_sram0`` and ``u_sram1``
+(run b1024-2's layout). Commit 10a2b65 then named them ``W0`` and ``W1``,
+which gave a new layout, b1024-3, and release-11 was run on it.
 
 Rows in ``runs.rst``: b1024-2, b1024-signoff-2, eco-drc-extra-standard,
-eco-drc-extra-compact, drc-extra-b1024, ci-1.7-trial, release-10,
-ci-1.7 and w01-trial. CI (``.ci/run`` on a clean clone with an empty HOME) passed in
-10 min 34 s on d757724. The
-derivative's outline trials and its first layout, b1024-1, are in
-``b1024_layout.rst``.
+eco-drc-extra-compact, drc-extra-b1024, ci-1.7-trial, release-10, ci-1.7,
+w01-trial, b1024-3, b1024-signoff-3, drc-extra-b1024-3, release-11 and
+ci-1.7-2. The derivative's outline trials and its first layout, b1024-1,
+are in ``b1024_layout.rst``.
 
-The first layout and its power
-------------------------------
+The derivative's layouts
+------------------------
 
 Run b1024-1 signed off but for the record check, and missed two power bars
 (``b1024_layout.rst``). The store's 128 write data and 8 mask registers
@@ -42,31 +46,56 @@ each macro's write data and mask registers a clock gate of their own,
 opened by a write that asks for that macro. The lifting engine's read
 data FIFO, which takes every arriving word, and the clock tree were left
 as they were, since the gate alone brought both bars within reach. Run
-b1024-2 is the whole flow on that commit, and every figure of the
-derivative in this record is from it and from release-10, which gave the
-same views byte for byte:
+b1024-2 is the whole flow on that commit, and release-10 signed it off.
 
-===================================  ===================  ===================  ===================
-figure                               limit                b1024-1              b1024-2
-===================================  ===================  ===================  ===================
-full-load standard-cell power        at most 13.61 mW     13.93 mW, FAIL       13.46 mW
-energy a cycle                       --                   121.1 pJ             117.1 pJ
-half load against full load          at most 56%          56.8%, FAIL          55.1%
-idle against full load               at most 4%           3.4%                 3.7%
-setup, func, slow_1p08V_125C         slack >= 0           +0.190 ns            +0.895 ns
-hold, fast_1p32V_m40C                at least +0.100 ns   +0.125 ns            +0.118 ns
-===================================  ===================  ===================  ===================
+The bank macros' instances were ``u_sram0`` and ``u_sram1`` in the store,
+while the floorplan and the documents called them ``W0`` and ``W1``. A
+first trial (w01-trial) moved both macro wrappers out of the store to the
+top level as ``W0`` and ``W1``, beside ``u_markers`` and ``u_maxima``. The
+twelve bench runs, the store bench and the unit clock bench passed on it,
+and the store proof passed its first runs, but its layout, placed anew
+from the renamed netlist, overflowed at the routed hold repair::
 
-The new layout's worst setup path is still the lifting engine's
-(``u_lifting.pick4[8]`` to ``g_path[0].half24_q[15]``), now with 0.895 ns.
-The change touched none of the engine's logic, and its slack moved with a
-new placement of the whole design. The power report of b1024-2::
+    hold: 366 cells added, 4 gcell edges over capacity
+    Error: hold.tcl, 33 hold: the incremental global route overflows
 
-    power: full load: cells 13.4606 mW (internal 8.9258, switching 4.5299, leakage 0.0049), SRAMs 13.5555 mW, 70114 pins annotated
-    power: half load: cells 7.4113 mW (internal 5.0041, switching 2.4024, leakage 0.0049), SRAMs 2.1181 mW, 70114 pins annotated
-    power: idle: cells 0.4925 mW (internal 0.3558, switching 0.1318, leakage 0.0049), SRAMs 0.0019 mW, 70114 pins annotated
-    power: clk: 17 tree levels ahead of the gates, 60 clock gates, 3648 of 3671 registers behind a gate
-    power: idle 3.7% and half load 55.1% of full load, report build/b1024/power/report.txt: PASS
+The four edges lie at the bank channel's west mouth along W1's south edge
+(x = 266 to 274 um, y = 605 to 662 um), on the lifting engine's write data
+and the store's write data registers, where the first layouts' hold repairs
+had overflowed too. A placement density of 0.58 on the same netlist moved
+the overflow into the route stage (3 edges, two of them at the same mouth),
+so that change was not taken either. Commit 10a2b65 renames the two
+instances inside the store instead, which leaves the netlist's structure
+as it was, and run b1024-3 routed clean. Every figure of the derivative in
+this record is from b1024-3 and from release-11, which gave the same views
+byte for byte:
+
+===================================  ===================  ===================  ===================  ===================
+figure                               limit                b1024-1              b1024-2              b1024-3
+===================================  ===================  ===================  ===================  ===================
+full-load standard-cell power        at most 13.61 mW     13.93 mW, FAIL       13.46 mW             13.18 mW
+energy a cycle                       --                   121.1 pJ             117.1 pJ             114.6 pJ
+half load against full load          at most 56%          56.8%, FAIL          55.1%                54.5%
+idle against full load               at most 4%           3.4%                 3.7%                 3.5%
+setup, func, slow_1p08V_125C         slack >= 0           +0.190 ns            +0.895 ns            +0.645 ns
+hold, fast_1p32V_m40C                at least +0.100 ns   +0.125 ns            +0.118 ns            +0.115 ns
+routed hold repair, cells            --                   432                  382                  378
+===================================  ===================  ===================  ===================  ===================
+
+The worst setup path of b1024-3 is the loader's (``u_loader.read_slot`` to
+``bank_wr_data[42]``), where b1024-2's was the lifting engine's; neither
+change touched that logic, and the slack moved with a new placement of the
+whole design. The power report of b1024-3::
+
+    power: full load: cells 13.1776 mW (internal 8.6079, switching 4.5649, leakage 0.0048), SRAMs 13.5559 mW, 70354 pins annotated
+    power: half load: cells 7.1758 mW (internal 4.7412, switching 2.4298, leakage 0.0048), SRAMs 2.1183 mW, 70354 pins annotated
+    power: idle: cells 0.4634 mW (internal 0.3111, switching 0.1475, leakage 0.0048), SRAMs 0.0019 mW, 70354 pins annotated
+    power: clk: 19 tree levels ahead of the gates, 60 clock gates, 3648 of 3671 registers behind a gate
+    power: idle 3.5% and half load 54.5% of full load, report build/b1024/power/report.txt: PASS
+
+The full-load figure moved by 0.28 mW between two layouts of the same
+logic, which shows how much of the margin to the bar rests on placement
+and the clock tree.
 
 Outline trials
 --------------
@@ -127,7 +156,7 @@ twelve bench runs passes on both netlists from four start states.
 Sign-off of the three products
 ------------------------------
 
-From release-10's reports at ``--release``: the standard's and compact's
+From release-11's reports at ``--release``: the standard's and compact's
 ECOs (release 1.6, ``signoff/aracari_lzc_eco.toml`` and
 ``signoff/aracari_lzc_compact_eco.toml``) and the b1024 derivative
 (``signoff/aracari_lzc_b1024.toml``):
@@ -138,18 +167,18 @@ figure                                 standard, release 1.6   compact, release 
 core clock                             7.142 ns                7.142 ns                8.695 ns
 die                                    1,200 x 1,800 um        1,090 x 1,635 um        1,020 x 1,530 um
 SRAMs                                  6                       6                       4
-setup, func, slow / typ / fast         +0.578 / +1.875 /       +0.300 / +1.721 /       +0.895 / +2.606 /
-                                       +2.255 ns               +2.171 ns               +3.368 ns
-hold, fast (func and shift) / slow     +0.132 / +0.375 ns      +0.124 / +0.360 ns      +0.118 / +0.265 ns
-removal, fast                          +0.198 ns               +0.212 ns               +0.199 ns
-setup, shift, slow                     +5.884 ns               +5.844 ns               +7.601 ns
-port register skew, clk                0.110 ns                0.289 ns                0.121 ns
-static IR drop, VDD / VSS              0.095% / 0.110%         0.106% / 0.124%         0.104% / 0.088%
-utilization at placement               55.2%                   67.1%                   71.1%
+setup, func, slow / typ / fast         +0.578 / +1.875 /       +0.300 / +1.721 /       +0.645 / +2.879 /
+                                       +2.255 ns               +2.171 ns               +3.338 ns
+hold, fast (func and shift) / slow     +0.132 / +0.375 ns      +0.124 / +0.360 ns      +0.115 / +0.372 ns
+removal, fast                          +0.198 ns               +0.212 ns               +0.217 ns
+setup, shift, slow                     +5.884 ns               +5.844 ns               +7.675 ns
+port register skew, clk                0.110 ns                0.289 ns                0.111 ns
+static IR drop, VDD / VSS              0.095% / 0.110%         0.106% / 0.124%         0.094% / 0.089%
+utilization at placement               55.2%                   67.1%                   71.0%
 flops behind clock gates               98.5%                   98.5%                   98.6%
-standard cells, full load              16.21 mW, 115.7 pJ      16.09 mW, 114.9 pJ      13.46 mW, 117.1 pJ
-idle / half load against full load     3.5% / 54.3%            3.0% / 54.3%            3.7% / 55.1%
-sign-off's power, workload             18.22 mW                18.12 mW                21.52 mW
+standard cells, full load              16.21 mW, 115.7 pJ      16.09 mW, 114.9 pJ      13.18 mW, 114.6 pJ
+idle / half load against full load     3.5% / 54.3%            3.0% / 54.3%            3.5% / 54.5%
+sign-off's power, workload             18.22 mW                18.12 mW                21.22 mW
 tile interval, workload                15,428 cycles           15,428 cycles           15,428 cycles
 DRC, LVS, antennas, router rules       clean                   clean                   clean
 sign-off at ``--release``              SIGNOFF PASS, 31        SIGNOFF PASS, 31        SIGNOFF PASS, 30
@@ -163,27 +192,27 @@ figures are release-9's to the last digit.
 
 Sign-off of the derivative at ``--release``::
 
-    PASS  slack        36 of 36 items passed, 271 s
-    PASS  gatesim      24 of 24 items passed, 610 s
-    PASS  power        4 of 4 items passed, 674 s
-    PASS  mutants      6 of 6 items passed, 854 s
-    PASS  lvs          12 of 12 items passed, 911 s
-    PASS  drc          3 of 3 items passed, 934 s
+    PASS  slack        36 of 36 items passed, 144 s
+    PASS  gatesim      24 of 24 items passed, 538 s
+    PASS  power        4 of 4 items passed, 597 s
+    PASS  mutants      6 of 6 items passed, 800 s
+    PASS  lvs          12 of 12 items passed, 878 s
+    PASS  drc          3 of 3 items passed, 917 s
     PASS  goals        6 of 6 items passed, 0 s
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS aracari_lzc_b1024: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The goal on ``die_area_um2`` (at most 1,560,600 um2) passed at
 1,560,600 um2, and the record check found each of the 23 figures that the
-``--record`` run of b1024-2 wrote to ``signoff.csv`` again, within its
+``--record`` run of b1024-3 wrote to ``signoff.csv`` again, within its
 tolerance.
 
 The derivative's own checks (``final-checks``) passed on its final
 netlist and DEF: the floorplan and scan targets, the gating share (3,745 of
 3,798 flops behind a gate), the spares (252 in 21 clusters, 1.80% of 14,025
-synthesized cells, a cluster 20.7 um from the root gate), the LEF against
+synthesized cells, a cluster 19.1 um from the root gate), the LEF against
 the standard's (228 pins with their directions, layers, edges and order,
-antenna data changed on 178) and the hub's pin order, the strap feed
+antenna data changed on 179) and the hub's pin order, the strap feed
 points, the four-state reset check on the RTL and the netlist, the scan
 shift through all eight chains (522, 522, 522, 522, 522, 522, 520 and 125
 flops), the reset order, the short-reset bench on the netlist (0 of 5
@@ -205,7 +234,8 @@ layout                 GDS, SHA-256 (first 16 digits)         rules             
 =====================  =====================================  ================  ==========  =======
 standard, release 1.6  5f22bd53e2d782c2 (release 1.6's)       862, ``-j 4``     2,546 s     0
 compact, release 1.6   846b8a4e8a33e053 (release 1.6's)       862, ``-j 4``     1,098 s     0
-b1024, release 1.7     61b9e3214b262254 (b1024-2's)           862, ``-j 4``     1,095 s     0
+b1024, release 1.7     07fc7eb16255e5ae (b1024-3's)           862, ``-j 4``     1,182 s     0
+b1024, b1024-2         61b9e3214b262254 (release-10's)        862, ``-j 4``     1,095 s     0
 =====================  =====================================  ================  ==========  =======
 
 Each ended with the same three items::
@@ -223,7 +253,7 @@ Checks of the findings
 ----------------------
 
 One check stands for each finding of the design review's section on
-release 1.7, run on the derivative's RTL at commit dbd0842 unless
+release 1.7, run on the derivative's RTL at commit 85d7f37 unless
 the line says otherwise:
 
 ======================================  ============================================================
@@ -269,22 +299,22 @@ extra DRC on both ECO GDS               0 markers each, as above
 Hand-off views of the b1024 derivative
 --------------------------------------
 
-From release-10 (``build/b1024/flow/handoff/``), equal to run b1024-2's:
+From release-11 (``build/b1024/flow/handoff/``), equal to run b1024-3's:
 
 ==============================  ==========  ================================================================
 file                                 bytes  SHA-256
 ==============================  ==========  ================================================================
-``aracari_lzc.gds``             29,838,422  61b9e3214b26225490a6bffd8bd0ad39d3d11a3e955b8155e94eb23e6f7f8440
-``aracari_lzc.lef``                101,180  431daeb8f6153ffdb1f1b1b1bd5e49064d40e6cfcf1815ce5fb4e1adfad56052
-``aracari_lzc_slow.lib``           606,006  5b2a764b5d2e08911f11d2b3951ade31353bc9778d1d540b6b48e773c884c7fb
-``aracari_lzc_fast.lib``           608,924  24abc3abb45172f4304a88f8a1b132ce0a96791ad73bb1b72dbae0076d3d8380
-``aracari_lzc.v``                4,259,220  f5eec31370483a0fccb7e809ff27601bbc3172f2deb7078ddb84e14419ba95f4
-``aracari_lzc.spef``            34,458,324  9f7c0ffb01ef725ef96545d16464a6a6b40d4a520f53fe24168c475150f694f1
-``aracari_lzc.func.slow.sdc``        6,369  9f32f067fdbfc723a1e4187a7ab9c5888f99135b480560308a676bc25d2b2069
-``aracari_lzc.func.fast.sdc``        6,102  e37d3f47b1119f744d8503b80ea2234459b2aac6fa36cbaf383fd05a2cfb0685
-``aracari_lzc.shift.slow.sdc``       6,496  36def98507db3220a0e5464b5260f4b3d5b519467d8b10b937804f93a6761b53
-``aracari_lzc.shift.fast.sdc``       6,229  fab50182002acb9739cc46e1aedbb116c82a08c3a3c7746db392833ffd96cb04
-``aracari_lzc.power.rpt``            9,733  a997bac1b92b538c22fac16654325acd6d2efaae1928f2694ddc474f97cc18e7
+``aracari_lzc.gds``             29,751,880  07fc7eb16255e5aef966351a0d825329bed572513602b116800f80abff320f97
+``aracari_lzc.lef``                104,878  fe6fab0c18264555015cb9d31e42072a0a6b9ac59e8e598f73587bb1d954623e
+``aracari_lzc_slow.lib``           604,017  4bae869205fe4a9e733f95c77ca4956f15e7224a329d146cb37df5db4bd286ed
+``aracari_lzc_fast.lib``           609,233  23ba845fd5e3315579e65a1885b7185f6a2cdee153809f58c894a283bca4fa34
+``aracari_lzc.v``                4,283,140  5f6af194dd08f306a711914d03328b7badd2f622aa257051536a265a9b20f06f
+``aracari_lzc.spef``            34,089,736  17ff3496990b8a683e2f9883fba71b4dcd7076d7f299090299777636632cd27d
+``aracari_lzc.func.slow.sdc``        6,286  076166089fc011bd876ae50b1894fb1df2a74037ee0fa2e84f2da748d5386e24
+``aracari_lzc.func.fast.sdc``        6,255  f78aeef43d562f565949a3dfef551eae0e2992de8fe26ab26cae68287799e678
+``aracari_lzc.shift.slow.sdc``       6,413  1404bfee80f085ab3bf98676288612e509f01afac5c7a52d6a728f9689936a72
+``aracari_lzc.shift.fast.sdc``       6,382  0510463c85d39766c3ad925495873f89bb1d14679d583f295a090b96747be97a
+``aracari_lzc.power.rpt``            9,890  bdb7be17256dc12d360d3066bdedf6a6212ce152cfe07f2f91e1e4ed8672fffe
 ==============================  ==========  ================================================================
 
 .. image:: route_products_1_7.png
@@ -297,8 +327,9 @@ Not checked
 
 * The store's read data FIFO still takes every arriving word, and the
   derivative's clock tree was not compared with the compact's after the
-  power change. The derivative draws 117.1 pJ a cycle against the
-  compact's 114.9, and neither cause was pursued once the bars were met.
+  power change. The full-load figure moved by 0.28 mW between b1024-2 and
+  b1024-3, two layouts of the same logic, so about 3% of margin to the bar
+  rests on placement and the clock tree.
 * The power analysis gives the SRAMs far less than the bank accesses
   counted at the kit's energy an access (11.61 against 18.62 mW for the
   derivative's bank macros, 3.21 against 16.82 mW for the compact's). The
@@ -321,26 +352,12 @@ Not checked
   bench check the exit status.
 * The store bench, the unit clock bench of the derivative and the proofs
   ran in the simulator and the solvers only, not in Verilator.
-* The kit's extra DRC rules ran by hand on the working build folder's
+* The kit's extra DRC rules ran by hand on the working build folders'
   GDS, outside the release run, whose GDS have the same SHA-256.
-* The derivative's hold margin is 18 ps over the floor of 0.1 ns, on a
-  scan input behind the core reset synchronizer.
-* The bank macros are named ``W0`` and ``W1`` in the documents and the
-  floorplan, and their instances ``u_store.u_sram0.u_macro`` and
-  ``u_store.u_sram1.u_macro``. A trial after release-10 (w01-trial) moved
-  the two macro wrappers out of the store to the top level as ``W0`` and
-  ``W1``, beside ``u_markers`` and ``u_maxima``. The twelve bench runs, the
-  store bench and the unit clock bench passed on it, and the store proof
-  passed its first runs. Its layout, placed anew from the renamed netlist,
-  overflowed at the routed hold repair, which added 366 cells::
-
-      hold: 366 cells added, 4 gcell edges over capacity
-      Error: hold.tcl, 33 hold: the incremental global route overflows
-
-  The four edges lie at the bank channel's west mouth along W1's south
-  edge (x = 266 to 274 um, y = 605 to 662 um), on the lifting engine's
-  write data and the store's write data registers, where the first
-  layouts' hold repairs had overflowed too. The change was not taken, and
-  the names stay as above.
+* The derivative's hold margin is 15 ps over the floor of 0.1 ns, on a
+  scan input between two of the coder's registers.
+* The bank macro instances ``W0`` and ``W1`` stand in the store, not at the
+  top level beside ``u_markers`` and ``u_maxima``, because the top-level
+  trial did not route (above).
 * Metal density was not checked, and the SRAMs are black boxes to every
   DRC deck.

@@ -1153,5 +1153,55 @@ is in the file that the last column names.
      - --
      - benches and the store proof's first runs pass; the hold repair's
        incremental global route overflows 4 gcell edges at the bank
-       channel's west mouth; not taken
+       channel's west mouth, and at a placement density of 0.58 the route
+       stage overflows 3; not taken
+     - ``release_1_7.rst``
+   * - b1024-3
+     - 10a2b65
+     - whole flow of the b1024 derivative with its bank macro instances
+       named W0 and W1 in the store
+     - +0.645
+     - 0
+     - +0.115
+     - 0
+     - --
+     - 378 hold cells and no overflow; full-load standard-cell power
+       13.18 mW, half load 54.5%, idle 3.5%
+     - ``release_1_7.rst``
+   * - b1024-signoff-3
+     - 85d7f37
+     - whole sign-off of b1024-3, ``--record`` then ``--release`` with the
+       derivative's own checks
+     - +0.645
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks at the release bars; own checks and margin
+       table pass, the same 7 mutation survivors
+     - ``release_1_7.rst``
+   * - drc-extra-b1024-3
+     - 10a2b65
+     - ``make VARIANT=b1024 drc-extra``, b1024-3's final GDS
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - 862 rules, 0 markers, 1,182 s on ``-j 4``
+     - ``release_1_7.rst``
+   * - release-11
+     - 85d7f37
+     - make signoff, clean checkout, ``--release``, three products and
+       two ECOs
+     - +0.578 / +0.300 / +0.645
+     - 0
+     - +0.132 / +0.124 / +0.115
+     - 0
+     - 0
+     - SIGNOFF PASS at the release bars for all five configurations (30
+       checks for each product, 31 for each ECO), own checks, proofs,
+       benches and locksteps pass, 45 min 57 s; release 1.5's and 1.6's
+       views rebuilt byte for byte, the derivative's equal to b1024-3's;
+       release 1.7
      - ``release_1_7.rst``
