@@ -17,7 +17,7 @@ instead of six, in a section of its own. The figures on this page come from
 release 1.5's release run, release-8, and equal release 1.6's where the
 section on release 1.6 gives none of its own. That section's figures come
 from release 1.6's release run, release-9, and the b1024 derivative's from
-its run b1024-2, whose views release 1.7's release run, release-10, made
+its run b1024-3, whose views release 1.7's release run, release-11, made
 again byte for byte. Each run record gives the commit, the reports and the
 SHA-256 of each view.
 
@@ -361,8 +361,8 @@ into ``build/b1024/flow/handoff/``, with the file names above.
 =======================  ==========================================  ==========================================
 macro                    instance                                    master
 =======================  ==========================================  ==========================================
-W0, even-parity words    ``u_store.u_sram0.u_macro``                 ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
-W1, odd-parity words     ``u_store.u_sram1.u_macro``                 ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+W0, even-parity words    ``u_store.W0.u_macro``                      ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+W1, odd-parity words     ``u_store.W1.u_macro``                      ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
 markers                  ``u_markers.u_macro``                       ``RM_IHPSG13_1P_256x64_c2_bm_bist``
 descendant maxima        ``u_maxima.u_macro``                        ``RM_IHPSG13_1P_256x32_c2_bm_bist``
 =======================  ==========================================  ==========================================
@@ -384,10 +384,10 @@ south pins, Metal2          22, 4.8 um apart, centres     22, 4.8 um apart, cent
 TopMetal1 stripes, 5 um     14 VDD and 14 VSS, 75.6 um    13 VDD and 13 VSS, 75.6 um
                             pitch                         pitch
 TopMetal2 straps needed     8 pairs                       8 pairs
-``clk`` insertion delay     1.947 / 1.231 / 0.826 ns      2.548 / 1.607 / 1.081 ns
+``clk`` insertion delay     1.947 / 1.231 / 0.826 ns      2.408 / 1.499 / 0.989 ns
 (slow / typ / fast)
-``hclk`` insertion delay    0.969 / 0.599 / 0.389 ns      1.063 / 0.676 / 0.458 ns
-port register skew, clk     0.289 ns                      0.121 ns
+``hclk`` insertion delay    0.969 / 0.599 / 0.389 ns      0.929 / 0.586 / 0.397 ns
+port register skew, clk     0.289 ns                      0.111 ns
 ==========================  ============================  ============================
 
 The pin names, layers, edges and order are the standard's (``make
@@ -399,7 +399,7 @@ um for VDD and 39.06 + 75.6 *k* um for VSS, *k* from 0 to 12), and the
 straps are those of the supply straps section above, 8 pairs on this
 outline.
 
-The ``clk`` tree is about 0.6 ns later than the compact's at the slow
+The ``clk`` tree is about 0.46 ns later than the compact's at the slow
 corner, because the 1024 x 64 macros' clocks must reach them later than
 the registers that their read data go to. Take the insertion delays and
 budgets from the derivative's own SDC files and timing models, and
@@ -419,14 +419,15 @@ parasitics and the testbench's activity, beside the compact's at 140 MHz:
 ==========  =======================  =======================  =======================
 window      b1024, standard cells    b1024, SRAMs             compact, SRAMs
 ==========  =======================  =======================  =======================
-full load   13.46 mW (117.1 pJ a     13.56 mW                 5.58 mW
+full load   13.18 mW (114.6 pJ a     13.56 mW                 5.58 mW
             cycle)
-half load   7.41 mW (55.1%)          2.12 mW                  2.10 mW
-idle        0.49 mW (3.7%)           0.002 mW                 0.002 mW
+half load   7.18 mW (54.5%)          2.12 mW                  2.10 mW
+idle        0.46 mW (3.5%)           0.002 mW                 0.002 mW
 ==========  =======================  =======================  =======================
 
-The standard cells draw 1.9% more energy a cycle than the compact's
-114.9 pJ, within the 3% that the derivative's bar of 13.61 mW allows.
+The standard cells draw 0.3% less energy a cycle than the compact's
+114.9 pJ, against the derivative's bar of 13.61 mW, the compact's energy
+a cycle plus 3%.
 Release 1.3, the standard product at 115 MHz, reported 4.59 mW for its
 SRAMs at full load.
 
@@ -452,7 +453,7 @@ the counts do, the four 512 x 64 macros a fifth of it. Its cause was not
 traced, and the markers and maxima macros were not counted. By the counts,
 the derivative's banks draw 1.35 times what release 1.3's drew at the same
 clock, the ratio of the two macros' energy an access. Sign-off measured a
-static drop of 0.104% (1.25 mV) on VDD and 0.088% (1.06 mV) on VSS, fed at
+static drop of 0.094% (1.13 mV) on VDD and 0.089% (1.07 mV) on VSS, fed at
 the strap crossings, with the power analysis's figures.
 
 Clocks and resets

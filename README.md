@@ -49,7 +49,7 @@ on the west edge, clocks, resets and scan on the south edge.
 ## Targets and results
 
 The standard's and compact's figures are from the release run of release
-1.6, release-9, and the release run of release 1.7, release-10, gave them
+1.6, release-9, and the release run of release 1.7, release-11, gave them
 again: `make signoff` from a clean checkout, which builds both layouts of
 release 1.5 from the RTL, makes each product's ECO on its routed database,
 runs the sign-off command at the release bars on every configuration, then
@@ -92,35 +92,35 @@ the cell gives both. The b1024 derivative's table follows.
 | Scan chains | 8, no clock mixed | 8 (7 on clk, 1 on hclk), all shift | 8, all shift |
 | Four-state reset, short reset, framing hold-off, reset order | each passes on the final netlist or RTL | pass | pass |
 
-The b1024 derivative's figures are from release-10, at the release bars of
-`signoff/aracari_lzc_b1024.toml`, and equal those of run b1024-2 in the
+The b1024 derivative's figures are from release-11, at the release bars of
+`signoff/aracari_lzc_b1024.toml`, and equal those of run b1024-3 in a
 working build folder (`runs/release_1_7.rst`):
 
 | Target | Limit | b1024, 1,020 x 1,530 um |
 |---|---|---|
 | Die area | at most 1,764,536 um2, goal at the derived outline of 1,560,600 um2 | 1,560,600 um2 (72.3% of the standard's) |
-| Core clock, setup, slow_1p08V_125C, 5% OCV | slack >= 0 at 8.695 ns (0.261 ns uncertainty) | +0.895 ns |
-| Setup, typical and fast | slack >= 0 | +2.606 ns and +3.368 ns |
-| Hold, fast_1p32V_m40C, func and shift | at least +0.100 ns | +0.118 ns |
-| Hold, slow_1p08V_125C | slack >= 0 | +0.265 ns |
-| Removal, fast_1p32V_m40C | at least +0.100 ns | +0.199 ns |
-| Scan shift mode, 25 MHz, worst setup | slack >= 0 | +7.601 ns |
-| I/O budgets, crossings, port register skew | as released; skew at most 0.5 ns | met, all crossings bounded, skew 0.121 ns |
+| Core clock, setup, slow_1p08V_125C, 5% OCV | slack >= 0 at 8.695 ns (0.261 ns uncertainty) | +0.645 ns |
+| Setup, typical and fast | slack >= 0 | +2.879 ns and +3.338 ns |
+| Hold, fast_1p32V_m40C, func and shift | at least +0.100 ns | +0.115 ns |
+| Hold, slow_1p08V_125C | slack >= 0 | +0.372 ns |
+| Removal, fast_1p32V_m40C | at least +0.100 ns | +0.217 ns |
+| Scan shift mode, 25 MHz, worst setup | slack >= 0 | +7.675 ns |
+| I/O budgets, crossings, port register skew | as released; skew at most 0.5 ns | met, all crossings bounded, skew 0.111 ns |
 | Throughput, 4 lanes | at most 15,724 cycles a tile in the workload run | 15,428 cycles on the RTL and the final netlist, as the cycle model gives |
 | First tile, every unit free | first bitstream beat at most 6,799 cycles after the last pixel beat | 6,761 cycles (cycle model 6,761) |
 | Imager rate | 1 beat queued at most in the sustained run | 1 beat |
-| Full-load standard-cell power at 115 MHz | at most 13.61 mW | 13.46 mW, 117.1 pJ a cycle |
-| Idle and half-load power, standard cells | at most 4% and 56% of full load | 3.7% and 55.1% |
+| Full-load standard-cell power at 115 MHz | at most 13.61 mW | 13.18 mW, 114.6 pJ a cycle |
+| Idle and half-load power, standard cells | at most 4% and 56% of full load | 3.5% and 54.5% |
 | SRAM power at full load, reported | beside the compact's and release 1.3's | 13.56 mW by the power analysis (compact 5.58 mW, release 1.3 4.59 mW); the bank macros 18.62 mW by access counts (compact 16.82 mW, release 1.3 13.81 mW) |
 | Flops behind clock gates | at least 98% | 98.6% (3,745 of 3,798) |
-| Static IR drop, fed at the strap crossings | at most 3% a rail | 0.104% VDD, 0.088% VSS |
+| Static IR drop, fed at the strap crossings | at most 3% a rail | 0.094% VDD, 0.089% VSS |
 | DRC, LVS, antennas, router rules | clean | 0, clean, 0, 0 |
-| DRC with the kit's extra rules (`make VARIANT=b1024 drc-extra`) | no marker | 0 markers, 862 rules (run drc-extra-b1024) |
+| DRC with the kit's extra rules (`make VARIANT=b1024 drc-extra`) | no marker | 0 markers, 862 rules (run drc-extra-b1024-3) |
 | Pins | the standard's names, layers, edges and order | `compare-standard` and `pin-order` pass, every pin moved |
 | Equivalence, netlist to RTL | proved | proved (3,780 registers, 1,008 macro inputs) |
 | Coverage | 90% of lines and branches | 99.6% and 98.0% |
 | Mutants caught, sign-off's bench alone | 85% of 30, 70% of 20 in control | 90% and 80%; each of the 7 survivors fails a project check or is argued (`runs/mutants.rst`) |
-| Spare cells | 1 to 2% of the logic cells, clusters beside the root gate and the control unit | 252 in 21 clusters (1.80%), 20.7 um from the root gate |
+| Spare cells | 1 to 2% of the logic cells, clusters beside the root gate and the control unit | 252 in 21 clusters (1.80%), 19.1 um from the root gate |
 | Bank store, formal | never two accesses to a macro in a cycle, each requester within its bound; fails with the priority reversed | proved (`make VARIANT=b1024 proofs-b1024`): one access a macro a cycle, coding side never refused, waits of at most 7 (lifting read), 8 (lifting write), 12 (loader), at most 3 FIFO words; fails with the loader or the lifting write ahead of the coding side |
 | Held `BUDGET` write, formal at 10:23 and bench | wait bound on the derivative's RTL | proved at most 6 `hclk` cycles, 5 refuted, release 1.5's control unit refuted; bench 252 variants pass, longest wait 5 `hclk` cycles |
 | Bitstreams against release 1.6 | equal tile for tile on seeds without core resets, whole tiles equal to the model's with them | 6 seeds pass (`make lockstep-b1024`) |
@@ -132,9 +132,9 @@ d757724, where release 1.6's took 10 min 49 s (run ci-1.6).
 
 ## Status
 
-Release 1.7 is commit dbd0842. Its release run, release-10, is
+Release 1.7 is commit 85d7f37. Its release run, release-11, is
 `make signoff` from a clean checkout of that commit with an empty build
-folder, 44 min 29 s: it built the standard's and compact's release 1.5
+folder, 45 min 57 s: it built the standard's and compact's release 1.5
 layouts and the b1024 derivative's layout from the RTL side by side, made
 each of the first two products' ECO on its routed database, and signed off
 all five configurations at `--release` (`signoff/aracari_lzc.toml`,
@@ -146,8 +146,10 @@ check), and every own check passed on the three products and both ECO
 netlists, as did the ECO's proofs, directed bench and lockstep and the
 derivative's proofs, held-write bench and lockstep. The rebuilt release 1.5
 and release 1.6 views equal their recorded SHA-256, and the derivative's
-views equal run b1024-2's. `signoff/pending` is
-empty. The head of `main` adds to dbd0842 the run record, these
+views equal run b1024-3's. `signoff/pending` is empty. A first release
+run, release-10 on dbd0842, passed in 44 min 29 s before the bank macro
+instances were named `W0` and `W1`. The head of `main` adds to 85d7f37
+the run record, these
 documents and the run table; `runs/release_1_7.rst` gives the figures and
 the derivative's view sums.
 
@@ -170,7 +172,8 @@ Release 1.7's additions, each with its report in the run record:
 - The power. The first layout, run b1024-1, missed the full-load bar
   (13.93 mW against 13.61) because the store's write data registers took
   every request's clock. Each macro's write data now has its own gate, and
-  run b1024-2 draws 13.46 mW.
+  run b1024-2 drew 13.46 mW. Run b1024-3, the layout of the release, with
+  the bank macro instances named `W0` and `W1`, draws 13.18 mW.
 - The checks. The locked bench on the derivative's RTL and final netlist,
   the formal property of the bank store (`make VARIANT=b1024 proofs-b1024`),
   the held-write bench and wait-bound proof on its control unit, the
@@ -261,8 +264,8 @@ Left open or unchecked, as plain statements:
   function, not timing.
 - The compact derivative's hold margin is 24 ps over the floor of 0.1 ns,
   and its worst setup path, in the lifting engine, keeps 0.300 ns against
-  the standard's 0.578 ns. The b1024 derivative's hold margin is 18 ps over
-  the floor, between the core reset synchronizer and a scan input.
+  the standard's 0.578 ns. The b1024 derivative's hold margin is 15 ps over
+  the floor, on a scan input between two of the coder's registers.
 - The power analysis gives the SRAMs far less than the banks' access counts
   at the kit's energy an access: 3.21 mW against 16.82 mW for the compact's
   bank macros at full load, 11.61 mW against 18.62 mW for the b1024
@@ -278,12 +281,11 @@ Left open or unchecked, as plain statements:
   ends passes it (mutation survivor 104, which `make VARIANT=b1024
   store-b1024` catches). Survivor 108, a term of the write queue's hazard
   check, is argued to change no grant and passes every check.
-- The derivative's bank macros are named `W0` and `W1` in the documents and
-  floorplan; their instances are `u_store.u_sram0.u_macro` and
-  `u_store.u_sram1.u_macro`, not top-level instances `W0` and `W1`. A trial
-  that moved them to the top level gave a layout whose routed hold repair
-  overflowed 4 gcell edges at the bank channel's mouth (run w01-trial), and
-  was not taken.
+- The derivative's bank macro instances `W0` and `W1` stand in the store,
+  so the netlist names them `u_store.W0.u_macro` and `u_store.W1.u_macro`.
+  A trial that moved them to the top level gave a layout whose routed hold
+  repair overflowed 4 gcell edges at the bank channel's mouth (run
+  w01-trial), and was not taken.
 - The formal property of the bank store leaves the lifting engine's and the
   loader's requests free, and models the sequencer and the coding side's
   passes abstractly, so its bounds of 7 and 8 cycles on the lifting
