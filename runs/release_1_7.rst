@@ -32,8 +32,9 @@ which gave a new layout, b1024-3, and release-11 was run on it.
 Rows in ``runs.rst``: b1024-2, b1024-signoff-2, eco-drc-extra-standard,
 eco-drc-extra-compact, drc-extra-b1024, ci-1.7-trial, release-10, ci-1.7,
 w01-trial, b1024-3, b1024-signoff-3, drc-extra-b1024-3, release-11 and
-ci-1.7-2. The derivative's outline trials and its first layout, b1024-1,
-are in ``b1024_layout.rst``.
+ci-1.7-2. CI (``.ci/run`` on a clean clone with an empty HOME) passed in
+10 min 45 s on af3942a. The derivative's outline trials and its first
+layout, b1024-1, are in ``b1024_layout.rst``.
 
 The derivative's layouts
 ------------------------

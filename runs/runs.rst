@@ -1205,3 +1205,14 @@ is in the file that the last column names.
        views rebuilt byte for byte, the derivative's equal to b1024-3's;
        release 1.7
      - ``release_1_7.rst``
+   * - ci-1.7-2
+     - af3942a
+     - ``.ci/run``, clean clone, empty HOME
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passed in 10 min 45 s, with the b1024 derivative's steps on its
+       renamed bank macros
+     - ``release_1_7.rst``

@@ -127,8 +127,8 @@ working build folder (`runs/release_1_7.rst`):
 | Sign-off | `signoff run --release`: SIGNOFF PASS, nothing pending | SIGNOFF PASS, 30 checks |
 
 CI (`.ci/run` on a clean clone with an empty HOME, at most 20 minutes)
-took 10 min 34 s for the three products' checks in run ci-1.7, on
-d757724, where release 1.6's took 10 min 49 s (run ci-1.6).
+took 10 min 45 s for the three products' checks in run ci-1.7-2, on
+af3942a, where release 1.6's took 10 min 49 s (run ci-1.6).
 
 ## Status
 
