@@ -94,9 +94,9 @@ whole design. The power report of b1024-3::
     power: clk: 19 tree levels ahead of the gates, 60 clock gates, 3648 of 3671 registers behind a gate
     power: idle 3.5% and half load 54.5% of full load, report build/b1024/power/report.txt: PASS
 
-The full-load figure moved by 0.28 mW between two layouts of the same
-logic, which shows how much of the margin to the bar rests on placement
-and the clock tree.
+The full-load figure moved by 0.28 mW (2%) between two layouts of the
+same logic, against a margin of 0.43 mW (3%) to the bar, so much of that
+margin rests on placement and the clock tree.
 
 Outline trials
 --------------
@@ -328,9 +328,9 @@ Not checked
 
 * The store's read data FIFO still takes every arriving word, and the
   derivative's clock tree was not compared with the compact's after the
-  power change. The full-load figure moved by 0.28 mW between b1024-2 and
-  b1024-3, two layouts of the same logic, so about 3% of margin to the bar
-  rests on placement and the clock tree.
+  power change. The full-load figure moved by 0.28 mW (2%) between
+  b1024-2 and b1024-3, two layouts of the same logic, against a margin of
+  0.43 mW (3%) to the bar.
 * The power analysis gives the SRAMs far less than the bank accesses
   counted at the kit's energy an access (11.61 against 18.62 mW for the
   derivative's bank macros, 3.21 against 16.82 mW for the compact's). The
