@@ -231,10 +231,10 @@ module lzc_crossing (
     .q    (ack_sync)
   );
 
-  // Framing errors closer than ten cycles are merged into one toggle, so that
-  // every toggle level lasts longer than three fabric cycles. Ten cycles are
-  // 71.4 ns at 140 MHz, where the eight of the 115 MHz clock would give only
-  // 57.1 ns (design review, finding 18).
+  // Toggle for a framing error at once, and once more for the errors of the
+  // next ten cycles at their end, so that every toggle level lasts longer than
+  // three fabric cycles. Ten cycles are 71.4 ns at 140 MHz, where the eight of
+  // the 115 MHz clock would give only 57.1 ns (design review, finding 18).
   assign framing_fire = framing_pending && (framing_holdoff == 4'd0);
 
   // Clock the event registers while an event is due or the hold-off counts.
