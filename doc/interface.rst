@@ -26,7 +26,7 @@ port                   dir   width  clock   function
 ``bs_tready``          in    1      clk     beat taken when high with ``bs_tvalid``
 ``bs_tlast``           out   1      clk     last beat of a tile
 ``ahb_hsel``           in    1      hclk    slave select
-``ahb_haddr``          in    32     hclk    address, bits 4:2 decoded
+``ahb_haddr``          in    32     hclk    address, bits 11:2 decoded, 31:12 ignored
 ``ahb_htrans``         in    2      hclk    transfer type
 ``ahb_hwrite``         in    1      hclk    write
 ``ahb_hsize``          in    3      hclk    transfer size
@@ -53,16 +53,23 @@ Pixel stream
 A tile is 1,024 beats in raster order, as the specification gives. The block
 takes beats only while ``RUN`` is set and a bank is free, and once it has
 taken the first beat of a tile it takes the other 1,023 whatever ``RUN``
-does. It counts beats to find the tile's end. ``pix_tlast`` is compared with
-that count: if it is high on any beat but the 1,024th, or low on the
+does. After a ``CTRL`` write that clears ``RUN``, a tile's first beat can
+still be taken up to the fifth ``clk`` edge after the ``hclk`` edge that
+follows the end of the write's data phase.
+
+The block counts beats to find the tile's end. ``pix_tlast`` is compared
+with that count: if it is high on any beat but the 1,024th, or low on the
 1,024th, the block sets ``IRQ_STATUS.FRAMING``. The tile is still taken as
 1,024 beats and coded.
 
 Between tiles, ``pix_tready`` waits for ``pix_tvalid``: it rises in the
 cycle after ``pix_tvalid`` is first seen high with ``RUN`` set and a bank
 free, so that the loader's clocks stay stopped while no tile is offered.
-``pix_tready`` may fall after any beat, for example while both banks are
-busy. Beats are never lost or repeated.
+After a tile's last beat ``pix_tready`` is low for at least five cycles,
+so the next tile's first beat is taken on the sixth ``clk`` edge after it
+at the earliest, even with ``pix_tvalid`` high and a bank free.
+``pix_tready`` may also fall after any other beat, for example while both
+banks are busy. Beats are never lost or repeated.
 
 In the b1024 derivative both banks share two macros, and the loader's
 writes come after the coding side's reads and the lifting engine's
@@ -83,9 +90,11 @@ Bitstream
 Each tile gives one packet of ``bs_tdata`` beats ending with ``bs_tlast``.
 ``bs_tkeep`` is ``4'b1111`` on every beat except the last, where it is
 ``4'b0001``, ``4'b0011``, ``4'b0111`` or ``4'b1111``. Bytes that ``bs_tkeep``
-leaves out are zero. The packet is truncated at the byte budget that was in
-``BUDGET`` when the tile's coding started. A change of ``BUDGET`` during a
-tile takes effect from the next tile.
+leaves out are zero. The packet is cut at the byte budget that the core
+holds when the tile's coding starts, at least 11 ``clk`` cycles before
+``bs_tvalid`` rises with the tile's first beat. A ``BUDGET`` write that is
+not held reaches the core on the fourth or fifth ``clk`` edge after the
+``hclk`` edge that ends its data phase.
 
 While ``bs_tvalid`` is high and ``bs_tready`` low, the beat is held
 unchanged. Tiles leave in the order in which they came in.
@@ -113,6 +122,9 @@ Bits not listed read 0 and ignore writes.
   1 while the core is in reset, as seen through the crossing.
 ``STATUS.BUSY``
   1 while the core holds any part of a tile, in a bank or on the bitstream.
+  BUSY can fall up to two ``hclk`` cycles before ``STATUS.TILES`` and
+  ``IRQ_STATUS.TILE_DONE`` count the tile that ended, so read ``STATUS``
+  again after BUSY falls.
 ``STATUS.TILES``
   Number of tiles whose last beat has been taken since the fabric reset,
   modulo 65,536 (see the resets below for tiles that end close to a
@@ -127,6 +139,27 @@ Bits not listed read 0 and ignore writes.
 ``irq``
   High while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. It comes from a
   register.
+
+The table gives the ``hclk`` edge on which each event sets its bit in
+``IRQ_STATUS``. ``irq`` rises on that edge if the bit is enabled, and a read
+whose data phase starts on it returns the bit set and, for ``TILE_DONE``,
+the tile counted in ``STATUS.TILES``.
+
+==============  =====================================================  =======================
+bit             counted from                                           set on
+==============  =====================================================  =======================
+``TILE_DONE``   the ``clk`` edge at which the hub takes the tile's     the 4th or 5th ``hclk``
+                last beat                                              edge after it
+``FRAMING``     the 4th to 7th ``clk`` edge after the beat with the    the 4th or 5th ``hclk``
+                error is taken (4th to 67th in the b1024 derivative,   edge after it
+                whose loader writes wait for the store)
+``CORE_RESET``  ``clk`` edge 5 of the core reset (see the resets       the 5th or 6th ``hclk``
+                below)                                                 edge after it
+==============  =====================================================  =======================
+
+Framing events reach the fabric at least ten ``clk`` cycles apart. An error
+whose event would follow the one before by fewer than ten ``clk`` edges is
+sent on the tenth edge, and every error in that time gives that one event.
 
 Transfers
 ~~~~~~~~~
@@ -259,7 +292,11 @@ left reset, so even the shortest core reset clears ``CTRL.RUN`` and sets
 ``IRQ_STATUS.CORE_RESET``. It falls within four ``hclk`` cycles after edge 7
 of the release if ``rst_n`` was low for at least 13 ``clk`` cycles. After a
 shorter reset the core waits until the fabric has seen the reset, and
-``STATUS.CORE_RESET`` falls within eight ``hclk`` cycles after edge 7.
+``STATUS.CORE_RESET`` falls within eight ``hclk`` cycles after edge 7. The
+fabric takes the event only once it has seen the core out of reset after
+its own reset, so a core reset that the fabric first sees as it leaves its
+own reset sets no ``IRQ_STATUS.CORE_RESET``, and one that ends while the
+fabric is still in reset may not show in ``STATUS.CORE_RESET`` at all.
 
 The core then takes no tile until ``RUN`` is set again, because the core
 reset clears ``CTRL.RUN`` (the fabric sees ``STATUS.CORE_RESET`` rise and sets
@@ -270,15 +307,26 @@ whose last beat the hub takes, up to and including edge 4, is counted in
 ``STATUS.TILES`` and sets ``IRQ_STATUS.TILE_DONE``, since the tile-done
 event survives a core reset alone.
 
+A core reset also discards a pixel tile that the block had partly taken.
+The hub must drop the rest of that tile and resume at a tile's first beat,
+because the block finds each tile's end by counting beats. A hub that went
+on with the cut tile would shift every later tile, and each would be coded
+from beats of two tiles and set ``FRAMING``. A framing error on a beat
+taken fewer than seven ``clk`` edges before edge 5 of a core reset (67 in
+the b1024 derivative, and nine more while an earlier error's ten cycles
+run) may go unreported, because the reset discards the check.
+
 While ``hresetn`` is low, the slave answers nothing and holds
 ``ahb_hreadyout`` high and ``ahb_hresp`` low, and ``irq`` is low. The first
 transfer may start in the cycle after ``hresetn`` rises, and is served. A
-fabric reset alone leaves tiles in the core running to their end. Their
-``TILE_DONE`` events are lost while the fabric is in reset and in the first
-seven ``hclk`` cycles after ``hresetn`` rises, and ``STATUS.TILES`` restarts
-from 0. The core takes no new tile until ``RUN`` is set again, although a
-tile may still start in the first five ``clk`` cycles after ``hresetn``
-falls.
+fabric reset alone leaves tiles in the core running to their end, and
+``STATUS.TILES`` restarts from 0. The fabric loses every ``TILE_DONE`` and
+``FRAMING`` event that the core sends up to the fourth ``hclk`` edge after
+``hresetn`` rises, and keeps those sent from the fifth edge on. A tile whose
+last beat the hub takes up to that fourth edge is therefore not counted,
+and one taken from the fifth edge on is. The core takes no new tile until
+``RUN`` is set again, although a tile may still start in the first five
+``clk`` cycles after ``hresetn`` falls.
 
 When both resets are released, ``BUDGET`` is 0 (no limit) in the core too. A
 fabric reset alone clears the core's copy of the budget on the third or
