@@ -168,8 +168,9 @@ equal. What you must change:
   shorter than 13 ``clk`` cycles ``STATUS.CORE_RESET`` falls within eight
   ``hclk`` cycles of the release, not four (the figure was wrong at 115 MHz
   too), and a ``BUDGET`` write held behind another waits out a core reset
-  that begins before the core takes the first value. Framing errors closer
-  than 10 ``clk`` cycles (8 before) give one event.
+  that begins before the core takes the first value. A framing error gives
+  an event at once, and the errors of the next 10 ``clk`` cycles (8 in
+  release 1.3) give one more event at their end.
 * Nothing changes in scan: the same eight chains and ports, with the core
   clock held running in scan mode as in release 1.3.
 
@@ -475,6 +476,11 @@ hresetn   --           must be released on an hclk edge, as AHB-Lite
                        the mean hclk arrival, and its removal margin at
                        the fast corner is 0.198 ns
 ========  ===========  ===================================================
+
+A core reset discards a pixel tile that the block had partly taken. The
+image hub must drop the rest of that tile and resume at a tile's first beat,
+because the block finds each tile's end by counting beats, not from
+``pix_tlast`` (interface specification, "Resets").
 
 Scan
 ----

@@ -241,6 +241,9 @@ arrived.
 The coder visits every group of every plane at a fixed cadence of one group
 in ``4 / LANES`` cycles, whatever the data. Skipped groups cost their cycle
 but emit nothing, so the interval between tiles does not depend on the image.
+A tile cut at its budget stops the coder at the cut, and its bank is free
+once its last beat is taken, so tiles cut to a few bytes follow each other
+at the lifting engine's pace.
 
 =======================================  ==========  ==========
 step, cycles a tile                      4 lanes     2 lanes
@@ -439,19 +442,21 @@ two-flop synchronizer that the receiving domain's own reset does not clear,
 so a reset never clears a register of the other, running domain between its
 edges. A fabric reset clears the core's copy of the budget on a ``clk`` edge,
 and the budget is taken from a fabric register that no reset clears, so the
-core never samples a budget while it changes. The tile-done and framing
-toggles in the core are cleared only while both domains are in reset. A reset
-of one domain alone therefore leaves them as they are, so it neither creates
-an event nor loses one already sent. After a fabric reset, the fabric raises
-no event until it has seen both sides out of reset for several ``hclk``
-cycles, and until then its copy of each toggle follows the toggle. Events
-that happen while the fabric is in reset are lost, which the interface
-specification states. The arming delay of seven ``hclk`` cycles covers a
+core never samples a budget while it changes. In the functional mode the
+tile-done and framing toggles in the core are cleared only while both
+domains are in reset. A reset of one domain alone therefore leaves them as
+they are, so it neither creates an event nor loses one already sent. After
+a fabric reset, the fabric raises no event until it has seen both sides out
+of reset for several ``hclk`` cycles, and until then its copy of each toggle
+follows the toggle. Events that happen while the fabric is in reset are
+lost, which the interface specification states. The arming delay of seven ``hclk`` cycles covers a
 toggle cleared in the overlap of both resets, with the margin given below.
 
 The toggles are cleared through their asynchronous reset, from the register
-``u_crossing.toggle_hold_n`` on ``clk`` (or from ``rst_n`` in scan mode).
-Sign-off times the release of that clear in the functional mode, as
+``u_crossing.toggle_hold_n`` on ``clk``, or from ``rst_n`` in scan mode. In
+scan mode a core reset therefore clears a toggle that is 1, which the fabric
+takes as an event, so it can set ``TILE_DONE`` or ``FRAMING`` and count a
+tile. Sign-off times the release of that clear in the functional mode, as
 recovery and removal checks at the toggles' ``RESET_B`` pins from that
 register, so no constraint is added for it. Release 1.5's sign-off reports
 give recovery at +6.04 ns (slow corner) and removal at +0.217 ns (fast
@@ -495,8 +500,9 @@ rule                        condition                                       at 7
 path bound                  at most one ``clk`` period, so that the core    7.142 ns
                             takes a fabric change by the second ``clk``
                             edge after it
-framing hold-off            framing errors closer than 10 ``clk`` cycles    71.4 ns a level, 64.3 ns after
-                            give one toggle, and every level lasts over     the bound
+framing hold-off            a framing error toggles at once, and the        71.4 ns a level, 64.3 ns after
+                            errors of the next 10 ``clk`` cycles give one   the bound
+                            toggle at their end, so every level lasts over
                             three ``hclk`` cycles (60 ns), even when
                             shortened by the bound
 tile-done toggle            every level over three ``hclk`` cycles, with    tiles end over 1,000 ``clk``
